@@ -122,6 +122,15 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
 
 The stash is written before its OPEN command enters the handshake and read only after the command arrives, at least two ``engine_clk`` cycles later, so its two ports never meet on one address.
 
+Each side of a four-phase handshake (``cdc_handshake``) is reset by its own reset. The acknowledge flag and the request synchronizer in the destination clock are reset by the source's reset, so that a reset of the destination alone leaves the state of the transfer in flight intact. A transfer is accepted when ``src_valid`` and ``src_ready`` are both high and delivered when ``dst_valid`` and ``dst_ready`` are both high. The rules are:
+
+* ``src_ready`` is low while either side is in reset and for two source cycles after both have left it.
+* A transfer is delivered exactly once, with its own data, if neither side is reset between its acceptance and the return of ``src_ready``.
+* A reset of the destination alone neither loses nor repeats a transfer. A word captured but not yet taken is forgotten and captured again from the request, which is still high, and a word already taken leaves the acknowledge set, so it is not captured again.
+* A reset of the source alone never repeats a transfer. A word that the destination has captured is still delivered, and the source accepts nothing new until it has been taken. A word that the destination has not yet captured, in the two or three destination cycles after acceptance, is lost.
+
+The two ECC injection crossings take the hard ``reg_clk`` reset on their source side, which the soft reset of the register block (REG_RESET) does not assert, so a register-block reset in the middle of an injection leaves it intact. Their source is reset alone only by a loss of PLL B lock, and then only the crossing to ``core_clk``, while every register returns to its default. The counter request crossings are reset alone on their source side by the same event, and on their destination side by the soft resets of ``core_clk`` and ``engine_clk``. The source data register has no reset, so a reset never changes the data under a capture in the other clock. The crossing-library bench sweeps a reset of the source alone, the destination alone and both over every phase of a transfer, in both clock ratios, offers a new transfer in the first source cycle after each reset, and fails on any loss that the rules above do not allow. It was seen to fail (42 repeated and 42 lost words in the slow-to-fast ratio) on a copy whose acknowledge was reset by the destination's reset.
+
 Resets
 ------
 

@@ -56,6 +56,7 @@ package pi_pkg;
   localparam logic [7:0] DET_EPOCH          = 8'd12;
   localparam logic [7:0] DET_LANE_RESET     = 8'd13;
   localparam logic [7:0] DET_LANE_ECC       = 8'd14;
+  localparam logic [7:0] DET_SLOT_ECC       = 8'd15;
 
   // lane fifo word types
   localparam logic [1:0] LW_DATA   = 2'd0;
@@ -67,6 +68,21 @@ package pi_pkg;
   localparam logic [1:0] CMD_OPEN     = 2'd1;
   localparam logic [1:0] CMD_BOUNDARY = 2'd2;
   localparam logic [1:0] CMD_ABORT    = 2'd3;
+
+  // ecc injection request, aimed at one word address of one memory
+  localparam logic [2:0] INJ_STAGE  = 3'd0;
+  localparam logic [2:0] INJ_WINDOW = 3'd1;
+  localparam logic [2:0] INJ_STASH  = 3'd2;
+  localparam logic [2:0] INJ_LANE   = 3'd3;
+  localparam logic [2:0] INJ_BUFFER = 3'd4;
+  localparam logic [2:0] INJ_SLOT   = 3'd5;
+
+  typedef struct packed {
+    logic [2:0]  memory;
+    logic [2:0]  lane;
+    logic        double_bit;
+    logic [13:0] address;
+  } inject_t;
 
   typedef struct packed {
     logic [15:0] tag;
@@ -96,9 +112,14 @@ package pi_pkg;
     return check;
   endfunction
 
+  // the overall parity is taken straight from the data bits whose position has even weight, so it
+  // is one xor tree and does not wait for the check bits
   function automatic logic [71:0] secded_encode(input logic [63:0] data);
     logic [6:0] check = secded_hamming(data);
-    return {^{check, data}, check, data};
+    logic overall = 1'b0;
+    for (int i = 0; i < 64; i++)
+      if ($countones(secded_position(i)) % 2 == 0) overall ^= data[i];
+    return {overall, check, data};
   endfunction
 
   typedef struct packed {
@@ -141,6 +162,31 @@ package pi_pkg;
   function automatic logic [31:0] crc32_next64(input logic [31:0] crc, input logic [63:0] data);
     return crc32_next32(crc32_next32(crc, data[31:0]), data[63:32]);
   endfunction
+
+  // crc-32 of one 64-bit word as a matrix: bit row of the next state is the parity of the
+  // state under STATE_MASKS row and of the data under DATA_MASKS row
+  function automatic logic [32 * 32 - 1:0] crc32_state_masks();
+    logic [32 * 32 - 1:0] masks;
+    for (int column = 0; column < 32; column++) begin
+      logic [31:0] image;
+      image = crc32_next64(32'd1 << column, 64'd0);
+      for (int row = 0; row < 32; row++) masks[32 * row + column] = image[row];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [32 * 64 - 1:0] crc32_data_masks();
+    logic [32 * 64 - 1:0] masks;
+    for (int column = 0; column < 64; column++) begin
+      logic [31:0] image;
+      image = crc32_next64(32'd0, 64'd1 << column);
+      for (int row = 0; row < 32; row++) masks[64 * row + column] = image[row];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32 * 32 - 1:0] CRC32_STATE_MASKS = crc32_state_masks();
+  localparam logic [32 * 64 - 1:0] CRC32_DATA_MASKS = crc32_data_masks();
 
   localparam logic [31:0] CRC32_INIT = 32'hffff_ffff;
   localparam logic [31:0] CRC32_XOR  = 32'hffff_ffff;

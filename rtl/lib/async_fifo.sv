@@ -24,10 +24,10 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit is the parity of the gray bits above it, written as its own tree and not as a chain
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
     logic [ADDR_BITS:0] value;
-    for (int i = ADDR_BITS; i >= 0; i--)
-      value[i] = (i == ADDR_BITS) ? gray[i] : value[i + 1] ^ gray[i];
+    for (int i = 0; i <= ADDR_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -88,8 +88,9 @@ module async_fifo #(
 
   // read side, first word fall through with an output register behind the ram register
   logic [ADDR_BITS:0] wr_gray_at_rd;
-  logic [ADDR_BITS:0] wr_ptr_at_rd;
   logic [ADDR_BITS:0] fetch_ptr;
+  logic [ADDR_BITS:0] fetch_ptr_plus;
+  logic               available_next;
   logic [WIDTH-1:0]   ram_data;
   logic               ram_valid;
   logic               out_valid;
@@ -102,7 +103,9 @@ module async_fifo #(
 
   assign rd_valid = out_valid && !wr_rst_at_rd;
   assign take = rd_pop && rd_valid;
-  assign available = !wr_rst_at_rd && (fetch_ptr != wr_ptr_at_rd);
+  // the compare is made a cycle ahead for both outcomes of fetch, so that fetch, which enables the
+  // wide read registers, starts from flops
+  assign available = !wr_rst_at_rd && available_next;
   assign move = ram_valid && (!out_valid || take);
   assign fetch = available && (!ram_valid || move);
 
@@ -114,15 +117,19 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      wr_ptr_at_rd <= '0;
       fetch_ptr <= '0;
+      fetch_ptr_plus <= (ADDR_BITS + 1)'(1);
+      available_next <= 1'b0;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
       rd_ptr <= '0;
       rd_gray <= '0;
     end else begin
-      wr_ptr_at_rd <= from_gray(wr_gray_at_rd);
-      if (fetch) fetch_ptr <= fetch_ptr + 1'b1;
+      available_next <= fetch ? from_gray(wr_gray_at_rd) != fetch_ptr_plus : from_gray(wr_gray_at_rd) != fetch_ptr;
+      if (fetch) begin
+        fetch_ptr <= fetch_ptr_plus;
+        fetch_ptr_plus <= fetch_ptr_plus + 1'b1;
+      end
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
       if (move) out_valid <= 1'b1;

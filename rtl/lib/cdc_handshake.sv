@@ -14,55 +14,79 @@ module cdc_handshake #(
   output logic [WIDTH-1:0] dst_data
 );
 
+  // each side is reset by its own reset, and the acknowledge and the request synchronizer by the
+  // source's, so a reset of the destination alone neither loses nor repeats the transfer in flight
+  /* verilator lint_off SYNCASYNCNET */
+  logic either_rst;
+  logic src_side_rst;
+  logic dst_side_rst;
+  logic either_at_src;
+  logic src_reset_at_dst;
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign either_rst = src_rst || dst_rst;
+
+  reset_sync u_src_reset (.clk(src_clk), .rst_in(src_rst), .rst_out(src_side_rst));
+  reset_sync u_dst_reset (.clk(dst_clk), .rst_in(dst_rst), .rst_out(dst_side_rst));
+  reset_sync u_either_reset (.clk(src_clk), .rst_in(either_rst), .rst_out(either_at_src));
+  reset_sync u_src_reset_at_dst (.clk(dst_clk), .rst_in(src_side_rst), .rst_out(src_reset_at_dst));
+
   logic             request;
   logic             acknowledge;
+  logic             owed;
   logic [WIDTH-1:0] held;
   logic             request_dst;
   logic             acknowledge_src;
-  logic             dst_seen;
+  logic             owed_src;
   logic             src_busy;
 
   // source side
-  always_ff @(posedge src_clk or posedge src_rst)
-    if (src_rst) begin
+  cdc_sync u_acknowledge_sync (.clk(src_clk), .rst(src_side_rst), .d(acknowledge), .q(acknowledge_src));
+  cdc_sync #(.RESET_VALUE(1'b1)) u_owed_sync (.clk(src_clk), .rst(src_side_rst), .d(owed), .q(owed_src));
+
+  assign src_ready = !src_busy && !either_at_src;
+
+  always_ff @(posedge src_clk or posedge src_side_rst)
+    if (src_side_rst) begin
       request <= 1'b0;
-      src_busy <= 1'b0;
-      held <= '0;
+      src_busy <= 1'b1;
     end else if (!src_busy) begin
-      if (src_valid) begin
-        held <= src_data;
+      if (src_valid && !either_at_src) begin
         request <= 1'b1;
         src_busy <= 1'b1;
       end
     end else if (request && acknowledge_src) begin
       request <= 1'b0;
-    end else if (!request && !acknowledge_src) begin
+    end else if (!request && !acknowledge_src && !owed_src && !either_at_src) begin
       src_busy <= 1'b0;
     end
 
-  assign src_ready = !src_busy;
+  // held has no reset, because a reset must not change it under a capture in the other clock
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) held <= src_data;
 
-  cdc_sync u_request_sync (.clk(dst_clk), .rst(dst_rst), .d(request), .q(request_dst));
-  cdc_sync u_acknowledge_sync (.clk(src_clk), .rst(src_rst), .d(acknowledge), .q(acknowledge_src));
+  // destination side
+  // owed marks a captured word that is not yet taken; a destination reset forgets it, and the
+  // request, still high, captures it again
+  logic capture;
 
-  // destination side; held is stable from request until acknowledge returns
-  always_ff @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) begin
-      acknowledge <= 1'b0;
-      dst_seen <= 1'b0;
-      dst_data <= '0;
-    end else begin
-      if (request_dst && !acknowledge && !dst_seen) begin
-        dst_data <= held;
-        dst_seen <= 1'b1;
-      end
-      if (dst_seen && dst_ready) begin
-        dst_seen <= 1'b0;
-        acknowledge <= 1'b1;
-      end
-      if (acknowledge && !request_dst) acknowledge <= 1'b0;
-    end
+  cdc_sync u_request_sync (.clk(dst_clk), .rst(src_reset_at_dst), .d(request), .q(request_dst));
 
-  assign dst_valid = dst_seen;
+  assign capture = request_dst && !acknowledge && !owed;
+
+  always_ff @(posedge dst_clk or posedge dst_side_rst)
+    if (dst_side_rst) owed <= 1'b0;
+    else if (capture) owed <= 1'b1;
+    else if (owed && dst_ready) owed <= 1'b0;
+
+  always_ff @(posedge dst_clk or posedge src_reset_at_dst)
+    if (src_reset_at_dst) acknowledge <= 1'b0;
+    else if (owed && dst_ready && !dst_side_rst) acknowledge <= 1'b1;
+    else if (acknowledge && !request_dst) acknowledge <= 1'b0;
+
+  assign dst_valid = owed;
+
+  always_ff @(posedge dst_clk)
+    if (capture) dst_data <= held;
 
 endmodule

@@ -10,6 +10,8 @@ module cdc_sync #(
 
   (* keep *) logic [WIDTH-1:0] meta;
 
+  // never merged with an identical synchronizer of another unit
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       meta <= RESET_VALUE;
