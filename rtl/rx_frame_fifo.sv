@@ -24,8 +24,6 @@ module rx_frame_fifo (
     return value ^ (value >> 1);
   endfunction
 
-  logic [71:0] memory [1 << ADDR_BITS];
-
   // reset of the other side
   /* verilator lint_off SYNCASYNCNET */
   logic rd_rst_at_wr;
@@ -66,9 +64,6 @@ module rx_frame_fifo (
   assign wr_full = rd_rst_at_wr || wr_full_seen;
   assign wr_next = wr_ptr + pointer_t'(wr_en && !wr_full);
 
-  always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) memory[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
-
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
       wr_ptr <= '0;
@@ -100,7 +95,6 @@ module rx_frame_fifo (
   logic        fetched;
   logic        staged;
   logic        checked;
-  logic [71:0] fetched_data;
   logic [71:0] staged_data;
   logic [63:0] checked_data;
   logic [7:0]  checked_bytes;
@@ -113,11 +107,16 @@ module rx_frame_fifo (
   logic [1:0]  spill_read;
   logic [64:0] spill_entries [SPILL_DEPTH];
   logic        head_valid;
+  logic        head_offer;
+  logic        head_ready;
+  logic [63:0] head_data;
+  logic        head_parity_error;
   logic [2:0]  outstanding;
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_published_sync (.clk(rd_clk), .rst(rd_rst), .d(published_gray), .q(published_gray_at_rd));
 
-  assign pop = rd_pop && rd_valid;
+  assign head_offer = head_valid && !wr_rst_at_rd;
+  assign pop = head_offer && head_ready;
   assign take = !head_valid || pop;
   assign spill = checked && !(take && spill_count == '0);
   assign checked_parity_error = checked_bytes != '0;
@@ -125,12 +124,14 @@ module rx_frame_fifo (
   // fetch only while the head and spill entries can take every word in flight
   assign fetch = !wr_rst_at_rd && fetch_gray != published_gray_at_rd && outstanding != 3'(SPILL_DEPTH + 1);
 
-  always_ff @(posedge rd_clk)
-    if (fetch) fetched_data <= memory[fetch_ptr[ADDR_BITS-1:0]];
+  // the block ram output register is on, so a fetched word is staged two cycles later
+  rx_frame_ebr u_ram (
+    .write_clk(wr_clk), .write_enable(wr_en && !wr_full), .write_address(wr_ptr[ADDR_BITS-1:0]),
+    .write_data(wr_data),
+    .read_clk(rd_clk), .read_enable(fetch), .read_address(fetch_ptr[ADDR_BITS-1:0]), .read_data(staged_data)
+  );
 
-  // the block ram output is slow, so it is registered before any logic
   always_ff @(posedge rd_clk) begin
-    staged_data <= fetched_data;
     checked_data <= staged_data[63:0];
     checked_bytes <= pi_pkg::byte_parity64(staged_data[63:0]) ^ staged_data[71:64];
   end
@@ -152,8 +153,8 @@ module rx_frame_fifo (
       spill_read <= '0;
       head_valid <= 1'b0;
       outstanding <= '0;
-      rd_data <= '0;
-      rd_parity_error <= 1'b0;
+      head_data <= '0;
+      head_parity_error <= 1'b0;
     end else begin
       if (fetch) begin
         fetch_ptr <= fetch_ptr + 1'b1;
@@ -173,16 +174,21 @@ module rx_frame_fifo (
       if (take) begin
         if (spill_count != '0) begin
           head_valid <= 1'b1;
-          {rd_parity_error, rd_data} <= spill_entries[spill_read];
+          {head_parity_error, head_data} <= spill_entries[spill_read];
         end else if (checked) begin
           head_valid <= 1'b1;
-          {rd_parity_error, rd_data} <= {checked_parity_error, checked_data};
+          {head_parity_error, head_data} <= {checked_parity_error, checked_data};
         end else begin
           head_valid <= 1'b0;
         end
       end
     end
 
-  assign rd_valid = head_valid && !wr_rst_at_rd;
+  // the output is a register slice, so rd_pop drives only its registers and every output is a flop
+  register_slice #(.WIDTH(65)) u_output (
+    .clk(rd_clk), .rst(rd_rst), .flush(wr_rst_at_rd),
+    .in_valid(head_offer), .in_ready(head_ready), .in_data({head_parity_error, head_data}),
+    .out_valid(rd_valid), .out_ready(rd_pop), .out_data({rd_parity_error, rd_data})
+  );
 
 endmodule

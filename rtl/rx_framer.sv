@@ -17,7 +17,8 @@ module rx_framer (
 
   localparam logic [4:0] BAD_IDLE_LIMIT = 5'd16;
   localparam logic [2:0] BAD_FRAME_LIMIT = 3'd4;
-  localparam logic [13:0] STUCK_LINK_WORDS = '1;
+  localparam logic [4:0] OVERRUN_LIMIT = 5'd16;
+  localparam logic [3:0] TRAINING_NIBBLE = 4'b0011;
 
   // input stage
   logic [31:0] word;
@@ -26,6 +27,7 @@ module rx_framer (
   logic        active;
   logic        idle_pattern;
 
+  // a training word is an idle word, because the asic sends them until it learns of the lock
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word <= '0;
@@ -34,8 +36,8 @@ module rx_framer (
       idle_pattern <= 1'b1;
     end else begin
       word <= link_word;
-      idle <= frame_bits == 4'b0000;
-      mixed <= frame_bits != 4'b0000 && frame_bits != 4'b1111;
+      idle <= frame_bits == 4'b0000 || frame_bits == TRAINING_NIBBLE;
+      mixed <= frame_bits != 4'b0000 && frame_bits != 4'b1111 && frame_bits != TRAINING_NIBBLE;
       idle_pattern <= link_word == pi_pkg::RX_IDLE_WORD;
     end
 
@@ -54,7 +56,7 @@ module rx_framer (
   phase_t      phase;
   logic        in_frame;
   logic        second_half;
-  logic [13:0] link_count;
+  logic [4:0]  overrun;
   logic [11:0] words_left;
   logic [31:0] low_half;
   logic        lane_error;
@@ -74,7 +76,7 @@ module rx_framer (
       phase <= HEADER;
       in_frame <= 1'b0;
       second_half <= 1'b0;
-      link_count <= '0;
+      overrun <= '0;
       words_left <= '0;
       low_half <= '0;
       lane_error <= 1'b0;
@@ -86,9 +88,9 @@ module rx_framer (
         lane_error <= mixed;
         crc_match <= 1'b0;
         low_half <= word;
-        link_count <= 14'd1;
+        overrun <= '0;
       end else begin
-        if (link_count != STUCK_LINK_WORDS) link_count <= link_count + 14'd1;
+        if (phase == BEYOND && overrun != OVERRUN_LIMIT) overrun <= overrun + 5'd1;
         if (mixed) lane_error <= 1'b1;
         if (!second_half) low_half <= word;
         if (phase == CHECK && second_half) crc_match <= (crc ^ pi_pkg::CRC32_XOR) == low_half && word == '0;
@@ -117,30 +119,6 @@ module rx_framer (
 
   // the crc is updated once per frame word from terms registered on its two link
   // words, so that only one xor stage is left in its feedback
-  function automatic logic [32 * 32 - 1:0] state_masks();
-    logic [32 * 32 - 1:0] masks;
-    for (int column = 0; column < 32; column++) begin
-      logic [31:0] image;
-      image = pi_pkg::crc32_next64(32'd1 << column, 64'd0);
-      for (int row = 0; row < 32; row++) masks[32 * row + column] = image[row];
-    end
-    return masks;
-  endfunction
-
-  function automatic logic [32 * 64 - 1:0] data_masks();
-    logic [32 * 64 - 1:0] masks;
-    for (int column = 0; column < 64; column++) begin
-      logic [31:0] image;
-      image = pi_pkg::crc32_next64(32'd0, 64'd1 << column);
-      for (int row = 0; row < 32; row++) masks[64 * row + column] = image[row];
-    end
-    return masks;
-  endfunction
-
-  // masked parity maps each bit to a balanced tree, which the loop of the package function does not
-  localparam logic [32 * 32 - 1:0] STATE_MASKS = state_masks();
-  localparam logic [32 * 64 - 1:0] DATA_MASKS = data_masks();
-
   logic [31:0] state_image;
   logic [31:0] low_image;
   logic [31:0] high_image;
@@ -151,9 +129,9 @@ module rx_framer (
 
   always_comb
     for (int row = 0; row < 32; row++) begin
-      state_image[row] = ^(crc & STATE_MASKS[32 * row +: 32]);
-      low_image[row] = ^(word & DATA_MASKS[64 * row +: 32]);
-      high_image[row] = ^(word & DATA_MASKS[64 * row + 32 +: 32]);
+      state_image[row] = ^(crc & pi_pkg::CRC32_STATE_MASKS[32 * row +: 32]);
+      low_image[row] = ^(word & pi_pkg::CRC32_DATA_MASKS[64 * row +: 32]);
+      high_image[row] = ^(word & pi_pkg::CRC32_DATA_MASKS[64 * row + 32 +: 32]);
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -223,7 +201,7 @@ module rx_framer (
 
       framing_fault <= (frame_bad && bad_frames == BAD_FRAME_LIMIT - 3'd1)
                        || (idle_bad && bad_idles == BAD_IDLE_LIMIT - 5'd1)
-                       || (armed && active && in_frame && link_count == STUCK_LINK_WORDS - 14'd1);
+                       || (armed && active && in_frame && phase == BEYOND && overrun == OVERRUN_LIMIT - 5'd1);
     end
 
 endmodule

@@ -32,21 +32,19 @@ module rx_link (
 
   CLKDIVF u_word_divider (.CLKI(rx_edge_clk), .RST(edge_reset), .ALIGNWD(1'b0), .CDIVX(rx_word_clk));
 
-  // deskew and gearing, the frame lane sharing the tap of lane 0
+  // deskew and gearing, every lane with its own tap
   logic [8:0] pads;
   logic [8:0] delayed;
-  logic [7:0] delay_loadn;
-  logic [7:0] delay_move;
+  logic [8:0] delay_loadn;
+  logic [8:0] delay_move;
   logic [3:0] lane_bits [9];
 
   assign pads = {rx_frame, rx_data};
 
-  for (genvar lane = 0; lane < 9; lane++) begin : g_lane
-    localparam int CONTROL = lane == FRAME_LANE ? 0 : lane;
-
+  for (genvar lane = 0; lane <= FRAME_LANE; lane++) begin : g_lane
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF u_delay (
-      .A(pads[lane]), .LOADN(delay_loadn[CONTROL]), .MOVE(delay_move[CONTROL]), .DIRECTION(1'b0),
+      .A(pads[lane]), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]), .DIRECTION(1'b0),
       .Z(delayed[lane]), .CFLAG()
     );
     /* verilator lint_on PINCONNECTEMPTY */
@@ -131,22 +129,32 @@ module rx_link (
     .rd_parity_error(ff_parity_error), .rd_pop(ff_pop)
   );
 
+  // a popped word with bad parity ends the lock one cycle later, so ff_pop enters a flop first
+  logic parity_fault;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) parity_fault <= 1'b0;
+    else parity_fault <= ff_pop && ff_valid && ff_parity_error;
+
   // events into core_clk
   logic framing_fault_core;
+  logic crc_error_core;
+  logic length_error_core;
+  logic overflow_core;
 
   rx_event_sync u_crc_error_sync (
     .src_clk(rx_word_clk), .src_rst(word_rst), .src_event(crc_error),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(ev_crc_error)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(crc_error_core)
   );
 
   rx_event_sync u_length_error_sync (
     .src_clk(rx_word_clk), .src_rst(word_rst), .src_event(length_error),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(ev_length_error)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(length_error_core)
   );
 
   rx_event_sync u_overflow_sync (
     .src_clk(rx_word_clk), .src_rst(word_rst), .src_event(overflow),
-    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(ev_overflow)
+    .dst_clk(core_clk), .dst_rst(core_rst), .dst_clear(word_reset), .dst_event(overflow_core)
   );
 
   rx_event_sync u_framing_fault_sync (
@@ -155,13 +163,38 @@ module rx_link (
   );
 
   // lock state machine
+  logic lock_state;
+  logic clock_seen;
+  logic framing_lost;
+  logic relocked;
+
   rx_lock u_lock (
     .clk(core_clk), .rst(core_rst), .activity(activity), .rx_reset_request(rx_reset_request),
-    .framing_fault(framing_fault_core), .parity_fault(ff_pop && ff_valid && ff_parity_error),
+    .framing_fault(framing_fault_core), .parity_fault(parity_fault),
     .train_done(train_done_core), .train_ok(train_ok_core),
     .edge_stop(edge_stop), .edge_reset(edge_reset), .reader_reset(reader_reset), .word_reset(word_reset),
-    .train_request(train_request), .run(run), .locked(locked), .clock_present(clock_present),
-    .ev_framing_lost(ev_framing_lost), .ev_relocked(ev_relocked)
+    .train_request(train_request), .run(run), .locked(lock_state), .clock_present(clock_seen),
+    .ev_framing_lost(framing_lost), .ev_relocked(relocked)
   );
+
+  // output flops, which drive nothing inside the link, so each can sit at the far end of its wire
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      locked <= 1'b0;
+      clock_present <= 1'b0;
+      ev_crc_error <= 1'b0;
+      ev_length_error <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_framing_lost <= 1'b0;
+      ev_relocked <= 1'b0;
+    end else begin
+      locked <= lock_state;
+      clock_present <= clock_seen;
+      ev_crc_error <= crc_error_core;
+      ev_length_error <= length_error_core;
+      ev_overflow <= overflow_core;
+      ev_framing_lost <= framing_lost;
+      ev_relocked <= relocked;
+    end
 
 endmodule

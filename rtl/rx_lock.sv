@@ -43,6 +43,9 @@ module rx_lock (
   state_t      state;
   logic [17:0] timer;
   logic [9:0]  rises;
+  logic        rate_good;
+  logic        window_end;
+  logic        train_expired;
   logic        ever_locked;
   logic        done_seen;
   logic        window_silent;
@@ -63,6 +66,18 @@ module rx_lock (
   // edge clock restart steps
   logic step_over;
   assign step_over = timer[2:0] == 3'd7;
+
+  // compares taken a cycle ahead; the timer is only cleared far from either value
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rate_good <= 1'b0;
+      window_end <= 1'b0;
+      train_expired <= 1'b0;
+    end else begin
+      rate_good <= rises >= EDGES_LOW && rises <= EDGES_HIGH;
+      window_end <= timer[12:0] == WINDOW_LAST - 13'd1;
+      train_expired <= timer == TRAIN_TIMEOUT - 18'd1;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -100,11 +115,11 @@ module rx_lock (
             clock_present <= 1'b0;
             window_silent <= 1'b1;
           end
-          if (timer[12:0] == WINDOW_LAST) begin
+          if (window_end) begin
             timer <= '0;
             rises <= '0;
             window_silent <= 1'b0;
-            if (!window_silent && !missing && rises >= EDGES_LOW && rises <= EDGES_HIGH) begin
+            if (!window_silent && !missing && rate_good) begin
               clock_present <= 1'b1;
               state <= STOP;
             end else begin
@@ -129,7 +144,7 @@ module rx_lock (
             ev_relocked <= ever_locked;
             ever_locked <= 1'b1;
             state <= LOCKED;
-          end else if ((done_seen && !train_ok) || timer == TRAIN_TIMEOUT) begin
+          end else if ((done_seen && !train_ok) || train_expired) begin
             state <= HOLD_READER;
           end
         end

@@ -6,11 +6,12 @@ seed=${1:-1}
 out=build/links/ooc
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-sources="rtl/pi_pkg.sv rtl/lib/cdc_sync.sv rtl/lib/reset_sync.sv rtl/rx_event_sync.sv rtl/rx_frame_fifo.sv
+sources="rtl/pi_pkg.sv rtl/lib/cdc_sync.sv rtl/lib/reset_sync.sv rtl/lib/register_slice.sv rtl/rx_event_sync.sv rtl/rx_frame_fifo.sv
   rtl/rx_align.sv rtl/rx_framer.sv rtl/rx_lock.sv rtl/rx_link.sv"
 
 # the I/O cells can only be placed next to pads, so they are cut out and their pins become ports
 yosys -q -l "$out/rx_link_seed$seed.synth.log" -p "
+  read_verilog rtl/rx_frame_ebr.v
   read_slang --empty-blackboxes $cells $(echo $sources) --top rx_link
   synth_ecp5 -nowidelut -top rx_link
   expose -evert -sep _ t:ECLKSYNCB t:CLKDIVF t:DELAYF t:IDDRX2F

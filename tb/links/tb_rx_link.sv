@@ -3,6 +3,8 @@ module tb_rx_link;
   import tb_links_pkg::*;
 
   int errors = 0;
+  int trainings = 0;
+  int trainings_failed = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -57,17 +59,64 @@ module tb_rx_link;
 
   rx_link dut (.*);
 
-  // transmitter of the controller ASIC, edge aligned, with lane skew and jitter
+  // transmitter of the controller ASIC, edge aligned, with lane skew and jitter; the frame
+  // lane leads rx_data[0] by 26 taps, and lane 4 sits where a tap of 63 meets its transitions
   real rx_ppm = 0.0;
   real rx_scale = 1.0;
   real jitter = 0.10;
-  real lane_skew [9] = '{0.30, 0.21, 0.43, 0.35, 0.15, 0.50, 2.10, 0.36, 0.35};
+  real lane_skew [9] = '{1.00, 0.21, 0.43, 0.35, 0.15, 0.50, 2.10, 0.36, 0.35};
   bit  clock_running = 1'b1;
   bit  corrupt_lane = 1'b0;
 
+  // frame lane faults: stuck low, stuck high
+  bit  frame_stuck_low = 1'b0;
+  bit  frame_stuck_high = 1'b0;
+
+  // link words with their frame lane nibble; a training word carries 1, 1, 0, 0 on the frame lane
+  localparam logic [35:0] IDLE = {4'b0000, pi_pkg::RX_IDLE_WORD};
+  localparam logic [35:0] TRAINING = {4'b0011, pi_pkg::RX_IDLE_WORD};
+
   logic [32:0] link_queue [$];
-  logic [32:0] sending = {1'b0, pi_pkg::RX_IDLE_WORD};
+  logic [35:0] stray_queue [$];
+  logic [35:0] sending = IDLE;
   int          slot = 0;
+
+  // the ASIC sends training words until a status reports lock, and two idle words at least
+  // between a training word and a frame; while the link is not locked, training_noise also
+  // puts idle gaps and short frames between training words, which training must ignore
+  bit training = 1'b1;
+  bit training_noise = 1'b1;
+  int stray_gaps = 0;
+  int idles_since_training = 0;
+
+  function automatic logic [35:0] next_link_word();
+    if (stray_queue.size() != 0) return stray_queue.pop_front();
+    if (!training && idles_since_training < 2) begin
+      idles_since_training++;
+      return IDLE;
+    end
+    if (!training) begin
+      if (link_queue.size() != 0) begin
+        logic [32:0] queued;
+        queued = link_queue.pop_front();
+        return {{4{queued[32]}}, queued[31:0]};
+      end
+      return IDLE;
+    end
+    idles_since_training = 0;
+    if (training_noise && !locked && $urandom_range(63) == 0) begin
+      stray_gaps++;
+      stray_queue.push_back(IDLE);
+      // a short frame only before the alignment check, so that none is still on its way at the lock
+      if ($urandom_range(1) == 0 && dut.u_align.state < dut.u_align.VERIFY_WAIT) begin
+        repeat ($urandom_range(5, 2)) stray_queue.push_back({4'b1111, $urandom});
+        stray_queue.push_back(IDLE);
+        stray_queue.push_back(IDLE);
+      end
+      return IDLE;
+    end
+    return TRAINING;
+  endfunction
 
   initial begin
     real next_edge;
@@ -92,9 +141,9 @@ module tb_rx_link;
   event       launch;
 
   task automatic launch_bits();
-    if (slot == 0) sending = link_queue.size() != 0 ? link_queue.pop_front() : {1'b0, pi_pkg::RX_IDLE_WORD};
+    if (slot == 0) sending = next_link_word();
     for (int lane = 0; lane < 8; lane++) launched[lane] = sending[4 * lane + slot];
-    launched[8] = sending[32];
+    launched[8] = (sending[32 + slot] || frame_stuck_high) && !frame_stuck_low;
     if (corrupt_lane) launched[3] = ~launched[3];
     slot = (slot + 1) % 4;
     -> launch;
@@ -203,8 +252,13 @@ module tb_rx_link;
     realtime start;
     start = $realtime;
     while (!locked && $realtime - start < limit_us * 1000.0) #100;
-    if (!locked) fail("no lock");
-    else $display("%0t locked after %0.1f us", $realtime, ($realtime - start) / 1000.0);
+    if (!locked) begin
+      fail("no lock");
+      $display("FAIL %0d errors, %0d trainings, %0d failed", errors, trainings, trainings_failed);
+      $finish;
+    end else begin
+      $display("%0t locked after %0.1f us", $realtime, ($realtime - start) / 1000.0);
+    end
   endtask
 
   task automatic wait_unlocked(input int limit_us = 20);
@@ -212,6 +266,21 @@ module tb_rx_link;
     start = $realtime;
     while (locked && $realtime - start < limit_us * 1000.0) #10;
     if (locked) fail("lock not lost");
+  endtask
+
+  // LINK_STATUS every 20 us, taking effect at the ASIC 1 us later
+  initial forever begin
+    bit status_lock;
+    #20000;
+    status_lock = locked;
+    #1000 training = !status_lock;
+  end
+
+  task automatic wait_sending();
+    realtime start;
+    start = $realtime;
+    while (training && $realtime - start < 50000.0) #100;
+    if (training) fail("the ASIC model never left training");
   endtask
 
   // frame fifo reader with random stalls, parsing frames by their payload count
@@ -232,6 +301,12 @@ module tb_rx_link;
         received.delete();
       end
     end
+  end
+
+  // the fifo is flushed with the lock, so a partial frame is dropped as the dispatcher drops it
+  always @(negedge locked) begin
+    received.delete();
+    remaining = 0;
   end
 
   function automatic bit matches_expected();
@@ -270,13 +345,37 @@ module tb_rx_link;
   always @(dut.u_lock.state)
     if (trace) $display("%0t lock state %0d", $realtime, dut.u_lock.state);
 
+  // every DELAYF must sit at the tap that training chose for its lane
+  for (genvar lane = 0; lane < 9; lane++) begin : g_tap_check
+    always @(posedge dut.u_align.train_done)
+      if (dut.u_align.train_ok && dut.g_lane[lane].u_delay.tap != int'(dut.u_align.best_tap[lane]))
+        fail($sformatf("lane %0d left at tap %0d, trained to %0d", lane, dut.g_lane[lane].u_delay.tap,
+                       dut.u_align.best_tap[lane]));
+  end
+
+  // with +trace, the taps that each lane passed in the last sweep
+  string sweep_map [9];
+
+  always @(posedge dut.rx_word_clk)
+    if (trace && dut.u_align.state == dut.u_align.EVALUATE && dut.u_align.step_count == 2'd3)
+      for (int lane = 0; lane < 9; lane++) begin
+        if (dut.u_align.tap == 0) sweep_map[lane] = "";
+        sweep_map[lane] = {sweep_map[lane], dut.u_align.lane_error[lane] ? "x" : "."};
+      end
+
+  always @(posedge dut.u_align.train_done) begin
+    trainings++;
+    if (!dut.u_align.train_ok) trainings_failed++;
+  end
+
   always @(posedge dut.u_align.train_done)
     if (trace) begin
       $write("%0t training %s, taps", $realtime, dut.u_align.train_ok ? "passed" : "failed");
-      for (int lane = 0; lane < 8; lane++) $write(" %0d", dut.u_align.best_tap[lane]);
+      for (int lane = 0; lane < 9; lane++) $write(" %0d", dut.u_align.best_tap[lane]);
       $write(", offsets");
       for (int lane = 0; lane < 9; lane++) $write(" %0d", dut.u_align.offset[lane]);
       $display("");
+      for (int lane = 0; lane < 9; lane++) $display("  lane %0d %s", lane, sweep_map[lane]);
     end
 
   // event counts
@@ -285,6 +384,11 @@ module tb_rx_link;
   int overflows = 0;
   int framing_losses = 0;
   int relocks = 0;
+
+  always @(posedge core_clk)
+    if (trace && (ev_crc_error || ev_length_error || ev_overflow))
+      $display("%0t event%s%s%s", $realtime, ev_crc_error ? " crc" : "", ev_length_error ? " length" : "",
+               ev_overflow ? " overflow" : "");
 
   always @(posedge core_clk) begin
     crc_errors += int'(ev_crc_error);
@@ -347,6 +451,8 @@ module tb_rx_link;
     if (relocks != relock) fail($sformatf("%s: %0d relocks, %0d expected", stage, relocks, relock));
   endtask
 
+  realtime fault_start;
+
   initial begin
     if (!crc_known_answer()) fail("testbench crc fails its check value");
 
@@ -395,7 +501,7 @@ module tb_rx_link;
     send_good(20);
     wait_sent();
     #3000;
-    dut.u_fifo.memory[dut.u_fifo.wr_ptr[8:0] - 9'd3][17] = ~dut.u_fifo.memory[dut.u_fifo.wr_ptr[8:0] - 9'd3][17];
+    dut.u_fifo.u_ram.memory[dut.u_fifo.wr_ptr[8:0] - 9'd3][17] = ~dut.u_fifo.u_ram.memory[dut.u_fifo.wr_ptr[8:0] - 9'd3][17];
     disturb();
     pop_percent = 100;
     wait_unlocked(50);
@@ -480,6 +586,74 @@ module tb_rx_link;
     drain();
     check_counts("core reset", 4, 6);
 
+    // frame lane stuck low while frames are sent
+    wait_sending();
+    traffic(4);
+    wait_sent();
+    #100 frame_stuck_low = 1'b1;
+    fault_start = $realtime;
+    send_good(60);
+    wait_unlocked();
+    $display("%0t frame lane stuck low: framing lost after %0.0f ns", $realtime, $realtime - fault_start);
+    disturb();
+    #5000 frame_stuck_low = 1'b0;
+    fault_start = $realtime;
+    wait_locked();
+    $display("frame lane pattern back: locked after %0.1f us", ($realtime - fault_start) / 1000.0);
+    traffic(10);
+    drain();
+    check_counts("frame lane low", 5, 7);
+
+    // frame lane stuck high in an idle gap, so the idle words read as a header
+    wait_sending();
+    traffic(4);
+    drain();
+    frame_stuck_high = 1'b1;
+    fault_start = $realtime;
+    wait_unlocked(20);
+    $display("%0t frame lane stuck high: framing lost after %0.0f ns", $realtime, $realtime - fault_start);
+    disturb();
+    #5000 frame_stuck_high = 1'b0;
+    wait_locked();
+    traffic(10);
+    drain();
+    check_counts("frame lane high", 6, 8);
+
+    // frame lane stuck high in mid-frame, so the frame overruns its crc word
+    wait_sending();
+    send_good(100);
+    #300 frame_stuck_high = 1'b1;
+    fault_start = $realtime;
+    wait_unlocked(20);
+    $display("%0t frame lane stuck high in a frame: framing lost after %0.0f ns", $realtime, $realtime - fault_start);
+    disturb();
+    #5000 frame_stuck_high = 1'b0;
+    wait_locked();
+    traffic(10);
+    drain();
+    check_counts("frame lane high in a frame", 7, 9);
+
+    // the frame lane slips one bit later while frames flow, and the link retrains on the new skew
+    wait_sending();
+    traffic(4);
+    wait_sent();
+    #100 lane_skew[8] = lane_skew[8] + 1.0e3 / 600.0;
+    fault_start = $realtime;
+    repeat (6) send_good($urandom_range(2, 40));
+    wait_unlocked(50);
+    $display("%0t frame lane one bit late: framing lost after %0.0f ns", $realtime, $realtime - fault_start);
+    disturb();
+    #1000;
+    if (length_errors - sent_length_errors != 4)
+      fail($sformatf("%0d length errors before the slip was seen, 4 expected", length_errors - sent_length_errors));
+    sent_length_errors = length_errors;
+    wait_locked();
+    traffic(20);
+    drain();
+    check_counts("frame lane slip", 8, 10);
+
+    $display("training words interleaved with %0d stray gaps and frames, %0d trainings, %0d failed",
+             stray_gaps, trainings, trainings_failed);
     $display("delivered %0d frames, %0d lost in disturbances, crc errors %0d, length errors %0d, overflows %0d, framing losses %0d, relocks %0d",
              delivered, dropped, crc_errors, length_errors, overflows, framing_losses, relocks);
     if (errors == 0) $display("PASS");
@@ -488,7 +662,7 @@ module tb_rx_link;
   end
 
   initial begin
-    #20ms;
+    #30ms;
     fail("time-out");
     $display("FAIL %0d errors", errors);
     $finish;
