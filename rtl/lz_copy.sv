@@ -18,8 +18,9 @@ module lz_copy
   output logic [63:0] record_data,
   output logic        ended,
 
-  input  logic        inject_single,
+  input  logic        inject_valid,
   input  logic        inject_double,
+  input  logic [10:0] inject_address,
   output logic        window_corrected,
   output logic        window_uncorrectable
 );
@@ -50,12 +51,19 @@ module lz_copy
     logic [63:0] data;
   } chunk_t;
 
-  function automatic logic [2:0] wrap(input logic [2:0] value, input logic [2:0] period);
-    logic [3:0] rest = {1'b0, value};
-    for (int i = 0; i < 7; i++)
-      if (rest >= {1'b0, period}) rest = rest - {1'b0, period};
-    return rest[2:0];
+  // Lane l of a match closer than 8 bytes takes recent byte fill - d + ((l - fill) mod d). A table
+  // of fill and d - 1 for each lane replaces the chain of subtractions that the modulo needs.
+  function automatic logic [8 * 64 * 3 - 1:0] recent_table();
+    logic [8 * 64 * 3 - 1:0] table_bits;
+    for (int l = 0; l < 8; l++)
+      for (int fill = 0; fill < 8; fill++)
+        for (int less = 0; less < 8; less++)
+          table_bits[3 * (64 * l + 8 * fill + less) +: 3] =
+            3'(fill - (less + 1) + ((l - fill + 8) % 8) % (less + 1));
+    return table_bits;
   endfunction
+
+  localparam logic [8 * 64 * 3 - 1:0] RECENT_TABLE = recent_table();
 
   // lane l of the result takes lane l - amount of the input
   function automatic logic [63:0] rotate_up(input logic [63:0] value, input logic [2:0] amount);
@@ -130,52 +138,85 @@ module lz_copy
     end
   end
 
-  // chunk of up to eight bytes
-  chunk_t      chunk;
-  logic [2:0]  fill;
+  // chunk of up to eight bytes, as issued
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [3:0]  count;
+    logic [13:0] position;
+    logic [5:0]  source;
+    logic [5:0]  distance;
+    logic        literal;
+    logic        from_history;
+    logic [7:0]  missing;
+    logic [63:0] data;
+  } issue_t;
+
+  issue_t      issued;
   logic [13:0] source;
   logic [9:0]  even_address;
+  logic        from_history;
+
+  assign source       = position + ~distance_less;
+  assign even_address = 10'((position + distance_back8) >> 4);
+  assign from_history = held_kind == ENTRY_MATCH && distance_less < 14'd64;
+
+  always_comb begin
+    issued.kind         = held_kind == ENTRY_LITERAL ? CHUNK_LITERAL
+                        : held_kind != ENTRY_MATCH ? CHUNK_END
+                        : from_history ? CHUNK_HISTORY : CHUNK_WINDOW;
+    issued.count        = count;
+    issued.position     = position;
+    issued.source       = source[5:0];
+    issued.distance     = distance_less[5:0];
+    issued.literal      = held_kind == ENTRY_LITERAL;
+    issued.from_history = from_history;
+    // bytes still missing from the history when the decode stage reads it
+    issued.missing      = 8'(distance_less[6:0]) + 8'd1 - 8'(issued1) - 8'(issued2);
+    issued.data         = held_data;
+  end
+
+  // The lane fields are worked out one stage after the issue, from registers only. The decode
+  // stage is the first to use any of them.
+  issue_t      read_issue;
+  chunk_t      chunk;
+  logic [2:0]  fill, source_low, distance_low;
   logic [2:0]  source_word;
   logic [7:0]  active;
-  logic [2:0]  distance_low;
-  logic [7:0]  missing;
   logic [2:0]  lane_offset [8], lane_index [8];
   logic [7:0]  lanes, keep, bank_odd, late, from_recent;
   logic [23:0] recent_sel;
-  logic        near;
+  logic        all_late, none_late;
 
-  assign fill         = position[2:0];
-  assign source       = position + ~distance_less;
-  assign even_address = 10'((position + distance_back8) >> 4);
-  assign source_word  = source[5:3];
-  assign distance_low = distance_less[2:0] + 3'd1;
+  assign fill         = read_issue.position[2:0];
+  assign source_low   = read_issue.source[2:0];
+  assign source_word  = read_issue.source[5:3];
+  assign distance_low = read_issue.distance[2:0] + 3'd1;
+  assign all_late     = read_issue.missing[7] || read_issue.missing == 8'd0;
+  assign none_late    = !all_late && read_issue.missing[6:3] != 4'd0;
 
   always_comb begin
-    // bytes still missing from the history when the decode stage reads it
-    missing = 8'(distance_less[6:0]) + 8'd1 - 8'(issued1) - 8'(issued2);
-
-    near           = held_kind == ENTRY_MATCH && distance_less < 14'd64;
-    chunk.kind     = held_kind == ENTRY_LITERAL ? CHUNK_LITERAL
-                   : held_kind != ENTRY_MATCH ? CHUNK_END
-                   : near ? CHUNK_HISTORY : CHUNK_WINDOW;
-    chunk.complete = 4'(fill) + count >= 4'd8;
-    chunk.word     = position[13:3];
-    chunk.rotate   = held_kind == ENTRY_LITERAL ? fill : distance_low;
+    chunk.kind      = read_issue.kind;
+    chunk.complete  = 4'(fill) + read_issue.count >= 4'd8;
+    chunk.word      = read_issue.position[13:3];
+    chunk.rotate    = read_issue.literal ? fill : distance_low;
     chunk.slot_even = source_word[2:1] + 2'(source_word[0]);
     chunk.slot_odd  = source_word[2:1];
-    chunk.data     = held_data;
+    chunk.data      = read_issue.data;
 
     for (int l = 0; l < 8; l++) begin
-      lane_offset[l] = 3'(l) - source[2:0];
+      lane_offset[l] = 3'(l) - source_low;
       lane_index[l]  = 3'(l) - fill;
-      lanes[l]       = 4'(lane_index[l]) < count;
+      lanes[l]       = 4'(lane_index[l]) < read_issue.count;
       keep[l]        = 3'(l) < fill;
-      bank_odd[l]    = source_word[0] ^ (3'(l) < source[2:0]);
-      active[l]      = 4'(lane_offset[l]) < count;
-      late[l]        = near && $signed({5'd0, lane_offset[l]}) >= $signed(missing);
-      from_recent[l] = near && (distance_less < 14'd8 || 14'(lane_index[l]) + 14'd7 >= distance_less);
-      recent_sel[3*l +: 3] = distance_less < 14'd7 ? fill - distance_low + wrap(lane_index[l], distance_low)
-                                                   : 3'(l) - distance_low;
+      bank_odd[l]    = source_word[0] ^ (3'(l) < source_low);
+      active[l]      = 4'(lane_offset[l]) < read_issue.count;
+      late[l]        = read_issue.from_history
+                       && (all_late || !none_late && lane_offset[l] >= read_issue.missing[2:0]);
+      from_recent[l] = read_issue.from_history
+                       && (read_issue.distance < 6'd8 || 6'(lane_index[l]) + 6'd7 >= read_issue.distance);
+      recent_sel[3*l +: 3] = read_issue.distance < 6'd7
+                             ? RECENT_TABLE[3 * (64 * l + 8 * fill + 32'(read_issue.distance[2:0])) +: 3]
+                             : 3'(l) - distance_low;
     end
     chunk.lanes       = lanes;
     chunk.keep        = keep;
@@ -183,8 +224,8 @@ module lz_copy
     chunk.late        = late;
     chunk.from_recent = from_recent;
     chunk.recent_sel  = recent_sel;
-    chunk.use_even = |(active & ~bank_odd);
-    chunk.use_odd  = |(active & bank_odd);
+    chunk.use_even    = |(active & ~bank_odd);
+    chunk.use_odd     = |(active & bank_odd);
   end
 
   // window banks, even and odd words
@@ -207,7 +248,7 @@ module lz_copy
   // pipeline
   // Each stage register carries the whole chunk and reads only its own fields.
   /* verilator lint_off UNUSEDSIGNAL */
-  chunk_t read_chunk, decode_chunk, rotate_chunk;
+  chunk_t decode_chunk, rotate_chunk;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [71:0] raw_even, raw_odd;
   logic [63:0] fixed_even, fixed_odd;
@@ -261,10 +302,10 @@ module lz_copy
     end
 
   always_ff @(posedge clk) begin
-    read_chunk       <= chunk;
+    read_issue       <= issued;
     raw_even         <= even_read;
     raw_odd          <= odd_read;
-    decode_chunk     <= read_chunk;
+    decode_chunk     <= chunk;
     fixed_even       <= even_result.word[63:0];
     fixed_odd        <= odd_result.word[63:0];
     bad_even         <= even_result.uncorrectable && decode_chunk.use_even;
@@ -303,18 +344,23 @@ module lz_copy
     end
   end
 
-  // ecc events, for the banks that the chunk uses
+  // ecc events, for the banks that the chunk uses, a cycle late to keep the decode short
   logic window_read;
+  logic [1:0] corrected_banks, uncorrectable_banks;
   assign window_read = valid_decode && decode_chunk.kind == CHUNK_WINDOW;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      corrected_banks      <= '0;
+      uncorrectable_banks  <= '0;
       window_corrected     <= 1'b0;
       window_uncorrectable <= 1'b0;
     end else begin
-      window_corrected     <= window_read && (decode_chunk.use_even && even_result.corrected
-                                              || decode_chunk.use_odd && odd_result.corrected);
-      window_uncorrectable <= window_read && (decode_chunk.use_even && even_result.uncorrectable
-                                              || decode_chunk.use_odd && odd_result.uncorrectable);
+      corrected_banks      <= {window_read && decode_chunk.use_odd && odd_result.corrected,
+                               window_read && decode_chunk.use_even && even_result.corrected};
+      uncorrectable_banks  <= {window_read && decode_chunk.use_odd && odd_result.uncorrectable,
+                               window_read && decode_chunk.use_even && even_result.uncorrectable};
+      window_corrected     <= |corrected_banks;
+      window_uncorrectable <= |uncorrectable_banks;
     end
   end
 
@@ -421,9 +467,11 @@ module lz_copy
   end
 
   // window write two cycles after the word completes
-  logic inject_one, inject_two;
+  logic        armed, armed_double, hit;
+  logic [10:0] armed_address;
   logic [71:0] flip;
-  assign flip = inject_two ? 72'd3 : inject_one ? 72'd1 : 72'd0;
+  assign hit  = armed && record_valid && !record_end && record_word == armed_address;
+  assign flip = {70'd0, hit && armed_double, hit};
 
   always_ff @(posedge clk) begin
     write_word <= record_word;
@@ -433,18 +481,19 @@ module lz_copy
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_valid <= 1'b0;
-      inject_one  <= 1'b0;
-      inject_two  <= 1'b0;
+      armed       <= 1'b0;
     end else begin
       write_valid <= record_valid && !record_end;
-      if (record_valid && !record_end) begin
-        inject_one <= inject_single;
-        inject_two <= inject_double;
-      end else begin
-        inject_one <= inject_one || inject_single;
-        inject_two <= inject_two || inject_double;
-      end
+      if (inject_valid) armed <= 1'b1;
+      else if (hit) armed <= 1'b0;
     end
   end
+
+  // injection request, aimed at one window word
+  always_ff @(posedge clk)
+    if (inject_valid) begin
+      armed_double  <= inject_double;
+      armed_address <= inject_address;
+    end
 
 endmodule

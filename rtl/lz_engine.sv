@@ -25,8 +25,9 @@ module lz_engine
   output logic [7:0]   out_status,
   output logic [7:0]   out_detail,
 
-  input  logic         inject_single,
+  input  logic         inject_valid,
   input  logic         inject_double,
+  input  logic [10:0]  inject_address,
   output logic         stage_corrected,
   output logic         stage_uncorrectable,
   output logic         window_corrected,
@@ -47,6 +48,7 @@ module lz_engine
   logic out_head_valid, out_head_end, out_head_poison;
   logic [63:0] out_head_data;
   logic [4:0]  out_level;
+  logic        out_pop, direct, abort_end;
 
   // commands
   logic accept, open, boundary, abort;
@@ -63,15 +65,11 @@ module lz_engine
   assign bound_second = boundary && !bound_first && held_valid[1] && !held_bound[1]
                         && queued_desc.stash_slot == cmd_slot;
 
-  // staging pointer against the running extent's boundary
-  logic at_boundary, run_pop, drain_pop, need_left;
-  assign at_boundary = held_bound[0] && stage_rd_ptr == held_ptr[0];
-  assign retire      = state == DRAIN && at_boundary;
-
-  // The declared words left after an early end are discarded before the boundary is known,
-  // because the rest of the extent cannot arrive while the fifo is full. Beyond them only the
-  // boundary says whose words follow.
-  assign drain_pop = alive && state == DRAIN && stage_valid && !at_boundary && (need_left || held_bound[0]);
+  // After any end the staged words are discarded only up to the pointer of the extent's own
+  // boundary, so the queued extent starts on its first word whatever the timing of the command.
+  logic at_boundary, run_pop, drain_pop;
+  assign retire    = state == DRAIN && at_boundary;
+  assign drain_pop = alive && state == DRAIN && held_bound[0] && stage_valid && !at_boundary;
   assign stage_pop = alive && run_pop || drain_pop;
 
   assign out_empty = out_level == 0 && !record_valid;
@@ -94,7 +92,7 @@ module lz_engine
           if (drop) state <= EMIT_ABORT;
           else if (copy_ended) state <= DRAIN;
         EMIT_ABORT:
-          if (out_ready) state <= DRAIN;
+          if (out_ready && abort_end) state <= DRAIN;
         DRAIN:
           if (retire) state <= IDLE;
         default:
@@ -104,16 +102,37 @@ module lz_engine
   end
 
   // running and queued extents
+  logic [1:0] valid_next, abort_next, bound_next;
+  logic [9:0] first_ptr_next;
+
+  always_comb begin
+    valid_next     = held_valid;
+    abort_next     = held_abort;
+    bound_next     = held_bound;
+    first_ptr_next = bound_first ? cmd_pointer : held_ptr[0];
+    if (retire) begin
+      valid_next     = {1'b0, held_valid[1] || open};
+      abort_next     = {1'b0, held_valid[1] && (held_abort[1] || abort)};
+      bound_next     = {1'b0, held_valid[1] && (held_bound[1] || bound_second)};
+      first_ptr_next = bound_second ? cmd_pointer : held_ptr[1];
+    end else begin
+      if (open && !held_valid[0]) {valid_next[0], abort_next[0], bound_next[0]} = 3'b100;
+      if (open && held_valid[0]) {valid_next[1], abort_next[1], bound_next[1]} = 3'b100;
+      if (abort) abort_next = abort_next | held_valid;
+      if (bound_first) bound_next[0] = 1'b1;
+      if (bound_second) bound_next[1] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (retire) begin
       running_desc <= held_valid[1] ? queued_desc : cmd_desc;
-      held_ptr[0]  <= bound_second ? cmd_pointer : held_ptr[1];
     end else begin
       if (open && !held_valid[0]) running_desc <= cmd_desc;
       if (open && held_valid[0]) queued_desc <= cmd_desc;
-      if (bound_first) held_ptr[0] <= cmd_pointer;
       if (bound_second) held_ptr[1] <= cmd_pointer;
     end
+    held_ptr[0] <= first_ptr_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -121,20 +140,32 @@ module lz_engine
       held_valid <= '0;
       held_abort <= '0;
       held_bound <= '0;
-    end else if (retire) begin
-      held_valid[0] <= held_valid[1] || open;
-      held_abort[0] <= held_valid[1] && (held_abort[1] || abort);
-      held_bound[0] <= held_valid[1] && (held_bound[1] || bound_second);
-      held_valid[1] <= 1'b0;
-      held_abort[1] <= 1'b0;
-      held_bound[1] <= 1'b0;
     end else begin
-      if (open && !held_valid[0]) {held_valid[0], held_abort[0], held_bound[0]} <= 3'b100;
-      if (open && held_valid[0]) {held_valid[1], held_abort[1], held_bound[1]} <= 3'b100;
-      if (abort) held_abort <= held_abort | held_valid;
-      if (bound_first) held_bound[0] <= 1'b1;
-      if (bound_second) held_bound[1] <= 1'b1;
+      held_valid <= valid_next;
+      held_abort <= abort_next;
+      held_bound <= bound_next;
     end
+  end
+
+  // The boundary check is registered, so it is made a cycle ahead against the read pointer after
+  // this cycle's pop, which the staging fifo must step by one the cycle after each pop. A pointer
+  // more than a fifo depth ahead has already been passed and counts as reached.
+  function automatic logic [1:0] reach_flags(input logic [9:0] pointer, input logic [9:0] read);
+    logic [9:0] ahead;
+    ahead = pointer - read;
+    return {ahead <= 10'd1 || ahead > 10'd513, ahead == 10'd0 || ahead > 10'd512};
+  endfunction
+
+  logic [1:0] from_first, from_second, from_command, reach_next;
+  assign from_first   = reach_flags(held_ptr[0], stage_rd_ptr);
+  assign from_second  = reach_flags(held_ptr[1], stage_rd_ptr);
+  assign from_command = reach_flags(cmd_pointer, stage_rd_ptr);
+  assign reach_next   = retire ? (bound_second ? from_command : from_second)
+                               : (bound_first ? from_command : from_first);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) at_boundary <= 1'b0;
+    else at_boundary <= bound_next[0] && (stage_pop ? reach_next[1] : reach_next[0]);
   end
 
   // staging reader, parser, token queue and copy unit
@@ -156,9 +187,7 @@ module lz_engine
     .stage_valid      (stage_valid && state == RUN),
     .stage_data       (stage_data),
     .at_boundary      (at_boundary),
-    .drain_pop        (drain_pop),
     .pop              (run_pop),
-    .need_left        (need_left),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_bad         (word_bad),
@@ -225,21 +254,25 @@ module lz_engine
     .record_poison        (record_poison),
     .record_data          (record_data),
     .ended                (copy_ended),
-    .inject_single        (inject_single),
+    .inject_valid         (inject_valid),
     .inject_double        (inject_double),
+    .inject_address       (inject_address),
     .window_corrected     (window_corrected),
     .window_uncorrectable (window_uncorrectable)
   );
 
   // output stream
-  logic out_pop, direct;
-  assign direct  = state == EMIT_BEGIN || state == EMIT_ABORT;
-  assign out_pop = out_head_valid && out_ready && !direct;
+  // Words queued before an abort leave ahead of its END, so a presented word is never withdrawn.
+  // The END waits for the whole queue to empty, not only its head, because a word pushed in the
+  // cycle of the abort reaches the head a cycle later and would otherwise follow the END.
+  assign abort_end = state == EMIT_ABORT && out_level == 0;
+  assign direct    = state == EMIT_BEGIN || abort_end;
+  assign out_pop   = out_head_valid && out_ready && state != EMIT_BEGIN;
 
   lz_fifo #(.WIDTH(66), .DEPTH(16)) outputs (
     .clk        (clk),
     .rst        (rst),
-    .flush      (drop),
+    .flush      (1'b0),
     .push       (record_valid),
     .push_data  ({record_end, record_poison, record_data}),
     .pop        (out_pop),
@@ -249,11 +282,11 @@ module lz_engine
   );
 
   assign out_valid  = alive && (direct || out_head_valid);
-  assign out_kind   = state == EMIT_BEGIN ? 2'd1 : state == EMIT_ABORT || out_head_end ? 2'd2 : 2'd0;
+  assign out_kind   = state == EMIT_BEGIN ? 2'd1 : abort_end || out_head_end ? 2'd2 : 2'd0;
   assign out_data   = out_head_data;
   assign out_poison = !direct && out_head_valid && out_head_poison && !out_head_end;
   assign out_desc   = running_desc;
-  assign out_status = state == EMIT_ABORT ? END_ABORT : out_head_data[7:0];
-  assign out_detail = state == EMIT_ABORT ? DET_EPOCH : out_head_data[15:8];
+  assign out_status = abort_end ? END_ABORT : out_head_data[7:0];
+  assign out_detail = abort_end ? DET_EPOCH : out_head_data[15:8];
 
 endmodule

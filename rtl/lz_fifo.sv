@@ -41,12 +41,14 @@ module lz_fifo #(
       stored     <= '0;
       empty      <= 1'b1;
       head_valid <= 1'b0;
+      level      <= '0;
     end else if (flush) begin
       wr_ptr     <= '0;
       rd_ptr     <= '0;
       stored     <= '0;
       empty      <= 1'b1;
       head_valid <= 1'b0;
+      level      <= '0;
     end else begin
       if (mem_write) wr_ptr <= wr_ptr + 1'b1;
       if (from_mem) rd_ptr <= rd_ptr + 1'b1;
@@ -58,9 +60,10 @@ module lz_fifo #(
         empty  <= stored == 1;
       end
       if (load) head_valid <= from_mem;
+      // array and head together, counted in a register so that no adder sits behind the level
+      if (push && !(pop && head_valid)) level <= level + 1'b1;
+      else if (!push && pop && head_valid) level <= level - 1'b1;
     end
   end
-
-  assign level = ($clog2(DEPTH+2))'(stored) + ($clog2(DEPTH+2))'(head_valid);
 
 endmodule

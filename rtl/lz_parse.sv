@@ -140,6 +140,9 @@ module lz_parse
   logic [15:0] end_code;
   logic        range_check, range_over, range_fault, end_now;
 
+  // The token step assumes that every check passes. A fault raises finish, and the end record
+  // that follows in the next cycle replaces the entry of the deciding cycle, so the checks stay
+  // off the path of the state, the counters and the entries.
   always_comb begin
     state_next     = state;
     literal_next   = literal_left;
@@ -148,85 +151,115 @@ module lz_parse
     code_next      = match_code;
     distance_next  = distance;
     emit           = 1'b0;
-    finish         = 1'b0;
-    end_code       = 16'd0;
 
-    if (queue_room) begin
+    if (queue_room)
       unique case (1'b1)
         state[OPEN]:
-          if (!stored_mode) state_next = go(TOKEN);
-          else if (left != room) {finish, end_code} = stop(DET_STORED_LENGTH, END_DECODE);
-          else state_next = go(STORED);
+          state_next = stored_mode ? go(STORED) : go(TOKEN);
+
+        state[TOKEN]:
+          if (lead0_ok) begin
+            code_next = lead0[3:0];
+            if (literal == 4'd15) begin
+              length_next = 17'd15;
+              state_next  = go(LIT_EXT);
+            end else if (literal != 4'd0) begin
+              truncated_next = token_clipped;
+              literal_next   = 17'(token_literal);
+              state_next     = go(LITERAL);
+            end else state_next = left == 17'd1 ? go(LAST) : go(DIST);
+          end
+
+        state[LIT_EXT], state[MATCH_EXT]:
+          if (lead0_ok) begin
+            length_next = length + 17'(lead0);
+            if (lead0 != 8'd255) state_next = state[LIT_EXT] ? go(LIT_CHECK) : go(MATCH_CHECK);
+          end
+
+        state[LIT_CHECK]: begin
+          truncated_next = check_clipped;
+          literal_next   = check_literal;
+          state_next     = go(LITERAL);
+        end
+
+        state[LITERAL], state[STORED]:
+          if (head_valid) begin
+            emit         = 1'b1;
+            literal_next = literal_left - 17'(take);
+            if (state[LITERAL] && literal_left == 17'(take))
+              state_next = left == 17'(take) && !truncated ? go(LAST) : go(DIST);
+          end
+
+        state[DIST]:
+          if (has_two) begin
+            distance_next = {lead1[5:0], lead0};
+            length_next   = 17'd19;
+            if (match_code == 4'd15) state_next = go(MATCH_EXT);
+            else begin
+              emit       = 1'b1;
+              state_next = go(TOKEN);
+            end
+          end
+
+        state[MATCH_CHECK]: begin
+          emit       = 1'b1;
+          state_next = go(TOKEN);
+        end
+
+        default: ;
+      endcase
+
+    if (range_fault || end_now) state_next = '0;
+  end
+
+  // faults and ends, in the order of the specification within each state
+  always_comb begin
+    finish   = 1'b0;
+    end_code = 16'd0;
+
+    if (queue_room)
+      unique case (1'b1)
+        state[OPEN]:
+          if (stored_mode && left != room) {finish, end_code} = stop(DET_STORED_LENGTH, END_DECODE);
 
         state[TOKEN]:
           if (!left_some) {finish, end_code} = room == 0 ? stop(DET_NONE, END_OK) : stop(DET_SHORT, END_DECODE);
           else if (room == 0) {finish, end_code} = stop(DET_TRAILING, END_DECODE);
           else if (lead0_ok) begin
-            code_next = lead0[3:0];
             if (lead0_bad) {finish, end_code} = stop(DET_STAGING_ECC, END_ECC);
-            else if (literal == 4'd15) begin
-              length_next = 17'd15;
-              state_next  = go(LIT_EXT);
-            end else if (literal != 4'd0) begin
-              if (room[16:4] == 0 && literal > room[3:0]) {finish, end_code} = stop(DET_LITERAL_OVER, END_DECODE);
-              else begin
-                truncated_next = token_clipped;
-                literal_next   = 17'(token_literal);
-                state_next     = go(LITERAL);
-              end
-            end else state_next = left == 17'd1 ? go(LAST) : go(DIST);
+            else if (literal != 4'd15 && literal != 4'd0 && room[16:4] == 0 && literal > room[3:0])
+              {finish, end_code} = stop(DET_LITERAL_OVER, END_DECODE);
           end else if (starved && short1) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
 
         state[LIT_EXT], state[MATCH_EXT]:
           if (length[16]) {finish, end_code} = stop(DET_LENGTH_EXT, END_DECODE);
           else if (!left_some) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
           else if (lead0_ok) begin
-            length_next = length + 17'(lead0);
             if (lead0_bad) {finish, end_code} = stop(DET_STAGING_ECC, END_ECC);
-            else if (lead0 != 8'd255) state_next = state[LIT_EXT] ? go(LIT_CHECK) : go(MATCH_CHECK);
           end else if (starved && short1) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
 
         state[LIT_CHECK]:
           if (length[16]) {finish, end_code} = stop(DET_LENGTH_EXT, END_DECODE);
           else if (length > room) {finish, end_code} = stop(DET_LITERAL_OVER, END_DECODE);
-          else begin
-            truncated_next = check_clipped;
-            literal_next   = check_literal;
-            state_next     = go(LITERAL);
-          end
 
         state[LITERAL], state[STORED]:
           if (!left_some) {finish, end_code} = state[STORED] ? stop(DET_NONE, END_OK) : stop(DET_TRUNCATED, END_DECODE);
           else if (head_valid) begin
-            emit         = 1'b1;
-            literal_next = literal_left - 17'(take);
             if (head_bad) {finish, end_code} = stop(DET_STAGING_ECC, END_ECC);
-            else if (state[LITERAL] && literal_left == 17'(take))
-              state_next = left == 17'(take) && !truncated ? go(LAST) : go(DIST);
           end else if (starved && short1) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
 
         state[DIST]:
           if (!left_two) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
           else if (has_two) begin
-            distance_next = {lead1[5:0], lead0};
-            length_next   = 17'd19;
             if (lead0_bad || lead1_bad) {finish, end_code} = stop(DET_STAGING_ECC, END_ECC);
             else if (lead1[7:6] != 2'd0) {finish, end_code} = stop(DET_RESERVED_DIST, END_DECODE);
-            else if (match_code == 4'd15) state_next = go(MATCH_EXT);
-            else if (room[16:5] == 0 && 5'(match_code) + 5'd4 > room[4:0]) {finish, end_code} = stop(DET_MATCH_OVER, END_DECODE);
-            else begin
-              emit       = 1'b1;
-              state_next = go(TOKEN);
-            end
+            else if (match_code != 4'd15 && room[16:5] == 0 && 5'(match_code) + 5'd4 > room[4:0])
+              {finish, end_code} = stop(DET_MATCH_OVER, END_DECODE);
           end else if (starved && short2) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
 
         state[MATCH_CHECK]:
           if (length[16]) {finish, end_code} = stop(DET_LENGTH_EXT, END_DECODE);
           else if (length > room) {finish, end_code} = stop(DET_MATCH_OVER, END_DECODE);
-          else begin
-            emit       = 1'b1;
-            state_next = go(TOKEN);
-          end
 
         state[LAST]:
           if (match_code != 0) {finish, end_code} = stop(DET_TRUNCATED, END_DECODE);
@@ -234,9 +267,6 @@ module lz_parse
 
         default: ;
       endcase
-
-    end
-    if (range_fault || end_now) state_next = '0;
   end
 
   always_comb
@@ -249,8 +279,6 @@ module lz_parse
   // The end of the stream, and the distance range compared on registered values, take effect in
   // the next cycle and replace whatever the deciding cycle pushed, which can only belong to the
   // token that ended. Nothing of a later token is pushed before them, so stream order holds.
-  logic [16:0] produced_before;
-  assign range_over  = 17'(distance) >= produced_before;
   assign range_fault = range_check && range_over;
 
   logic [69:0] entry_held;
@@ -259,7 +287,7 @@ module lz_parse
   always_ff @(posedge clk) begin
     entry_held <= entry;
     end_held   <= end_code;
-    if (state[DIST]) produced_before <= produced;
+    range_over <= 17'({lead1[5:0], lead0}) >= produced;
   end
 
   logic going;

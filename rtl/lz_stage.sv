@@ -11,9 +11,7 @@ module lz_stage
   input  logic        stage_valid,
   input  logic [71:0] stage_data,
   input  logic        at_boundary,
-  input  logic        drain_pop,
   output logic        pop,
-  output logic        need_left,
 
   output logic        word_valid,
   output logic [63:0] word_data,
@@ -26,6 +24,7 @@ module lz_stage
 );
 
   logic [14:0] need;
+  logic        need_left;
   logic        running, raw_valid, fixed_valid, fixed_bad;
   logic [71:0] raw_word;
   logic [63:0] fixed_word;
@@ -44,9 +43,8 @@ module lz_stage
       fixed_valid <= 1'b0;
       space       <= 1'b0;
     end else begin
-      // the count of declared words goes on through the drain after the extent ends
       if (declare) need <= 15'((18'(compressed_bytes) + 18'd7) >> 3);
-      else if ((pop || drain_pop) && need_left) need <= need - 1'b1;
+      else if (pop) need <= need - 1'b1;
       if (start) running <= 1'b1;
       else if (flush) running <= 1'b0;
       raw_valid   <= pop && !flush;

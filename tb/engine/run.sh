@@ -16,7 +16,7 @@ sources=$(grep -v '^#' flow/ooc/lz_engine.f | tr '\n' ' ')
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lz_engine $sources
 
 python3 tb/engine/make_cases.py --out "$out/cases"
-verilator --binary --timing -j 8 -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_lz_engine $sources tb/engine/tb_lz_engine.sv -Mdir "$out/obj" -o tb_lz_engine > "$out/build.log"
 
 failed=0

@@ -19,7 +19,8 @@ module tb_lz_engine;
   logic         out_poison;
   extent_desc_t out_desc;
   logic [7:0]   out_status, out_detail;
-  logic         inject_single, inject_double;
+  logic         inject_valid, inject_double;
+  logic [10:0]  inject_address;
   logic         stage_corrected, stage_uncorrectable, window_corrected, window_uncorrectable;
 
   lz_engine dut (.*);
@@ -93,10 +94,18 @@ module tb_lz_engine;
   assign stage_data   = fifo[popped % 512];
   assign stage_rd_ptr = 10'(popped);
 
+  // Words of an extent that has ended are never staged, as the dispatcher drops the frames of a
+  // closed tag, and the extent's boundary is the fifo count at its last word or at its close.
+  int next_word = 0, source_extent = 0;
+  int boundary_at [$];
+
   always @(posedge clk) begin
     if (rst) begin
       pushed <= 0;
       popped <= 0;
+      next_word = 0;
+      source_extent = 0;
+      boundary_at.delete();
     end else begin
       if (stage_pop) begin
         if (!stage_valid) begin
@@ -105,9 +114,15 @@ module tb_lz_engine;
         end
         popped <= popped + 1;
       end
-      if (pushed - popped < 512 && pushed < stage_words.size() && $urandom_range(99) >= gap_percent) begin
-        fifo[pushed % 512] <= stage_words[pushed];
+      if (source_extent < extents && (next_word >= first_stage[source_extent] + stage_count[source_extent]
+                                      || source_extent < current)) begin
+        boundary_at.push_back(pushed);
+        next_word = first_stage[source_extent] + stage_count[source_extent];
+        source_extent++;
+      end else if (source_extent < extents && pushed - popped < 512 && $urandom_range(99) >= gap_percent) begin
+        fifo[pushed % 512] <= stage_words[next_word];
         pushed <= pushed + 1;
+        next_word++;
       end
     end
   end
@@ -125,7 +140,7 @@ module tb_lz_engine;
   function automatic logic command_ready(input command_t command);
     int e = command.extent;
     if (command.kind != CMD_BOUNDARY) return 1'b1;
-    return pushed >= first_stage[e] + stage_count[e];
+    return boundary_at.size() > e;
   endfunction
 
   always @(posedge clk) begin
@@ -150,7 +165,7 @@ module tb_lz_engine;
           sending_abort <= 1'b0;
           cmd_type      <= commands[next_command].kind;
           cmd_slot      <= slot[chosen][0];
-          cmd_pointer   <= 10'(first_stage[chosen] + stage_count[chosen]);
+          cmd_pointer   <= commands[next_command].kind == CMD_BOUNDARY ? 10'(boundary_at[chosen]) : 10'd0;
           cmd_desc.tag              <= 16'(tag[chosen]);
           cmd_desc.epoch            <= 8'h5a;
           cmd_desc.start_lba        <= 64'h1234_0000 + 64'(chosen);
@@ -226,17 +241,10 @@ module tb_lz_engine;
 
   always @(posedge clk) out_ready <= $urandom_range(99) >= stall_percent;
 
-  // window injection, pulsed in the cycle before the chosen word of the extent is encoded
-  int   records = 0;
-  logic inject_now;
-  always @(posedge clk)
-    if (dut.start) records <= 0;
-    else if (dut.copier.record_valid && !dut.copier.record_end) records <= records + 1;
-  assign inject_now = in_extent && inject_kind[current] != 0
-                      && (inject_word[current] == 0 ? dut.start
-                          : dut.copier.record_valid && !dut.copier.record_end && records == inject_word[current] - 1);
-  assign inject_single = inject_now && inject_kind[current] == 1;
-  assign inject_double = inject_now && inject_kind[current] == 2;
+  // window injection, aimed at the chosen word as the extent starts
+  assign inject_valid   = current < extents && inject_kind[current] != 0 && dut.start;
+  assign inject_double  = current < extents && inject_kind[current] == 2;
+  assign inject_address = 11'(inject_word[current]);
 
   // every window word read was written at an earlier edge in the same extent
   int     written [2048];
@@ -254,7 +262,7 @@ module tb_lz_engine;
       write_count = 0;
     end else begin
       if (dut.copier.issue) begin
-        if (dut.copier.chunk.kind == 2'd2) begin
+        if (dut.copier.issued.kind == 2'd2) begin
           source = position - (longint'(dut.copier.distance_less) + 1);
           word   = source >>> 3;
           window_reads++;
@@ -318,14 +326,15 @@ module tb_lz_engine;
     end
 
     while (current < extents && cycle < limit) @(posedge clk);
-    while (popped < stage_words.size() && cycle < limit) @(posedge clk);
+    while ((source_extent < extents || popped < pushed) && cycle < limit) @(posedge clk);
     repeat (20) @(posedge clk);
     if (current < extents) begin
       $display("ERROR: time-out with %0d of %0d extents ended", current, extents);
       errors++;
     end
-    if (stage_pop || popped != stage_words.size()) begin
-      $display("ERROR: %0d of %0d staged words popped", popped, stage_words.size());
+    if (stage_pop || popped != pushed || source_extent < extents) begin
+      $display("ERROR: %0d of %0d staged words popped, %0d of %0d extents staged", popped, pushed, source_extent,
+               extents);
       errors++;
     end
     for (int e = 0; e < current; e++)

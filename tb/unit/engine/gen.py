@@ -9,8 +9,8 @@ from model.cases import (
     STRADDLING, decode_stream, distance_tokens, filler, mixed_tokens, six_byte_tokens, tokens_for,
 )
 from model.constants import (
-    DET_EPOCH, DET_NONE, DET_STAGING_ECC, DET_WINDOW_ECC, END_ABORT, END_DECODE, END_ECC, END_OK,
-    MAX_DATA_WORDS, MIN_MATCH, SECTOR_BYTES, SECTOR_WORDS, WINDOW_BYTES,
+    DET_EPOCH, DET_NONE, DET_SHORT, DET_STAGING_ECC, DET_TRUNCATED, DET_WINDOW_ECC, END_ABORT,
+    END_DECODE, END_ECC, END_OK, MAX_DATA_WORDS, MIN_MATCH, SECTOR_BYTES, SECTOR_WORDS, WINDOW_BYTES,
 )
 from model.data import Random, extent_data, phrase_data, seed_of
 from model.lz import (
@@ -21,8 +21,8 @@ from model.rate import stream_rate
 NO_LIMIT = 65535
 RATE_MINIMUM = 1.85
 STORED_MINIMUM = 1.09
-WINDOW_DOUBLE = (1 << 3) | (1 << 45)
-WINDOW_SINGLE = 1 << 45
+WINDOW_DOUBLE = 0b11
+WINDOW_SINGLE = 0b01
 
 
 class Extent:
@@ -70,14 +70,14 @@ class Group:
 
     def stage(self, extent, flips=None, closable=0, words=None):
         # frames after an early end are dropped whole, as the dispatcher closes a
-        # tag between frames, and closable is the END count that closes this extent
+        # tag between frames, and closable is the END count that closes this
+        # extent, or zero for an extent that ends normally
         flips = flips or {}
         chosen = range(len(extent.words)) if words is None else words
         chosen = list(chosen)
         for start in range(0, len(chosen), MAX_DATA_WORDS):
             frame = chosen[start:start + MAX_DATA_WORDS]
-            if closable:
-                self.actions.append(f"skip {closable} {len(frame)}")
+            self.actions.append(f"frame {closable} {len(frame)}")
             for index in frame:
                 word = extent.words[index]
                 if index in flips:
@@ -441,10 +441,13 @@ def group_short_stream(random):
     delivered = len(first.words) // 2
     group.open(first)
     group.open(second)
+    # a stream that stops before its compressed length ends with detail 6,
+    # even where it stops at a token boundary
     decoded = decompress(first.stream[:8 * delivered], first.size)
     assert not decoded.ok
+    detail = DET_TRUNCATED if decoded.detail == DET_SHORT else decoded.detail
     minimum, maximum = error_bounds(len(decoded.output))
-    group.expect(first, END_DECODE, decoded.detail, decoded.output, minimum, maximum)
+    group.expect(first, END_DECODE, detail, decoded.output, minimum, maximum)
     group.stage(first, words=range(delivered))
     group.boundary(first)
     group.stage(second)
@@ -480,6 +483,23 @@ def group_abort_single(random):
     group.boundary(running)
     abort_expect(group, running)
     return finish_single(group, good(random, 1))
+
+
+def group_abort_sweep(random):
+    # ABORT at a different phase of the output stream each time, with the
+    # output always taken, so that some abort meets a word pushed in its own
+    # cycle while the head of the output queue is empty
+    group = Group("abort_sweep", ready=1000, gaps=0)
+    for index in range(24):
+        extent = good(random, 4)
+        group.open(extent)
+        group.stage(extent)
+        group.command(f"delay {(7 * index) % 41}")
+        group.command("abort")
+        group.boundary(extent)
+        abort_expect(group, extent)
+        group.command(f"waitends {index + 1}")
+    return group
 
 
 def group_mixed(random):
@@ -572,20 +592,23 @@ def group_stage_double(random):
 
 
 def group_window(random, double):
+    # the request is aimed at one of the four window words that the match
+    # starting sector 1 reads
     name = "window_double" if double else "window_single"
     group = Group(name, ready=800, gaps=100)
+    target = 2 if double else 0
     if double:
         group.ecc[6:8] = [1, NO_LIMIT]
     else:
         group.ecc[4:6] = [1, NO_LIMIT]
     first = Extent(random, 4, window_tokens(random, 4))
     second = good(random, 1)
-    group.command(f"inject {2 if double else 1}")
+    group.command(f"inject {2 if double else 1} {target}")
     group.command("delay 4")
     group.open(first)
     group.open(second)
     if double:
-        decoded = decompress(first.stream, first.size, {0: WINDOW_DOUBLE})
+        decoded = decompress(first.stream, first.size, {target: WINDOW_DOUBLE})
         assert decoded.poisoned and decoded.ok
         marks = taint(first.stream, first.size, decoded.poisoned)
         hit = sorted({offset // 8 for offset in decoded.poisoned})
@@ -595,7 +618,7 @@ def group_window(random, double):
         group.expect(first, END_ECC, DET_WINDOW_ECC, decoded.output, hit[-1] + 1, words, care,
                      poison)
     else:
-        decoded = decompress(first.stream, first.size, {0: WINDOW_SINGLE})
+        decoded = decompress(first.stream, first.size, {target: WINDOW_SINGLE})
         assert decoded.ok and not decoded.poisoned
         group.expect_model(first)
     group.stage(first, closable=1 if double else 0)
@@ -603,6 +626,77 @@ def group_window(random, double):
     group.stage(second)
     group.boundary(second)
     group.expect_model(second)
+    return group
+
+
+def group_window_aimed(random, name, requests, reset=False):
+    # Each extent reads window words 0 to 3 exactly once, so the corrected
+    # count is exact. The second extent writes the same words again and shows
+    # that the request disarmed after its one write.
+    group = Group(name, ready=900, gaps=100)
+    corrected = 0 if reset else 1
+    group.ecc[4:8] = [corrected, corrected, 0, 0]
+    for kind, address in requests:
+        group.command(f"inject {kind} {address}")
+    group.command("delay 4")
+    if reset:
+        group.command("reset 3")
+        group.command("delay 4")
+    first = Extent(random, 2, window_tokens(random, 2))
+    second = Extent(random, 2, window_tokens(random, 2))
+    pair(group, first, second)
+    return group
+
+
+def group_boundary_after_frames(random):
+    # The first extent fails at its first match, its later frames never arrive
+    # and the queued extent is staged before the BOUNDARY. The declared length
+    # reaches far into the queued extent's words, so only the BOUNDARY pointer
+    # may end the discard.
+    group = Group("boundary_after_queued_words", ready=900, gaps=100)
+    stream = raw_token(random.bytes(100), 2, distance_field=150) + compress(
+        extent_data(random, 4, 1.2))
+    first = Extent(random, 4, stream)
+    second = good(random, 1)
+    assert len(first.words) > 128 + len(second.words)
+    group.open(first)
+    group.open(second)
+    group.expect_model(first)
+    group.stage(first, words=range(128))
+    group.command("mark")
+    group.stage(second)
+    group.command("waitends 1")
+    group.command("delay 40")
+    group.boundary(first, marked=True)
+    group.boundary(second)
+    group.expect_model(second)
+    return group
+
+
+def group_passed_boundary(random):
+    # The queued extent's BOUNDARY names the pointer before the running
+    # extent's words, which the engine has passed when the queued extent
+    # starts. It counts as reached, so the queued extent finds its stream
+    # ended before its compressed length and the third extent still starts on
+    # its own first word.
+    group = Group("passed_boundary", ready=1000, gaps=0)
+    first = good(random, 1)
+    second = good(random, 1)
+    third = good(random, 1)
+    assert len(first.words) < 512
+    group.open(first)
+    group.open(second)
+    group.command("mark")
+    group.boundary(second, marked=True)
+    group.expect_model(first)
+    group.expect(second, END_DECODE, DET_TRUNCATED, b"", 0, 0)
+    group.stage(first)
+    group.boundary(first)
+    group.command("waitends 2")
+    group.open(third)
+    group.expect_model(third)
+    group.stage(third)
+    group.boundary(third)
     return group
 
 
@@ -659,9 +753,14 @@ def build():
     groups += [group_late_boundary(random, False), group_late_boundary(random, True),
                group_short_stream(random)]
     groups += [group_foreign_window(random), group_queued_pair(random), group_early_end(random),
-               group_abort(random), group_abort_single(random), group_abort_staged(random), group_abort_after_end(random),
+               group_abort(random), group_abort_single(random), group_abort_staged(random),
+               group_abort_after_end(random), group_abort_sweep(random),
                group_stage_single(random), group_stage_double(random),
-               group_window(random, False), group_window(random, True), group_reset(random),
+               group_window(random, False), group_window(random, True),
+               group_window_aimed(random, "window_disarm", [(1, 3)]),
+               group_window_aimed(random, "window_replaced", [(2, 1), (1, 3)]),
+               group_window_aimed(random, "window_reset_disarm", [(2, 1)], reset=True),
+               group_boundary_after_frames(random), group_passed_boundary(random), group_reset(random),
                group_many(random), group_mixed(random)]
     rates = []
     for name, make, stored, minimum in (

@@ -14,7 +14,7 @@ module tb_unit_engine;
   localparam int A_OPEN = 2;
   localparam int A_BOUNDARY = 3;
   localparam int A_ABORT = 4;
-  localparam int A_SKIP = 5;
+  localparam int A_FRAME = 5;
   localparam int A_WAIT_WORDS = 6;
   localparam int A_WAIT_ENDS = 7;
   localparam int A_DELAY = 8;
@@ -54,8 +54,9 @@ module tb_unit_engine;
   extent_desc_t out_desc;
   logic [7:0]   out_status;
   logic [7:0]   out_detail;
-  logic         inject_single = 1'b0;
+  logic         inject_valid = 1'b0;
   logic         inject_double = 1'b0;
+  logic [10:0]  inject_address = '0;
   logic         stage_corrected;
   logic         stage_uncorrectable;
   logic         window_corrected;
@@ -197,19 +198,22 @@ module tb_unit_engine;
         add_action(A_MARK, '0, '0, '0, 0, 0);
       end else if (keyword == "abort") begin
         add_action(A_ABORT, '0, '0, '0, 0, 0);
-      end else if (keyword == "skip") begin
+      end else if (keyword == "frame") begin
         code = $fscanf(fd, "%d %d", a, b);
-        if (code != 2) $fatal(1, "malformed skip line");
-        add_action(A_SKIP, '0, '0, '0, a, b);
+        if (code != 2) $fatal(1, "malformed frame line");
+        add_action(A_FRAME, '0, '0, '0, a, b);
+      end else if (keyword == "inject") begin
+        code = $fscanf(fd, "%d %d", a, b);
+        if (code != 2) $fatal(1, "malformed inject line");
+        add_action(A_INJECT, '0, '0, '0, a, b);
       end else if (keyword == "waitwords" || keyword == "waitends" || keyword == "delay"
-                   || keyword == "reset" || keyword == "inject") begin
+                   || keyword == "reset") begin
         code = $fscanf(fd, "%d", a);
         if (code != 1) $fatal(1, "malformed %0s line", keyword);
         if (keyword == "waitwords") add_action(A_WAIT_WORDS, '0, '0, '0, a, 0);
         else if (keyword == "waitends") add_action(A_WAIT_ENDS, '0, '0, '0, a, 0);
         else if (keyword == "delay") add_action(A_DELAY, '0, '0, '0, a, 0);
-        else if (keyword == "reset") add_action(A_RESET, '0, '0, '0, a, 0);
-        else add_action(A_INJECT, '0, '0, '0, a, 0);
+        else add_action(A_RESET, '0, '0, '0, a, 0);
       end else if (keyword == "extent") begin
         read_desc(fd, desc);
         code = $fscanf(fd, "%d %d %d %d %d", a, b, c, d, e);
@@ -456,9 +460,11 @@ module tb_unit_engine;
   task automatic step();
     bit blocked;
     bit pushed;
+    bit injected;
     int budget;
     blocked = 1'b0;
     pushed = 1'b0;
+    injected = 1'b0;
     budget = 64;
     while (!blocked && action < action_end && budget > 0) begin
       budget--;
@@ -490,9 +496,15 @@ module tb_unit_engine;
             action++;
           end
         end
-        A_SKIP: begin
-          if (ends_seen >= action_count[action]) action += 1 + action_value[action];
-          else action++;
+        // A frame starts only when the fifo has room for all of it, as the credits guarantee, and
+        // a frame of an extent that has ended by then is dropped whole.
+        A_FRAME: begin
+          if (action_count[action] > 0 && ends_seen >= action_count[action])
+            action += 1 + action_value[action];
+          else if (STAGE_DEPTH - (written - read) < action_value[action])
+            blocked = 1'b1;
+          else
+            action++;
         end
         A_WAIT_WORDS: begin
           if (words_seen >= action_count[action]) action++;
@@ -532,10 +544,17 @@ module tb_unit_engine;
           marked = written;
           action++;
         end
+        // one request a cycle, as the lane delivers them
         A_INJECT: begin
-          if (action_count[action] == 2) inject_double <= 1'b1;
-          else inject_single <= 1'b1;
-          action++;
+          if (injected) begin
+            blocked = 1'b1;
+          end else begin
+            injected = 1'b1;
+            inject_valid <= 1'b1;
+            inject_double <= action_count[action] == 2;
+            inject_address <= 11'(action_value[action]);
+            action++;
+          end
         end
         default: $fatal(1, "bad action kind");
       endcase
@@ -636,8 +655,7 @@ module tb_unit_engine;
 
   always @(posedge clk) begin
     cycle++;
-    inject_single <= 1'b0;
-    inject_double <= 1'b0;
+    inject_valid <= 1'b0;
     case (phase)
       P_START: begin
         if (group >= group_name.size()) begin
