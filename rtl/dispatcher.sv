@@ -1,7 +1,7 @@
 module dispatcher
   import pi_pkg::*;
 #(
-  parameter int WRITE_SETTLE  = 6,
+  parameter int WRITE_SETTLE  = 10,
   parameter int NOTICE_SETTLE = 16,
   parameter int QUIET_CYCLES  = 8
 ) (
@@ -48,7 +48,7 @@ module dispatcher
   output logic         announce_valid,
   input  logic         announce_ready,
   output logic [7:0]   announce_epoch,
-  output logic         announce_restart,
+  output logic         restart_active,
   output logic         credit_valid,
   input  logic         credit_ready,
   output logic [2:0]   credit_count,
@@ -77,6 +77,8 @@ module dispatcher
 
   typedef logic [ENTRIES-1:0] entry_set_t;
 
+  localparam entry_set_t ODD_ENTRIES = 12'b1010_1010_1010;
+
   function automatic logic [3:0] encode(input entry_set_t set);
     logic [3:0] index;
     index = '0;
@@ -104,6 +106,7 @@ module dispatcher
   logic        present_was;
   logic        link_loss_q;
   logic        notice_q;
+  logic [2:0]  notice_lane_q;
   logic [15:0] notice_tag_q;
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -120,6 +123,7 @@ module dispatcher
       present_was <= 1'b0;
       link_loss_q <= 1'b0;
       notice_q <= 1'b0;
+      notice_lane_q <= '0;
       notice_tag_q <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
@@ -134,11 +138,26 @@ module dispatcher
       present_was <= present_q;
       link_loss_q <= ev_crc_error || ev_length_error || ev_overflow || ev_framing_lost;
       notice_q <= end_notice_valid;
+      notice_lane_q <= end_notice_lane;
       notice_tag_q <= end_notice_tag;
     end
 
   logic lock_lost;
+  logic relocked;
   assign lock_lost = (locked_was && !locked_q) || (present_was && !present_q);
+  assign relocked = locked_q && !locked_was;
+
+  // frame fifo words, taken through a slice so that ff_pop is a flop
+  logic        frame_valid;
+  logic        frame_ready;
+  logic [63:0] frame_word;
+  logic        frame_parity;
+
+  register_slice #(.WIDTH(65)) u_frame_slice (
+    .clk(core_clk), .rst(core_rst), .flush(1'b0),
+    .in_valid(ff_valid), .in_ready(ff_pop), .in_data({ff_parity_error, ff_data}),
+    .out_valid(frame_valid), .out_ready(frame_ready), .out_data({frame_parity, frame_word})
+  );
 
   // extent table, entry 2 * lane + slot
   logic        valid         [ENTRIES];
@@ -194,7 +213,7 @@ module dispatcher
   logic [7:0] active_epoch;
   logic [7:0] expected_seq;
   logic       awaiting_announce;
-  logic       restart_pending;
+  logic       restart_wait;
 
   logic [5:0] trigger_parts;
   logic trigger_q;
@@ -203,22 +222,32 @@ module dispatcher
   logic refresh;
   logic hold;
   logic seq_step;
+  logic restart_ack;
+  logic announce_offer;
+  logic announce_accept;
   logic announce_taken;
 
-  assign announce_taken = announce_valid && announce_ready;
+  assign announce_taken = announce_offer && announce_accept;
 
-  // another event before the announce keeps the epoch, so it never runs more than one ahead of the ASIC
+  // another event before the announce keeps the epoch, so it never runs more than one ahead of the ASIC.
+  // After a hard reset the epoch stays put until the ASIC acknowledges the restart.
   always_ff @(posedge core_clk or posedge epoch_rst)
     if (epoch_rst) begin
       active_epoch <= '0;
       expected_seq <= '0;
       awaiting_announce <= 1'b0;
-      restart_pending <= 1'b1;
+      restart_wait <= 1'b1;
+      restart_active <= 1'b1;
+      epoch <= '0;
+      current_epoch <= '0;
     end else begin
+      if (restart_ack) restart_wait <= 1'b0;
+      restart_active <= restart_wait;
+      epoch <= active_epoch;
+      current_epoch <= active_epoch;
       if (announce_taken) begin
         awaiting_announce <= 1'b0;
-        restart_pending <= 1'b0;
-      end else if (apply_epoch && !awaiting_announce) begin
+      end else if (apply_epoch && !awaiting_announce && !restart_wait) begin
         active_epoch <= active_epoch + 8'd1;
         expected_seq <= '0;
         awaiting_announce <= 1'b1;
@@ -227,13 +256,9 @@ module dispatcher
       end
     end
 
-  assign epoch = active_epoch;
-  assign current_epoch = active_epoch;
-  assign credit_epoch = active_epoch;
-
   // epoch triggers. The parser holds from the second word after a frame that triggers until the new
-  // epoch is in place, and the cycle before the change withdraws any open not yet taken. The one word
-  // decided in between belongs to the old epoch, and whatever it opens is closed with it.
+  // epoch is in place. The one word decided in between belongs to the old epoch, and whatever it opens
+  // is closed with it.
   logic [5:0] trigger_parser;
   logic reset_pending;
 
@@ -255,7 +280,7 @@ module dispatcher
       apply_epoch <= epoch_pending;
       refresh <= apply_epoch;
       hold <= trigger_q || link_loss_q || lock_lost || reset_pending || epoch_pending || apply_epoch;
-      ev_new_epoch <= apply_epoch && !awaiting_announce && !announce_taken;
+      ev_new_epoch <= apply_epoch && !awaiting_announce && !announce_taken && !restart_wait;
     end
 
   // lane selection for the next open, in three register stages. An allocation still in c counts as taken.
@@ -348,7 +373,9 @@ module dispatcher
 
   // lost mode: after a corrupt header or a lock loss the frame boundaries are unknown, so words
   // are dropped until the frame FIFO has stayed empty long enough for its commit pointer to settle.
-  // The word that arrives in the last quiet cycle is already taken as a header.
+  // The word that arrives in the last quiet cycle is already taken as a header. Lost mode ends
+  // while the link is still down, so an old frame at the port after the frame FIFO reset is
+  // counted as stale. No frame is in flight at a relock, so the word count starts afresh there.
   logic       lost_mode;
   logic       enter_lost;
   logic       dropping;
@@ -361,7 +388,7 @@ module dispatcher
       lost_mode <= 1'b0;
       quiet_count <= '0;
     end else begin
-      if (!lost_mode || ff_valid || !locked_q || !present_q) quiet_count <= '0;
+      if (!lost_mode || frame_valid) quiet_count <= '0;
       else if (quiet_count != 4'(QUIET_CYCLES)) quiet_count <= quiet_count + 4'd1;
       if (enter_lost) lost_mode <= 1'b1;
       else if (quiet_count == 4'(QUIET_CYCLES)) lost_mode <= 1'b0;
@@ -386,12 +413,13 @@ module dispatcher
   logic [5:0]  b_class;
   logic        b_epoch_ok;
   logic        b_seq_ok;
+  logic        b_resync_ok;
   logic        b_descriptor_ok;
 
   logic [11:0] frame_sectors;
 
 
-  assign ff_pop = ff_valid && !hold;
+  assign frame_ready = !hold;
 
   entry_set_t a_hit;
   always_comb
@@ -437,16 +465,16 @@ module dispatcher
       remaining <= '0;
     end else begin
       if (enter_lost) a_valid <= 1'b0;
-      else if (!hold) a_valid <= ff_valid && !dropping;
+      else if (!hold) a_valid <= frame_valid && !dropping;
       if (!hold) begin
-        if (ff_valid) begin
-          a_word <= ff_data;
-          a_parity <= ff_parity_error;
-          a_class <= header_class(ff_data[63:60], ff_data[43:32], ff_parity_error || remaining != 12'd0);
+        if (frame_valid) begin
+          a_word <= frame_word;
+          a_parity <= frame_parity;
+          a_class <= header_class(frame_word[63:60], frame_word[43:32], frame_parity || remaining != 12'd0);
           if (remaining == 12'd0) begin
             a_header <= 1'b1;
-            a_last <= ff_data[43:32] == 12'd0;
-            remaining <= ff_data[43:32];
+            a_last <= frame_word[43:32] == 12'd0;
+            remaining <= frame_word[43:32];
           end else begin
             a_header <= 1'b0;
             a_last <= remaining == 12'd1;
@@ -454,7 +482,7 @@ module dispatcher
           end
         end
       end
-      if (dropping || enter_lost) remaining <= '0;
+      if (dropping || enter_lost || relocked) remaining <= '0;
     end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -497,13 +525,16 @@ module dispatcher
       b_class <= '0;
       b_epoch_ok <= 1'b0;
       b_seq_ok <= 1'b0;
+      b_resync_ok <= 1'b0;
     end else if (!hold) begin
       b_class <= a_class;
-      b_epoch_ok <= a_word[51:44] == active_epoch;
+      b_epoch_ok <= a_word[51:44] == active_epoch && !restart_wait;
       b_seq_ok <= a_word[59:52] == expected_seq;
+      b_resync_ok <= a_word[0] || !restart_wait;
     end else if (refresh) begin
-      b_epoch_ok <= b_word[51:44] == active_epoch;
+      b_epoch_ok <= b_word[51:44] == active_epoch && !restart_wait;
       b_seq_ok <= b_word[59:52] == expected_seq;
+      b_resync_ok <= b_word[0] || !restart_wait;
     end
 
   // decisions
@@ -521,7 +552,7 @@ module dispatcher
   logic        index_one;
   logic        index_pi;
   logic [3:0]  pi_index;
-  logic [3:0]  frame_entry;
+  logic        frame_slot;
   entry_set_t  frame_entry_set;
   logic [15:0] frame_tag;
   logic [63:0] frame_lba;
@@ -550,8 +581,9 @@ module dispatcher
 
   always_comb begin
     data_candidate = b_live && b_class[CLASS_DATA] && b_epoch_ok && b_seq_ok;
-    header_stale = b_live && b_class[CLASS_PLAIN] && !b_epoch_ok;
-    header_resync = b_live && b_class[CLASS_RESYNC];
+    header_stale = b_live && ((b_class[CLASS_PLAIN] && !b_epoch_ok) || (b_class[CLASS_RESYNC] && !b_resync_ok));
+    header_resync = b_live && b_class[CLASS_RESYNC] && b_resync_ok;
+    restart_ack = header_resync;
     header_sequence = b_live && b_class[CLASS_PLAIN] && b_epoch_ok && !b_seq_ok;
     header_open = b_live && b_class[CLASS_OPEN] && b_epoch_ok && b_seq_ok && !(|present_set) && candidate_found;
     header_data = data_candidate && |hit_credit_set;
@@ -575,13 +607,18 @@ module dispatcher
   // frames are written to staging whole, so a lane stays busy until its pointer has followed the last word
   logic       frame_on      [LANES];
   logic [3:0] write_settle  [LANES];
+  logic       settling      [LANES];
   logic       lane_busy     [LANES];
-  logic [2:0] frame_lane;
+  logic [LANES-1:0] frame_lanes;
+  logic       frame_lane_reset;
 
-  assign frame_lane = frame_entry[3:1];
+  always_comb begin
+    frame_lane_reset = 1'b0;
+    for (int l = 0; l < LANES; l++) frame_lane_reset = frame_lane_reset || (frame_lanes[l] && lane_reset_q[l]);
+  end
 
   always_comb
-    for (int l = 0; l < LANES; l++) lane_busy[l] = frame_on[l] || write_settle[l] != 4'd0;
+    for (int l = 0; l < LANES; l++) lane_busy[l] = frame_on[l] || settling[l];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -591,18 +628,23 @@ module dispatcher
       index_one <= 1'b0;
       index_pi <= 1'b0;
       pi_index <= '0;
-      frame_entry <= '0;
+      frame_slot <= 1'b0;
       frame_entry_set <= '0;
+      frame_lanes <= '0;
       frame_tag <= '0;
       frame_lba <= '0;
       frame_sectors <= '0;
       for (int l = 0; l < LANES; l++) begin
         frame_on[l] <= 1'b0;
         write_settle[l] <= '0;
+        settling[l] <= 1'b0;
       end
     end else begin
       for (int l = 0; l < LANES; l++)
-        if (write_settle[l] != 4'd0) write_settle[l] <= write_settle[l] - 4'd1;
+        if (settling[l]) begin
+          write_settle[l] <= write_settle[l] - 4'd1;
+          settling[l] <= write_settle[l] != 4'd1;
+        end
       if (header_cycle) begin
         index_zero <= 1'b1;
         index_one <= 1'b0;
@@ -612,9 +654,11 @@ module dispatcher
         frame_sectors <= b_word[43:32] - 12'd2;
         frame_open <= header_open;
         frame_data <= header_data;
-        if (data_candidate) frame_entry <= encode(hit_credit_set);
-        for (int l = 0; l < LANES; l++)
+        if (data_candidate) frame_slot <= |(hit_credit_set & ODD_ENTRIES);
+        for (int l = 0; l < LANES; l++) begin
+          if (data_candidate) frame_lanes[l] <= hit_credit_set[2 * l] || hit_credit_set[2 * l + 1];
           if (data_candidate && (hit_credit_set[2 * l] || hit_credit_set[2 * l + 1])) frame_on[l] <= 1'b1;
+        end
       end else if (payload_cycle) begin
         index_zero <= 1'b0;
         index_one <= index_zero;
@@ -622,32 +666,42 @@ module dispatcher
         if (index_pi) pi_index <= pi_index + 4'd1;
         if (index_zero) frame_lba <= b_word;
         if (allocate) begin
-          frame_entry <= candidate_entry;
+          frame_slot <= candidate_entry[0];
           frame_entry_set <= candidate_set;
+          for (int l = 0; l < LANES; l++) frame_lanes[l] <= candidate_set[2 * l] || candidate_set[2 * l + 1];
         end
         if (b_parity || open_rejected) begin
           frame_open <= 1'b0;
           frame_data <= 1'b0;
         end
-        if ((b_last || b_parity) && frame_data) begin
-          frame_on[frame_lane] <= 1'b0;
-          write_settle[frame_lane] <= 4'(WRITE_SETTLE);
-        end
+        for (int l = 0; l < LANES; l++)
+          if ((b_last || b_parity) && frame_data && frame_lanes[l]) begin
+            frame_on[l] <= 1'b0;
+            write_settle[l] <= 4'(WRITE_SETTLE);
+            settling[l] <= 1'b1;
+          end
       end
       // an open still being read belongs to the old epoch, and a lock loss ends every frame
       if (apply_epoch) frame_open <= 1'b0;
 
       // a lane reset drops the rest of a frame to that lane, or its tail would start the fresh staging fifo
-      if (frame_data && lane_reset_q[frame_lane]) begin
-        frame_data <= 1'b0;
-        frame_on[frame_lane] <= 1'b0;
-        write_settle[frame_lane] <= 4'(WRITE_SETTLE);
-      end
+      if (frame_data && frame_lane_reset) frame_data <= 1'b0;
+      for (int l = 0; l < LANES; l++)
+        if (frame_data && frame_lanes[l] && lane_reset_q[l]) begin
+          frame_on[l] <= 1'b0;
+          write_settle[l] <= 4'(WRITE_SETTLE);
+          settling[l] <= 1'b1;
+        end
       if (enter_lost) begin
         frame_open <= 1'b0;
         frame_data <= 1'b0;
-        if (frame_on[frame_lane]) write_settle[frame_lane] <= 4'(WRITE_SETTLE);
-        for (int l = 0; l < LANES; l++) frame_on[l] <= 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+          if (frame_lanes[l] && frame_on[l]) begin
+            write_settle[l] <= 4'(WRITE_SETTLE);
+            settling[l] <= 1'b1;
+          end
+          frame_on[l] <= 1'b0;
+        end
       end
     end
 
@@ -676,11 +730,11 @@ module dispatcher
       end
     end
 
-  // staging and stash writes
-  logic        stage_we [LANES];
-  logic        stash_we [LANES];
-  logic [63:0] write_data;
-  logic [4:0]  stash_address;
+  // staging and stash writes, with a data register for each lane so that no flop drives two lanes
+  logic        stage_we      [LANES];
+  logic        stash_we      [LANES];
+  logic [63:0] write_data    [LANES];
+  logic [4:0]  stash_address [LANES];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -688,24 +742,27 @@ module dispatcher
         stage_we[l] <= 1'b0;
         stash_we[l] <= 1'b0;
       end
-      write_data <= '0;
-      stash_address <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        stage_we[l] <= payload_cycle && !b_parity && frame_data && frame_lane == 3'(l);
-        stash_we[l] <= open_word && index_pi && frame_lane == 3'(l);
+        stage_we[l] <= payload_cycle && !b_parity && frame_data && frame_lanes[l] && !lane_reset_q[l];
+        stash_we[l] <= open_word && index_pi && frame_lanes[l] && !lane_reset_q[l];
       end
-      write_data <= b_word;
-      stash_address <= {frame_entry[0], pi_index};
     end
+
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < LANES; l++)
+      if (payload_cycle && frame_lanes[l]) begin
+        write_data[l] <= b_word;
+        stash_address[l] <= {frame_slot, pi_index};
+      end
 
   always_comb
     for (int l = 0; l < LANES; l++) begin
       stage_wr_en[l] = stage_we[l];
-      stage_wr_data[l] = write_data;
+      stage_wr_data[l] = write_data[l];
       stash_wr_en[l] = stash_we[l];
-      stash_addr[l] = stash_address;
-      stash_data[l] = write_data;
+      stash_addr[l] = stash_address[l];
+      stash_data[l] = write_data[l];
     end
 
   // descriptors wait here until their open command leaves
@@ -752,12 +809,12 @@ module dispatcher
       if (stage_rest != 2'd0) stage_rest <= stage_rest - 2'd1;
       stage_drop <= stage_loaded && (lane_reset_q[stage_entry[3:1]] || (stage_set & open_pending_set) == '0);
       if (stage_loaded) begin
-        if (open_taken || stage_drop || epoch_pending || apply_epoch) begin
+        if (open_taken || stage_drop) begin
           stage_loaded <= 1'b0;
           stage_set <= '0;
           stage_rest <= 2'd3;
         end
-      end else if (pick_found && stage_rest == 2'd0 && !epoch_pending && !apply_epoch) begin
+      end else if (pick_found && stage_rest == 2'd0) begin
         stage_loaded <= 1'b1;
         stage_entry <= pick_entry;
         for (int e = 0; e < ENTRIES; e++) stage_set[e] <= pick_entry == 4'(e);
@@ -780,14 +837,16 @@ module dispatcher
   logic       next_slot     [LANES];
   logic [9:0] next_pointer  [LANES];
   logic       abort_due     [LANES];
+  logic       command_accept [LANES];
+  logic       desc_load      [LANES];
 
   always_comb begin
     open_taken = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      offer_taken[l] = offer_valid[l] && cmd_ready[l];
+      offer_taken[l] = offer_valid[l] && command_accept[l];
       if (offer_taken[l] && offer_open[l]) open_taken = 1'b1;
     end
-    for (int e = 0; e < ENTRIES; e++) open_taken_set[e] = stage_set[e] && offer_open[e / 2] && cmd_ready[e / 2];
+    for (int e = 0; e < ENTRIES; e++) open_taken_set[e] = stage_set[e] && offer_open[e / 2] && command_accept[e / 2];
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -803,6 +862,7 @@ module dispatcher
         offer_slot[l] <= 1'b0;
         offer_pointer[l] <= '0;
         offer_taken_q[l] <= 1'b0;
+        desc_load[l] <= 1'b0;
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
@@ -834,17 +894,12 @@ module dispatcher
         end
 
         offer_taken_q[l] <= offer_taken[l];
+        desc_load[l] <= 1'b0;
         if (lane_reset_q[l] || offer_taken[l]) begin
           offer_valid[l] <= 1'b0;
           offer_open[l] <= 1'b0;
-        end else if (offer_valid[l]) begin
-          // an open not yet taken is withdrawn before an epoch change and its entry forgotten
-          if (epoch_pending && offer_open[l]) begin
-            offer_valid[l] <= 1'b0;
-            offer_open[l] <= 1'b0;
-          end
-        end else if (next_valid[l] && !offer_taken_q[l]
-                     && !((epoch_pending || apply_epoch) && next_type[l] == CMD_OPEN)) begin
+        end else if (!offer_valid[l] && next_valid[l] && !offer_taken_q[l] && !cmd_valid[l]) begin
+          desc_load[l] <= next_type[l] == CMD_OPEN;
           offer_valid[l] <= 1'b1;
           offer_open[l] <= next_type[l] == CMD_OPEN;
           offer_type[l] <= next_type[l];
@@ -854,16 +909,31 @@ module dispatcher
       end
     end
 
-  always_comb
-    for (int l = 0; l < LANES; l++) begin
-      cmd_valid[l] = offer_valid[l];
-      cmd_type[l] = offer_type[l];
-      cmd_slot[l] = offer_slot[l];
-      cmd_pointer[l] = offer_pointer[l];
-      cmd_desc[l] = {open_descriptor, stage_entry[0]};
-    end
+  // the slice carries type, slot and pointer. An offer is loaded only while the slice is empty, so the
+  // slice never holds two commands, and the descriptor loaded beside the offer holds still until the
+  // lane has taken its OPEN. A lane reset empties the slice, so the fresh lane never sees a command of
+  // the old one.
+  localparam int COMMAND_BITS = 2 + 1 + 10;
 
-  // ABORT goes to every lane with an open extent whose OPEN has left
+  extent_desc_t command_desc [LANES];
+
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < LANES; l++)
+      if (desc_load[l]) command_desc[l] <= {open_descriptor, stage_entry[0]};
+
+  for (genvar l = 0; l < LANES; l++) begin : g_command
+    register_slice #(.WIDTH(COMMAND_BITS)) u_command_slice (
+      .clk(core_clk), .rst(core_rst), .flush(lane_reset_q[l]),
+      .in_valid(offer_valid[l]), .in_ready(command_accept[l]),
+      .in_data({offer_type[l], offer_slot[l], offer_pointer[l]}),
+      .out_valid(cmd_valid[l]), .out_ready(cmd_ready[l]),
+      .out_data({cmd_type[l], cmd_slot[l], cmd_pointer[l]})
+    );
+
+    assign cmd_desc[l] = command_desc[l];
+  end
+
+  // ABORT goes to every lane with an open extent, after the OPEN of any of them still waiting
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       for (int l = 0; l < LANES; l++) abort_due[l] <= 1'b0;
@@ -872,7 +942,7 @@ module dispatcher
         logic live;
         live = 1'b0;
         for (int s = 0; s < 2; s++)
-          if (accepting_set[2 * l + s] && !open_due[2 * l + s]) live = 1'b1;
+          if (accepting_set[2 * l + s]) live = 1'b1;
         if (lane_reset_q[l]) abort_due[l] <= 1'b0;
         else if (apply_epoch && live) abort_due[l] <= 1'b1;
         else if (offer_taken[l] && offer_type[l] == CMD_ABORT) abort_due[l] <= 1'b0;
@@ -931,11 +1001,18 @@ module dispatcher
   logic [BATCH-1:0] remove_match;
   logic [BATCH-1:0] remove_shift;
 
-  // the offer is masked in the cycle of an end notice itself, so no CREDIT naming an ended tag is taken
-  // in or after the cycle in which its EXTENT_END is queued
-  logic credit_offer;
-  assign credit_valid = credit_offer && !end_notice_valid;
-  assign credit_taken = credit_valid && credit_ready;
+  // an end notice is seen a cycle after it arrives, so the offer and a grant decided before it are
+  // masked in that cycle too. A CREDIT enters the slice only while its output is empty, so the last
+  // CREDIT that can name an ended tag is on the outputs by the cycle after its end notice.
+  logic       credit_offer;
+  logic       credit_accept;
+  logic       grant_fire;
+  entry_set_t grant_hit;
+
+  assign credit_taken = credit_offer && !notice_q && credit_accept;
+  assign grant_fire = g2_fire && !notice_q;
+  always_comb
+    for (int e = 0; e < ENTRIES; e++) grant_hit[e] = grant_set[e] && !notice_q;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -982,7 +1059,7 @@ module dispatcher
 
       // check against the table and the batch as they are now
       g2_fire <= g1_valid && needs_set[g1_entry] && !lane_reset_q[g1_entry[3:1]]
-                 && !end_notice_valid && !notice_q && !remove_pending && !apply_epoch
+                 && !notice_q && !remove_pending && !apply_epoch
                  && batch_count != 3'(BATCH);
       g2_entry <= g1_entry;
       g2_tag <= g1_tag;
@@ -996,7 +1073,7 @@ module dispatcher
       g2_stale <= credit_taken;
 
       for (int e = 0; e < ENTRIES; e++) grant_set[e] <= g1_valid && g1_entry == 4'(e) && needs_set[e]
-                                                        && !lane_reset_q[e / 2] && !end_notice_valid && !notice_q
+                                                        && !lane_reset_q[e / 2] && !notice_q
                                                         && !remove_pending && !apply_epoch
                                                         && batch_count != 3'(BATCH);
     end
@@ -1034,13 +1111,13 @@ module dispatcher
       logic merge;
       logic append;
       logic [2:0] count;
-      merge = g2_fire && g2_match && !g2_stale && !credit_taken;
-      append = g2_fire && !merge;
+      merge = grant_fire && g2_match && !g2_stale && !credit_taken;
+      append = grant_fire && !merge;
       if (apply_epoch) count = '0;
       else if (remove_pending) count = batch_count - 3'(remove_found);
       else count = (credit_taken ? 3'd0 : batch_count) + 3'(append);
       batch_count <= count;
-      credit_offer <= count != 3'd0 && !end_notice_valid && !notice_q && !remove_pending;
+      credit_offer <= count != 3'd0 && !notice_q && !remove_pending && !credit_valid && !credit_taken;
 
       for (int i = 0; i < BATCH; i++)
         if (remove_pending) begin
@@ -1058,12 +1135,23 @@ module dispatcher
         end
     end
 
-  assign credit_count = batch_count;
+  logic [BATCH * 24 - 1:0] batch_packed;
+  logic [BATCH * 24 - 1:0] credit_packed;
+
   always_comb
     for (int i = 0; i < BATCH; i++) begin
-      credit_tag[i] = batch_tag[i];
-      credit_frames[i] = 8'(batch_frames[i]);
+      batch_packed[24 * i +: 24] = {batch_tag[i], 8'(batch_frames[i])};
+      {credit_tag[i], credit_frames[i]} = credit_packed[24 * i +: 24];
     end
+
+  // grants of an old epoch are dropped at the change, also from the slice
+  register_slice #(.WIDTH(3 + BATCH * 24 + 8)) u_credit_slice (
+    .clk(core_clk), .rst(core_rst), .flush(apply_epoch),
+    .in_valid(credit_offer && !notice_q), .in_ready(credit_accept),
+    .in_data({batch_count, batch_packed, active_epoch}),
+    .out_valid(credit_valid), .out_ready(credit_ready),
+    .out_data({credit_count, credit_packed, credit_epoch})
+  );
 
   // end notices
   entry_set_t notice_hit_q;
@@ -1072,7 +1160,7 @@ module dispatcher
     if (core_rst) notice_hit_q <= '0;
     else
       for (int e = 0; e < ENTRIES; e++)
-        notice_hit_q[e] <= end_notice_valid && valid[e] && end_notice_lane == 3'(e / 2) && tag[e] == end_notice_tag;
+        notice_hit_q[e] <= notice_q && valid[e] && notice_lane_q == 3'(e / 2) && tag[e] == notice_tag_q;
 
   // after a lane reset, an end notice of an END that left the lane FIFO before it may still be on its way
   logic [4:0] settle_count [LANES];
@@ -1086,48 +1174,71 @@ module dispatcher
         else if (settle_count[l] != 5'(NOTICE_SETTLE)) settle_count[l] <= settle_count[l] + 5'd1;
     end
 
-  // abort end requests for the extents of a lane that was reset, the running one first
+  // abort end requests for the extents of a lane that was reset, the running one first. The pick takes
+  // two stages, so after each request the offer rests until the table shows it as sent.
   entry_set_t abort_set;
+  entry_set_t abort_first_set;
+  logic       abort_seen;
   logic       abort_found;
   logic [3:0] abort_pick;
+  logic [2:0] abort_rest;
   logic       abort_offer;
   entry_set_t abort_offer_set;
+  logic       abort_accept;
   logic       abort_taken;
+  logic [2:0] abort_lane;
+  logic [15:0] abort_tag;
+  logic [7:0] abort_epoch;
+  logic       abort_first;
 
-  assign abort_taken = abort_offer && abort_end_ready;
-  assign abort_end_valid = abort_offer;
+  assign abort_taken = abort_offer && abort_accept;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       abort_set <= '0;
+      abort_first_set <= '0;
+      abort_seen <= 1'b0;
       abort_found <= 1'b0;
       abort_pick <= '0;
+      abort_rest <= '0;
       abort_offer <= 1'b0;
       abort_offer_set <= '0;
-      abort_end_lane <= '0;
-      abort_end_tag <= '0;
-      abort_end_epoch <= '0;
-      abort_end_first <= 1'b0;
+      abort_lane <= '0;
+      abort_tag <= '0;
+      abort_epoch <= '0;
+      abort_first <= 1'b0;
     end else begin
       for (int e = 0; e < ENTRIES; e++)
         abort_set[e] <= valid[e] && lost[e] && !ended[e] && !abort_sent[e] && settle_count[e / 2] == 5'(NOTICE_SETTLE)
-                        && (older_slot[e / 2] == e[0] || abort_sent[e ^ 1]) && !(abort_offer_set[e] && abort_end_ready);
-      abort_found <= |abort_set && !abort_taken;
-      abort_pick <= lowest(abort_set);
+                        && (older_slot[e / 2] == e[0] || abort_sent[e ^ 1]);
+      abort_first_set <= abort_set & ~(abort_set - entry_set_t'(1));
+      abort_seen <= |abort_set;
+      abort_found <= abort_seen;
+      abort_pick <= encode(abort_first_set);
+      if (abort_taken) abort_rest <= 3'd4;
+      else if (abort_rest != 3'd0) abort_rest <= abort_rest - 3'd1;
       if (abort_offer) begin
         if (abort_taken) begin
           abort_offer <= 1'b0;
           abort_offer_set <= '0;
         end
-      end else if (abort_found) begin
+      end else if (abort_found && abort_rest == 3'd0) begin
         abort_offer <= 1'b1;
         for (int e = 0; e < ENTRIES; e++) abort_offer_set[e] <= abort_pick == 4'(e);
-        abort_end_lane <= abort_pick[3:1];
-        abort_end_tag <= tag[abort_pick];
-        abort_end_epoch <= entry_epoch[abort_pick];
-        abort_end_first <= older_slot[abort_pick[3:1]] == abort_pick[0];
+        abort_lane <= abort_pick[3:1];
+        abort_tag <= tag[abort_pick];
+        abort_epoch <= entry_epoch[abort_pick];
+        abort_first <= older_slot[abort_pick[3:1]] == abort_pick[0];
       end
     end
+
+  register_slice #(.WIDTH(3 + 16 + 8 + 1)) u_abort_slice (
+    .clk(core_clk), .rst(core_rst), .flush(1'b0),
+    .in_valid(abort_offer), .in_ready(abort_accept),
+    .in_data({abort_lane, abort_tag, abort_epoch, abort_first}),
+    .out_valid(abort_end_valid), .out_ready(abort_end_ready),
+    .out_data({abort_end_lane, abort_end_tag, abort_end_epoch, abort_end_first})
+  );
 
   // announce once the old epoch has drained
   logic any_abort_due;
@@ -1137,12 +1248,15 @@ module dispatcher
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) announce_valid <= 1'b0;
-    else announce_valid <= awaiting_announce && locked_q && valid_set == '0 && !any_abort_due && !hold && !trigger_q
+    if (core_rst) announce_offer <= 1'b0;
+    else announce_offer <= awaiting_announce && locked_q && valid_set == '0 && !any_abort_due && !hold && !trigger_q
                            && !announce_taken;
 
-  assign announce_epoch = active_epoch;
-  assign announce_restart = restart_pending;
+  register_slice #(.WIDTH(8)) u_announce_slice (
+    .clk(core_clk), .rst(core_rst), .flush(1'b0),
+    .in_valid(announce_offer), .in_ready(announce_accept), .in_data(active_epoch),
+    .out_valid(announce_valid), .out_ready(announce_ready), .out_data(announce_epoch)
+  );
 
   // extent table update
   logic        valid_n         [ENTRIES];
@@ -1161,7 +1275,6 @@ module dispatcher
   always_comb
     for (int e = 0; e < ENTRIES; e++) begin
       logic close;
-      logic forget;
       valid_n[e] = valid[e];
       closed_n[e] = closed[e];
       lost_n[e] = lost[e];
@@ -1179,9 +1292,8 @@ module dispatcher
           || lane_reset_q[e / 2] || closed[e])
         credit_n[e] = '0;
       else
-        credit_n[e] = credit[e] + 3'(grant_set[e]) - 3'(c_arrive[e]);
-      close = notice_hit_q[e] || (apply_epoch && !open_due[e]);
-      forget = apply_epoch && open_due[e] && !lost[e] && !closed[e];
+        credit_n[e] = credit[e] + 3'(grant_hit[e]) - 3'(c_arrive[e]);
+      close = notice_hit_q[e] || apply_epoch;
 
       // an open decided just before an epoch change is of the old epoch and is not taken
       if (c_alloc_set[e] && !apply_epoch) begin
@@ -1201,24 +1313,19 @@ module dispatcher
           last_arrived_n[e] = 1'b1;
           boundary_due_n[e] = 1'b1;
         end
-        if (c_complete_set[e]) pi_done_n[e] = 1'b1;
+        // an open cut short by a new epoch is sent as it stands, since ABORT follows it before any data
+        if (c_complete_set[e] || apply_epoch) pi_done_n[e] = 1'b1;
         if (open_taken_set[e]) open_due_n[e] = 1'b0;
         if (offer_taken[e / 2] && offer_type[e / 2] == CMD_BOUNDARY && offer_slot[e / 2] == e[0])
           boundary_sent_n[e] = 1'b1;
         if (boundary_due[e] && !boundary_held[e] && !lane_busy[e / 2]) boundary_held_n[e] = 1'b1;
-        if (abort_offer_set[e] && abort_end_ready) abort_sent_n[e] = 1'b1;
+        if (abort_offer_set[e] && abort_accept) abort_sent_n[e] = 1'b1;
         if (notice_hit_q[e]) ended_n[e] = 1'b1;
 
         // an early end or a new epoch closes the tag, and a boundary follows
         if (close && !closed[e] && !lost[e]) begin
           closed_n[e] = 1'b1;
           boundary_due_n[e] = 1'b1;
-        end
-
-        // at a new epoch an extent whose open never left is forgotten, as the ASIC abandons it too
-        if (forget) begin
-          valid_n[e] = 1'b0;
-          open_due_n[e] = 1'b0;
         end
 
         if (lane_reset_q[e / 2]) begin
@@ -1279,10 +1386,10 @@ module dispatcher
           accepting_set[e] <= accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2];
           creditable_set[e] <= accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2]
                                && !(c_arrive[e] && c_arrive_last)
-                               && (grant_set[e] ? (!c_arrive[e] || credit[e] != 3'd0)
+                               && (grant_hit[e] ? (!c_arrive[e] || credit[e] != 3'd0)
                                                 : (c_arrive[e] ? credit[e] > 3'd1 : credit[e] != 3'd0));
         end
-        open_pending_set[e] <= valid_n[e] && open_due_n[e];
+        open_pending_set[e] <= open_due_n[e];
         boundary_ready_set[e] <= valid_n[e] && boundary_held_n[e] && !boundary_sent_n[e] && !lost_n[e];
         if (c_alloc_set[e] && !apply_epoch) begin
           entry_epoch[e] <= c_alloc_epoch;

@@ -13,7 +13,7 @@ mkdir -p "$out"
 if [ "$unit" = dispatcher ] || [ "$unit" = all ]; then
   rm -f "$out"/dispatcher_seed*.json
   yosys -q -l "$out/dispatcher_synth.log" -p "
-    read_slang rtl/pi_pkg.sv rtl/dispatcher.sv --top dispatcher
+    read_slang rtl/pi_pkg.sv rtl/lib/register_slice.sv rtl/dispatcher.sv --top dispatcher
     synth_ecp5 -nowidelut -top dispatcher -json $out/dispatcher.json
     tee -q -o $out/dispatcher_stat.txt stat
   "
@@ -32,7 +32,7 @@ fi
 
 # lane with its engine and checker, both clocks a third above their own
 if [ "$unit" = lane ] || [ "$unit" = all ]; then
-  sources="rtl/pi_pkg.sv rtl/lib/async_fifo.sv rtl/lib/cdc_sync.sv rtl/lib/cdc_handshake.sv rtl/lib/reset_sync.sv
+  sources="rtl/pi_pkg.sv rtl/lib/async_fifo.sv rtl/lib/cdc_sync.sv rtl/lib/cdc_handshake.sv rtl/lib/reset_sync.sv rtl/lib/register_slice.sv
     rtl/lz_fifo.sv rtl/lz_stage.sv rtl/lz_parse.sv rtl/lz_copy.sv rtl/lz_engine.sv rtl/sector_checker.sv rtl/lane.sv"
   yosys -q -l "$out/lane_synth.log" -p "
     read_slang $(echo $sources) --top lane

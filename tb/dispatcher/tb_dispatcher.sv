@@ -58,7 +58,7 @@ module tb_dispatcher;
   logic         announce_valid;
   logic         announce_ready = 1'b0;
   logic [7:0]   announce_epoch;
-  logic         announce_restart;
+  logic         restart_active;
   logic         credit_valid;
   logic         credit_ready = 1'b0;
   logic [2:0]   credit_count;
@@ -130,7 +130,9 @@ module tb_dispatcher;
   bit  skip_seq = 0;
   bit  hold_data = 0;
   int  announces_seen = 0;
-  int  last_restart = 0;
+  int  acks_due = 0;
+  int  acks_sent = 0;
+  bit  resync_after_open = 0;
   int  last_announce_epoch = -1;
 
   function automatic logic [63:0] header(input int kind, input int seq, input int ep, input int count,
@@ -195,7 +197,15 @@ module tb_dispatcher;
   end
 
   task automatic asic_step();
-    if (a_wait != 0 || !a_running || fifo.size() > 300) return;
+    if (a_wait != 0) return;
+    if (acks_due != 0) begin
+      push_word(header(3, 0, 0, 0, 0, 1), 0);
+      link_time(1);
+      acks_due--;
+      acks_sent++;
+      return;
+    end
+    if (!a_running || fifo.size() > 300) return;
     if (skip_seq) begin
       a_seq = (a_seq + 1) % 256;
       skip_seq = 0;
@@ -221,6 +231,10 @@ module tb_dispatcher;
       x_index[t] = 0;
       a_credits--;
       send_open(t);
+      if (resync_after_open) begin
+        push_word(header(3, 0, 0, 0, 0, 0), 0);
+        resync_after_open = 0;
+      end
     end
   endtask
 
@@ -233,7 +247,7 @@ module tb_dispatcher;
   endtask
 
   // frames from the fpga reach the asic in the order the buffer queued them
-  typedef enum int {DOWN_CREDIT, DOWN_END, DOWN_ANNOUNCE} down_kind_t;
+  typedef enum int {DOWN_CREDIT, DOWN_END, DOWN_ANNOUNCE, DOWN_RESTART} down_kind_t;
   int down_time [$];
   int down_kind [$];
   int down_tag [$];
@@ -255,7 +269,11 @@ module tb_dispatcher;
       kind = down_kind.pop_front();
       tag = down_tag.pop_front();
       value = down_value.pop_front();
-      if (kind == DOWN_ANNOUNCE) begin
+      if (kind == DOWN_RESTART) begin
+        a_running = 0;
+        acks_due++;
+      end else if (kind == DOWN_ANNOUNCE) begin
+        acks_due = 0;
         announces_seen++;
         asic_abandon();
         a_epoch = value;
@@ -325,27 +343,83 @@ module tb_dispatcher;
   int wr_delay1 [LANES];
   int wr_delay2 [LANES];
 
+  // the lane registers its inputs and outputs, so every signal between the dispatcher and a lane stub
+  // is delayed by lane_delay cycles in each direction, and commands pass a slice at the lane end
+  localparam int MAX_DELAY = 4;
+  int lane_delay = 2;
+
+  logic        stub_reset     [LANES];
+  logic        stub_stage_en  [LANES][MAX_DELAY + 1];
+  logic [63:0] stub_stage_data [LANES][MAX_DELAY + 1];
+  logic        stub_stash_en  [LANES][MAX_DELAY + 1];
+  logic [4:0]  stub_stash_addr [LANES][MAX_DELAY + 1];
+  logic [63:0] stub_stash_data [LANES][MAX_DELAY + 1];
+  logic        back_reset     [LANES][MAX_DELAY + 1];
+  logic [9:0]  back_pointer   [LANES][MAX_DELAY + 1];
+  logic [9:0]  back_used      [LANES][MAX_DELAY + 1];
+
   always_comb
     for (int l = 0; l < LANES; l++) begin
-      lane_in_reset[l] = lane_reset_drive[l] || core_rst;
-      stage_full[l] = lane_in_reset[l] || st_seen[l] - st_rd[l] >= 512;
-      stage_wr_ptr[l] = 10'(pointer_of(l, st_seen[l]));
-      stage_used[l] = 10'(st_seen[l] - st_rd[l]);
-      cmd_ready[l] = !lane_in_reset[l] && ready_wait[l] == 0;
+      stub_reset[l] = lane_reset_drive[l] || core_rst;
+      stub_stage_en[l][0] = stage_wr_en[l];
+      stub_stage_data[l][0] = stage_wr_data[l];
+      stub_stash_en[l][0] = stash_wr_en[l];
+      stub_stash_addr[l][0] = stash_addr[l];
+      stub_stash_data[l][0] = stash_data[l];
+      back_reset[l][0] = stub_reset[l];
+      back_pointer[l][0] = 10'(pointer_of(l, st_seen[l]));
+      back_used[l][0] = 10'(st_seen[l] - st_rd[l]);
+      lane_in_reset[l] = back_reset[l][lane_delay];
+      stage_full[l] = 1'b0;
+      stage_wr_ptr[l] = back_pointer[l][lane_delay];
+      stage_used[l] = back_used[l][lane_delay];
     end
+
+  always @(posedge core_clk)
+    for (int l = 0; l < LANES; l++)
+      for (int k = 1; k <= MAX_DELAY; k++) begin
+        stub_stage_en[l][k] <= stub_stage_en[l][k - 1];
+        stub_stage_data[l][k] <= stub_stage_data[l][k - 1];
+        stub_stash_en[l][k] <= stub_stash_en[l][k - 1];
+        stub_stash_addr[l][k] <= stub_stash_addr[l][k - 1];
+        stub_stash_data[l][k] <= stub_stash_data[l][k - 1];
+        back_reset[l][k] <= back_reset[l][k - 1];
+        back_pointer[l][k] <= back_pointer[l][k - 1];
+        back_used[l][k] <= back_used[l][k - 1];
+      end
+
+  logic         stub_cmd_valid   [LANES];
+  logic         stub_cmd_ready   [LANES];
+  logic [1:0]   stub_cmd_type    [LANES];
+  extent_desc_t stub_cmd_desc    [LANES];
+  logic         stub_cmd_slot    [LANES];
+  logic [9:0]   stub_cmd_pointer [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_stub
+    register_slice #(.WIDTH(2 + $bits(extent_desc_t) + 1 + 10)) u_lane_slice (
+      .clk(core_clk), .rst(stub_reset[l]), .flush(1'b0),
+      .in_valid(cmd_valid[l]), .in_ready(cmd_ready[l]),
+      .in_data({cmd_type[l], cmd_desc[l], cmd_slot[l], cmd_pointer[l]}),
+      .out_valid(stub_cmd_valid[l]), .out_ready(stub_cmd_ready[l]),
+      .out_data({stub_cmd_type[l], stub_cmd_desc[l], stub_cmd_slot[l], stub_cmd_pointer[l]})
+    );
+    assign stub_cmd_ready[l] = !stub_reset[l] && ready_wait[l] == 0;
+  end
 
   always @(posedge core_clk) begin
     for (int l = 0; l < LANES; l++) begin
       // staging writes land two cycles before the pointer shows them
-      if (stage_wr_en[l]) begin
-        if (lane_in_reset[l]) begin
-        end else if (stage_full[l]) begin
+      if (stub_stage_en[l][lane_delay]) begin
+        logic [63:0] word;
+        word = stub_stage_data[l][lane_delay];
+        if (stub_reset[l]) begin
+        end else if (st_wr[l] - st_rd[l] >= 512) begin
           fail($sformatf("staging write to full lane %0d", l));
         end else begin
           int tag;
-          tag = int'(stage_wr_data[l][63:48]) % TAGS;
-          if (stage_wr_data[l] != data_word(tag, x_frame[tag], x_index[tag]))
-            fail($sformatf("staging word %h of tag %0d, expected frame %0d word %0d", stage_wr_data[l], tag,
+          tag = int'(word[63:48]) % TAGS;
+          if (word != data_word(tag, x_frame[tag], x_index[tag]))
+            fail($sformatf("staging word %h of tag %0d, expected frame %0d word %0d", word, tag,
                            x_frame[tag], x_index[tag]));
           x_index[tag]++;
           if (x_index[tag] == frame_words(tag, x_frame[tag])) begin
@@ -363,18 +437,18 @@ module tb_dispatcher;
       wr_delay2[l] <= wr_delay1[l];
       wr_delay1[l] <= st_wr[l];
 
-      if (stash_wr_en[l] && !lane_in_reset[l]) begin
-        stash[l][stash_addr[l]] = stash_data[l];
-        stash_written[l][stash_addr[l]] = 1;
+      if (stub_stash_en[l][lane_delay] && !stub_reset[l]) begin
+        stash[l][stub_stash_addr[l][lane_delay]] = stub_stash_data[l][lane_delay];
+        stash_written[l][stub_stash_addr[l][lane_delay]] = 1;
       end
 
       if (ready_wait[l] != 0) ready_wait[l] <= ready_wait[l] - 1;
-      if (cmd_valid[l] && cmd_ready[l]) begin
+      if (stub_cmd_valid[l] && stub_cmd_ready[l]) begin
         ready_wait[l] <= $urandom_range(4, 9);
         take_command(l);
       end
 
-      if (lane_in_reset[l]) begin
+      if (stub_reset[l]) begin
         x_count[l] = 0;
         st_wr[l] = st_wr[l] + 2048;
         st_wr[l] = st_wr[l] - (st_wr[l] % 1024);
@@ -392,11 +466,11 @@ module tb_dispatcher;
   task automatic take_command(input int l);
     int tag;
     extent_desc_t desc;
-    desc = cmd_desc[l];
-    if (verbose) $display("%0d lane %0d command %0d tag %0d slot %0d pointer %0d", cycle, l, cmd_type[l],
-                          desc.tag, cmd_type[l] == CMD_OPEN ? desc.stash_slot : cmd_slot[l],
-                          cmd_pointer[l]);
-    if (cmd_type[l] == CMD_OPEN) begin
+    desc = stub_cmd_desc[l];
+    if (verbose) $display("%0d lane %0d command %0d tag %0d slot %0d pointer %0d", cycle, l, stub_cmd_type[l],
+                          desc.tag, stub_cmd_type[l] == CMD_OPEN ? desc.stash_slot : stub_cmd_slot[l],
+                          stub_cmd_pointer[l]);
+    if (stub_cmd_type[l] == CMD_OPEN) begin
       tag = int'(desc.tag);
       opens[tag]++;
       if (tag >= TAGS) fail($sformatf("OPEN for unknown tag %0d", tag));
@@ -404,9 +478,10 @@ module tb_dispatcher;
           || desc.compressed_bytes != 17'(a_length[tag]) || desc.stored != a_stored[tag]
           || desc.epoch != 8'(a_open_epoch[tag]))
         fail($sformatf("OPEN descriptor of tag %0d wrong", tag));
+      // an open cut short by a new epoch goes out with the fields it has, and ABORT follows it
       for (int i = 0; i < a_sectors[tag]; i++)
-        if (!stash_written[l][{desc.stash_slot, 4'(i)}]
-            || stash[l][{desc.stash_slot, 4'(i)}] != pi_word(tag, i))
+        if (desc.epoch == current_epoch && (!stash_written[l][{desc.stash_slot, 4'(i)}]
+                                            || stash[l][{desc.stash_slot, 4'(i)}] != pi_word(tag, i)))
           fail($sformatf("stash of tag %0d sector %0d not written before its OPEN", tag, i));
       for (int i = 0; i < 16; i++) stash_written[l][{desc.stash_slot, 4'(i)}] = 0;
       for (int k = 0; k < x_count[l]; k++)
@@ -419,18 +494,18 @@ module tb_dispatcher;
       x_consumed[tag] = 0;
       x_count[l]++;
       if (x_count[l] > 3) fail($sformatf("lane %0d holds more than two extents", l));
-    end else if (cmd_type[l] == CMD_BOUNDARY) begin
+    end else if (stub_cmd_type[l] == CMD_BOUNDARY) begin
       int found;
       found = -1;
       for (int k = 0; k < x_count[l]; k++)
-        if (x_state[l][k] != X_DONE && x_slot[l][k] == int'(cmd_slot[l]) && x_boundary[l][k] < 0) found = k;
+        if (x_state[l][k] != X_DONE && x_slot[l][k] == int'(stub_cmd_slot[l]) && x_boundary[l][k] < 0) found = k;
       if (found < 0) begin
-        fail($sformatf("BOUNDARY for empty slot %0d of lane %0d", cmd_slot[l], l));
+        fail($sformatf("BOUNDARY for empty slot %0d of lane %0d", stub_cmd_slot[l], l));
       end else begin
         int position;
         tag = x_tag[l][found];
         boundaries[tag]++;
-        position = st_rd[l] + ((int'(cmd_pointer[l]) - pointer_of(l, st_rd[l]) + 1024) % 1024);
+        position = st_rd[l] + ((int'(stub_cmd_pointer[l]) - pointer_of(l, st_rd[l]) + 1024) % 1024);
         if (position > st_wr[l]) fail($sformatf("BOUNDARY of tag %0d beyond the written words", tag));
         for (int p = st_rd[l]; p < position; p++)
           for (int k = found + 1; k < x_count[l]; k++)
@@ -439,7 +514,7 @@ module tb_dispatcher;
           if (st_tag[l][p % 1024] == tag) fail($sformatf("BOUNDARY of tag %0d leaves its words after it", tag));
         x_boundary[l][found] = position;
       end
-    end else if (cmd_type[l] == CMD_ABORT) begin
+    end else if (stub_cmd_type[l] == CMD_ABORT) begin
       for (int k = 0; k < x_count[l]; k++)
         if (x_state[l][k] == X_RUN) begin
           x_state[l][k] = X_ENDED;
@@ -491,13 +566,29 @@ module tb_dispatcher;
   int announce_rate = 50;
   bit end_seen [TAGS];
 
+  // the buffer holds an EXTENT_END for END_HOLD cycles after its notice and sends a waiting CREDIT
+  // ahead of it, as the merger does. The dispatcher must have put the last CREDIT that names an ended
+  // tag on its outputs by the cycle after the notice.
+  localparam int END_HOLD = 6;
+  int end_cycle [TAGS];
+  int last_notice = 0;
+  bit end_seen_any = 0;
+  int credit_since = 0;
+  bit credit_seen = 0;
+  int hold_time [$];
+  int hold_tag [$];
+  int hold_epoch [$];
+
   always @(posedge core_clk) begin
-    // a CREDIT taken at this edge was offered before the notice below shows, so it goes out first
+    bit end_due;
+    if (credit_valid && !credit_seen) credit_since = cycle;
+    credit_seen = credit_valid && !credit_ready;
     if (credit_valid && credit_ready) begin
       if (credit_count == 0 || credit_count > 4) fail("CREDIT of no entries");
       if (credit_epoch != current_epoch) fail("CREDIT epoch is not the current one");
       for (int i = 0; i < int'(credit_count); i++) begin
-        if (credit_tag[i] < TAGS && end_seen[credit_tag[i]]) fail($sformatf("grant for tag %0d after its end notice", credit_tag[i]));
+        if (credit_tag[i] < TAGS && end_seen[credit_tag[i]] && credit_since > end_cycle[credit_tag[i]] + 2)
+          fail($sformatf("grant for tag %0d offered after its end notice", credit_tag[i]));
         for (int j = 0; j < i; j++)
           if (credit_tag[j] == credit_tag[i]) fail("CREDIT names a tag twice");
         n_credit_frames += int'(credit_frames[i]);
@@ -506,8 +597,13 @@ module tb_dispatcher;
         downlink(DOWN_CREDIT, int'(credit_tag[i]), int'(credit_frames[i]));
       end
     end
-    credit_ready <= $urandom_range(0, 99) < credit_rate
-                    || (ready_on_notice && notice_time.size() != 0 && notice_time[0] <= cycle);
+    end_due = hold_time.size() != 0 && hold_time[0] <= cycle;
+    if (end_due && !(credit_valid && !credit_ready)) begin
+      void'(hold_time.pop_front());
+      downlink(DOWN_END, hold_tag.pop_front(), hold_epoch.pop_front());
+    end
+    credit_ready <= $urandom_range(0, 99) < credit_rate || end_due
+                    || (ready_on_notice && end_seen_any && cycle == last_notice + 3);
 
     end_notice_valid <= 1'b0;
     if (notice_time.size() != 0 && notice_time[0] <= cycle) begin
@@ -523,9 +619,13 @@ module tb_dispatcher;
       end_notice_lane <= 3'(l);
       end_notice_tag <= 16'(tag);
       end_seen[tag] = 1;
-      downlink(DOWN_END, tag, ep);
+      end_cycle[tag] = cycle;
+      last_notice = cycle;
+      end_seen_any = 1;
+      hold_time.push_back(cycle + END_HOLD);
+      hold_tag.push_back(tag);
+      hold_epoch.push_back(ep);
     end
-
 
     if (abort_end_valid && abort_end_ready) begin
       int tag;
@@ -549,7 +649,6 @@ module tb_dispatcher;
 
     if (announce_valid && announce_ready) begin
       n_announce++;
-      last_restart = int'(announce_restart);
       last_announce_epoch = int'(announce_epoch);
       if (announce_epoch != current_epoch) fail("announce of another epoch");
       if (dut.valid_set != '0) fail("announce with extents still open");
@@ -559,9 +658,31 @@ module tb_dispatcher;
     announce_ready <= $urandom_range(0, 99) < announce_rate;
   end
 
+  // the merger sends a restart status as restart_active rises and with every periodic status after it
+  localparam int STATUS_PERIOD = 3000;
+  int   restart_statuses = 0;
+  int   restart_timer = 0;
+  logic restart_was = 1'b0;
+  int   acks_at_rise = 0;
+
+  always @(posedge core_clk) begin
+    restart_was <= restart_active;
+    if (restart_active && !restart_was) acks_at_rise = acks_sent;
+    if (!restart_active && restart_was && acks_sent == acks_at_rise)
+      fail("restart_active fell with no acknowledgement sent");
+    if (restart_active && (!restart_was || restart_timer >= STATUS_PERIOD)) begin
+      restart_statuses++;
+      restart_timer <= 0;
+      downlink(DOWN_RESTART, 0, 0);
+    end else begin
+      restart_timer <= restart_timer + 1;
+    end
+    if (announce_valid && restart_active) fail("announce offered before the restart is acknowledged");
+  end
+
   function automatic int desc_tag(input int l);
     extent_desc_t desc;
-    desc = cmd_desc[l];
+    desc = stub_cmd_desc[l];
     return int'(desc.tag) % TAGS;
   endfunction
 
@@ -569,7 +690,7 @@ module tb_dispatcher;
   int open_counter = 0;
   always @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (cmd_valid[l] && cmd_ready[l] && cmd_type[l] == CMD_OPEN) begin
+      if (stub_cmd_valid[l] && stub_cmd_ready[l] && stub_cmd_type[l] == CMD_OPEN) begin
         order_of[desc_tag(l)] = open_counter;
         open_counter++;
       end
@@ -584,7 +705,7 @@ module tb_dispatcher;
 
   always @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (cmd_valid[l] && cmd_ready[l] && cmd_type[l] == CMD_OPEN) lane_of_tag[desc_tag(l)] = l;
+      if (stub_cmd_valid[l] && stub_cmd_ready[l] && stub_cmd_type[l] == CMD_OPEN) lane_of_tag[desc_tag(l)] = l;
 
   // a queued extent is granted only once the running one has sent its last frame or has ended
   task automatic check_queued_grant(input int q);
@@ -805,7 +926,8 @@ module tb_dispatcher;
     wait_idle(100000, name);
   endtask
 
-  // grants wait in the batch while their extent ends, and the buffer is ready in the very cycle of the notice
+  // grants wait in the batch while their extent ends, and the buffer takes the waiting CREDIT
+  // three cycles after the notice
   task automatic case_credit_at_end();
     $display("%0d case grants pending at an end notice", cycle);
     reset_tags();
@@ -865,7 +987,7 @@ module tb_dispatcher;
     clocks(4000);
     reset_lane_done[0] = 1;
     lane_reset_drive[0] = 1;
-    clocks(3);
+    clocks(2 * lane_delay + 2);
     lane_reset_drive[0] = 0;
     clocks(3000);
     consume_rate = 100;
@@ -916,6 +1038,7 @@ module tb_dispatcher;
   task automatic case_core_reset();
     int ep;
     int base_stale;
+    int base_statuses;
     $display("%0d case soft core reset in mid traffic, stale frame right after", cycle);
     announce_mark = announces_seen;
     reset_tags();
@@ -923,6 +1046,7 @@ module tb_dispatcher;
     open_extent(3, 4, 16000);
     clocks(1500);
     ep = int'(current_epoch);
+    base_statuses = restart_statuses;
     @(negedge core_clk);
     core_rst = 1'b1;
     fifo.delete();
@@ -930,6 +1054,9 @@ module tb_dispatcher;
     a_running = 0;
     for (int l = 0; l < LANES; l++) x_count[l] = 0;
     notice_time.delete();
+    hold_time.delete();
+    hold_tag.delete();
+    hold_epoch.delete();
     notice_lane.delete();
     notice_tag.delete();
     notice_epoch.delete();
@@ -943,7 +1070,7 @@ module tb_dispatcher;
     wait_running(100000, "core reset");
     check_count("core reset keeps the epoch register", last_announce_epoch, (ep + 1) % 256);
     check_count("stale frame after core reset", n_stale - base_stale, 1);
-    if (last_restart != 0) fail("a soft core reset announced a restart");
+    if (restart_statuses != base_statuses) fail("a soft core reset raised restart_active");
     reset_tags();
     open_extent(8, 1, 1000);
     wait_idle(40000, "after core reset");
@@ -976,7 +1103,7 @@ module tb_dispatcher;
           l = $urandom_range(0, LANES - 1);
           reset_lane_done[l] = 1;
           lane_reset_drive[l] = 1;
-          clocks($urandom_range(3, 40));
+          clocks($urandom_range(2 * lane_delay + 2, 40));
           lane_reset_drive[l] = 0;
         end
         1: skip_seq = 1;
@@ -996,26 +1123,101 @@ module tb_dispatcher;
     credit_rate = 30;
   endtask
 
+  // the ASIC still runs in epoch 0, the reset value, and sends an OPEN and a plain RESYNC before it
+  // sees the restart status. Both are dropped as stale, and only the acknowledgement starts an epoch.
   task automatic case_hard_reset();
-    $display("%0d case hard reset", cycle);
+    int base_stale;
+    int base_new;
+    int base_statuses;
+    $display("%0d case hard reset, OPEN and RESYNC before the acknowledgement", cycle);
     announce_mark = announces_seen;
+    reset_tags();
+    base_statuses = restart_statuses;
     @(negedge core_clk);
     core_rst = 1'b1;
     epoch_rst = 1'b1;
     fifo.delete();
     asic_abandon();
     a_running = 0;
+    acks_due = 0;
+    for (int l = 0; l < LANES; l++) x_count[l] = 0;
+    notice_time.delete();
+    hold_time.delete();
+    hold_tag.delete();
+    hold_epoch.delete();
+    notice_lane.delete();
+    notice_tag.delete();
+    notice_epoch.delete();
     clocks(4);
+    base_stale = n_stale;
+    base_new = n_new_epoch;
     @(negedge core_clk);
     epoch_rst = 1'b0;
     core_rst = 1'b0;
+    a_sectors[90] = 1;
+    a_length[90] = 100;
+    a_stored[90] = 0;
+    a_lba[90] = 64'h5000;
+    push_word(header(1, 0, 0, 3, 90, 0), 0);
+    push_word(64'h5000, 0);
+    push_word({32'd1, 32'd100}, 0);
+    push_word(pi_word(90, 0), 0);
+    push_word(header(3, 0, 0, 0, 0, 0), 0);
+    link_time(6);
     wait_running(100000, "hard reset");
     check_count("epoch after hard reset", last_announce_epoch, 1);
-    check_count("restart flag after hard reset", last_restart, 1);
+    check_count("stale frames before the acknowledgement", n_stale - base_stale, 2);
+    check_count("opens before the acknowledgement", opens[90], 0);
+    check_count("new epochs before the acknowledgement", n_new_epoch - base_new, 1);
+    if (restart_statuses == base_statuses) fail("no restart status after the hard reset");
+    reset_tags();
+    open_extent(91, 2, 5000);
+    wait_idle(40000, "after hard reset");
+    check_all_ended(91, 91, "after hard reset");
+  endtask
+
+  function automatic bit stash_write_seen();
+    for (int l = 0; l < LANES; l++) if (stash_wr_en[l]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // an OPEN whose command has not left when the epoch changes still gets its OPEN, ABORT and BOUNDARY
+  task automatic case_open_at_epoch(input bit cut);
+    int base_new;
+    $display("%0d case OPEN %s", cycle, cut ? "cut short by a CRC error" : "right before a RESYNC");
+    announce_mark = announces_seen;
+    reset_tags();
+    base_new = n_new_epoch;
+    consume_rate = 20;
+    open_extent(100, 4, 12000);
+    open_extent(101, 2, 6000);
+    while (opens[100] != 1 || opens[101] != 1) clocks(1);
+    clocks(3000);
+    if (cut) begin
+      open_extent(102, 16, 40000);
+      do @(posedge core_clk); while (!stash_write_seen());
+      @(negedge core_clk);
+      ev_crc_error = 1'b1;
+      @(negedge core_clk);
+      ev_crc_error = 1'b0;
+    end else begin
+      resync_after_open = 1;
+      open_extent(102, 3, 9000);
+    end
+    wait_running(100000, "open at epoch");
+    consume_rate = 100;
+    check_count("open at epoch new epochs", n_new_epoch - base_new, 1);
+    for (int t = 100; t <= 102; t++) begin
+      check_count($sformatf("opens of tag %0d", t), opens[t], 1);
+      check_count($sformatf("ends of tag %0d", t), ended[t], 1);
+      check_count($sformatf("boundaries of tag %0d", t), boundaries[t], 1);
+    end
+    wait_idle(100000, "open at epoch");
   endtask
 
   initial begin
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("lane_delay=%d", lane_delay)) lane_delay = 2;
     for (int l = 0; l < LANES; l++) begin
       st_wr[l] = 0;
       st_rd[l] = 0;
@@ -1040,7 +1242,7 @@ module tb_dispatcher;
     core_rst = 1'b0;
     wait_running(20000, "start");
     check_count("first epoch", last_announce_epoch, 1);
-    check_count("first restart flag", last_restart, 1);
+    if (restart_statuses == 0) fail("no restart status after the first reset");
 
     if (!$value$plusargs("case=%s", only)) only = "all";
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
@@ -1059,6 +1261,8 @@ module tb_dispatcher;
     if (only == "all" || only == "parity_header") case_parity(1);
     if (only == "all" || only == "core_reset") case_core_reset();
     if (only == "all" || only == "random") case_random(rounds);
+    if (only == "all" || only == "open_resync") case_open_at_epoch(0);
+    if (only == "all" || only == "open_cut") case_open_at_epoch(1);
     if (only == "all" || only == "hard_reset") case_hard_reset();
     if (only == "all" || only == "basic") case_basic();
 
