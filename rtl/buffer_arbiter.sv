@@ -9,8 +9,14 @@ module buffer_arbiter
   input  logic        lane_valid    [LANES],
   input  logic [71:0] lane_data     [LANES],
   input  logic [1:0]  lane_type     [LANES],
+  input  logic        lane_slot     [LANES],
   output logic        lane_pop      [LANES],
   input  logic        lane_in_reset [LANES],
+
+  input  logic        lane_open_valid [LANES],
+  input  logic        lane_open_slot  [LANES],
+  input  logic [15:0] lane_open_tag   [LANES],
+  input  logic [7:0]  lane_open_epoch [LANES],
 
   input  logic        abort_end_valid,
   output logic        abort_end_ready,
@@ -21,7 +27,7 @@ module buffer_arbiter
   input  logic        announce_valid,
   output logic        announce_ready,
   input  logic [7:0]  announce_epoch,
-  input  logic        announce_restart,
+  input  logic        announce_filled,
   output logic        end_notice_valid,
   output logic [2:0]  end_notice_lane,
   output logic [15:0] end_notice_tag,
@@ -39,13 +45,17 @@ module buffer_arbiter
   output logic [3:0]  table_write_slot,
   output logic [71:0] pi_write_word,
   output logic [71:0] status_write_word,
+  output logic [1:0]  status_write_flip,
   output logic        queue_write_enable,
   output logic [5:0]  queue_write_entry,
   output logic [63:0] queue_write_copy,
+  output logic [2:0]  queue_write_lane,
+  output logic        queue_write_flip,
   output logic        record_write_enable,
   output logic [71:0] record_write_word,
 
-  input  logic [1:0]  inject_buffer,
+  input  logic        inject_valid,
+  input  inject_t     inject_request,
   output logic        ev_lane_corrected,
   output logic        ev_lane_uncorrectable,
   output logic        lane_drop_valid,
@@ -55,8 +65,6 @@ module buffer_arbiter
   localparam logic [1:0] OP_WORD     = 2'd0;
   localparam logic [1:0] OP_ABORT    = 2'd1;
   localparam logic [1:0] OP_ANNOUNCE = 2'd2;
-
-  // end detail for an uncorrectable lane FIFO word, not yet in pi_pkg
 
   // Same code as secded_encode of pi_pkg. The overall parity is taken from
   // the data bits that feed an even number of check bits, so its XOR tree
@@ -73,6 +81,7 @@ module buffer_arbiter
     logic [1:0]  generation;
     logic [2:0]  lane;
     logic [1:0]  word_type;
+    logic        extent_slot;
     logic [3:0]  slot;
     logic [8:0]  address;
     logic        owned;
@@ -93,8 +102,9 @@ module buffer_arbiter
   logic [LANES-1:0] reset_seen;
   logic [1:0]       generation [LANES];
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) in_reset[lane] = lane_in_reset[lane];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_reset <= '1;
+    else for (int lane = 0; lane < LANES; lane++) in_reset[lane] <= lane_in_reset[lane];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -105,6 +115,35 @@ module buffer_arbiter
       for (int lane = 0; lane < LANES; lane++)
         if (in_reset[lane] && !reset_seen[lane]) generation[lane] <= generation[lane] + 2'd1;
     end
+
+  // lane heads, one slice a lane, emptied while the lane is in reset
+  logic             head_valid [LANES];
+  logic [71:0]      head_data  [LANES];
+  logic [1:0]       head_type  [LANES];
+  logic             head_slot  [LANES];
+  logic [LANES-1:0] granted;
+
+  for (genvar index = 0; index < LANES; index++) begin : g_head
+    register_slice #(.WIDTH(75)) u_head (
+      .clk, .rst, .flush(in_reset[index]),
+      .in_valid(lane_valid[index]), .in_ready(lane_pop[index]),
+      .in_data({lane_slot[index], lane_type[index], lane_data[index]}),
+      .out_valid(head_valid[index]), .out_ready(granted[index]),
+      .out_data({head_slot[index], head_type[index], head_data[index]})
+    );
+  end
+
+  // extent table, from the open commands that each lane takes
+  logic [15:0] table_tag   [LANES][2];
+  logic [7:0]  table_epoch [LANES][2];
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < 2; slot++)
+        if (lane_open_valid[lane] && lane_open_slot[lane] == slot[0]) begin
+          table_tag[lane][slot] <= lane_open_tag[lane];
+          table_epoch[lane][slot] <= lane_open_epoch[lane];
+        end
 
   // front end lane state, updated when a word is popped
   logic             has_slot   [LANES];
@@ -123,29 +162,28 @@ module buffer_arbiter
   logic       returned_record;
 
   // decide
-  logic [LANES-1:0] granted;
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] ahead [LANES];
   logic [LANES-1:0] pick;
-  logic             abort_lane_held;
+  logic             abort_held;
   logic             control_turn;
   logic             take_abort;
   logic             take_announce;
+  logic             keep_announce;
+  logic             announce_waiting;
   logic             take_lane;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
-      eligible[lane] = lane_valid[lane] && !in_reset[lane] && !granted[lane]
-                       && (lane_type[lane] == LW_DATA ? has_slot[lane]
-                                                      : lane_type[lane] != LW_END || record_available);
+      eligible[lane] = head_valid[lane] && !in_reset[lane] && !granted[lane]
+                       && (head_type[lane] == LW_DATA ? has_slot[lane]
+                                                      : head_type[lane] != LW_END || record_available);
 
-    abort_lane_held = 1'b0;
-    for (int lane = 0; lane < LANES; lane++)
-      if (abort_end_lane == 3'(lane)) abort_lane_held = in_reset[lane] && reset_seen[lane];
 
     // requests of the dispatcher take the whole cycle that follows their request
-    take_abort = control_turn && abort_end_valid && abort_lane_held && record_available;
+    take_abort = control_turn && abort_end_valid && abort_held && record_available;
     take_announce = control_turn && announce_valid && record_available && !take_abort;
+    keep_announce = take_announce && !announce_waiting;
     take_lane = running && !control_turn;
 
     for (int lane = 0; lane < LANES; lane++)
@@ -154,6 +192,25 @@ module buffer_arbiter
 
   assign abort_end_ready = take_abort;
   assign announce_ready = take_announce;
+
+  // An announce taken while another waits is dropped, because the merger gives the waiting one the
+  // epoch that is current when it leaves. The flag falls two cycles after the merger has filled in
+  // the epoch, and the dispatcher offers an announce at least six cycles after its epoch steps,
+  // which the merger sees three cycles after the step.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) announce_waiting <= 1'b0;
+    else if (keep_announce) announce_waiting <= 1'b1;
+    else if (announce_filled) announce_waiting <= 1'b0;
+
+  // A request is held for its lane one cycle after it shows, which never
+  // delays a take, because no take follows another in the next cycle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) abort_held <= 1'b0;
+    else begin
+      abort_held <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (abort_end_lane == 3'(lane)) abort_held <= abort_end_valid && in_reset[lane] && reset_seen[lane] && !take_abort;
+    end
 
   logic        pop_control;
   logic        pop_abort;
@@ -171,9 +228,9 @@ module buffer_arbiter
       pop_control_lane <= '0;
     end else begin
       control_turn <= running && !control_turn && record_available
-                      && ((abort_end_valid && abort_lane_held) || announce_valid);
+                      && ((abort_end_valid && abort_held) || announce_valid);
       granted <= pick;
-      pop_control <= take_abort || take_announce;
+      pop_control <= take_abort || keep_announce;
       pop_abort <= take_abort;
       pop_control_lane <= abort_end_lane;
     end
@@ -181,7 +238,7 @@ module buffer_arbiter
   always_ff @(posedge clk) begin
     pop_tag <= abort_end_tag;
     pop_epoch <= take_abort ? abort_end_epoch : announce_epoch;
-    pop_flag <= take_abort ? abort_end_first : announce_restart;
+    pop_flag <= abort_end_first;
   end
 
   // Round robin from the lane after the last grant. The order follows the
@@ -198,9 +255,6 @@ module buffer_arbiter
               ahead[lane][other] <= (other + LANES - last - 1) % LANES < (lane + LANES - last - 1) % LANES;
     end
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) lane_pop[lane] = granted[lane];
-
   // pop and lane multiplexer
   logic         pop_valid;
   logic [1:0]   pop_kind;
@@ -208,6 +262,7 @@ module buffer_arbiter
   logic [2:0]   pop_word_lane;
   logic [71:0]  pop_word;
   logic [1:0]   pop_type;
+  logic         pop_extent_slot;
   logic         popped;
   logic         pop_has_slot;
   logic [3:0]   pop_slot;
@@ -219,6 +274,7 @@ module buffer_arbiter
   always_comb begin
     pop_word = '0;
     pop_type = LW_DATA;
+    pop_extent_slot = 1'b0;
     popped = 1'b0;
     pop_word_lane = '0;
     pop_has_slot = 1'b0;
@@ -228,9 +284,10 @@ module buffer_arbiter
     pop_generation = '0;
     for (int lane = 0; lane < LANES; lane++)
       if (granted[lane]) begin
-        pop_word |= lane_data[lane];
-        pop_type |= lane_type[lane];
-        popped |= lane_valid[lane] && !in_reset[lane];
+        pop_word |= head_data[lane];
+        pop_type |= head_type[lane];
+        pop_extent_slot |= head_slot[lane];
+        popped |= head_valid[lane] && !in_reset[lane];
         pop_word_lane |= 3'(lane);
         pop_has_slot |= has_slot[lane];
         pop_slot |= slot_of[lane];
@@ -249,6 +306,7 @@ module buffer_arbiter
     pop_operation.generation = pop_generation;
     pop_operation.lane = pop_lane;
     pop_operation.word_type = pop_type;
+    pop_operation.extent_slot = pop_extent_slot;
     pop_operation.slot = pop_slot;
     pop_operation.address = pop_count[8:0];
     pop_operation.owned = popped && pop_has_slot && (pop_type != LW_DATA || !pop_count[9]);
@@ -275,7 +333,7 @@ module buffer_arbiter
       allocate <= 1'b0;
       allocate_select <= '0;
       for (int lane = 0; lane < LANES; lane++)
-        if (scan == 3'(lane) && running && !allocate && |free_map && lane_valid[lane] && lane_type[lane] == LW_DATA
+        if (scan == 3'(lane) && running && !allocate && |free_map && head_valid[lane] && head_type[lane] == LW_DATA
             && !has_slot[lane] && !in_reset[lane] && !granted[lane]) begin
           allocate <= 1'b1;
           allocate_select[lane] <= 1'b1;
@@ -366,8 +424,8 @@ module buffer_arbiter
           has_slot[lane] <= 1'b0;
           word_count[lane] <= '0;
           pi_seen[lane] <= 1'b0;
-        end else if (granted[lane] && lane_valid[lane]) begin
-          case (lane_type[lane])
+        end else if (granted[lane] && head_valid[lane]) begin
+          case (head_type[lane])
             LW_DATA: if (has_slot[lane] && !word_count[lane][9]) word_count[lane] <= word_count[lane] + 10'd1;
             LW_PI: if (has_slot[lane]) pi_seen[lane] <= 1'b1;
             default: begin
@@ -397,8 +455,6 @@ module buffer_arbiter
   logic        sector_failed [LANES];
   logic        suppress      [LANES];
   logic        track_valid   [LANES];
-  logic [15:0] track_tag     [LANES];
-  logic [7:0]  track_epoch   [LANES];
   logic [3:0]  track_index   [LANES];
   logic [4:0]  delivered     [LANES];
 
@@ -417,12 +473,11 @@ module buffer_arbiter
   logic        check_failed;
   logic        check_suppress;
   logic        check_track;
-  logic [15:0] check_track_tag;
-  logic [7:0]  check_track_epoch;
+  logic [15:0] check_table_tag;
+  logic [7:0]  check_table_epoch;
   logic [3:0]  check_track_index;
   logic [4:0]  check_delivered;
   logic        check_queue;
-  logic        check_accept;
 
   always_comb begin
     check_op = check_operation;
@@ -436,14 +491,12 @@ module buffer_arbiter
     check_failed = sector_failed[check_lane];
     check_suppress = suppress[check_lane];
     check_track = track_valid[check_lane];
-    check_track_tag = track_tag[check_lane];
-    check_track_epoch = track_epoch[check_lane];
+    check_table_tag = table_tag[check_lane][check_op.extent_slot];
+    check_table_epoch = table_epoch[check_lane][check_op.extent_slot];
     check_track_index = track_index[check_lane];
     check_delivered = delivered[check_lane];
 
     check_queue = check_live && check_status && check_owned && !check_suppress && (!check_uncorrectable || check_track);
-    check_accept = check_live && check_end && (!check_uncorrectable || check_track);
-
   end
 
   logic        hold_word_op;
@@ -468,14 +521,13 @@ module buffer_arbiter
   logic        hold_status_free;
   logic        hold_sector_failed;
   logic        hold_end;
-  logic        hold_accept;
   logic        hold_end_release;
   logic        hold_abort;
   logic        hold_abort_first;
   logic        hold_announce;
   logic [3:0]  hold_track_index;
-  logic [15:0] hold_track_tag;
-  logic [7:0]  hold_track_epoch;
+  logic [15:0] hold_table_tag;
+  logic [7:0]  hold_table_epoch;
   logic [4:0]  hold_delivered;
   logic        hold_suppress;
   logic        hold_status_zero;
@@ -497,7 +549,6 @@ module buffer_arbiter
       hold_lost <= 1'b0;
       hold_status_free <= 1'b0;
       hold_end <= 1'b0;
-      hold_accept <= 1'b0;
       hold_end_release <= 1'b0;
       hold_abort <= 1'b0;
       hold_announce <= 1'b0;
@@ -518,8 +569,7 @@ module buffer_arbiter
       // a STATUS that does not queue its slot gives the slot back, killed ones too
       hold_status_free <= check_valid && check_status && check_owned && !check_queue;
       hold_end <= check_live && check_end;
-      hold_accept <= check_accept;
-      hold_end_release <= check_valid && check_end && !check_accept;
+      hold_end_release <= check_valid && check_end && !check_live;
       hold_abort <= check_valid && check_op.kind == OP_ABORT;
       hold_announce <= check_valid && check_op.kind == OP_ANNOUNCE;
     end
@@ -541,8 +591,8 @@ module buffer_arbiter
     hold_sector_failed <= check_failed || check_uncorrectable || !check_op.complete;
     hold_abort_first <= check_op.flag;
     hold_track_index <= check_uncorrectable ? check_track_index : check_word[11:8];
-    hold_track_tag <= check_track_tag;
-    hold_track_epoch <= check_track_epoch;
+    hold_table_tag <= check_table_tag;
+    hold_table_epoch <= check_table_epoch;
     hold_delivered <= check_delivered;
     hold_suppress <= check_suppress;
     hold_status_zero <= check_word[7:0] == END_OK;
@@ -551,10 +601,10 @@ module buffer_arbiter
     hold_control_epoch <= check_op.epoch;
   end
 
-  // the computed guard is not needed here
+  // the computed guard and the lane of an injection are not needed here
   logic unused;
 
-  assign unused = &{1'b0, hold_word[47:32]};
+  assign unused = &{1'b0, hold_word[47:32], inject_request.lane};
 
   // updates, with a last look at the lane reset
   logic [2:0]  lane;
@@ -576,15 +626,15 @@ module buffer_arbiter
     for (int index = 0; index < LANES; index++) dead[index] = in_reset[index] || !hold_alive;
     kill = hold_word_op && |(hold_lane_select & dead);
     status_queue = hold_queue && !kill;
-    end_accept = hold_accept && !kill;
-    record_op = hold_accept || hold_abort || hold_announce;
+    end_accept = hold_end && !kill;
+    record_op = hold_end || hold_abort || hold_announce;
     record_write = end_accept || hold_abort || hold_announce;
-    release_record = hold_end_release || (hold_accept && kill);
+    release_record = hold_end_release || (hold_end && kill);
     resolve_free = hold_status_free || (hold_queue && kill);
     resolve_free_slot = hold_slot;
 
-    end_tag = hold_uncorrectable ? hold_track_tag : hold_word[31:16];
-    end_epoch = hold_uncorrectable ? hold_track_epoch : hold_word[55:48];
+    end_tag = hold_uncorrectable ? hold_table_tag : hold_word[31:16];
+    end_epoch = hold_uncorrectable ? hold_table_epoch : hold_word[55:48];
     if (hold_uncorrectable || (hold_suppress && hold_status_zero)) begin
       end_status = END_ECC;
       end_detail = DET_LANE_ECC;
@@ -596,15 +646,16 @@ module buffer_arbiter
     record_data = '0;
     if (hold_kind == OP_ANNOUNCE) begin
       record_data[63] = 1'b1;
-      record_data[62] = hold_abort_first;
       record_data[55:48] = hold_control_epoch;
     end else if (hold_kind == OP_ABORT) begin
+      record_data[58:56] = lane;
       record_data[55:48] = hold_control_epoch;
       record_data[47:32] = hold_abort_tag;
       record_data[20:16] = hold_abort_first ? hold_delivered : 5'd0;
       record_data[15:8] = DET_LANE_RESET;
       record_data[7:0] = END_ABORT;
     end else begin
+      record_data[58:56] = lane;
       record_data[55:48] = end_epoch;
       record_data[47:32] = end_tag;
       record_data[20:16] = hold_delivered;
@@ -613,29 +664,75 @@ module buffer_arbiter
     end
   end
 
-  // data words to the buffer, with injected flips
-  logic inject_single;
-  logic inject_double;
+  // ecc injection, armed until the write to its word or a new request
+  logic        buffer_arrive;
+  logic        buffer_armed;
+  logic        buffer_double;
+  logic [13:0] buffer_address;
+  logic        hold_inject;
+  logic        buffer_fire;
+  logic        slot_arrive;
+  logic        slot_armed;
+  logic        slot_double;
+  logic [13:0] slot_address;
+  logic        slot_fire;
+  logic        copy_arrive;
+  logic        copy_armed;
+  logic [3:0]  copy_slot;
+  logic        copy_fire;
 
+  // address bit 4 of a slot request aims at the ready queue copy of the entry, armed on its own
+  assign buffer_arrive = inject_valid && inject_request.memory == INJ_BUFFER;
+  assign slot_arrive = inject_valid && inject_request.memory == INJ_SLOT && !inject_request.address[4];
+  assign copy_arrive = inject_valid && inject_request.memory == INJ_SLOT && inject_request.address[4];
+  assign buffer_fire = hold_inject && !buffer_arrive && hold_data_write && !kill;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      buffer_armed <= 1'b0;
+      buffer_double <= 1'b0;
+      buffer_address <= '0;
+      hold_inject <= 1'b0;
+      slot_armed <= 1'b0;
+      slot_double <= 1'b0;
+      slot_address <= '0;
+      copy_armed <= 1'b0;
+      copy_slot <= '0;
+    end else begin
+      if (buffer_arrive) begin
+        buffer_armed <= 1'b1;
+        buffer_double <= inject_request.double_bit;
+        buffer_address <= inject_request.address;
+      end else if (buffer_fire) begin
+        buffer_armed <= 1'b0;
+      end
+      hold_inject <= buffer_armed && !buffer_arrive && !buffer_fire
+                     && buffer_address == {1'b0, check_op.slot, check_op.address};
+
+      if (slot_arrive) begin
+        slot_armed <= 1'b1;
+        slot_double <= inject_request.double_bit;
+        slot_address <= inject_request.address;
+      end else if (slot_fire) begin
+        slot_armed <= 1'b0;
+      end
+
+      if (copy_arrive) begin
+        copy_armed <= 1'b1;
+        copy_slot <= inject_request.address[3:0];
+      end else if (copy_fire) begin
+        copy_armed <= 1'b0;
+      end
+    end
+
+  // data words to the buffer
   always_comb begin
     buffer_write_load = hold_data_load;
     for (int bank = 0; bank < 4; bank++) buffer_write_enable[bank] = hold_bank_write[bank] && !kill;
     buffer_write_address = {hold_slot, hold_address};
     buffer_write_data = hold_stored_word;
-    if (inject_double) buffer_write_data[1:0] = ~hold_stored_word[1:0];
-    else if (inject_single) buffer_write_data[0] = ~hold_stored_word[0];
+    if (hold_inject && !buffer_arrive) buffer_write_data[1:0] = hold_stored_word[1:0] ^ {buffer_double, 1'b1};
   end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      inject_single <= 1'b0;
-      inject_double <= 1'b0;
-    end else begin
-      if (inject_buffer[0]) inject_single <= 1'b1;
-      else if (hold_data_write && !kill && !inject_double) inject_single <= 1'b0;
-      if (inject_buffer[1]) inject_double <= 1'b1;
-      else if (hold_data_write && !kill) inject_double <= 1'b0;
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -643,8 +740,6 @@ module buffer_arbiter
         sector_failed[index] <= 1'b0;
         suppress[index] <= 1'b0;
         track_valid[index] <= 1'b0;
-        track_tag[index] <= '0;
-        track_epoch[index] <= '0;
         track_index[index] <= '0;
         delivered[index] <= '0;
       end
@@ -663,11 +758,7 @@ module buffer_arbiter
           if (hold_queue) begin
             delivered[index] <= hold_delivered + 5'd1;
             track_index[index] <= hold_track_index + 4'd1;
-            if (!hold_uncorrectable) begin
-              track_valid[index] <= 1'b1;
-              track_tag[index] <= hold_word[31:16];
-              track_epoch[index] <= hold_word[55:48];
-            end
+            if (!hold_uncorrectable) track_valid[index] <= 1'b1;
           end
           if (hold_end) begin
             sector_failed[index] <= 1'b0;
@@ -699,6 +790,7 @@ module buffer_arbiter
   // commit
   logic        commit_pi;
   logic        commit_status;
+  logic [2:0]  commit_lane;
   logic        commit_synthetic;
   logic [3:0]  commit_slot;
   logic [71:0] commit_word;
@@ -734,16 +826,17 @@ module buffer_arbiter
       end_notice_tag <= hold_abort ? hold_abort_tag : end_tag;
       ev_lane_corrected <= hold_live && !kill && hold_corrected;
       ev_lane_uncorrectable <= hold_live && !kill && hold_uncorrectable;
-      lane_drop_valid <= (hold_lost || (hold_end && !hold_accept)) && !kill;
+      lane_drop_valid <= hold_lost && !kill;
       lane_drop_lane <= lane;
     end
 
   always_ff @(posedge clk) begin
     commit_synthetic <= hold_uncorrectable;
     commit_slot <= hold_slot;
+    commit_lane <= lane;
     commit_word <= hold_stored_word;
-    commit_tag <= hold_track_tag;
-    commit_epoch <= hold_track_epoch;
+    commit_tag <= hold_table_tag;
+    commit_epoch <= hold_table_epoch;
     commit_index <= hold_track_index;
     commit_entry <= {record_op, hold_sector_failed, hold_slot};
     commit_copy <= record_op ? record_data : {8'h00, end_epoch, end_tag, 11'h000, 1'b0, hold_track_index, 16'h0000};
@@ -752,17 +845,24 @@ module buffer_arbiter
 
   // The encoders get a stage of their own, so the tables and the queue are
   // written one cycle after the commit registers.
+  assign slot_fire = slot_armed && !slot_arrive && commit_status && slot_address == {10'h000, commit_slot};
+  assign copy_fire = copy_armed && !copy_arrive && commit_status && copy_slot == commit_slot;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pi_write_enable <= 1'b0;
       status_write_enable <= 1'b0;
       queue_write_enable <= 1'b0;
       record_write_enable <= 1'b0;
+      status_write_flip <= '0;
+      queue_write_flip <= 1'b0;
     end else begin
       pi_write_enable <= commit_pi;
       status_write_enable <= commit_status;
       queue_write_enable <= commit_queue;
       record_write_enable <= commit_record;
+      status_write_flip <= slot_fire ? {slot_double, 1'b1} : 2'b00;
+      queue_write_flip <= copy_fire;
     end
 
   always_ff @(posedge clk) begin
@@ -773,6 +873,7 @@ module buffer_arbiter
                        : commit_word;
     queue_write_entry <= commit_entry;
     queue_write_copy <= commit_copy;
+    queue_write_lane <= commit_lane;
     record_write_word <= encode(commit_record_data);
   end
 

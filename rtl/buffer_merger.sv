@@ -11,13 +11,19 @@ module buffer_merger
   input  logic [15:0] credit_tag [4],
   input  logic [7:0]  credit_frames [4],
   input  logic [7:0]  credit_epoch,
+  input  logic        credit_offered,
   input  logic        locked,
+  input  logic        restart_active,
+  input  logic [7:0]  current_epoch,
+  output logic        announce_filled,
 
   input  logic        queue_available,
   input  logic [5:0]  queue_head,
+  input  logic        queue_head_record,
   input  logic [63:0] queue_head_copy,
   input  logic        queue_head_parity,
   output logic        queue_pop,
+  input  logic [2:0]  slot_lane [BUFFER_SLOTS],
   output logic [3:0]  record_read_address,
   input  logic [71:0] record_read_word,
   output logic        record_release,
@@ -106,6 +112,7 @@ module buffer_merger
   logic [13:0] period_count;
   logic        link_pending;
   logic        link_taken;
+  logic        restart_was;
 
   assign credit_ready = running && !credit_held;
 
@@ -114,11 +121,13 @@ module buffer_merger
       credit_held <= 1'b0;
       period_count <= '0;
       link_pending <= 1'b0;
+      restart_was <= 1'b0;
     end else begin
       if (credit_valid && credit_ready) credit_held <= 1'b1;
       else if (credit_done) credit_held <= 1'b0;
       period_count <= period_count + 14'd1;
-      if (period_count == 14'(STATUS_PERIOD - 1)) link_pending <= 1'b1;
+      restart_was <= restart_active;
+      if (period_count == 14'(STATUS_PERIOD - 1) || (restart_active && !restart_was)) link_pending <= 1'b1;
       else if (link_taken) link_pending <= 1'b0;
     end
 
@@ -142,6 +151,7 @@ module buffer_merger
   logic [8:0]      data_index;
   logic [3:0]      frame_slot;
   logic            frame_failed;
+  logic            credit_busy;
   logic [3:0]      record_pointer;
   logic [4:0]      output_credit;
   logic            credit_ok;
@@ -188,10 +198,23 @@ module buffer_merger
     endcase
   end
 
-  // control frames go first at every frame boundary
+  // Control frames go first at every frame boundary. A record at the head
+  // also waits until no CREDIT is on its way from the dispatcher, or until
+  // five CREDIT frames have left since it reached the head, because the two
+  // slices and the held frame can hold no more. So no grant that was offered
+  // before an EXTENT_END became visible can follow it.
+  logic [2:0] credits_passed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) credits_passed <= '0;
+    else if (!(queue_available && queue_head_record) || queue_pop) credits_passed <= '0;
+    else if (credit_done && credits_passed != 3'd5) credits_passed <= credits_passed + 3'd1;
+
+  assign credit_busy = (credit_offered || credit_valid || credit_held) && credits_passed != 3'd5;
   assign start_credit = running && !active && credit_held && !credit_taken;
   assign link_taken = running && !active && !start_credit && link_pending;
-  assign queue_pop = running && !active && !start_credit && !link_pending && queue_available;
+  assign queue_pop = running && !active && !start_credit && !link_pending && queue_available
+                     && !(queue_head_record && credit_busy);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -390,14 +413,26 @@ module buffer_merger
   logic [15:0] sector_guard;
   logic        sector_failed;
   logic        sector_flagged;
+  logic [2:0]  sector_lane;
   logic        record_announce;
-  logic        record_restart;
+  logic        record_repeat;
+  logic [2:0]  record_lane;
   logic [15:0] record_tag;
   logic [7:0]  record_epoch;
   logic [7:0]  record_status;
   logic [7:0]  record_detail;
   logic [4:0]  record_delivered;
   logic        record_error;
+  logic        record_ok;
+  logic        record_short;
+  logic [4:0]  record_lost;
+  logic [15:0] record_sent;
+  logic [7:0]  end_status;
+  logic [7:0]  end_detail;
+  logic        end_error;
+  logic [15:0] sent_mask  [LANES];
+  logic [4:0]  lost_count [LANES];
+  logic        lost_any   [LANES];
   logic [7:0]  last_announced;
 
   operation_code_t format_code;
@@ -408,6 +443,13 @@ module buffer_merger
   logic [7:0]  final_status;
   logic        log_now;
   logic [35:0] log_now_entry;
+
+  // an extent that lost a sector at read-out reports the sectors sent
+  always_comb begin
+    end_status = record_short && record_ok ? END_ECC : record_status;
+    end_detail = record_short && record_ok ? DET_SLOT_ECC : record_detail;
+    end_error = record_error || record_short;
+  end
 
   always_comb begin
     format_code = format_operation.code;
@@ -427,19 +469,20 @@ module buffer_merger
       push_data |= record_announce ? {TX_LINK_STATUS, tx_sequence, record_epoch, 12'd1, 32'h0}
                                    : {TX_EXTENT_END, tx_sequence, record_epoch, 12'd1, record_tag, 16'h0000};
     if (format_select[RECORD_PAYLOAD])
-      push_data |= record_announce ? {53'h0, record_restart, 1'b1, locked, record_epoch}
-                                   : {43'h0, record_delivered, record_detail, record_status};
+      push_data |= record_announce ? {53'h0, 1'b0, !record_repeat, locked, record_epoch}
+                                   : {16'h0, record_short ? record_sent : 16'h0000, 10'h000, record_short,
+                                      record_delivered - record_lost, end_detail, end_status};
     if (format_select[CREDIT_HEADER]) push_data |= {TX_CREDIT, tx_sequence, held_epoch, 9'h000, held_count, 32'h0};
     if (format_select[CREDIT_ENTRY])
       push_data |= {32'h0, held_tag[format_operation.entry], 8'h00, held_frames[format_operation.entry]};
     if (format_select[LINK_HEADER]) push_data |= {TX_LINK_STATUS, tx_sequence, last_announced, 12'd1, 32'h0};
-    if (format_select[LINK_PAYLOAD]) push_data |= {53'h0, 1'b0, 1'b0, locked, last_announced};
+    if (format_select[LINK_PAYLOAD]) push_data |= {53'h0, restart_active, 1'b0, locked, last_announced};
 
     log_now = ((format_select[FETCH_STATUS] || format_select[FETCH_RECORD]) && format_uncorrectable)
               || (format_select[SECTOR_STATUS] && !drop && (sector_flagged || readout_failed))
-              || (format_select[RECORD_PAYLOAD] && !drop && record_error);
+              || (format_select[RECORD_PAYLOAD] && !drop && end_error);
     if (format_select[SECTOR_STATUS]) log_now_entry = {LOG_SECTOR, final_status, sector_tag, 4'h0, sector_index};
-    else if (format_select[RECORD_PAYLOAD]) log_now_entry = {LOG_EXTENT, record_status, record_tag, record_detail};
+    else if (format_select[RECORD_PAYLOAD]) log_now_entry = {LOG_EXTENT, end_status, record_tag, end_detail};
     else log_now_entry = {LOG_BUFFER, 8'h00, 16'h0000, 4'h0,
                           format_select[FETCH_STATUS] ? format_operation.slot : format_operation.record};
   end
@@ -459,6 +502,8 @@ module buffer_merger
   logic        checked;
   logic [1:0]  copy_write;
   logic [1:0]  copy_read;
+  logic [1:0]  copy_read_next;
+  logic [64:0] copy_head;
   logic [63:0] copy;
   logic        fallback;
 
@@ -472,7 +517,7 @@ module buffer_merger
       popped <= queue_pop;
       checked <= popped;
       if (checked) copy_write <= copy_write + 2'd1;
-      if (format_select[FETCH_STATUS] || format_select[FETCH_RECORD]) copy_read <= copy_read + 2'd1;
+      copy_read <= copy_read_next;
     end
 
   always_ff @(posedge clk) begin
@@ -484,21 +529,42 @@ module buffer_merger
     if (checked) copies[copy_write] <= {intact, checked_copy};
   end
 
-  assign copy = copies[copy_read][63:0];
-  assign fallback = format_uncorrectable && copies[copy_read][64];
+  // The head copy is read a cycle ahead. It was stored long before its
+  // fetch, and two fetches are never in consecutive cycles.
+  assign copy_read_next = copy_read + 2'(format_select[FETCH_STATUS] || format_select[FETCH_RECORD]);
+
+  always_ff @(posedge clk) copy_head <= copies[copy_read_next];
+
+  assign copy = copy_head[63:0];
+  assign fallback = format_uncorrectable && copy_head[64];
+
+  // An announce takes the epoch current when it is formatted, so epochs started while it waited
+  // ride on it. One that would repeat the epoch of the last announce leaves as a plain LINK_STATUS.
+  logic announce_now;
+
+  assign announce_now = fallback ? copy[63] : format_word[63];
+
+  // the write arbiter queues no second announce until this one has its epoch, or is lost
+  always_ff @(posedge clk or posedge rst)
+    if (rst) announce_filled <= 1'b0;
+    else announce_filled <= format_valid && format_select[FETCH_RECORD]
+                            && (announce_now || (format_uncorrectable && !fallback));
 
   // check bits leave the design here
   logic unused;
 
-  assign unused = &{1'b0, format_word[71:64], copy[61:56], copy[31:21]};
+  assign unused = &{1'b0, format_word[71:64], copy[62:59], copy[31:21]};
+
+  // the sequence number survives a soft core reset, so frames lost to it show as a gap
+  always_ff @(posedge clk or posedge epoch_rst)
+    if (epoch_rst) tx_sequence <= '0;
+    else if (format_valid && push && push_header) tx_sequence <= tx_sequence + 8'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tx_sequence <= '0;
       drop <= 1'b0;
       readout_failed <= 1'b0;
     end else if (format_valid) begin
-      if (push && push_header) tx_sequence <= tx_sequence + 8'd1;
       case (format_code)
         FETCH_STATUS: begin
           drop <= format_uncorrectable && !fallback;
@@ -521,6 +587,7 @@ module buffer_merger
       case (format_code)
         FETCH_STATUS: begin
           sector_failed <= format_operation.failed;
+          sector_lane <= slot_lane[format_operation.slot];
           if (fallback) begin
             sector_tag <= copy[47:32];
             sector_epoch <= copy[55:48];
@@ -538,17 +605,57 @@ module buffer_merger
           end
         end
         FETCH_RECORD: begin
-          record_announce <= fallback ? copy[63] : format_word[63];
-          record_restart <= fallback ? copy[62] : format_word[62];
-          record_epoch <= fallback ? copy[55:48] : format_word[55:48];
+          record_announce <= announce_now;
+          record_repeat <= announce_now && current_epoch == last_announced;
+          record_lane <= fallback ? copy[58:56] : format_word[58:56];
+          record_epoch <= announce_now ? current_epoch : fallback ? copy[55:48] : format_word[55:48];
           record_tag <= fallback ? copy[47:32] : format_word[47:32];
           record_delivered <= fallback ? copy[20:16] : format_word[20:16];
           record_detail <= fallback ? copy[15:8] : format_word[15:8];
           record_status <= fallback ? copy[7:0] : format_word[7:0];
           record_error <= fallback ? !copy[63] && copy[7:0] != END_OK : !format_word[63] && format_word[7:0] != END_OK;
+          record_ok <= fallback ? copy[7:0] == END_OK : format_word[7:0] == END_OK;
+        end
+
+        RECORD_HEADER: begin
+          record_short <= !record_announce && lost_any[record_lane];
+          record_lost <= lost_count[record_lane];
+          record_sent <= sent_mask[record_lane];
         end
         default: ;
       endcase
+
+  // Sectors sent and lost at read-out, for each lane. The ready queue keeps
+  // the entries of one lane in extent order, so the lane's next EXTENT_END
+  // is the one of these sectors. A loss is counted a cycle late, long before
+  // the header of that EXTENT_END is formatted.
+  logic       lost_event;
+  logic [2:0] lost_lane;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost_event <= 1'b0;
+      lost_lane <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sent_mask[lane] <= '0;
+        lost_count[lane] <= '0;
+        lost_any[lane] <= 1'b0;
+      end
+    end else begin
+      lost_event <= format_valid && format_select[FETCH_STATUS] && format_uncorrectable && !fallback;
+      lost_lane <= slot_lane[format_operation.slot];
+      for (int lane = 0; lane < LANES; lane++)
+        if (lost_event && lost_lane == 3'(lane)) begin
+          lost_count[lane] <= lost_count[lane] + 5'd1;
+          lost_any[lane] <= 1'b1;
+        end
+      if (format_valid && format_select[SECTOR_STATUS] && !drop) sent_mask[sector_lane][sector_index] <= 1'b1;
+      if (format_valid && format_select[RECORD_PAYLOAD] && !drop && !record_announce) begin
+        sent_mask[record_lane] <= '0;
+        lost_count[record_lane] <= '0;
+        lost_any[record_lane] <= 1'b0;
+      end
+    end
 
   // events and error log
   logic        lane_log_pending;
@@ -576,7 +683,7 @@ module buffer_merger
       ev_sector_sent <= format_select[SECTOR_STATUS] && !drop;
       ev_sector_failed <= format_select[SECTOR_STATUS] && !drop && (sector_flagged || readout_failed);
       ev_extent_end <= format_select[RECORD_PAYLOAD] && !drop && !record_announce;
-      ev_extent_error <= format_select[RECORD_PAYLOAD] && !drop && record_error;
+      ev_extent_error <= format_select[RECORD_PAYLOAD] && !drop && end_error;
 
       // a lane entry waits one slot when it meets a read-out entry
       read_log <= log_now;
@@ -593,13 +700,14 @@ module buffer_merger
       end
     end
 
-  // output fifo, so that tx_ready can stall the read pipeline
+  // output fifo, so that the transmit link can stall the read pipeline
   logic        store_push;
   logic [64:0] store_word;
   logic [64:0] output_memory [OUTPUT_DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic        move;
+  logic        output_ready;
   logic        dropped;
   logic [4:0]  stored;
   logic        stored_any;
@@ -619,7 +727,13 @@ module buffer_merger
   always_ff @(posedge clk)
     if (store_push) output_memory[write_pointer[3:0]] <= store_word;
 
-  assign move = stored_any && (!tx_valid || tx_ready);
+  register_slice #(.WIDTH(65)) u_output_slice (
+    .clk, .rst, .flush(1'b0),
+    .in_valid(stored_any), .in_ready(output_ready), .in_data(output_memory[read_pointer[3:0]]),
+    .out_valid(tx_valid), .out_ready(tx_ready), .out_data({tx_last, tx_data})
+  );
+
+  assign move = stored_any && output_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -629,7 +743,6 @@ module buffer_merger
       stored_any <= 1'b0;
       output_credit <= 5'(OUTPUT_DEPTH);
       credit_ok <= 1'b0;
-      tx_valid <= 1'b0;
     end else begin
       if (store_push) write_pointer <= write_pointer + 5'd1;
       if (move) read_pointer <= read_pointer + 5'd1;
@@ -640,11 +753,6 @@ module buffer_merger
       // issue sees the credit a cycle late, so one entry is kept back for
       // the operation issued meanwhile
       credit_ok <= |output_credit[4:1];
-      if (move) tx_valid <= 1'b1;
-      else if (tx_ready) tx_valid <= 1'b0;
     end
-
-  always_ff @(posedge clk)
-    if (move) {tx_last, tx_data} <= output_memory[read_pointer[3:0]];
 
 endmodule

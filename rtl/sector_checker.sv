@@ -23,9 +23,8 @@ module sector_checker
   input  logic         lane_full,
   output logic [71:0]  lane_wr_data,
   output logic [1:0]   lane_wr_type,
+  output logic         lane_wr_slot,
 
-  input  logic         inject_single,
-  input  logic         inject_double,
   output logic         stash_corrected,
   output logic         stash_uncorrectable
 );
@@ -93,6 +92,7 @@ module sector_checker
   logic        word_valid;
   logic        word_valid_next;
   logic [1:0]  word_type;
+  logic        word_slot;
   logic        word_first;
   logic        word_last;
   logic [63:0] word_data;
@@ -120,14 +120,11 @@ module sector_checker
 
   logic [71:0] queue_data [QUEUE_DEPTH];
   logic [1:0]  queue_type [QUEUE_DEPTH];
+  logic        queue_slot [QUEUE_DEPTH];
   logic [1:0]  queue_count;
   logic [1:0]  queue_count_next;
   logic [71:0] push_code;
   logic        pop;
-
-  logic        single_pending;
-  logic        double_pending;
-  logic [1:0]  flip;
 
   // input acceptance
   assign accept      = in_valid && in_ready;
@@ -172,6 +169,9 @@ module sector_checker
     else if (load_status) word_data <= {8'h00, epoch, guard, tag, 4'h0, sector_index, sector_status};
     else if (accept && in_kind == KIND_END) word_data <= {8'h00, epoch, 16'h0000, tag, in_detail, in_status};
     else if (accept) word_data <= in_data;
+
+  always_ff @(posedge clk)
+    if (word_valid_next) word_slot <= slot;
 
   assign word_valid_next = accept_push || load_pi || load_status;
 
@@ -272,8 +272,13 @@ module sector_checker
 
   always_ff @(posedge clk)
     for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (word_valid && 32'(queue_count) - 32'(pop) == i) queue_data[i] <= push_code;
-      else if (pop && i < QUEUE_DEPTH - 1) queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
+      if (word_valid && 32'(queue_count) - 32'(pop) == i) begin
+        queue_data[i] <= push_code;
+        queue_slot[i] <= word_slot;
+      end else if (pop && i < QUEUE_DEPTH - 1) begin
+        queue_data[i] <= queue_data[(i + 1) % QUEUE_DEPTH];
+        queue_slot[i] <= queue_slot[(i + 1) % QUEUE_DEPTH];
+      end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -293,23 +298,10 @@ module sector_checker
     if (rst) in_ready <= 1'b0;
     else in_ready <= !busy_next && 32'(queue_count_next) + 32'(word_valid_next) < QUEUE_DEPTH;
 
-  // lane fifo write and injection
-  assign flip = (inject_double || double_pending) ? 2'b11 : (inject_single || single_pending) ? 2'b01 : 2'b00;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      single_pending <= 1'b0;
-      double_pending <= 1'b0;
-    end else if (lane_wr_en) begin
-      single_pending <= 1'b0;
-      double_pending <= 1'b0;
-    end else begin
-      single_pending <= single_pending || inject_single;
-      double_pending <= double_pending || inject_double;
-    end
-
+  // lane fifo write
   assign lane_wr_en   = pop;
-  assign lane_wr_data = {queue_data[0][71:2], queue_data[0][1:0] ^ flip};
+  assign lane_wr_data = queue_data[0];
   assign lane_wr_type = queue_type[0];
+  assign lane_wr_slot = queue_slot[0];
 
 endmodule

@@ -12,29 +12,17 @@ module tx_link (
   output logic [15:0] tx_data_pad
 );
 
-  // masked parity maps each crc bit to a balanced tree, which the loop of the package function does not
-  function automatic logic [32 * 32 - 1:0] state_masks();
-    logic [32 * 32 - 1:0] masks;
-    for (int column = 0; column < 32; column++) begin
-      logic [31:0] image;
-      image = pi_pkg::crc32_next64(32'd1 << column, 64'd0);
-      for (int row = 0; row < 32; row++) masks[32 * row + column] = image[row];
-    end
-    return masks;
-  endfunction
+  // input slice, so the long wire from the merger runs flop to flop
+  logic        slice_valid;
+  logic        slice_ready;
+  logic [63:0] slice_data;
+  logic        slice_last;
 
-  function automatic logic [32 * 64 - 1:0] data_masks();
-    logic [32 * 64 - 1:0] masks;
-    for (int column = 0; column < 64; column++) begin
-      logic [31:0] image;
-      image = pi_pkg::crc32_next64(32'd0, 64'd1 << column);
-      for (int row = 0; row < 32; row++) masks[64 * row + column] = image[row];
-    end
-    return masks;
-  endfunction
-
-  localparam logic [32 * 32 - 1:0] STATE_MASKS = state_masks();
-  localparam logic [32 * 64 - 1:0] DATA_MASKS = data_masks();
+  register_slice #(.WIDTH(65)) u_input_slice (
+    .clk(core_clk), .rst(core_rst), .flush(1'b0),
+    .in_valid(tx_valid), .in_ready(tx_ready), .in_data({tx_last, tx_data}),
+    .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_last, slice_data})
+  );
 
   // accept stage
   logic        accept;
@@ -47,14 +35,14 @@ module tx_link (
   logic [63:0] word;
   logic [31:0] word_term;
 
-  assign accept = tx_valid && tx_ready;
-  assign underrun = in_frame && tx_ready && !tx_valid;
+  assign accept = slice_valid && slice_ready;
+  assign underrun = in_frame && slice_ready && !slice_valid;
 
   // a frame may not pause, so a missing word ends it with a wrong crc and the
   // rest of that frame is taken and dropped
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      tx_ready <= 1'b0;
+      slice_ready <= 1'b0;
       in_frame <= 1'b0;
       draining <= 1'b0;
       gap <= '0;
@@ -62,13 +50,13 @@ module tx_link (
       word_last <= 1'b0;
     end else begin
       word_valid <= accept && !draining;
-      word_last <= accept && tx_last && !draining;
+      word_last <= accept && slice_last && !draining;
 
-      if (accept && tx_last) begin
+      if (accept && slice_last) begin
         in_frame <= 1'b0;
         draining <= 1'b0;
         gap <= draining ? 2'd1 : 2'd2;
-        tx_ready <= 1'b0;
+        slice_ready <= 1'b0;
       end else if (underrun) begin
         in_frame <= 1'b0;
         draining <= 1'b1;
@@ -77,13 +65,14 @@ module tx_link (
       end else if (gap != '0) begin
         gap <= gap - 2'd1;
       end else begin
-        tx_ready <= 1'b1;
+        slice_ready <= 1'b1;
       end
     end
 
+  // masked parity gives each crc bit a balanced tree
   always_ff @(posedge core_clk) begin
-    word <= tx_data;
-    for (int row = 0; row < 32; row++) word_term[row] <= ^(tx_data & DATA_MASKS[64 * row +: 64]);
+    word <= slice_data;
+    for (int row = 0; row < 32; row++) word_term[row] <= ^(slice_data & pi_pkg::CRC32_DATA_MASKS[64 * row +: 64]);
   end
 
   // send stage
@@ -95,7 +84,7 @@ module tx_link (
   logic        link_frame;
 
   always_comb
-    for (int row = 0; row < 32; row++) crc_image[row] = ^(crc & STATE_MASKS[32 * row +: 32]);
+    for (int row = 0; row < 32; row++) crc_image[row] = ^(crc & pi_pkg::CRC32_STATE_MASKS[32 * row +: 32]);
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin

@@ -6,7 +6,7 @@ seed=${1:-1}
 out=build/links/ooc
 mkdir -p "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
-sources="rtl/pi_pkg.sv rtl/tx_link.sv"
+sources="rtl/pi_pkg.sv rtl/lib/register_slice.sv rtl/tx_link.sv"
 
 # the I/O cells can only be placed next to pads, so they are cut out and their pins become ports
 yosys -q -l "$out/tx_link_seed$seed.synth.log" -p "

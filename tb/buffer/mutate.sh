@@ -16,8 +16,16 @@ slot_return|buffer_arbiter.sv|s/resolve_free = hold_status_free || (hold_queue \
 suppress|buffer_arbiter.sv|s/if (hold_lost) suppress\[index\] <= 1'b1;/if (hold_lost) suppress[index] <= 1'b0;/
 readout_ecc|buffer_merger.sv|s/(sector_failed || readout_failed) << ST_ECC/sector_failed << ST_ECC/
 sequence|buffer_merger.sv|s/tx_sequence <= tx_sequence + 8'd1;/tx_sequence <= tx_sequence + 8'd2;/
-queue_first|buffer_merger.sv|s/assign queue_pop = running \&\& !active \&\& !start_credit \&\& !link_pending \&\& queue_available;/assign queue_pop = running \&\& !active \&\& queue_available;/
+queue_first|buffer_merger.sv|s/assign queue_pop = running \&\& !active \&\& !start_credit \&\& !link_pending \&\& queue_available/assign queue_pop = running \&\& !active \&\& queue_available/
 parity_flip|buffer_secded_decode.sv|s/flip\[71\] = odd \&\& syndrome == 7'd0;/flip[71] = 1'b0;/
+restart_flag|buffer_merger.sv|s/{53'h0, restart_active, 1'b0, locked, last_announced}/{53'h0, 1'b0, 1'b0, locked, last_announced}/
+restart_at_once|buffer_merger.sv|s/ || (restart_active \&\& !restart_was)//
+sequence_soft|buffer_merger.sv|s/if (epoch_rst) tx_sequence <= '0;/if (epoch_rst || rst) tx_sequence <= '0;/
+end_table|buffer_arbiter.sv|s/end_tag = hold_uncorrectable ? hold_table_tag : hold_word\[31:16\];/end_tag = hold_word[31:16];/
+credit_wait|buffer_merger.sv|s/ \&\& !(queue_head_record \&\& credit_busy);/;/
+slot_lost|buffer_merger.sv|s/lost_count\[lane\] <= lost_count\[lane\] + 5'd1;/lost_count[lane] <= lost_count[lane] + 5'd0;/
+inject_address|buffer_arbiter.sv|s/ \&\& buffer_address == {1'b0, check_op.slot, check_op.address};/;/
+head_flush|buffer_arbiter.sv|s/.flush(in_reset\[index\])/.flush(1'b0)/
 EOF
 
 run_mutant() {
@@ -26,14 +34,14 @@ run_mutant() {
   expression=$3
   dir=$out/$name
   mkdir -p "$dir/rtl"
-  cp rtl/pi_pkg.sv rtl/buffer_ebr.v rtl/buffer_bank.sv rtl/buffer_secded_decode.sv rtl/buffer_arbiter.sv \
+  cp rtl/pi_pkg.sv rtl/lib/register_slice.sv rtl/buffer_ebr.v rtl/buffer_bank.sv rtl/buffer_secded_decode.sv rtl/buffer_arbiter.sv \
     rtl/buffer_merger.sv rtl/sector_buffer.sv "$dir/rtl/"
   sed -i "$expression" "$dir/rtl/$file"
   if cmp -s "rtl/$file" "$dir/rtl/$file"; then
     echo "FAIL $name: the fault did not apply" > "$dir/result"
     return
   fi
-  rtl="$dir/rtl/pi_pkg.sv $dir/rtl/buffer_ebr.v $dir/rtl/buffer_bank.sv $dir/rtl/buffer_secded_decode.sv
+  rtl="$dir/rtl/pi_pkg.sv $dir/rtl/register_slice.sv $dir/rtl/buffer_ebr.v $dir/rtl/buffer_bank.sv $dir/rtl/buffer_secded_decode.sv
     $dir/rtl/buffer_arbiter.sv $dir/rtl/buffer_merger.sv $dir/rtl/sector_buffer.sv"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_buffer_secded -Mdir "$dir/secded" -o tb \
@@ -54,8 +62,16 @@ run_mutant() {
   fi
 }
 
+# a few at a time, as the machine is shared
+jobs=${JOBS:-3}
+running=0
 while IFS='|' read -r name file expression; do
   run_mutant "$name" "$file" "$expression" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait
+    running=0
+  fi
 done < "$out/list"
 wait
 

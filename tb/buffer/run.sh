@@ -9,7 +9,7 @@ seed=${2:-1}
 out=build/buffer/$tool
 mkdir -p "$out"
 
-rtl="rtl/pi_pkg.sv rtl/buffer_ebr.v rtl/buffer_bank.sv rtl/buffer_secded_decode.sv
+rtl="rtl/pi_pkg.sv rtl/lib/register_slice.sv rtl/buffer_ebr.v rtl/buffer_bank.sv rtl/buffer_secded_decode.sv
   rtl/buffer_arbiter.sv rtl/buffer_merger.sv rtl/sector_buffer.sv"
 
 case $tool in

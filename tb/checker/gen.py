@@ -6,7 +6,7 @@ from pathlib import Path
 SECTOR_WORDS = 512
 
 OP_WORD, OP_BEGIN, OP_END = 0, 1, 2
-OP_STASH, OP_RESET, OP_MODE, OP_INJECT, OP_DRAIN, OP_FINISH = 4, 5, 6, 7, 8, 15
+OP_STASH, OP_RESET, OP_MODE, OP_DRAIN, OP_FINISH = 4, 5, 6, 8, 15
 
 LW_DATA, LW_PI, LW_STATUS, LW_END = 0, 1, 2, 3
 MARK_RESET, MARK_COUNTS = 8, 9
@@ -53,8 +53,8 @@ class Bench:
             value = (value << width) | field
         self.stimulus.append(value)
 
-    def expect(self, kind, data):
-        self.expected.append((kind << 64) | (data & MASK64))
+    def expect(self, kind, data, slot=0):
+        self.expected.append((slot << 72) | (kind << 64) | (data & MASK64))
 
     def mode(self, valid_percent, full_percent, full_burst=1):
         self.record(OP_MODE, aux=valid_percent, status=full_percent, detail=full_burst)
@@ -91,28 +91,26 @@ class Bench:
             poison = set(sector.get("poison", ()))
             for number, word in enumerate(words):
                 self.record(OP_WORD, data=word, flags=int(number in poison))
-                self.expect(LW_DATA, word)
-                for op, aux in sector.get("events", {}).get(number, ()):
-                    self.record(op, aux=aux)
+                self.expect(LW_DATA, word, slot)
 
             status = ecc | (ST_ECC if poison else 0)
             if (as_read >> 48) != guard:
                 status |= ST_GUARD
             if (as_read & 0xFFFFFFFF) != reftag:
                 status |= ST_REFTAG
-            self.expect(LW_PI, as_read)
-            self.expect(LW_STATUS, status | (index << 8) | (tag << 16) | (guard << 32) | (epoch << 48))
+            self.expect(LW_PI, as_read, slot)
+            self.expect(LW_STATUS, status | (index << 8) | (tag << 16) | (guard << 32) | (epoch << 48), slot)
 
         for number in range(partial_words):
             word = self.random.getrandbits(64)
             self.record(OP_WORD, data=word, flags=int(number in partial_poison))
-            self.expect(LW_DATA, word)
+            self.expect(LW_DATA, word, slot)
         if reset_after_partial:
             self.record(OP_RESET, aux=4)
             self.expect(MARK_RESET, 0)
             return
         self.record(OP_END, status=end_status, detail=end_detail)
-        self.expect(LW_END, end_status | (end_detail << 8) | (tag << 16) | (epoch << 48))
+        self.expect(LW_END, end_status | (end_detail << 8) | (tag << 16) | (epoch << 48), slot)
 
     def finish(self):
         self.record(OP_DRAIN)
@@ -152,22 +150,18 @@ def build(seed):
         {"stash_flips": [66]},
     ])
 
-    # heavy bursty back pressure, reference tag wrap, 16 sectors, injection
+    # heavy bursty back pressure, reference tag wrap, 16 sectors
     bench.mode(100, 85, 40)
-    sectors = [{} for _ in range(16)]
-    sectors[2]["events"] = {100: [(OP_INJECT, 1)]}
-    sectors[5]["events"] = {300: [(OP_INJECT, 2)]}
-    sectors[9]["events"] = {511: [(OP_INJECT, 1)]}
-    bench.extent(0xFFFF, 0xFF, 0x0000_0001_FFFF_FFF8, 0, sectors)
+    bench.extent(0xFFFF, 0xFF, 0x0000_0001_FFFF_FFF8, 0, [{} for _ in range(16)])
 
     # reset in mid-sector, then an extent from the first cycle after it
     bench.mode(100, 10)
     bench.extent(0x0A0A, 7, 0x300, 1, [{}], partial_words=100, reset_after_partial=True)
     bench.extent(0x0B0B, 8, 0x400, 0, [{"poison": [0]}, {"poison": [511]}])
 
-    # injection on trailer words under bursty stalls
+    # bursty stalls, slot 1 after slot 0
     bench.mode(60, 50, 6)
-    bench.extent(0x0C0C, 8, 0x500, 1, [{"events": {511: [(OP_INJECT, 1), (OP_INJECT, 2)]}}, {}])
+    bench.extent(0x0C0C, 8, 0x500, 1, [{}, {}])
     bench.finish()
     return bench
 
@@ -183,7 +177,7 @@ def main():
     bench = build(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "stimulus.hex").write_text("".join(f"{r:074x}\n" for r in bench.stimulus))
-    (args.out / "expected.hex").write_text("".join(f"{r:018x}\n" for r in bench.expected))
+    (args.out / "expected.hex").write_text("".join(f"{r:020x}\n" for r in bench.expected))
     print(f"{len(bench.stimulus)} stimulus records, {len(bench.expected)} expected words")
 
 

@@ -8,7 +8,6 @@ module tb_sector_checker;
   localparam logic [3:0] OP_STASH  = 4'd4;
   localparam logic [3:0] OP_RESET  = 4'd5;
   localparam logic [3:0] OP_MODE   = 4'd6;
-  localparam logic [3:0] OP_INJECT = 4'd7;
   localparam logic [3:0] OP_DRAIN  = 4'd8;
   localparam logic [3:0] OP_FINISH = 4'd15;
 
@@ -34,15 +33,14 @@ module tb_sector_checker;
   logic         lane_full = 1'b0;
   logic [71:0]  lane_wr_data;
   logic [1:0]   lane_wr_type;
-  logic         inject_single = 1'b0;
-  logic         inject_double = 1'b0;
+  logic         lane_wr_slot;
   logic         stash_corrected;
   logic         stash_uncorrectable;
 
   sector_checker dut (.*);
 
   logic [295:0] stimulus [MAX_RECORDS];
-  logic [71:0]  expected [MAX_RECORDS];
+  logic [79:0]  expected [MAX_RECORDS];
   logic [71:0]  stash [32];
 
   int errors = 0;
@@ -72,9 +70,6 @@ module tb_sector_checker;
     end
 
   // lane word monitor
-  logic       single_expected = 1'b0;
-  logic       double_expected = 1'b0;
-  logic [1:0] flip_expected;
   logic [71:0] want;
 
   function automatic string type_name(input logic [7:0] kind);
@@ -108,10 +103,8 @@ module tb_sector_checker;
         $display("%t: write while lane fifo full", $time);
       end
 
-      flip_expected = (inject_double || double_expected) ? 2'b11 : (inject_single || single_expected) ? 2'b01 : 2'b00;
       if (lane_wr_en) begin
         want = secded_encode(expected[pointer][63:0]);
-        want[1:0] ^= flip_expected;
         if (expected[pointer][71:64] > 8'd3) begin
           errors++;
           $display("%t: extra %s word %h, expected %s", $time, type_name(8'(lane_wr_type)), lane_wr_data, type_name(expected[pointer][71:64]));
@@ -120,14 +113,14 @@ module tb_sector_checker;
           if (errors < 20)
             $display("%t: word %0d is %s %h, expected %s %h", $time, pointer, type_name(8'(lane_wr_type)),
                      lane_wr_data, type_name(expected[pointer][71:64]), want);
+        end else if (lane_wr_slot != expected[pointer][72]) begin
+          errors++;
+          if (errors < 20)
+            $display("%t: word %0d carries slot %0d, its extent has slot %0d", $time, pointer, lane_wr_slot,
+                     expected[pointer][72]);
         end
         if (expected[pointer][71:64] <= 8'd3) pointer++;
         written++;
-        single_expected <= 1'b0;
-        double_expected <= 1'b0;
-      end else begin
-        single_expected <= single_expected || inject_single;
-        double_expected <= double_expected || inject_double;
       end
 
       corrected_count += 32'(stash_corrected);
@@ -144,8 +137,6 @@ module tb_sector_checker;
     if (pointer != 0) begin
       while (expected[pointer][71:64] != MARK_RESET && expected[pointer][71:64] != MARK_COUNTS) pointer++;
       if (expected[pointer][71:64] == MARK_RESET) pointer++;
-      single_expected <= 1'b0;
-      double_expected <= 1'b0;
     end
 
   // driver
@@ -162,7 +153,7 @@ module tb_sector_checker;
     end
     for (int i = 0; i < MAX_RECORDS; i++) begin
       stimulus[i] = {4'hf, 292'h0};
-      expected[i] = {8'hff, 64'h0};
+      expected[i] = {8'h00, 8'hff, 64'h0};
     end
     $readmemh(stimulus_file, stimulus);
     $readmemh(expected_file, expected);
@@ -199,13 +190,6 @@ module tb_sector_checker;
           valid_percent = int'(entry[271:256]);
           full_percent = int'(entry[287:280]);
           full_burst = int'(entry[279:272]);
-        end
-        OP_INJECT: begin
-          inject_single = entry[256];
-          inject_double = entry[257];
-          @(negedge clk);
-          inject_single = 1'b0;
-          inject_double = 1'b0;
         end
         OP_RESET: begin
           #2 rst = 1'b1;

@@ -54,7 +54,6 @@ class Group:
         self.expected = []
         self.stash = [0, 0, 0, 0]
         self.rate = None
-        self.written = 0
 
     def write_stash(self, extent):
         for index, field in enumerate(extent.fields):
@@ -81,8 +80,7 @@ class Group:
         lines.append((LW_END, lane_end_word(extent.status, extent.detail, extent.tag, extent.epoch),
                       MASK64))
         for kind, data, mask in lines:
-            self.expected.append(f"lane {kind} {data:x} {mask:x} {int(cut)}")
-        self.written += len(lines)
+            self.expected.append(f"lane {kind} {data:x} {mask:x} {int(cut)} {extent.slot}")
 
     def trailer(self, extent, index):
         status, guard = check_sector(extent.sector(index), extent.fields[index], extent.lba, index)
@@ -206,27 +204,6 @@ def group_two_slots(random):
     return group
 
 
-def group_inject(random, double, name, depth=UNBOUNDED, drain=1000):
-    group = Group(name, gaps=150, depth=depth, drain=drain)
-    kind = 2 if double else 1
-    first = Extent(random, 2)
-    second = Extent(random, 1, slot=1)
-    group.command(f"inject {kind}")
-    group.command("delay 3")
-    group.write_stash(first)
-    at = {100: [f"inject {kind}"], 511: [f"inject {kind}"], 1023: [f"inject {kind}"]}
-    group.send(first, between=at)
-    group.expect(first)
-    group.command(f"waitwrites {group.written}")
-    group.command("delay 5")
-    group.command(f"inject {kind}")
-    group.command("delay 3")
-    group.write_stash(second)
-    group.send(second)
-    group.expect(second)
-    return group
-
-
 def group_desc_mode(random):
     group = Group("desc_only_at_begin", gaps=100, desc_mode=1)
     first = Extent(random, 2)
@@ -263,9 +240,6 @@ def build():
             group_back_pressure(random, "back_pressure", 4, 300, 300),
             group_back_pressure(random, "back_pressure_hard", 1, 80, 0),
             group_two_slots(random),
-            group_inject(random, False, "lane_inject_single"),
-            group_inject(random, True, "lane_inject_double"),
-            group_inject(random, True, "lane_inject_double_full", depth=2, drain=200),
             group_desc_mode(random), group_reset(random), group_rate(random)]
 
 

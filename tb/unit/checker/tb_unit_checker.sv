@@ -7,16 +7,13 @@ module tb_unit_checker;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 300;
   localparam int STALL_LIMIT = 20000;
-  localparam int INJECT_REACH = 8;
 
   localparam int A_STASH = 1;
   localparam int A_BEGIN = 2;
   localparam int A_WORD = 3;
   localparam int A_END = 4;
-  localparam int A_INJECT = 5;
-  localparam int A_WAIT_WRITES = 6;
-  localparam int A_DELAY = 7;
-  localparam int A_RESET = 8;
+  localparam int A_WAIT_WRITES = 5;
+  localparam int A_RESET = 6;
 
   localparam int P_START = 0;
   localparam int P_RESET = 1;
@@ -47,8 +44,7 @@ module tb_unit_checker;
   logic         lane_full = 1'b0;
   logic [71:0]  lane_wr_data;
   logic [1:0]   lane_wr_type;
-  logic         inject_single = 1'b0;
-  logic         inject_double = 1'b0;
+  logic         lane_wr_slot;
   logic         stash_corrected;
   logic         stash_uncorrectable;
 
@@ -76,6 +72,7 @@ module tb_unit_checker;
   logic [63:0]          lane_data [$];
   logic [63:0]          lane_mask [$];
   int                   lane_cut [$];
+  int                   lane_slot [$];
 
   task automatic read_desc(input int fd, output extent_desc_t desc);
     logic [15:0] tag;
@@ -121,6 +118,7 @@ module tb_unit_checker;
     int b;
     int c;
     int d;
+    int e;
     extent_desc_t desc;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open the case file %0s", path);
@@ -169,21 +167,19 @@ module tb_unit_checker;
         code = $fscanf(fd, "%d %d", a, b);
         if (code != 2) $fatal(1, "malformed end line");
         add_action(A_END, '0, '0, a, b);
-      end else if (keyword == "inject" || keyword == "waitwrites" || keyword == "delay"
-                   || keyword == "reset") begin
+      end else if (keyword == "waitwrites" || keyword == "reset") begin
         code = $fscanf(fd, "%d", a);
         if (code != 1) $fatal(1, "malformed %0s line", keyword);
-        if (keyword == "inject") add_action(A_INJECT, '0, '0, a, 0);
-        else if (keyword == "waitwrites") add_action(A_WAIT_WRITES, '0, '0, a, 0);
-        else if (keyword == "delay") add_action(A_DELAY, '0, '0, a, 0);
+        if (keyword == "waitwrites") add_action(A_WAIT_WRITES, '0, '0, a, 0);
         else add_action(A_RESET, '0, '0, a, 0);
       end else if (keyword == "lane") begin
-        code = $fscanf(fd, "%d %h %h %d", a, data, mask, b);
-        if (code != 4) $fatal(1, "malformed lane line");
+        code = $fscanf(fd, "%d %h %h %d %d", a, data, mask, b, e);
+        if (code != 5) $fatal(1, "malformed lane line");
         lane_type.push_back(a);
         lane_data.push_back(data[63:0]);
         lane_mask.push_back(mask);
         lane_cut.push_back(b);
+        lane_slot.push_back(e);
       end else if (keyword == "endgroup") begin
         if (!in_group || group_ecc.size() != 4 * group_name.size()) $fatal(1, "group without ecc line");
         in_group = 0;
@@ -213,7 +209,6 @@ module tb_unit_checker;
   int          lane_end = 0;
   int          writes = 0;
   int          used = 0;
-  int          delay_left = -1;
   int          reset_left = -1;
   int          errors = 0;
   string       first_error = "";
@@ -229,9 +224,6 @@ module tb_unit_checker;
   longint      rate_start = 0;
   longint      rate_stop = 0;
   int          rate_words = 0;
-  int          pending_kind [$];
-  int          pending_written [$];
-  int          inject_offset = 0;
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -253,29 +245,11 @@ module tb_unit_checker;
   task automatic take_lane_word();
     secded_result_t decoded;
     int index;
-    int faulty;
     decoded = secded_decode(lane_wr_data);
-    faulty = decoded.corrected || decoded.uncorrectable;
     last_progress = cycle;
     writes++;
-    if (pending_kind.size() != 0 && writes - pending_written[0] > INJECT_REACH) begin
-      fail($sformatf("injection of kind %0d not seen within %0d words", pending_kind[0], INJECT_REACH));
-      void'(pending_kind.pop_front());
-      void'(pending_written.pop_front());
-    end
-    if (faulty) begin
-      if (pending_kind.size() == 0) begin
-        fail($sformatf("lane word %0d written with an ECC error that nothing injected", writes));
-      end else begin
-        if (pending_kind[0] == 1 && !decoded.corrected)
-          fail($sformatf("lane word %0d has an uncorrectable error after a single injection", writes));
-        if (pending_kind[0] == 2 && !decoded.uncorrectable)
-          fail($sformatf("lane word %0d has a correctable error after a double injection", writes));
-        if (writes - pending_written[0] - 1 > inject_offset) inject_offset = writes - pending_written[0] - 1;
-        void'(pending_kind.pop_front());
-        void'(pending_written.pop_front());
-      end
-    end
+    if (decoded.corrected || decoded.uncorrectable)
+      fail($sformatf("lane word %0d written with an ECC error", writes));
     if (lane >= lane_end) begin
       fail($sformatf("lane word of type %0d after the last expected word", lane_wr_type));
       return;
@@ -286,6 +260,9 @@ module tb_unit_checker;
     else if (!decoded.uncorrectable && ((decoded.word[63:0] ^ lane_data[lane]) & lane_mask[lane]) != 0)
       fail($sformatf("lane word %0d of type %0d is %h, expected %h under mask %h", index, lane_wr_type,
                      decoded.word[63:0], lane_data[lane], lane_mask[lane]));
+    if (int'(lane_wr_slot) != lane_slot[lane])
+      fail($sformatf("lane word %0d carries slot %0d, its extent has slot %0d", index, lane_wr_slot,
+                     lane_slot[lane]));
     if (lane_wr_type == LW_END) rate_stop = cycle;
     lane++;
   endtask
@@ -339,8 +316,6 @@ module tb_unit_checker;
     reset_want <= 1'b1;
     in_valid <= 1'b0;
     used = 0;
-    pending_kind.delete();
-    pending_written.delete();
   endtask
 
   // driver
@@ -365,31 +340,9 @@ module tb_unit_checker;
             blocked = 1'b1;
           end
         end
-        A_INJECT: begin
-          if (busy) begin
-            blocked = 1'b1;
-          end else begin
-            if (action_count[action] == 2) inject_double <= 1'b1;
-            else inject_single <= 1'b1;
-            pending_kind.push_back(action_count[action]);
-            pending_written.push_back(writes);
-            action++;
-            blocked = 1'b1;
-          end
-        end
         A_WAIT_WRITES: begin
           if (writes >= action_count[action]) action++;
           else blocked = 1'b1;
-        end
-        A_DELAY: begin
-          if (delay_left < 0) delay_left = action_count[action];
-          if (delay_left == 0) begin
-            delay_left = -1;
-            action++;
-          end else begin
-            delay_left--;
-            blocked = 1'b1;
-          end
         end
         A_RESET: begin
           if (reset_left < 0) begin
@@ -431,7 +384,6 @@ module tb_unit_checker;
         random_state = (random_state ^ 64'(name[8 * i +: 8])) * 64'h0000_0100_0000_01b3;
     writes = 0;
     used = 0;
-    delay_left = -1;
     reset_left = -1;
     errors = 0;
     first_error = "";
@@ -439,9 +391,6 @@ module tb_unit_checker;
     pulses[1] = 0;
     rate_started = 1'b0;
     rate_words = 0;
-    pending_kind.delete();
-    pending_written.delete();
-    inject_offset = 0;
     in_valid <= 1'b0;
     reset_want <= 1'b1;
   endtask
@@ -451,7 +400,6 @@ module tb_unit_checker;
     if (lane != lane_end)
       fail($sformatf("%0d of %0d lane words written", lane - group_lane_first[group],
                      lane_end - group_lane_first[group]));
-    if (pending_kind.size() != 0) fail("an injection never reached a lane word");
     if (pulses[0] < group_ecc[4 * group] || pulses[0] > group_ecc[4 * group + 1])
       fail($sformatf("stash_corrected pulsed %0d times, expected %0d to %0d", pulses[0],
                      group_ecc[4 * group], group_ecc[4 * group + 1]));
@@ -464,9 +412,6 @@ module tb_unit_checker;
       if (rate * 1000.0 < real'(group_rate_minimum[group]))
         fail($sformatf("rate %0.3f words/cycle below %0.3f", rate, group_rate_minimum[group] / 1000.0));
     end
-    if (inject_offset > 0)
-      $display("NOTE %0s: an injected word was written %0d words after its pulse", group_name[group],
-               inject_offset);
     if (errors == 0) begin
       $display("PASS %0s", group_name[group]);
     end else begin
@@ -485,8 +430,6 @@ module tb_unit_checker;
   always @(posedge clk) begin
     bit busy;
     cycle++;
-    inject_single <= 1'b0;
-    inject_double <= 1'b0;
     case (phase)
       P_START: begin
         if (group >= group_name.size()) begin
