@@ -1,5 +1,5 @@
 module reg_block
-  import pi_pkg::LANES;
+  import pi_pkg::LANES, pi_pkg::inject_t;
   import reg_pkg::*;
 (
   input  logic        clk,
@@ -18,11 +18,10 @@ module reg_block
   output logic        soft_reset_core,
 
   // ecc injection
-  output logic [1:0]  inject_stage [LANES],
-  output logic [1:0]  inject_window [LANES],
-  output logic [1:0]  inject_stash [LANES],
-  output logic [1:0]  inject_lane [LANES],
-  output logic [1:0]  inject_buffer,
+  output logic        inject_valid,
+  output inject_t     inject_request,
+  input  logic        inject_core_ready,
+  input  logic        inject_engine_ready,
 
   // core counters
   output logic        core_request_valid,
@@ -150,16 +149,27 @@ module reg_block
 
   assign log_protected = {^log_entry[34:0], log_entry[34:0]};
 
-  reg_log_crossing #(.WIDTH(LOG_WIDTH), .ADDR_BITS(5)) u_log_crossing (
+  // the log fifo below takes or drops every entry, so the crossing is popped every cycle
+  logic        log_full;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]  crossing_write_ptr;
+  logic [5:0]  crossing_used;
+  logic [5:0]  crossing_read_ptr;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(.WIDTH(LOG_WIDTH), .ADDR_BITS(5)) u_log_crossing (
     .wr_clk(core_clk), .wr_rst(log_core_rst),
-    .wr_valid(log_valid), .wr_data(log_protected), .wr_ready(log_ready),
+    .wr_en(log_valid), .wr_data(log_protected), .wr_full(log_full),
+    .wr_ptr(crossing_write_ptr), .wr_used(crossing_used),
     .rd_clk(clk), .rd_rst(log_reg_rst),
-    .rd_valid(crossing_valid), .rd_data(crossing_entry)
+    .rd_pop(1'b1), .rd_valid(crossing_valid), .rd_data(crossing_entry), .rd_ptr(crossing_read_ptr)
   );
+
+  assign log_ready = !log_full;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) ev_log_lost <= 1'b0;
-    else ev_log_lost <= log_valid && !log_ready;
+    else ev_log_lost <= log_valid && log_full;
 
   // error log fifo, lower half of one ebr
   // head is read every cycle and may meet a write of the same address, so an entry becomes
@@ -322,37 +332,39 @@ module reg_block
       fault <= int_ecc || int_link;
     end
 
-  // injection pulses, a double-bit request overrides the single one
-  function automatic logic [1:0] inject_pair(input logic [1:0] bits);
-    return {bits[1], bits[0] && !bits[1]};
-  endfunction
+  // ecc injection
+  // a write is sent only if it names a memory, a lane where the memory has one, an address inside
+  // the memory, and its crossing is ready, so a request is never queued behind another
+  logic    inject_write;
+  inject_t written;
+  logic    inject_accepted;
+  logic    inject_refused;
 
-  logic inject_write;
   assign inject_write = write_valid && address == ADDR_ECC_INJECT;
+
+  always_comb begin
+    written.memory = write_data[INJECT_MEMORY +: 3];
+    written.lane = write_data[INJECT_LANE +: 3];
+    written.double_bit = write_data[INJECT_DOUBLE];
+    written.address = write_data[INJECT_ADDRESS +: 14];
+
+    inject_accepted = (INJECT_CORE_MEMORIES[written.memory] && inject_core_ready)
+                      || (INJECT_ENGINE_MEMORIES[written.memory] && inject_engine_ready);
+    if (INJECT_LANE_MEMORIES[written.memory] && written.lane >= 3'(LANES)) inject_accepted = 1'b0;
+    if (written.address >> inject_address_bits(written.memory) != 0) inject_accepted = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge block_rst)
     if (block_rst) begin
-      inject_buffer <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        inject_stage[lane] <= '0;
-        inject_window[lane] <= '0;
-        inject_stash[lane] <= '0;
-        inject_lane[lane] <= '0;
-      end
+      inject_valid <= 1'b0;
+      inject_request <= '0;
+      inject_refused <= 1'b0;
     end else begin
-      inject_buffer <= inject_write ? inject_pair(write_data[INJECT_BUFFER +: 2]) : 2'b00;
-      for (int lane = 0; lane < LANES; lane++)
-        if (inject_write && write_data[INJECT_LANES + lane]) begin
-          inject_stage[lane] <= inject_pair(write_data[INJECT_STAGE +: 2]);
-          inject_window[lane] <= inject_pair(write_data[INJECT_WINDOW +: 2]);
-          inject_stash[lane] <= inject_pair(write_data[INJECT_STASH +: 2]);
-          inject_lane[lane] <= inject_pair(write_data[INJECT_LANE +: 2]);
-        end else begin
-          inject_stage[lane] <= '0;
-          inject_window[lane] <= '0;
-          inject_stash[lane] <= '0;
-          inject_lane[lane] <= '0;
-        end
+      inject_valid <= inject_write && inject_accepted;
+      if (inject_write) begin
+        inject_request <= written;
+        inject_refused <= !inject_accepted;
+      end
     end
 
   // read multiplexer
@@ -381,6 +393,15 @@ module reg_block
           ADDR_LINK_STATUS[7:0]:     read_value = {8'd0, link_announced, link_epoch, 6'd0, link_clock_present, link_locked};
           ADDR_INT_STATUS[7:0]:      read_value = {29'd0, int_status};
           ADDR_INT_ENABLE[7:0]:      read_value = {29'd0, int_enable};
+          ADDR_ECC_INJECT[7:0]: begin
+            read_value[INJECT_ADDRESS +: 14] = inject_request.address;
+            read_value[INJECT_DOUBLE] = inject_request.double_bit;
+            read_value[INJECT_LANE +: 3] = inject_request.lane;
+            read_value[INJECT_MEMORY +: 3] = inject_request.memory;
+            read_value[INJECT_CORE_BUSY] = !inject_core_ready;
+            read_value[INJECT_ENGINE_BUSY] = !inject_engine_ready;
+            read_value[INJECT_REFUSED] = inject_refused;
+          end
           ADDR_COUNTER_CONTROL[7:0]: read_value = {24'd0, busy};
           ADDR_LOG_STATUS[7:0]:      read_value = {23'd0, log_entries};
           ADDR_LOG_HEAD[7:0]:

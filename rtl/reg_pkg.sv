@@ -38,13 +38,34 @@ package reg_pkg;
   localparam int INT_ECC  = 1;
   localparam int INT_LINK = 2;
 
-  // ecc injection fields, {double, single} each
-  localparam int INJECT_STAGE  = 0;
-  localparam int INJECT_WINDOW = 2;
-  localparam int INJECT_STASH  = 4;
-  localparam int INJECT_LANE   = 6;
-  localparam int INJECT_BUFFER = 8;
-  localparam int INJECT_LANES  = 16;
+  // ecc injection fields
+  localparam int INJECT_ADDRESS     = 0;
+  localparam int INJECT_DOUBLE      = 16;
+  localparam int INJECT_LANE        = 20;
+  localparam int INJECT_MEMORY      = 24;
+  localparam int INJECT_CORE_BUSY   = 28;
+  localparam int INJECT_ENGINE_BUSY = 29;
+  localparam int INJECT_REFUSED     = 31;
+
+  // memories reached through each injection crossing, one bit a memory code
+  localparam logic [7:0] INJECT_CORE_MEMORIES =
+    (8'd1 << pi_pkg::INJ_STAGE) | (8'd1 << pi_pkg::INJ_STASH) | (8'd1 << pi_pkg::INJ_BUFFER) | (8'd1 << pi_pkg::INJ_SLOT);
+  localparam logic [7:0] INJECT_ENGINE_MEMORIES = (8'd1 << pi_pkg::INJ_WINDOW) | (8'd1 << pi_pkg::INJ_LANE);
+  localparam logic [7:0] INJECT_LANE_MEMORIES =
+    (8'd1 << pi_pkg::INJ_STAGE) | (8'd1 << pi_pkg::INJ_WINDOW) | (8'd1 << pi_pkg::INJ_STASH) | (8'd1 << pi_pkg::INJ_LANE);
+
+  // word address width of each memory, indexed by memory code
+  function automatic int inject_address_bits(input logic [2:0] memory);
+    case (memory)
+      pi_pkg::INJ_STAGE:  return 9;
+      pi_pkg::INJ_WINDOW: return 11;
+      pi_pkg::INJ_STASH:  return 5;
+      pi_pkg::INJ_LANE:   return 9;
+      pi_pkg::INJ_BUFFER: return 13;
+      pi_pkg::INJ_SLOT:   return 5;
+      default:            return 0;
+    endcase
+  endfunction
 
   // counter control bits
   localparam int COUNTER_COPY  = 0;

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 module tb_reg_block;
-  import pi_pkg::LANES;
+  import pi_pkg::*;
   import reg_pkg::*;
 
   localparam real BOARD_DELAY = 10.0;
@@ -18,6 +18,7 @@ module tb_reg_block;
 
   // resets as top builds them
   logic hard_reset = 1'b1;
+  logic reg_hold = 1'b0;
   logic core_hold = 1'b0;
   logic engine_hold = 1'b0;
   logic rst;
@@ -27,7 +28,7 @@ module tb_reg_block;
   logic soft_reset_engine;
   logic soft_reset_core;
 
-  reset_sync u_reg_reset (.clk(clk), .rst_in(hard_reset), .rst_out(rst));
+  reset_sync u_reg_reset (.clk(clk), .rst_in(hard_reset || reg_hold), .rst_out(rst));
   reset_sync u_core_reset (.clk(core_clk), .rst_in(hard_reset || core_hold || soft_reset_core), .rst_out(core_rst));
   reset_sync u_engine_reset (.clk(engine_clk), .rst_in(hard_reset || engine_hold || soft_reset_engine), .rst_out(engine_rst));
 
@@ -44,11 +45,14 @@ module tb_reg_block;
   assign io_in = master_oe ? master_out : floating;
 
   // dut and counters
-  logic [1:0]  inject_stage [LANES];
-  logic [1:0]  inject_window [LANES];
-  logic [1:0]  inject_stash [LANES];
-  logic [1:0]  inject_lane [LANES];
-  logic [1:0]  inject_buffer;
+  logic        inject_valid;
+  inject_t     inject_request;
+  logic        inject_core_ready;
+  logic        inject_engine_ready;
+  logic        core_inject_valid;
+  inject_t     core_inject_request;
+  logic        engine_inject_valid;
+  inject_t     engine_inject_request;
   logic        core_request_valid;
   logic        core_request_ready;
   logic        core_request_copy;
@@ -76,8 +80,8 @@ module tb_reg_block;
     .clk(clk), .rst(rst),
     .qspi_sck(sck), .qspi_cs_n(cs_n), .qspi_io_in(io_in), .qspi_io_out(io_out), .qspi_io_oe(io_oe),
     .soft_reset_rx(soft_reset_rx), .soft_reset_engine(soft_reset_engine), .soft_reset_core(soft_reset_core),
-    .inject_stage(inject_stage), .inject_window(inject_window), .inject_stash(inject_stash),
-    .inject_lane(inject_lane), .inject_buffer(inject_buffer),
+    .inject_valid(inject_valid), .inject_request(inject_request),
+    .inject_core_ready(inject_core_ready), .inject_engine_ready(inject_engine_ready),
     .core_request_valid(core_request_valid), .core_request_ready(core_request_ready),
     .core_request_copy(core_request_copy), .core_request_clear(core_request_clear),
     .core_snapshot(core_snapshot), .core_alert(core_alert),
@@ -88,6 +92,19 @@ module tb_reg_block;
     .log_valid(log_valid), .log_entry(log_entry), .log_ready(log_ready), .ev_log_lost(ev_log_lost),
     .locked(locked), .clock_present(clock_present), .epoch(epoch), .announced_epoch(announced_epoch),
     .irq_n(irq_n), .fault(fault)
+  );
+
+  // injection crossings as top wires them
+  injection_crossing #(.MEMORIES(INJECT_CORE_MEMORIES)) u_inject_core (
+    .reg_clk(clk), .reg_rst(rst),
+    .request_valid(inject_valid), .request(inject_request), .request_ready(inject_core_ready),
+    .clk(core_clk), .rst(core_rst), .inject_valid(core_inject_valid), .inject_request(core_inject_request)
+  );
+
+  injection_crossing #(.MEMORIES(INJECT_ENGINE_MEMORIES)) u_inject_engine (
+    .reg_clk(clk), .reg_rst(rst),
+    .request_valid(inject_valid), .request(inject_request), .request_ready(inject_engine_ready),
+    .clk(engine_clk), .rst(engine_rst), .inject_valid(engine_inject_valid), .inject_request(engine_inject_request)
   );
 
   int errors = 0;
@@ -366,47 +383,90 @@ module tb_reg_block;
   endtask
 
   // injection monitor
-  int   inject_pulses [5][LANES];
-  logic [1:0] inject_seen [5][LANES];
-  int   buffer_pulses;
-  logic [1:0] buffer_seen;
+  logic [$bits(inject_t)-1:0] core_injections [$];
+  logic [$bits(inject_t)-1:0] engine_injections [$];
 
-  always @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (inject_stage[lane] != 0) begin inject_pulses[0][lane]++; inject_seen[0][lane] = inject_stage[lane]; end
-      if (inject_window[lane] != 0) begin inject_pulses[1][lane]++; inject_seen[1][lane] = inject_window[lane]; end
-      if (inject_stash[lane] != 0) begin inject_pulses[2][lane]++; inject_seen[2][lane] = inject_stash[lane]; end
-      if (inject_lane[lane] != 0) begin inject_pulses[3][lane]++; inject_seen[3][lane] = inject_lane[lane]; end
-    end
-    if (inject_buffer != 0) begin buffer_pulses++; buffer_seen = inject_buffer; end
-  end
+  always @(posedge core_clk)
+    if (core_inject_valid) core_injections.push_back(core_inject_request);
 
-  function automatic logic [1:0] expected_pair(input logic [1:0] bits);
-    return bits[1] ? 2'b10 : bits;
+  always @(posedge engine_clk)
+    if (engine_inject_valid) engine_injections.push_back(engine_inject_request);
+
+  function automatic inject_t make_request(input logic [2:0] memory, input logic [2:0] lane, input bit double_bit,
+                                           input logic [13:0] address);
+    inject_t request;
+    request.memory = memory;
+    request.lane = lane;
+    request.double_bit = double_bit;
+    request.address = address;
+    return request;
   endfunction
 
-  task automatic check_injection(input logic [31:0] value);
-    for (int c = 0; c < 5; c++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        inject_pulses[c][lane] = 0;
-        inject_seen[c][lane] = '0;
-      end
-    buffer_pulses = 0;
-    buffer_seen = '0;
-    write_register(ADDR_ECC_INJECT, value);
-    #200;
-    for (int c = 0; c < 4; c++)
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [1:0] expected;
-        expected = value[INJECT_LANES + lane] ? expected_pair(value[2 * c +: 2]) : 2'b00;
-        checks++;
-        if (inject_pulses[c][lane] != (expected != 0 ? 1 : 0) || inject_seen[c][lane] != expected)
-          fail($sformatf("inject %h class %0d lane %0d: %0d pulses of %b, expected %b",
-                         value, c, lane, inject_pulses[c][lane], inject_seen[c][lane], expected));
-      end
+  function automatic logic [31:0] inject_word(input inject_t request);
+    logic [31:0] word;
+    word = '0;
+    word[INJECT_ADDRESS +: 14] = request.address;
+    word[INJECT_DOUBLE] = request.double_bit;
+    word[INJECT_LANE +: 3] = request.lane;
+    word[INJECT_MEMORY +: 3] = request.memory;
+    return word;
+  endfunction
+
+  function automatic int deliveries(input inject_t request);
+    int count;
+    count = 0;
+    foreach (core_injections[i]) if (core_injections[i] === request) count++;
+    foreach (engine_injections[i]) if (engine_injections[i] === request) count++;
+    return count;
+  endfunction
+
+  // one write, then exactly one delivery through the crossing of its memory, or none if refused
+  task automatic check_injection(input inject_t request, input bit refused, input string what,
+                                 input logic [31:0] busy = '0);
+    bit to_engine;
+    core_injections.delete();
+    engine_injections.delete();
+    write_register(ADDR_ECC_INJECT, inject_word(request));
+    #400;
+    to_engine = INJECT_ENGINE_MEMORIES[request.memory];
     checks++;
-    if (buffer_pulses != (value[9:8] != 0 ? 1 : 0) || buffer_seen != expected_pair(value[9:8]))
-      fail($sformatf("inject %h buffer: %0d pulses of %b", value, buffer_pulses, buffer_seen));
+    if (refused && core_injections.size() + engine_injections.size() != 0)
+      fail($sformatf("%s: refused request delivered", what));
+    if (!refused && (deliveries(request) != 1 || core_injections.size() + engine_injections.size() != 1
+                     || (to_engine ? engine_injections.size() : core_injections.size()) != 1))
+      fail($sformatf("%s: %0d core and %0d engine deliveries", what, core_injections.size(), engine_injections.size()));
+    expect_register(ADDR_ECC_INJECT, inject_word(request) | busy | (32'(refused) << INJECT_REFUSED), what);
+  endtask
+
+  // a reset of one domain at a swept time after the request leaves the block
+  // kinds: 0 reg_clk alone, 1 core_clk alone, 2 engine_clk alone
+  int inject_outcome [3][2];
+
+  task automatic injection_reset(input int kind, input real offset, input inject_t request);
+    core_injections.delete();
+    engine_injections.delete();
+    fork
+      write_register(ADDR_ECC_INJECT, inject_word(request));
+      begin
+        do @(posedge clk); while (!inject_valid);
+        #(offset);
+        case (kind)
+          0: reg_hold = 1'b1;
+          1: core_hold = 1'b1;
+          default: engine_hold = 1'b1;
+        endcase
+        #100;
+        reg_hold = 1'b0;
+        core_hold = 1'b0;
+        engine_hold = 1'b0;
+      end
+    join
+    #1000;
+    checks++;
+    if (deliveries(request) > 1) fail($sformatf("reset kind %0d at %0.1f ns: request repeated %0d times", kind, offset, deliveries(request)));
+    if (core_injections.size() + engine_injections.size() != deliveries(request))
+      fail($sformatf("reset kind %0d at %0.1f ns: foreign request delivered", kind, offset));
+    inject_outcome[kind][deliveries(request) == 1]++;
   endtask
 
   // test sequence
@@ -424,6 +484,7 @@ module tb_reg_block;
   realtime     select_time;
   int          stops [7] = '{1, 2, 3, 6, 7, 10, 13};
   int          position;
+  logic [63:0] outputs;
   int          clears_before;
 
   task automatic accumulate_counters();
@@ -458,13 +519,16 @@ module tb_reg_block;
     #95 hard_reset = 1'b0;
     #400;
     checks++;
-    if ($isunknown({irq_n, fault, io_out, io_oe, log_ready, ev_log_lost, soft_reset_rx, soft_reset_engine,
-                    soft_reset_core, inject_buffer, core_request_valid, core_request_copy, core_request_clear}))
+    // icarus misjudges $isunknown on a wide concatenation, so the outputs are gathered first
+    outputs = {irq_n, fault, io_out, io_oe, log_ready, ev_log_lost, soft_reset_rx, soft_reset_engine,
+               soft_reset_core, inject_valid, inject_request, core_inject_valid, engine_inject_valid,
+               core_request_valid, core_request_copy, core_request_clear};
+    if ($isunknown(outputs))
       fail("unknown control output after reset");
     for (int lane = 0; lane < LANES; lane++) begin
       checks++;
-      if ($isunknown({inject_stage[lane], inject_window[lane], inject_stash[lane], inject_lane[lane],
-                      lane_request_valid[lane], lane_request_copy[lane], lane_request_clear[lane]}))
+      outputs = {lane_request_valid[lane], lane_request_copy[lane], lane_request_clear[lane]};
+      if ($isunknown(outputs))
         fail($sformatf("unknown lane %0d output after reset", lane));
     end
     locked = 1'b1;
@@ -681,13 +745,65 @@ module tb_reg_block;
     checks++;
     if (!irq_n || fault) fail("irq or fault after link recovery");
 
-    // injection
-    check_injection(32'h003f_0155);
-    check_injection(32'h0004_02aa);
-    check_injection(32'h0021_03ff);
-    check_injection(32'h0000_0300);
-    check_injection(32'h0010_0008);
-    expect_register(ADDR_ECC_INJECT, 32'h0, "inject reads zero");
+    // injection, every memory at the top of its address range
+    expect_register(ADDR_ECC_INJECT, 32'h0, "inject after reset");
+    check_injection(make_request(INJ_STAGE, 3'd0, 1'b0, 14'h1ff), 1'b0, "stage lane 0 single");
+    check_injection(make_request(INJ_WINDOW, 3'd5, 1'b1, 14'h7ff), 1'b0, "window lane 5 double");
+    check_injection(make_request(INJ_STASH, 3'd2, 1'b0, 14'h01f), 1'b0, "stash lane 2 single");
+    check_injection(make_request(INJ_LANE, 3'd4, 1'b1, 14'h1ff), 1'b0, "lane fifo lane 4 double");
+    check_injection(make_request(INJ_BUFFER, 3'd7, 1'b1, 14'h1fff), 1'b0, "buffer double");
+    check_injection(make_request(INJ_SLOT, 3'd0, 1'b0, 14'h01f), 1'b0, "slot queue copy single");
+    check_injection(make_request(INJ_WINDOW, 3'd1, 1'b0, 14'h000), 1'b0, "window address 0");
+
+    // refused requests
+    check_injection(make_request(3'd6, 3'd0, 1'b0, 14'h000), 1'b1, "memory code 6");
+    check_injection(make_request(3'd7, 3'd0, 1'b0, 14'h000), 1'b1, "memory code 7");
+    check_injection(make_request(INJ_STAGE, 3'd6, 1'b0, 14'h000), 1'b1, "stage lane 6");
+    check_injection(make_request(INJ_LANE, 3'd7, 1'b0, 14'h000), 1'b1, "lane fifo lane 7");
+    check_injection(make_request(INJ_STASH, 3'd0, 1'b0, 14'h020), 1'b1, "stash address 32");
+    check_injection(make_request(INJ_WINDOW, 3'd0, 1'b0, 14'h800), 1'b1, "window address 2048");
+    check_injection(make_request(INJ_BUFFER, 3'd0, 1'b0, 14'h2000), 1'b1, "buffer address 8192");
+    check_injection(make_request(INJ_SLOT, 3'd0, 1'b1, 14'h020), 1'b1, "slot 32");
+    check_injection(make_request(INJ_STAGE, 3'd3, 1'b0, 14'h055), 1'b0, "accepted after refusals");
+
+    // a crossing whose domain is in reset refuses, the other one still takes requests
+    core_hold = 1'b1;
+    #300;
+    check_injection(make_request(INJ_STAGE, 3'd1, 1'b0, 14'h010), 1'b1, "stage in core reset", 32'd1 << INJECT_CORE_BUSY);
+    check_injection(make_request(INJ_WINDOW, 3'd1, 1'b0, 14'h010), 1'b0, "window in core reset", 32'd1 << INJECT_CORE_BUSY);
+    core_hold = 1'b0;
+    engine_hold = 1'b1;
+    #300;
+    check_injection(make_request(INJ_LANE, 3'd2, 1'b1, 14'h020), 1'b1, "lane fifo in engine reset", 32'd1 << INJECT_ENGINE_BUSY);
+    check_injection(make_request(INJ_BUFFER, 3'd0, 1'b0, 14'h020), 1'b0, "buffer in engine reset", 32'd1 << INJECT_ENGINE_BUSY);
+    engine_hold = 1'b0;
+    #300;
+    check_injection(make_request(INJ_STAGE, 3'd1, 1'b0, 14'h010), 1'b0, "stage after core reset");
+    check_injection(make_request(INJ_LANE, 3'd2, 1'b1, 14'h020), 1'b0, "lane fifo after engine reset");
+
+    // a register block reset right behind an injection
+    core_injections.delete();
+    engine_injections.delete();
+    write_register(ADDR_ECC_INJECT, inject_word(make_request(INJ_SLOT, 3'd0, 1'b1, 14'h003)));
+    write_register(ADDR_CONTROL, 32'h8);
+    #2000;
+    checks++;
+    if (core_injections.size() != 1 || engine_injections.size() != 0) fail("injection around a block reset");
+    expect_register(ADDR_ECC_INJECT, 32'h0, "inject after block reset");
+
+    // a reset of each domain alone while a request crosses: never repeated, never altered
+    for (int kind = 0; kind < 3; kind++)
+      for (real offset = 0.0; offset < 260.0; offset += 7.0)
+        injection_reset(kind, offset, make_request(kind == 2 ? INJ_WINDOW : INJ_BUFFER, 3'd3, 1'b1, 14'(int'(offset))));
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("injection with %s reset: %0d delivered, %0d cut off",
+               kind == 0 ? "reg_clk" : kind == 1 ? "core_clk" : "engine_clk", inject_outcome[kind][1], inject_outcome[kind][0]);
+      checks++;
+      if (inject_outcome[kind][0] == 0 || inject_outcome[kind][1] == 0) fail("reset sweep missed the crossing");
+    end
+    write_register(ADDR_INT_STATUS, 32'h7);
+    check_injection(make_request(INJ_WINDOW, 3'd0, 1'b0, 14'h001), 1'b0, "window after the reset sweep");
+    check_injection(make_request(INJ_STASH, 3'd5, 1'b1, 14'h01e), 1'b0, "stash after the reset sweep");
 
     // error log fill and overflow
     write_register(ADDR_INT_ENABLE, 32'h1);
