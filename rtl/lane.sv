@@ -1,6 +1,8 @@
 module lane
   import pi_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         engine_clk,
@@ -26,13 +28,14 @@ module lane
   output logic         lane_valid,
   output logic [71:0]  lane_data,
   output logic [1:0]   lane_type,
+  output logic         lane_slot,
   input  logic         lane_pop,
   output logic         lane_in_reset,
 
-  input  logic [1:0]   inject_stage,
-  input  logic [1:0]   inject_stash,
-  input  logic [1:0]   inject_lane,
-  input  logic [1:0]   inject_window,
+  input  logic         inject_core_valid,
+  input  inject_t      inject_core,
+  input  logic         inject_engine_valid,
+  input  inject_t      inject_engine,
 
   output logic         ev_stage_corrected,
   output logic         ev_stage_uncorrectable,
@@ -52,6 +55,7 @@ module lane
   logic engine_side_rst;
   logic engine_reset_at_core;
   /* verilator lint_on SYNCASYNCNET */
+  logic in_reset;
 
   assign combined_rst = core_rst || engine_rst;
 
@@ -62,38 +66,106 @@ module lane
     .clk(core_clk), .rst(core_side_rst), .d(engine_side_rst), .q(engine_reset_at_core)
   );
 
-  assign lane_in_reset = core_side_rst || engine_reset_at_core;
+  assign in_reset = core_side_rst || engine_reset_at_core;
 
-  // error injection: a request flips bit 0, or bits 0 and 1, of the next word written
-  function automatic logic [71:0] flip(input logic [1:0] request);
-    return {70'd0, request[1], request[1] || request[0]};
+  // boundary registers, so that the wires to the dispatcher and the buffer run from flop to flop
+  logic        stage_wr_en_q;
+  logic [63:0] stage_wr_data_q;
+  logic        stash_wr_en_q;
+  logic [4:0]  stash_addr_q;
+  logic [63:0] stash_data_q;
+  logic        stage_full_fifo;
+  logic [9:0]  stage_wr_ptr_fifo;
+  logic [9:0]  stage_used_fifo;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) begin
+      stage_wr_en_q <= 1'b0;
+      stash_wr_en_q <= 1'b0;
+      stage_full <= 1'b1;
+      stage_wr_ptr <= '0;
+      stage_used <= '0;
+      lane_in_reset <= 1'b1;
+    end else begin
+      stage_wr_en_q <= stage_wr_en;
+      stash_wr_en_q <= stash_wr_en;
+      stage_full <= stage_full_fifo;
+      stage_wr_ptr <= stage_wr_ptr_fifo;
+      stage_used <= stage_used_fifo;
+      lane_in_reset <= in_reset;
+    end
+
+  always_ff @(posedge core_clk) begin
+    stage_wr_data_q <= stage_wr_data;
+    stash_addr_q <= stash_addr;
+    stash_data_q <= stash_data;
+  end
+
+  // injection requests, aimed at one word address
+  function automatic logic [71:0] flip(input logic double_bit);
+    return {70'd0, double_bit, 1'b1};
   endfunction
+
+  logic        core_request;
+  logic        engine_request;
+  /* verilator lint_off UNUSEDSIGNAL */
+  inject_t     core_request_data;
+  inject_t     engine_request_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) core_request <= 1'b0;
+    else core_request <= inject_core_valid && inject_core.lane == 3'(LANE);
+
+  always_ff @(posedge core_clk)
+    core_request_data <= inject_core;
+
+  always_ff @(posedge engine_clk or posedge engine_side_rst)
+    if (engine_side_rst) engine_request <= 1'b0;
+    else engine_request <= inject_engine_valid && inject_engine.lane == 3'(LANE);
+
+  always_ff @(posedge engine_clk)
+    engine_request_data <= inject_engine;
 
   // staging fifo
   logic        stage_we;
   logic [71:0] stage_word;
-  logic [1:0]  stage_inject;
   logic        stage_valid;
   logic [71:0] stage_data;
   logic [9:0]  stage_rd_ptr;
   logic        stage_pop;
+  logic        stage_armed;
+  logic        stage_double;
+  logic [8:0]  stage_target;
+  logic        stage_hit;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) stage_we <= 1'b0;
+    else stage_we <= stage_wr_en_q && !in_reset;
+
+  always_ff @(posedge core_clk)
+    stage_word <= secded_encode(stage_wr_data_q);
+
+  // the staging fifo is never written while full, because the credits reserve its space
+  assign stage_hit = stage_armed && stage_we && stage_wr_ptr_fifo[8:0] == stage_target;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
-      stage_we <= 1'b0;
-      stage_inject <= '0;
-    end else begin
-      stage_we <= stage_wr_en && !lane_in_reset;
-      if (stage_wr_en) stage_inject <= inject_stage;
-      else stage_inject <= stage_inject | inject_stage;
+      stage_armed <= 1'b0;
+      stage_double <= 1'b0;
+      stage_target <= '0;
+    end else if (core_request && core_request_data.memory == INJ_STAGE) begin
+      stage_armed <= 1'b1;
+      stage_double <= core_request_data.double_bit;
+      stage_target <= core_request_data.address[8:0];
+    end else if (stage_hit) begin
+      stage_armed <= 1'b0;
     end
 
-  always_ff @(posedge core_clk)
-    stage_word <= secded_encode(stage_wr_data) ^ flip(stage_inject);
-
   async_fifo #(.WIDTH(72), .ADDR_BITS(9)) u_staging (
-    .wr_clk(core_clk), .wr_rst(core_side_rst), .wr_en(stage_we), .wr_data(stage_word),
-    .wr_full(stage_full), .wr_ptr(stage_wr_ptr), .wr_used(stage_used),
+    .wr_clk(core_clk), .wr_rst(core_side_rst), .wr_en(stage_we),
+    .wr_data(stage_hit ? stage_word ^ flip(stage_double) : stage_word),
+    .wr_full(stage_full_fifo), .wr_ptr(stage_wr_ptr_fifo), .wr_used(stage_used_fifo),
     .rd_clk(engine_clk), .rd_rst(engine_side_rst), .rd_pop(stage_pop), .rd_valid(stage_valid),
     .rd_data(stage_data), .rd_ptr(stage_rd_ptr)
   );
@@ -104,31 +176,46 @@ module lane
   logic        stash_we;
   logic [4:0]  stash_write_addr;
   logic [71:0] stash_word;
-  logic [1:0]  stash_inject;
   logic        stash_rd;
   logic [4:0]  stash_read_addr;
   logic [71:0] stash_read;
+  logic        stash_armed;
+  logic        stash_double;
+  logic [4:0]  stash_target;
+  logic        stash_hit;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) stash_we <= 1'b0;
+    else stash_we <= stash_wr_en_q && !in_reset;
+
+  assign stash_hit = stash_armed && stash_we && stash_write_addr == stash_target;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
-      stash_we <= 1'b0;
-      stash_inject <= '0;
-    end else begin
-      stash_we <= stash_wr_en && !lane_in_reset;
-      if (stash_wr_en) stash_inject <= inject_stash;
-      else stash_inject <= stash_inject | inject_stash;
+      stash_armed <= 1'b0;
+      stash_double <= 1'b0;
+      stash_target <= '0;
+    end else if (core_request && core_request_data.memory == INJ_STASH) begin
+      stash_armed <= 1'b1;
+      stash_double <= core_request_data.double_bit;
+      stash_target <= core_request_data.address[4:0];
+    end else if (stash_hit) begin
+      stash_armed <= 1'b0;
     end
 
   always_ff @(posedge core_clk) begin
-    stash_write_addr <= stash_addr;
-    stash_word <= secded_encode(stash_data) ^ flip(stash_inject);
-    if (stash_we) stash_ram[{4'd0, stash_write_addr}] <= stash_word;
+    stash_write_addr <= stash_addr_q;
+    stash_word <= secded_encode(stash_data_q);
+    if (stash_we) stash_ram[{4'd0, stash_write_addr}] <= stash_hit ? stash_word ^ flip(stash_double) : stash_word;
   end
 
   always_ff @(posedge engine_clk)
     if (stash_rd) stash_read <= stash_ram[{4'd0, stash_read_addr}];
 
-  // command crossing
+  // command crossing, behind a slice at the lane's edge
+  logic                    command_valid;
+  logic                    command_taken;
+  logic [COMMAND_BITS-1:0] command;
   logic                    command_ready;
   logic                    engine_cmd_valid;
   logic                    engine_cmd_ready;
@@ -138,33 +225,36 @@ module lane
   logic                    engine_cmd_slot;
   logic [9:0]              engine_cmd_pointer;
 
+  register_slice #(.WIDTH(COMMAND_BITS)) u_command_slice (
+    .clk(core_clk), .rst(core_side_rst), .flush(engine_reset_at_core),
+    .in_valid(cmd_valid), .in_ready(cmd_ready), .in_data({cmd_type, cmd_desc, cmd_slot, cmd_pointer}),
+    .out_valid(command_valid), .out_ready(command_taken), .out_data(command)
+  );
+
+  assign command_taken = command_ready && !in_reset;
+
   cdc_handshake #(.WIDTH(COMMAND_BITS)) u_command (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(cmd_valid && !lane_in_reset),
-    .src_ready(command_ready), .src_data({cmd_type, cmd_desc, cmd_slot, cmd_pointer}),
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && !in_reset),
+    .src_ready(command_ready), .src_data(command),
     .dst_clk(engine_clk), .dst_rst(engine_side_rst), .dst_valid(engine_cmd_valid),
     .dst_ready(engine_cmd_ready), .dst_data(engine_cmd)
   );
 
-  assign cmd_ready = command_ready && !lane_in_reset;
   assign {engine_cmd_type, engine_cmd_desc, engine_cmd_slot, engine_cmd_pointer} = engine_cmd;
 
-  // lane fifo injection requests cross to engine_clk, where the checker writes the fifo
-  logic [1:0] lane_inject_pending;
-  logic       lane_inject_ready;
-  logic       lane_inject_valid;
-  logic [1:0] lane_inject;
+  // window injection, passed to the engine
+  logic        window_inject;
+  logic        window_double;
+  logic [10:0] window_address;
 
-  always_ff @(posedge core_clk or posedge core_side_rst)
-    if (core_side_rst) lane_inject_pending <= '0;
-    else if (lane_inject_ready && lane_inject_pending != 2'd0) lane_inject_pending <= inject_lane;
-    else lane_inject_pending <= lane_inject_pending | inject_lane;
+  always_ff @(posedge engine_clk or posedge engine_side_rst)
+    if (engine_side_rst) window_inject <= 1'b0;
+    else window_inject <= engine_request && engine_request_data.memory == INJ_WINDOW;
 
-  cdc_handshake #(.WIDTH(2)) u_lane_inject (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(lane_inject_pending != 2'd0),
-    .src_ready(lane_inject_ready), .src_data(lane_inject_pending),
-    .dst_clk(engine_clk), .dst_rst(engine_side_rst), .dst_valid(lane_inject_valid),
-    .dst_ready(1'b1), .dst_data(lane_inject)
-  );
+  always_ff @(posedge engine_clk) begin
+    window_double <= engine_request_data.double_bit;
+    window_address <= engine_request_data.address[10:0];
+  end
 
   // engine and checker
   logic         out_valid;
@@ -182,7 +272,7 @@ module lane
     .cmd_valid(engine_cmd_valid), .cmd_ready(engine_cmd_ready), .cmd_type(engine_cmd_type),
     .cmd_desc(engine_cmd_desc), .cmd_slot(engine_cmd_slot), .cmd_pointer(engine_cmd_pointer),
     .out_valid, .out_ready, .out_kind, .out_data, .out_poison, .out_desc, .out_status, .out_detail,
-    .inject_single(inject_window[0]), .inject_double(inject_window[1]),
+    .inject_valid(window_inject), .inject_double(window_double), .inject_address(window_address),
     .stage_corrected(ev_stage_corrected), .stage_uncorrectable(ev_stage_uncorrectable),
     .window_corrected(ev_window_corrected), .window_uncorrectable(ev_window_uncorrectable)
   );
@@ -191,35 +281,69 @@ module lane
   logic        lane_full;
   logic [71:0] lane_wr_data;
   logic [1:0]  lane_wr_type;
+  logic        lane_wr_slot;
 
   sector_checker u_checker (
     .clk(engine_clk), .rst(engine_side_rst),
     .in_valid(out_valid), .in_ready(out_ready), .in_kind(out_kind), .in_data(out_data),
     .in_poison(out_poison), .in_desc(out_desc), .in_status(out_status), .in_detail(out_detail),
     .stash_rd, .stash_addr(stash_read_addr), .stash_data(stash_read),
-    .lane_wr_en, .lane_full, .lane_wr_data, .lane_wr_type,
-    .inject_single(lane_inject_valid && lane_inject[0]), .inject_double(lane_inject_valid && lane_inject[1]),
+    .lane_wr_en, .lane_full, .lane_wr_data, .lane_wr_type, .lane_wr_slot,
     .stash_corrected(ev_stash_corrected), .stash_uncorrectable(ev_stash_uncorrectable)
   );
 
-  // lane fifo, the word type held three times beside the data
-  logic [77:0] lane_read;
+  // lane fifo, the word type and the extent's stash slot held three times beside the data
+  logic [80:0] lane_read;
+  logic        lane_fifo_valid;
+  logic        lane_fifo_pop;
+  logic        lane_armed;
+  logic        lane_double;
+  logic [8:0]  lane_target;
+  logic        lane_hit;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]  lane_wr_ptr;
   logic [9:0]  lane_wr_used;
   logic [9:0]  lane_rd_ptr;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  async_fifo #(.WIDTH(78), .ADDR_BITS(9)) u_lane_fifo (
+  assign lane_hit = lane_armed && lane_wr_en && lane_wr_ptr[8:0] == lane_target;
+
+  always_ff @(posedge engine_clk or posedge engine_side_rst)
+    if (engine_side_rst) begin
+      lane_armed <= 1'b0;
+      lane_double <= 1'b0;
+      lane_target <= '0;
+    end else if (engine_request && engine_request_data.memory == INJ_LANE) begin
+      lane_armed <= 1'b1;
+      lane_double <= engine_request_data.double_bit;
+      lane_target <= engine_request_data.address[8:0];
+    end else if (lane_hit) begin
+      lane_armed <= 1'b0;
+    end
+
+  async_fifo #(.WIDTH(81), .ADDR_BITS(9)) u_lane_fifo (
     .wr_clk(engine_clk), .wr_rst(engine_side_rst), .wr_en(lane_wr_en),
-    .wr_data({lane_wr_type, lane_wr_type, lane_wr_type, lane_wr_data}),
+    .wr_data({{3{lane_wr_slot}}, {3{lane_wr_type}}, lane_hit ? lane_wr_data ^ flip(lane_double) : lane_wr_data}),
     .wr_full(lane_full), .wr_ptr(lane_wr_ptr), .wr_used(lane_wr_used),
-    .rd_clk(core_clk), .rd_rst(core_side_rst), .rd_pop(lane_pop), .rd_valid(lane_valid),
+    .rd_clk(core_clk), .rd_rst(core_side_rst), .rd_pop(lane_fifo_pop), .rd_valid(lane_fifo_valid),
     .rd_data(lane_read), .rd_ptr(lane_rd_ptr)
   );
 
-  assign lane_data = lane_read[71:0];
-  assign lane_type = (lane_read[77:76] & lane_read[75:74]) | (lane_read[77:76] & lane_read[73:72])
+  // majority of the three copies, then a slice at the lane's edge
+  logic [1:0] read_type;
+  logic       read_slot;
+  logic       lane_slice_ready;
+
+  assign read_type = (lane_read[77:76] & lane_read[75:74]) | (lane_read[77:76] & lane_read[73:72])
                      | (lane_read[75:74] & lane_read[73:72]);
+  assign read_slot = (lane_read[80] & lane_read[79]) | (lane_read[80] & lane_read[78])
+                     | (lane_read[79] & lane_read[78]);
+  assign lane_fifo_pop = lane_fifo_valid && lane_slice_ready;
+
+  register_slice #(.WIDTH(75)) u_lane_slice (
+    .clk(core_clk), .rst(core_side_rst), .flush(engine_reset_at_core),
+    .in_valid(lane_fifo_valid), .in_ready(lane_slice_ready), .in_data({read_slot, read_type, lane_read[71:0]}),
+    .out_valid(lane_valid), .out_ready(lane_pop), .out_data({lane_slot, lane_type, lane_data})
+  );
 
 endmodule

@@ -147,6 +147,11 @@ module top (
   logic              lane_valid    [LANES];
   logic [71:0]       lane_data     [LANES];
   logic [1:0]        lane_type     [LANES];
+  logic              lane_slot     [LANES];
+  logic              lane_open_valid [LANES];
+  logic              lane_open_slot  [LANES];
+  logic [15:0]       lane_open_tag   [LANES];
+  logic [7:0]        lane_open_epoch [LANES];
   logic              lane_pop      [LANES];
 
   logic        abort_end_valid;
@@ -158,7 +163,7 @@ module top (
   logic        announce_valid;
   logic        announce_ready;
   logic [7:0]  announce_epoch;
-  logic        announce_restart;
+  logic        restart_active;
   logic        credit_valid;
   logic        credit_ready;
   logic [2:0]  credit_count;
@@ -189,7 +194,7 @@ module top (
     .cmd_valid, .cmd_ready, .cmd_type, .cmd_desc, .cmd_slot, .cmd_pointer,
     .lane_in_reset,
     .abort_end_valid, .abort_end_ready, .abort_end_lane, .abort_end_tag, .abort_end_epoch, .abort_end_first,
-    .announce_valid, .announce_ready, .announce_epoch, .announce_restart,
+    .announce_valid, .announce_ready, .announce_epoch, .restart_active,
     .credit_valid, .credit_ready, .credit_count, .credit_tag, .credit_frames, .credit_epoch,
     .current_epoch,
     .end_notice_valid, .end_notice_lane, .end_notice_tag,
@@ -197,18 +202,27 @@ module top (
     .ev_protocol_violation, .ev_new_epoch, .ev_resync, .epoch
   );
 
-  // lanes
-  logic [1:0] inject_stage_reg  [LANES];
-  logic [1:0] inject_window_reg [LANES];
-  logic [1:0] inject_stash_reg  [LANES];
-  logic [1:0] inject_lane_reg   [LANES];
-  logic [1:0] inject_buffer_reg;
-  logic [1:0] inject_stage_core  [LANES];
-  logic [1:0] inject_stash_core  [LANES];
-  logic [1:0] inject_lane_core   [LANES];
-  logic [1:0] inject_window_engine [LANES];
-  logic [1:0] inject_buffer_core;
+  // ecc injection, one crossing for each destination clock
+  logic    inject_valid;
+  inject_t inject_request;
+  logic    inject_core_ready;
+  logic    inject_engine_ready;
+  logic    inject_core_valid;
+  inject_t inject_core;
+  logic    inject_engine_valid;
+  inject_t inject_engine;
 
+  injection_crossing #(.MEMORIES(reg_pkg::INJECT_CORE_MEMORIES)) u_inject_core (
+    .reg_clk, .reg_rst, .request_valid(inject_valid), .request(inject_request), .request_ready(inject_core_ready),
+    .clk(core_clk), .rst(core_rst), .inject_valid(inject_core_valid), .inject_request(inject_core)
+  );
+
+  injection_crossing #(.MEMORIES(reg_pkg::INJECT_ENGINE_MEMORIES)) u_inject_engine (
+    .reg_clk, .reg_rst, .request_valid(inject_valid), .request(inject_request), .request_ready(inject_engine_ready),
+    .clk(engine_clk), .rst(engine_rst), .inject_valid(inject_engine_valid), .inject_request(inject_engine)
+  );
+
+  // lanes
   logic        lane_request_valid [LANES];
   logic        lane_request_ready [LANES];
   logic        lane_request_copy  [LANES];
@@ -224,24 +238,7 @@ module top (
   logic ev_stash_uncorrectable   [LANES];
 
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
-    injection_crossing u_inject_stage (
-      .reg_clk, .reg_rst, .inject(inject_stage_reg[lane_index]),
-      .clk(core_clk), .rst(core_rst), .pulse(inject_stage_core[lane_index])
-    );
-    injection_crossing u_inject_stash (
-      .reg_clk, .reg_rst, .inject(inject_stash_reg[lane_index]),
-      .clk(core_clk), .rst(core_rst), .pulse(inject_stash_core[lane_index])
-    );
-    injection_crossing u_inject_lane (
-      .reg_clk, .reg_rst, .inject(inject_lane_reg[lane_index]),
-      .clk(core_clk), .rst(core_rst), .pulse(inject_lane_core[lane_index])
-    );
-    injection_crossing u_inject_window (
-      .reg_clk, .reg_rst, .inject(inject_window_reg[lane_index]),
-      .clk(engine_clk), .rst(engine_rst), .pulse(inject_window_engine[lane_index])
-    );
-
-    lane u_lane (
+    lane #(.LANE(lane_index)) u_lane (
       .core_clk, .core_rst, .engine_clk, .engine_rst,
       .stage_wr_en(stage_wr_en[lane_index]), .stage_wr_data(stage_wr_data[lane_index]),
       .stage_full(stage_full[lane_index]), .stage_wr_ptr(stage_wr_ptr[lane_index]),
@@ -252,12 +249,9 @@ module top (
       .cmd_type(cmd_type[lane_index]), .cmd_desc(cmd_desc[lane_index]),
       .cmd_slot(cmd_slot[lane_index]), .cmd_pointer(cmd_pointer[lane_index]),
       .lane_valid(lane_valid[lane_index]), .lane_data(lane_data[lane_index]),
-      .lane_type(lane_type[lane_index]), .lane_pop(lane_pop[lane_index]),
+      .lane_type(lane_type[lane_index]), .lane_slot(lane_slot[lane_index]), .lane_pop(lane_pop[lane_index]),
       .lane_in_reset(lane_in_reset[lane_index]),
-      .inject_stage(inject_stage_core[lane_index]),
-      .inject_stash(inject_stash_core[lane_index]),
-      .inject_lane(inject_lane_core[lane_index]),
-      .inject_window(inject_window_engine[lane_index]),
+      .inject_core_valid, .inject_core, .inject_engine_valid, .inject_engine,
       .ev_stage_corrected(ev_stage_corrected[lane_index]),
       .ev_stage_uncorrectable(ev_stage_uncorrectable[lane_index]),
       .ev_window_corrected(ev_window_corrected[lane_index]),
@@ -265,6 +259,17 @@ module top (
       .ev_stash_corrected(ev_stash_corrected[lane_index]),
       .ev_stash_uncorrectable(ev_stash_uncorrectable[lane_index])
     );
+
+    // open commands taken by the lane, so the write arbiter knows the extent of each stash slot
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) lane_open_valid[lane_index] <= 1'b0;
+      else lane_open_valid[lane_index] <= cmd_valid[lane_index] && cmd_ready[lane_index] && cmd_type[lane_index] == CMD_OPEN;
+
+    always_ff @(posedge core_clk) begin
+      lane_open_slot[lane_index] <= cmd_slot[lane_index];
+      lane_open_tag[lane_index] <= cmd_desc[lane_index].tag;
+      lane_open_epoch[lane_index] <= cmd_desc[lane_index].epoch;
+    end
 
     event_counters #(.N(reg_pkg::LANE_COUNTERS), .ALERT_MASK(reg_pkg::LANE_ALERT_MASK)) u_lane_counters (
       .clk(engine_clk), .rst(engine_rst),
@@ -298,14 +303,15 @@ module top (
 
   sector_buffer u_sector_buffer (
     .core_clk, .core_rst, .epoch_rst,
-    .lane_valid, .lane_data, .lane_type, .lane_pop, .lane_in_reset,
+    .lane_valid, .lane_data, .lane_type, .lane_slot, .lane_pop, .lane_in_reset,
+    .lane_open_valid, .lane_open_slot, .lane_open_tag, .lane_open_epoch,
     .abort_end_valid, .abort_end_ready, .abort_end_lane, .abort_end_tag, .abort_end_epoch, .abort_end_first,
-    .announce_valid, .announce_ready, .announce_epoch, .announce_restart,
+    .announce_valid, .announce_ready, .announce_epoch, .restart_active,
     .credit_valid, .credit_ready, .credit_count, .credit_tag, .credit_frames, .credit_epoch,
     .current_epoch, .locked,
     .end_notice_valid, .end_notice_lane, .end_notice_tag,
     .tx_valid, .tx_ready, .tx_data(tx_word), .tx_last,
-    .inject_buffer(inject_buffer_core),
+    .inject_valid(inject_core_valid), .inject_request(inject_core),
     .ev_lane_corrected, .ev_lane_uncorrectable, .ev_buffer_corrected, .ev_buffer_uncorrectable,
     .ev_sector_sent, .ev_sector_failed, .ev_extent_end, .ev_extent_error,
     .log_valid, .log_entry, .log_ready
@@ -316,11 +322,6 @@ module top (
     .tx_edge_clk, .tx_edge_rst, .core_clk, .core_rst,
     .tx_valid, .tx_ready, .tx_data(tx_word), .tx_last,
     .tx_clk, .tx_frame, .tx_data_pad(tx_data)
-  );
-
-  injection_crossing u_inject_buffer (
-    .reg_clk, .reg_rst, .inject(inject_buffer_reg),
-    .clk(core_clk), .rst(core_rst), .pulse(inject_buffer_core)
   );
 
   // counters
@@ -366,8 +367,7 @@ module top (
     .clk(reg_clk), .rst(reg_rst),
     .qspi_sck, .qspi_cs_n, .qspi_io_in, .qspi_io_out, .qspi_io_oe,
     .soft_reset_rx(soft_rx), .soft_reset_engine(soft_engine), .soft_reset_core(soft_core),
-    .inject_stage(inject_stage_reg), .inject_window(inject_window_reg), .inject_stash(inject_stash_reg),
-    .inject_lane(inject_lane_reg), .inject_buffer(inject_buffer_reg),
+    .inject_valid, .inject_request, .inject_core_ready, .inject_engine_ready,
     .core_request_valid, .core_request_ready, .core_request_copy, .core_request_clear,
     .core_snapshot, .core_alert,
     .lane_request_valid, .lane_request_ready, .lane_request_copy, .lane_request_clear,
