@@ -799,7 +799,9 @@ module tb_reg_block;
       $display("injection with %s reset: %0d delivered, %0d cut off",
                kind == 0 ? "reg_clk" : kind == 1 ? "core_clk" : "engine_clk", inject_outcome[kind][1], inject_outcome[kind][0]);
       checks++;
-      if (inject_outcome[kind][0] == 0 || inject_outcome[kind][1] == 0) fail("reset sweep missed the crossing");
+      // a reset of the memory's domain alone loses nothing, a reg_clk reset may cut a request off
+      if (kind == 0 && (inject_outcome[kind][0] == 0 || inject_outcome[kind][1] == 0)) fail("reset sweep missed the crossing");
+      if (kind != 0 && inject_outcome[kind][0] != 0) fail("a destination reset alone lost an injection request");
     end
     write_register(ADDR_INT_STATUS, 32'h7);
     check_injection(make_request(INJ_WINDOW, 3'd0, 1'b0, 14'h001), 1'b0, "window after the reset sweep");
