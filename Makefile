@@ -10,7 +10,7 @@ RTL_SV := $(PACKAGE_SV) $(LIB_SV) $(UNIT_SV) $(RTL_V) rtl/top.sv
 PRIMS_SV := $(wildcard tb/prims/*.sv tb/prims/*.v)
 CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all ci lint test cases bench-lib bench-buffer check-pins sim-smoke synth pack pnr model faults release clean
+.PHONY: all ci lint test cases bench-lib bench-regs bench-dispatcher bench-rx-edge bench-buffer check-pins sim-smoke synth pack pnr model faults release clean
 
 all: ci
 
@@ -33,15 +33,25 @@ cases:
 bench-lib:
 	mkdir -p $(BUILD)/lib
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Mdir $(BUILD)/lib/obj \
-	  --top-module tb_lib $(LIB_SV) tb/lib/tb_lib.sv > $(BUILD)/lib/build.log 2>&1 || { tail -20 $(BUILD)/lib/build.log; exit 1; }
+	  --top-module tb_lib rtl/pi_pkg.sv $(LIB_SV) tb/lib/tb_lib.sv > $(BUILD)/lib/build.log 2>&1 || { tail -20 $(BUILD)/lib/build.log; exit 1; }
 	$(BUILD)/lib/obj/Vtb_lib | tee $(BUILD)/lib/run.log
-	grep -q '^PASS' $(BUILD)/lib/run.log
+	grep -q '^PASS' $(BUILD)/lib/run.log && ! grep -q '^FAIL' $(BUILD)/lib/run.log
 
 check-pins:
 	$(PYTHON) scripts/check_pins.py
 	$(PYTHON) scripts/check_pins_frozen.py
 
-sim-smoke: $(BUILD)/sim/obj/Vtb_top
+bench-regs:
+	sh tb/regs/run.sh $(abspath $(BUILD))/regs/tb && echo "PASS register_block" || { echo "FAIL register_block"; exit 1; }
+
+bench-dispatcher:
+	sh tb/dispatcher/run.sh && echo "PASS dispatcher" || { echo "FAIL dispatcher"; exit 1; }
+
+bench-rx-edge:
+	$(MAKE) -C tb/rx_edge run BUILD=$(abspath $(BUILD))
+
+# the receive link at the edge of the eye first, then three top cases
+sim-smoke: bench-rx-edge $(BUILD)/sim/obj/Vtb_top
 	mkdir -p $(BUILD)/sim/smoke
 	for name in ratio_2to1 decode_4 crc_last_data; do \
 	  sh tb/top/run_case.sh $(BUILD)/sim/smoke $(TB_CASE_LIMIT) $$name $(BUILD)/sim/obj/Vtb_top; \

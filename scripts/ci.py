@@ -108,9 +108,12 @@ def main():
         ("crossing library bench", "make -s bench-lib", 600, verdict_counter(1)),
         ("engine unit bench", "make -s bench-engine", 1200, verdict_counter(1)),
         ("checker unit bench", "make -s bench-checker", 900, verdict_counter(1)),
+        ("receive link edge bench", "make -s bench-rx-edge", 900, verdict_counter(4)),
+        ("register block bench", "make -s bench-regs", 900, verdict_counter(1)),
         ("top testbench", "make -s sim", 2400, verdict_counter(40)),
         ("top testbench, icarus four-state run", "make -s sim-4state", 900, verdict_counter(1)),
         ("synthesis and pack", "make -s pack", 2400, None),
+        ("netlist checks", "make -s netlist-checks", 600, verdict_counter(1)),
         ("planted faults", "make -s faults", 3000, verdict_counter(4)),
     ]
     for name, command, timeout, counter in steps:

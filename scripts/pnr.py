@@ -27,19 +27,21 @@ def clock_name(event):
     return name
 
 
-def place_and_route(build, seed, placer):
+def place_and_route(build, seed, placer, netlist, floorplan):
     out = build / f"seed{seed}"
     out.mkdir(parents=True, exist_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
-        "--json", str(build.parent / "synth" / "top.json"),
+        "--json", str(netlist),
         "--lpf", str(ROOT / "constraints" / "top.lpf"),
         "--placer", placer, "--seed", str(seed),
+        "--pre-place", str(floorplan),
         "--report", str(out / "report.json"), "--detailed-timing-report",
         "--textcfg", str(out / "top.config"), "--write", str(out / "routed.json"),
         "--log", str(out / "pnr.log"),
     ]
-    proc = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    with open(out / "stdout.log", "w") as stdout:
+        proc = subprocess.run(command, stdout=stdout, stderr=subprocess.STDOUT)
     return seed, proc.returncode, out
 
 
@@ -83,6 +85,35 @@ def crossings(report):
             bound = min(CLOCK_PERIODS[a], CLOCK_PERIODS[b]) - 0.5
         rows.append((a, b, kind, delay, bound, net, cell, delay <= bound))
     return rows
+
+
+def unit_of(cell):
+    if cell.startswith("g_lane["):
+        return "lane" + cell[len("g_lane[")]
+    return cell.split(".")[0]
+
+
+# longest routed net from one unit into another in the same clock, for the floorplan
+def boundaries(report):
+    worst = {}
+    for net in report.get("detailed_net_timings", []):
+        source = net.get("event", "")
+        if "core_clk" not in source:
+            continue
+        # packed cells take the name of one of their parts, so the net name tells the source better
+        a = unit_of(net["net"]) if "." in net["net"] else unit_of(net.get("driver", ""))
+        for endpoint in net.get("endpoints", []):
+            if "core_clk" not in endpoint.get("event", ""):
+                continue
+            b = unit_of(endpoint["cell"])
+            pair = {a[:4], b[:4]}
+            if pair not in ({"lane", "u_di"}, {"lane", "u_se"}):
+                continue
+            delay = max(endpoint["delay"])
+            key = (a, b)
+            if key not in worst or delay > worst[key][0]:
+                worst[key] = (delay, net["net"])
+    return sorted((a, b, delay, net) for (a, b), (delay, net) in worst.items())
 
 
 def write_png(path, width, height, pixels):
@@ -133,6 +164,8 @@ def main():
     parser.add_argument("--report-only", action="store_true")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
     parser.add_argument("--placer", default="static")
+    parser.add_argument("--netlist", help="synthesized json, default <build>/synth/top.json")
+    parser.add_argument("--floorplan", default=str(ROOT / "flow" / "floorplan.py"))
     args = parser.parse_args()
     build = (ROOT / args.build).resolve() / "pnr"
     build.mkdir(parents=True, exist_ok=True)
@@ -142,7 +175,9 @@ def main():
                     else 1, build / f"seed{seed}") for seed in args.seeds]
     else:
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
-            results = list(pool.map(lambda seed: place_and_route(build, seed, args.placer), args.seeds))
+            netlist = Path(args.netlist) if args.netlist else build.parent / "synth" / "top.json"
+            results = list(pool.map(lambda seed: place_and_route(build, seed, args.placer, netlist, args.floorplan),
+                                    args.seeds))
 
     summary = []
     met_any = False
@@ -156,14 +191,17 @@ def main():
         cross_met = bool(cross) and all(row[7] for row in cross)
         met = code == 0 and clocks_met and hold == 0 and cross_met
         met_any |= met
+        bounds = boundaries(json.loads(report_path.read_text())) if report_path.exists() else []
         summary.append({"seed": seed, "exit": code, "fmax": fmax, "hold_violations": hold,
-                        "utilisation": utilisation, "crossings": cross, "met": met})
+                        "utilisation": utilisation, "crossings": cross, "boundaries": bounds, "met": met})
         print(f"seed {seed}: exit {code}, {'met' if met else 'NOT met'}, hold violations {hold}")
         for clock, (achieved, status, constraint) in sorted(fmax.items()):
             print(f"  {clock:12s} {achieved:8.2f} MHz against {constraint:7.2f} MHz {status}")
         for a, b, kind, delay, bound, net, cell, ok in cross:
             bound_text = f"{bound:.2f}" if bound is not None else "none"
             print(f"  crossing {a} -> {b}, {kind}: worst {delay:.2f} ns, bound {bound_text} ns, {'ok' if ok else 'OVER'} ({net})")
+        for a, b, delay, net in bounds:
+            print(f"  boundary {a} -> {b}: longest core_clk net {delay:.2f} ns ({net})")
         if (out / "routed.json").exists() and seed == args.seeds[0]:
             placement_picture(out / "routed.json", build / f"placement_seed{seed}.png")
 

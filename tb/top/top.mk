@@ -15,7 +15,13 @@ TB_INDEX := tests/cases/index.txt
 TB_SHORT := $(shell awk '$$1 == "case" && $$3 == "short" {print $$2}' $(TB_INDEX))
 TB_LONG := $(shell awk '$$1 == "case" && $$3 == "long" {print $$2}' $(TB_INDEX)) rate_stored_slow_core
 TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_and_buffer tx_frame_lost \
-  hard_reset_reannounce engine_reset_mid_traffic reg_reset_mid_traffic clock_stop_relock decode_error_mid_sector
+  hard_reset_reannounce engine_reset_mid_traffic reg_reset_mid_traffic clock_stop_relock decode_error_mid_sector \
+  hard_reset_open pll_a_lock_loss pll_b_lock_loss core_reset_sequence rx_reset_first_access \
+  engine_reset_first_access end_before_report status_after_lost_announce core_reset_lost_frame \
+  two_epochs_one_announce lane_reset_end_word all_lanes_partial boundary_race \
+  frame_lane_skew framing_loss ecc_stage_single ecc_stage_double ecc_stash_single ecc_stash_double \
+  ecc_lane_single ecc_lane_double ecc_buffer_single ecc_buffer_double ecc_slot_single ecc_slot_double \
+  ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection
 TB_ICARUS_CASE := ratio_2to1
 TB_NETLIST_CASE := ratio_2to1
 TB_NETLIST := $(BUILD)/synth/top_netlist.v
@@ -31,7 +37,7 @@ TB_VERILATOR := verilator --binary --timing --unroll-count 1 -MAKEFLAGS OPT_FAST
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -I$(TB_DIR)
 TB_ICARUS := iverilog -g2012 -s tb_top -I$(TB_DIR)
 
-.PHONY: sim sim-icarus sim-4state sim-long sim-netlist coverage
+.PHONY: sim sim-icarus sim-4state sim-long sim-netlist sim-netlist-rams netlist-checks coverage
 
 # verilator, every short case and every testbench scenario
 $(BUILD)/sim/obj/Vtb_top: $(TB_RTL) $(TB_PRIMS) $(TB_SV) $(TB_BACKDOOR_SV) $(TB_INCLUDES)
@@ -72,17 +78,55 @@ sim-4state: $(BUILD)/icarus/tb_top.vvp
 	mkdir -p $(BUILD)/icarus/logs
 	sh $(TB_DIR)/run_case.sh $(BUILD)/icarus/logs $(TB_ICARUS_LIMIT) four_state vvp -n $<
 
-# the synthesized netlist with the simulation libraries of the installed yosys, whose generic
-# cells cover the tristate buffers that synthesis leaves for nextpnr
-sim-netlist: synth
+# the synthesized netlist with the cell models of the installed yosys. its ecp5/cells_sim.v declares DP16KD as
+# an empty blackbox, whose outputs Verilator holds at zero, so that file is left out, its two parts are read
+# directly and the block RAMs take flow/netlist/DP16KD.v. simcells.v covers the tristate buffers.
+TB_NETLIST_MODELS = $$share/ecp5/common_sim.vh $$share/ecp5/ccu2c_sim.vh $$share/simcells.v flow/netlist/DP16KD.v $(TB_PRIMS)
+
+# each RAM shape of the design through synth_ecp5 and back through the DP16KD model, against its RTL
+TB_RAM_BUILD := $(BUILD)/sim-netlist/rams
+
+sim-netlist-rams:
+	mkdir -p $(TB_RAM_BUILD)
+	yosys -q -l $(TB_RAM_BUILD)/yosys.log -p "read_verilog -DSYNTHESIS rtl/buffer_ebr.v flow/netlist/ram_shapes.v; \
+	  synth_ecp5 -top ram_shapes -nowidelut; rename ram_shapes ram_shapes_netlist; \
+	  write_verilog -noattr $(TB_RAM_BUILD)/ram_shapes_netlist.v"
+	@test "$$(grep -c '^  DP16KD ' $(TB_RAM_BUILD)/ram_shapes_netlist.v)" -eq 7 \
+	  || { echo "FAIL ram shapes: the seven block RAMs of flow/netlist/ram_shapes.v did not all map to DP16KD"; exit 1; }
+	share=$$(yosys-config --datdir) && $(PYTHON) scripts/check_netlist_models.py -I $$share/ecp5 \
+	  $(TB_RAM_BUILD)/ram_shapes_netlist.v $$share/ecp5/common_sim.vh $$share/ecp5/ccu2c_sim.vh flow/netlist/DP16KD.v
+	share=$$(yosys-config --datdir) \
+	  && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_ram_shapes \
+	  -I$$share/ecp5 -j 1 -Mdir $(TB_RAM_BUILD)/obj \
+	  -o Vtb_ram_shapes $$share/ecp5/common_sim.vh $$share/ecp5/ccu2c_sim.vh flow/netlist/DP16KD.v \
+	  $(TB_RAM_BUILD)/ram_shapes_netlist.v rtl/buffer_ebr.v flow/netlist/ram_shapes.v flow/netlist/tb_ram_shapes.sv \
+	  > $(TB_RAM_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(TB_RAM_BUILD)/build.log; echo "FAIL ram shapes build, see $(TB_RAM_BUILD)/build.log"; exit 1; }
+	$(TB_RAM_BUILD)/obj/Vtb_ram_shapes > $(TB_RAM_BUILD)/run.log 2>&1; grep -E '^(PASS|FAIL|mismatch)' $(TB_RAM_BUILD)/run.log
+	@grep -q '^PASS ram shapes' $(TB_RAM_BUILD)/run.log
+
+# an undriven net is 0 in Verilator but may take any value in synthesis, so every check pass of the synthesis
+# must be clean, also the early ones, because optimization can remove the net before the last check
+# the synthesis log and the cell models of the netlist, also run by CI
+netlist-checks: synth sim-netlist-rams
 	@test -f $(TB_NETLIST) || { echo "FAIL $(TB_NETLIST) is missing, the synthesis flow must write it"; exit 1; }
+	@grep -q "Found and reported [0-9]* problems" $(BUILD)/synth/yosys.log \
+	  || { echo "FAIL netlist: $(BUILD)/synth/yosys.log has no check pass"; exit 1; }
+	@! grep "Found and reported [0-9]* problems" $(BUILD)/synth/yosys.log | grep -q -v "reported 0 problems" \
+	  || { grep -m 5 -E "has no driver|conflicting driver|multiple drivers" $(BUILD)/synth/yosys.log; \
+	  echo "FAIL netlist: a yosys check of $(BUILD)/synth/yosys.log found problems"; exit 1; }
+	share=$$(yosys-config --datdir) && $(PYTHON) scripts/check_netlist_models.py -I $$share/ecp5 $(TB_NETLIST) $(TB_NETLIST_MODELS)
+	@echo "PASS netlist checks"
+
+sim-netlist: netlist-checks
 	mkdir -p $(BUILD)/sim-netlist
-	share=$$(yosys-config --datdir) && test -f $$share/ecp5/cells_sim.v && test -f $$share/simcells.v \
+	share=$$(yosys-config --datdir) \
 	  && $(TB_VERILATOR) -DNETLIST -I$$share/ecp5 -j $(TB_BUILD_JOBS) -Mdir $(BUILD)/sim-netlist/obj -o Vtb_top \
-	  $(TB_PACKAGES) $$share/ecp5/cells_sim.v $$share/simcells.v $(TB_PRIMS) $(TB_NETLIST) $(TB_SV) \
-	  > $(BUILD)/sim-netlist/build.log 2>&1 \
+	  $(TB_PACKAGES) $(TB_NETLIST_MODELS) $(TB_NETLIST) $(TB_SV) > $(BUILD)/sim-netlist/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/sim-netlist/build.log; echo "FAIL netlist build, see $(BUILD)/sim-netlist/build.log"; exit 1; }
-	sh $(TB_DIR)/run_case.sh $(BUILD)/sim-netlist $(TB_LONG_LIMIT) $(TB_NETLIST_CASE) $(BUILD)/sim-netlist/obj/Vtb_top
+	start=$$(date +%s); \
+	  sh $(TB_DIR)/run_case.sh $(BUILD)/sim-netlist $(TB_LONG_LIMIT) $(TB_NETLIST_CASE) $(BUILD)/sim-netlist/obj/Vtb_top; \
+	  verdict=$$?; echo "$(TB_NETLIST_CASE) on the netlist: $$(($$(date +%s) - start)) s of wall-clock time"; exit $$verdict
 
 # line coverage of rtl/ over the short cases and the scenarios
 coverage: $(TB_RTL) $(TB_PRIMS) $(TB_SV) $(TB_BACKDOOR_SV) $(TB_INCLUDES)
