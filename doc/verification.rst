@@ -69,3 +69,98 @@ of LOCK, the divider and edge clock after the documented stop and reset order,
 the absence of short pulses on the edge clock, whole words through the gearing
 loop, and the tap steps, limits and delay of DELAYF. ``make -C tb/links run``
 runs it with the link testbenches.
+
+Netlist simulation
+------------------
+
+``make sim-netlist`` runs the case ``ratio_2to1`` on the netlist that
+``make synth`` writes. The testbench is built with ``NETLIST`` defined, so it
+reaches no RTL names. The logic cells take the simulation models of the
+installed yosys (``common_sim.vh`` and ``ccu2c_sim.vh`` in its ``ecp5`` folder,
+and ``simcells.v`` for the tristate buffers), and the clock and I/O primitives
+take the models of ``tb/prims``.
+
+The ``ecp5/cells_sim.v`` of yosys 0.69 declares DP16KD as an empty blackbox.
+Verilator holds the outputs of such a module at zero, so every block RAM of the
+netlist reads zero, the frame FIFO delivers headers of epoch 0, and the
+dispatcher drops every frame as stale. The netlist run therefore leaves that
+file out and gives the block RAMs the model ``flow/netlist/DP16KD.v``.
+
+=================  ==========================================================  ===================================
+Feature            Behaviour of the model                                      Not modelled
+=================  ==========================================================  ===================================
+Widths             1, 2, 4, 9 or 18 on each port, with the word address on     36 beside another width (error)
+                   AD[13:4] and AD[1:0] as byte write enables at 18. Widths
+                   of 1 to 4 leave out the ninth bits. At 36 on both ports,
+                   port A writes with byte enables on ADA[3:0] and port B
+                   reads, the lower 18 bits on DOA.
+Write modes        NORMAL holds the output of the writing port, WRITETHROUGH   Two ports on one word in one
+                   shows the new word, READBEFOREWRITE the old one.            cycle (simulation order decides)
+Output register    REGMODE OUTREG adds a register enabled by OCE. At 36 each
+                   half takes the REGMODE of its own pins and the clock and
+                   OCE of port B.
+Reset              SYNC clears the output latch and register on a clock edge   ASYNC_RESET_RELEASE, GSR
+                   whatever CE is, ASYNC clears them at once. The array is
+                   never cleared.
+Other              CSDECODE, clock inversion by CLKAMUX and CLKBMUX, and the   Any other parameter (error)
+                   INITVAL rows, loaded at time zero.
+=================  ==========================================================  ===================================
+
+Three checks run before the netlist is simulated. The last ``check`` pass of
+the synthesis log must report no problems, because an undriven net reads 0 in
+Verilator but may take any value in synthesis.
+``scripts/check_netlist_models.py`` lists the cell types that the netlist
+instantiates and fails unless each has exactly one model among the files given
+to the simulator, that model is not a blackbox, and its body has behaviour.
+``make sim-netlist-rams`` passes ``flow/netlist/ram_shapes.v`` through
+``synth_ecp5``, requires its seven block RAMs to map to DP16KD, and compares
+the netlist with the RTL over 200 us of random traffic on two clocks. The
+shapes are those of the design: a two-clock FIFO memory of 36 bits with an
+asynchronously reset read register, a 72-bit window whose read and write may
+meet on one word, a memory 4 bits wide and an instance of ``buffer_ebr``.
+
+Engine unit bench
+-----------------
+
+``make bench-engine`` builds ``tb/unit/engine`` with Verilator and runs every
+group that ``tb/unit/engine/gen.py`` writes from the reference model. The bench
+drives one engine with staged words and lane commands, takes its output with a
+random ``out_ready``, and checks every word, poison flag and end record against
+the model. A frame of staged words starts only when the staging FIFO has room
+for all of it, as the data credits guarantee, and a frame of an extent that has
+already ended is dropped whole, as the dispatcher drops the frames of a closed
+tag. On every cycle the bench also checks that a presented output word stays
+valid and unchanged until it is taken, and it reports that check as the group
+``handshake``.
+
+These groups cover the end of an extent and the window injection.
+
+================================  ===========================================================================
+Group                             Shows that
+================================  ===========================================================================
+``abort_sweep``                   no word follows the END of an aborted extent, over 24 ABORTs at different
+                                  phases of the output
+``boundary_after_queued_words``   after an early end the engine discards staged words only up to the
+                                  BOUNDARY pointer, although the compressed length reaches into the words
+                                  of the queued extent
+``passed_boundary``               a BOUNDARY pointer that the engine has already passed counts as reached
+``window_disarm``                 a request flips exactly one write of its word
+``window_replaced``               a second request replaces an armed one
+``window_reset_disarm``           an engine reset disarms a request
+================================  ===========================================================================
+
+The rate groups run four 16-sector extents each with ``out_ready`` held high
+and count output bytes from the first command to the last END record.
+
+=================  ===============================================  ===============
+Group              Stream                                           B a cycle
+=================  ===============================================  ===============
+``rate_2to1``      2:1 data                                         5.91
+``rate_tokens6``   6-byte matches at distance 1,000 (review R2)     3.03
+``rate_mix``       (1, 4) and (1, 9) tokens in the ratio 2:3 (R2)   2.72
+``rate_stored``    stored extents                                   7.98
+=================  ===============================================  ===============
+
+``tb/engine/run.sh`` runs an older bench of the engine outside CI. It reaches
+into RTL names to check that no window read meets a word that is not yet
+written.

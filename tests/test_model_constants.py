@@ -25,6 +25,9 @@ def test_every_package_constant_is_mirrored():
     found = LOCALPARAM.findall(PACKAGE.read_text())
     assert len(found) > 40, "too few localparams parsed from the package"
     for name, text in found:
+        # matrices that the package computes with a function are derived, not mirrored
+        if re.fullmatch(r"\s*\w+\(\)\s*", text):
+            continue
         known[name] = value_of(text, known)
         assert hasattr(constants, name), f"{name} missing from model.constants"
         assert getattr(constants, name) == known[name], name
