@@ -100,9 +100,9 @@ Findings of the specification work
      - top case ``decode_error_mid_sector``, sector buffer bench
    * - S3
      - high
-     - A pin reset or a loss of PLL lock clears the epoch register, so the first announce after it can repeat the epoch in which the ASIC already holds 12 open extents. The ASIC keeps waiting for their ends and never gets its credits back.
-     - The LINK_STATUS that announces an epoch carries an announce flag and, after such a reset, a restart flag. On an announce the ASIC abandons every extent it has no EXTENT_END for, whatever the epoch value.
-     - Murphi extent lifecycle model, top case ``hard_reset_reannounce``
+     - A pin reset or a loss of PLL lock clears the epoch register, so the first announce after it can repeat the epoch in which the ASIC already holds 12 open extents, and an OPEN that the ASIC sends in that epoch before it sees the reset is accepted and leaks an extent slot.
+     - After such a reset the FPGA sends LINK_STATUS with the restart flag, drops every receive frame until a RESYNC that acknowledges the restart, and only then starts and announces the next epoch. The transmit sequence number restarts only with such a reset.
+     - Murphi extent lifecycle model, top cases ``hard_reset_open``, ``hard_reset_reannounce``, ``pll_a_lock_loss``
    * - S4
      - high
      - After an early decode error the staging FIFO holds leftover words of the extent followed by words of the queued extent, and nothing marks where one ends. Discarding by length consumes the next extent, and discarding until empty can stop early.
@@ -130,11 +130,74 @@ Findings of the specification work
      - top cases ``stale_after_core_reset`` and ``drift_reset_mid_frame``
    * - S9
      - low
-     - An ABORT replaced an output word that the realigner was holding off with an END record, which breaks the valid and ready rule of the engine's output.
-     - Open. Letting the queued words leave ahead of the END broke the first sector of the next extent on the same lane in the top case ``beyond_credit``, so that change was taken back. The realigner takes a word only on valid and ready, so no record changes.
-     - engine unit bench, handshake check, which fails
+     - An ABORT replaced an output word that the realigner was holding off with an END record, which breaks the valid and ready rule of the engine's output. Letting the queue drain ahead of the END showed the END as soon as the head was empty, while a word pushed in the abort's cycle was still one cycle from the head, so that word followed the END and corrupted the first sector of the next extent on the lane.
+     - The output queue is never flushed on an abort, and the END waits until the whole queue is empty.
+     - engine unit bench, ``handshake`` check and group ``abort_sweep``; top case ``beyond_credit``
    * - S10
      - medium
-     - An OPEN accepted a few cycles before a RESYNC, whose command has not yet reached its lane, is dropped at the new epoch without an EXTENT_END. The ASIC abandons it at the announce, but the specification promises exactly one EXTENT_END for every extent.
-     - Open. The dispatcher must end such an extent from its table.
-     - top case ``tx_frame_lost``, which fails
+     - An OPEN accepted a few cycles before a RESYNC, whose command has not yet reached its lane, is dropped at the new epoch without an EXTENT_END.
+     - At a new epoch an OPEN that has not left is still sent to its lane, followed by ABORT and BOUNDARY, so the extent ends with exactly one EXTENT_END.
+     - top case ``tx_frame_lost``, dispatcher bench cases ``open_resync`` and ``open_cut``
+
+Findings of the completion work
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S11
+     - high
+     - A double-bit error in a lane FIFO END word of an extent that has no good STATUS word yet leaves the write arbiter without a tag, so the extent never ends and holds its extent slot until a reset.
+     - Every lane FIFO word carries the stash slot of its extent three times in spare bits of the word-type EBR. The arbiter keeps a table of the extents that each lane has taken, filled from the OPEN commands, and ends the voted slot's extent with ECC status, detail 14.
+     - top cases ``ecc_lane_end_double`` and ``ecc_lane_status_double``
+   * - S12
+     - medium
+     - A slot-table entry and its copy in the ready queue are both bad. The SECTOR frame is dropped, and the EXTENT_END counts a sector that never left.
+     - The EXTENT_END counts only the sectors sent, carries a mask of their indexes and ends an otherwise good extent with ECC status, detail 15.
+     - top case ``ecc_slot_and_queue_double``
+   * - S13
+     - medium
+     - A reset of one side of a four-phase handshake in mid-transfer delivers the transfer twice or drops it, so a register-block reset during an ECC injection can repeat the injection.
+     - Each side is reset by its own reset, and the acknowledge and the request synchronizer by the source's, so a destination reset alone neither loses nor repeats a transfer. The injection crossings take the hard ``reg_clk`` reset, which the register block's soft reset does not assert. A source reset alone can still lose a word that the destination has not captured.
+     - crossing-library bench (every phase of a reset of either side or both), register bench, top case ``ecc_register_reset_mid_injection``
+   * - S14
+     - medium
+     - After an early end the engine discarded the extent's remaining declared words before its BOUNDARY command arrived, which held only because the credit round trip is long.
+     - After any end other than a normal one the engine discards staged words only up to the pointer of the extent's BOUNDARY command, and ignores a pointer it has already passed.
+     - engine unit bench groups ``boundary_after_queued_words`` and ``passed_boundary``, top case ``boundary_race`` with its assertion
+   * - S15
+     - high
+     - The frame lane took the delay tap and word alignment of data lane 0, but the board's frame pair is not matched to lane 0. A skew of more than two taps between them loses the frame marker.
+     - The frame lane is trained on its own with its own DELAYF. The ASIC sends training words until a LINK_STATUS reports lock.
+     - receive edge bench check ``frame_lane_skew``, top case ``frame_lane_skew``
+   * - S16
+     - high
+     - The receive alignment left its RELOAD state with the DELAYF load input low, so every later tap move was ignored and every lane ran at tap 0, whatever the sweep found. No check saw it because the testbench skews were small.
+     - LOADN is high once the reload has settled, and the receive bench checks that every DELAYF sits at its trained tap.
+     - receive edge bench (lanes at the edge of the eye, skew moving within the drift), planted faults F2 and F4
+   * - S17
+     - medium
+     - An ECC injection request corrupted the next word written to a memory class, so no register write could aim at one window word and the window double-bit case needed a backdoor.
+     - A request names the memory, lane, word address and single or double bit, and corrupts the next write to exactly that word.
+     - top cases ``ecc_*_single``, ``ecc_*_double``, ``window_single`` and ``window_double`` by register
+   * - S18
+     - medium
+     - A second epoch start while an announce waits behind SECTOR frames in the ready queue queued a second announce, against the rule that at most one announce waits.
+     - The write arbiter drops an announce offered while another waits, the merger fills in the current epoch when it sends the waiting one, and an announce that would repeat the epoch last sent leaves as a plain LINK_STATUS.
+     - sector buffer bench (three epoch starts while one announce waits give one announce), top case ``two_epochs_one_announce``
+   * - S19
+     - medium
+     - After a receive or core reset the dispatcher stayed in its lost-frame mode until the link relocked, so an old-epoch frame that reached it in that time was dropped without being counted as stale, and a frame word count left over from before the relock could make it skip the next 4,095 words.
+     - Lost mode ends after eight quiet cycles even while the link is down, and the frame word count is cleared at relock.
+     - dispatcher bench, top cases ``rx_reset_first_access`` and ``stale_after_core_reset``
+   * - S20
+     - medium
+     - yosys merged the identical reset synchronizers of the six lanes into one set of flops, so one net gated the command slice of every lane from the middle of the die (11.2 ns, the worst ``core_clk`` path of the full-size run with boundary registers).
+     - The flops of ``reset_sync`` and ``cdc_sync`` carry ``keep``, so every instance keeps its own synchronizer.
+     - full-size place and route record

@@ -25,22 +25,65 @@ Port           Dir    Width  Function
 ``fault``      out    1      high after an uncorrectable ECC error or a link loss, until cleared
 =============  =====  =====  =========================================================================
 
+Receive link
+------------
+
+Training
+~~~~~~~~
+
+The receive link trains every lane, the frame lane included, on training words. A training word carries the idle word ``0x3333_3333`` on the data lanes and the same pattern 1, 1, 0, 0 in time slots 0 to 3 on the frame lane, so all nine lanes toggle alike. The ASIC sends training words in place of idle words from its reset until it receives a LINK_STATUS that reports lock, and again from every LINK_STATUS that reports no lock until one reports lock. It sends no frames while it sends training words, and at least two idle words separate a training word from a frame, as they separate frames. At every other time idle words keep the frame lane low, as the specification gives in section Link words.
+
+The link tells a training word apart by its frame lane alone. At any sampling phase every nibble of a training word holds both levels on the frame lane, whereas a frame holds it high and an idle gap holds it low for at least eight bit times. Training takes a link word only when the frame lane shows both levels in that word's two nibbles and in the two nibbles before them, and ignores every other word, so frames still in flight when training starts do no harm. Training waits for such words without a limit of its own. The lock state machine abandons a training that has not ended within 262,143 ``core_clk`` cycles (1.75 ms) and starts again with the clock measurement.
+
+Training runs the three steps below on all nine lanes at once. The sweep moves every DELAYF tap together, and each lane keeps its own result.
+
+==============  ======================  ===========================================================================================
+Step            Training words          Rule
+==============  ======================  ===========================================================================================
+tap sweep       256 at each of 128      A lane fails a tap on any nibble that is not a rotation of 1, 1, 0, 0 or differs from the
+                taps                    nibble before it. Each lane takes the centre of the passing run of at least 8 taps whose
+                                        centre is closest to tap 64.
+word alignment  64                      Each lane must show the pattern at one bit position throughout. A lane one bit ahead of or
+                                        behind ``rx_data[0]`` is shifted by one bit, and a lane two bits away fails.
+check           256                     The aligned words must read ``0x3333_3333`` on the data lanes and 1, 1, 0, 0 on the frame lane.
+==============  ======================  ===========================================================================================
+
+Training fails if a lane has no passing run or if the alignment or the check fails, and the lock state machine then starts again. The tap sweep waits 16 cycles after every tap step, so a training takes about 37,000 ``rx_word_clk`` cycles (247 µs) once training words arrive. Every lane, the frame lane included, may be skewed against ``rx_data[0]`` by less than one UI either way. The 128 taps of 25 ps (a) span 3.2 ns, almost two UI, so every lane finds an eye whatever its skew.
+
+Framing loss
+~~~~~~~~~~~~
+
+While the link is locked, the framer checks the frame lane in every link word against the rules below. A training word counts as an idle word, because the ASIC keeps sending them until it learns of the lock.
+
+==========================================================================  ======================  ==========================================
+Fault                                                                       Framing lost after      Time
+==========================================================================  ======================  ==========================================
+frame lane neither low, high nor 1, 1, 0, 0 in a word, or an idle or        16 such words in a row  16 link words (107 ns)
+training word whose data lanes differ from ``0x3333_3333``
+frame with a length or CRC error                                            4 such frames in a row  4 frames
+frame lane high for 16 link words after the CRC word of a frame             the 16th word           rest of the frame and 16 link words
+==========================================================================  ======================  ==========================================
+
+A frame lane stuck low while the ASIC sends frames turns frame words into idle words with wrong data, so framing is lost 16 link words into the first frame. While the ASIC sends no frames such a lane cannot be told from idle words, and nothing is lost. A frame lane stuck high turns the idle words after a frame into an overrun, and a lane that sticks high in an idle gap starts a frame whose header reads as idle words with a payload count of 819, so framing is lost after 1,656 link words (11.0 µs). The longest case is a count of 4,095, which gives 8,210 link words (54.7 µs). A frame lane that slips by one or more bits shows both levels at every frame start and end, so every frame has a length error and framing is lost at the fourth frame.
+
+On a loss the lock state machine resets the receive word domain and the frame FIFO and raises the framing-lost event, on which the dispatcher starts a new epoch and ends every open extent with ABORT. It then measures the forwarded clock for 8,192 ``core_clk`` cycles (54.6 µs), restarts the edge clock and trains. The next LINK_STATUS reports no lock, the ASIC answers with training words, and the link locks again without a register access once the frame lane carries its pattern.
+
 Link timing
 -----------
 
 Both links run at 600 Mb/s a lane, a unit interval (UI) of 1.667 ns. Figures marked (a) are assumed and must be confirmed by the board and the ASIC.
 
-The receive link trains a DELAYF tap for every data lane on idle words after each lock, and the frame lane takes the tap and word alignment of ``rx_data[0]``. The taps absorb static skew, so the budget holds only the dynamic terms.
+The IDDRX2F of every receive lane samples on both edges of the 300 MHz ``rx_edge_clk``, so each edge has one UI. Every lane, the frame lane included, trains its own DELAYF tap and word alignment on training words before each lock (section Receive link). The taps absorb static skew, including the skew of the frame lane against the data lanes, so the budget holds only the dynamic terms, and it is the same for all nine lanes. One tap serves both edges, so the duty-cycle distortion of the edge clock narrows the eye that the sweep finds.
 
 =================================================================  ========
 Receive term                                                       ps
 =================================================================  ========
-unit interval                                                      1,667
+unit interval, half a period of ``rx_edge_clk``                    1,667
 ASIC output jitter, peak to peak (a)                               300
+duty-cycle distortion of ``rx_clk`` through ECLKSYNCB (a)          100
 IDDRX2F setup and hold window (a)                                  400
-lane-to-lane drift after training, temperature and voltage (a)     150
-DELAYF tap step, half a tap each side (a)                          25
-frame lane skew against ``rx_data[0]``, board matched (a)          100
+drift of a lane against ``rx_edge_clk`` after training (a)         150
+tap centre error, half a 25 ps tap on each eye edge (a)            25
 margin                                                             692
 =================================================================  ========
 
@@ -61,6 +104,22 @@ Output records
 
 Every transmit frame is one record. SECTOR records of an extent leave in sector index order and its EXTENT_END record leaves after them. Records of different extents interleave in the order in which their checks completed, so extents may return out of order. CREDIT and LINK_STATUS records can leave between any two other records. The fields of each record are given in the specification, section Transmit frames.
 
+A sector whose PI stash word is uncorrectable fails with status bit 2 and carries the stored field exactly as it was read, flipped bits included, and its guard and reference tag are checked against that field.
+
+The merger reads each sector's status word from the slot table and falls back on the parity-checked copy that the ready queue keeps of its header fields. The copy holds no status or guard, so when only the slot-table status word is uncorrectable the sector leaves with the status word 0x0000_0000_0000_0004, status bit 2 alone. If both are bad, the tag and index of the sector are unknown and its SECTOR record is not sent. The extent's EXTENT_END then says exactly which sectors were sent, in the fields below, which are zero in every other EXTENT_END. The lane of the lost sector is held in flip-flops for each buffer slot, and the ready queue keeps the records of one lane in extent order, so the merger finds that EXTENT_END without the lost fields.
+
+=======  ==================  ====================================================================
+Bits     Field               Value after a sector was lost at read-out
+=======  ==================  ====================================================================
+7:0      end status          ECC (2) if the extent would have ended OK, else unchanged
+15:8     detail              15 if the status was changed to ECC, else unchanged
+20:16    sectors delivered   the SECTOR records sent for the extent
+21       sectors lost        one
+47:32    sectors sent        bit *i* set for every sector index *i* whose SECTOR record was sent
+=======  ==================  ====================================================================
+
+The record is also counted in EXTENT_ERRORS and logged. If an EXTENT_END record and its queue copy are both bad, the record is not sent and its extent gets no EXTENT_END.
+
 Requests that meet
 ------------------
 
@@ -72,15 +131,17 @@ Requests that meet
    * - Two lanes finish sectors in the same cycle
      - The write arbiter takes one lane word a cycle in round robin, so both sectors enter the ready queue, in the order in which their STATUS words are taken. The order between lanes is free.
    * - A CREDIT grant and the EXTENT_END of one tag
-     - A grant still pending when the end is queued is discarded. A CREDIT frame already accepted by the merger leaves ahead of the EXTENT_END, because control frames go first at every frame boundary. No grant for a tag follows its EXTENT_END.
+     - A grant still pending when the end is queued is discarded. A record at the head of the ready queue leaves only when no CREDIT is on its way from the dispatcher, in the dispatcher's output slice, the buffer's input slice or the merger, or once five CREDIT frames have left since it reached the head, which is all that those three places can hold. Control frames go first at every frame boundary. An EXTENT_END becomes visible to the merger six cycles after its ``end_notice_valid``, so every CREDIT that the dispatcher first offers up to five cycles after that notice leaves ahead of it. The dispatcher must offer no grant for the tag later than that. No grant for a tag follows its EXTENT_END.
+   * - An ECC injection request for the sector buffer or the slot table while one of the same memory is armed
+     - The new request replaces the armed one. A request that arrives in the cycle of the armed one's write also replaces it, and that write is not changed.
    * - A frame arrives in the first cycle after a reset of ``core_clk`` ends
-     - The epoch register keeps its value through a soft core reset and the reset starts a new epoch, so a frame of the old epoch is dropped as stale. After a hard reset the frame FIFO refuses transfers until both of its sides are out of reset.
+     - The epoch register keeps its value through a soft core reset and the reset starts a new epoch, so a frame of the old epoch is dropped as stale. The same holds for a frame at the frame FIFO port after a reset of ``rx_word_clk``, which also starts a new epoch, even while the link is still training. After a hard reset the frame FIFO refuses transfers until both of its sides are out of reset.
    * - A QSPI read of a counter while it counts
      - The read returns the value of the last snapshot. An event in the same cycle as the snapshot is counted in the next one.
    * - The error log is full
      - A new entry is dropped and the drop counter steps. The entries already held are kept.
-   * - An ECC injection request while the previous one of the same class is still crossing
-     - The second request is dropped.
+   * - An ECC injection request while the crossing of its memory is busy
+     - The request is refused and sends nothing, and ECC_INJECT.REFUSED is set.
    * - OPEN and DATA frames of many extents at once
      - The dispatcher handles one frame word a cycle in arrival order. Frames of different extents are independent.
    * - Two window reads of one word
@@ -166,7 +227,7 @@ Address        Name                  Access  Reset         Contents
 0x0005         LINK_STATUS           RO      sampled       receive link state and epochs
 0x0008         INT_STATUS            RO/W1C  0             pending interrupt causes
 0x0009         INT_ENABLE            RW      0             enabled causes, bits as in INT_STATUS
-0x000C         ECC_INJECT            WO      0             error injection, reads as zero
+0x000C         ECC_INJECT            RW      0             error injection request and the outcome of the last write
 0x0010         COUNTER_CONTROL       RO/WO   0             write: snapshot and clear, read: busy sources
 0x0014         LOG_STATUS            RO      0             number of log entries in [8:0], 0 to 256
 0x0015         LOG_HEAD              RO      0             state of the oldest log entry
@@ -223,20 +284,36 @@ Bit  Cause  Set
 ECC injection
 ~~~~~~~~~~~~~
 
-A write to ECC_INJECT asks for a single-bit or double-bit error in the next word written to a memory. The register block sends each request as a one-cycle pulse of its own, and top carries it to the domain of the memory. Writes to ECC_INJECT are at least one command (1.1 µs) apart, which is longer than any of those crossings.
+A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it.
 
-=======  =======================  ========================================================
-Bits     Field                    Memory
-=======  =======================  ========================================================
-1:0      STAGE                    staging FIFO of each selected lane
-3:2      WINDOW                   window of each selected lane
-5:4      STASH                    PI stash of each selected lane
-7:6      LANE_FIFO                lane FIFO of each selected lane
-9:8      BUFFER                   checked-sector buffer
-21:16    LANES                    one bit a lane, selecting lanes 0 to 5 for the four fields above
-=======  =======================  ========================================================
+=======  ===========  ======  ==============================================================================
+Bits     Field        Access  Contents
+=======  ===========  ======  ==============================================================================
+13:0     ADDRESS      RW      word address in the memory
+16       DOUBLE       RW      1 for a double-bit error, 0 for a single-bit error
+22:20    LANE         RW      lane 0 to 5 of a per-lane memory, ignored for BUFFER and SLOT
+26:24    MEMORY       RW      memory code, from the table below
+28       CORE_BUSY    RO      the ``core_clk`` crossing cannot take a request
+29       ENGINE_BUSY  RO      the ``engine_clk`` crossing cannot take a request
+31       REFUSED      RO      the last write to ECC_INJECT sent no request
+=======  ===========  ======  ==============================================================================
 
-In every field bit 0 asks for a single-bit error and bit 1 for a double-bit error. If both are set, only the double-bit error is sent. The frame FIFO and the error log have no injection.
+====  =========  ======================  ==============  ============================================
+Code  Name       Memory                  Clock           ADDRESS
+====  =========  ======================  ==============  ============================================
+0     STAGE      staging FIFO            ``core_clk``    write address, 0 to 511
+1     WINDOW     window                  ``engine_clk``  byte address divided by 8, 0 to 2,047
+2     STASH      PI stash                ``core_clk``    stash address as on ``stash_addr``, 0 to 31
+3     LANE_FIFO  lane FIFO               ``engine_clk``  write address, 0 to 511
+4     BUFFER     checked-sector buffer   ``core_clk``    buffer word address, 0 to 8,191
+5     SLOT       slot table              ``core_clk``    slot number, 0 to 31
+====  =========  ======================  ==============  ============================================
+
+Data word *w* of buffer slot *s* has the buffer word address 512 × *s* + *w*, and slots 4 × *b* to 4 × *b* + 3 make up bank *b*. A SLOT request flips the status word of the entry, the code word that holds the tag, index, status and guard of the sector. With ADDRESS bit 4 set it flips the parity bit of the ready queue copy of the entry of slot ADDRESS[3:0] instead, and it is armed apart from a request for the entry itself, so that two requests make both bad. A word that the write arbiter discards because its lane was reset is not a write, and the request stays armed.
+
+A write is refused if MEMORY is 6 or 7, if LANE is above 5 for a per-lane memory, if ADDRESS is beyond the memory, or if the crossing of the memory is busy. A refused write sends nothing. Every write to ECC_INJECT sets or clears REFUSED, and a read returns the fields of the last write. A crossing is busy from a request until its acknowledge returns, which takes less than 0.5 µs, and while the domain of its memory or ``reg_clk`` is in reset. Writes to ECC_INJECT are at least one command (1.1 µs) apart, so a write refused as busy means that the domain of its memory is in reset. A request that a reset of its memory's domain cuts off in the crossing still reaches its memory once, and one that a loss of PLL B lock cuts off on the ``reg_clk`` side reaches it once or not at all, never twice (clock and reset plan, section Crossings). The frame FIFO and the error log have no injection.
+
+The FIFO addresses count words from the reset of the FIFO, modulo 512, so the staging FIFO address of a lane is the number of staged words since the lane's last reset and the lane FIFO address the number of lane words. A sector takes the lowest-numbered free buffer slot when its first DATA word is written, and an extent takes the lowest-numbered lane that holds no extent. After a reset, tests can therefore aim a fault at a chosen word of a chosen sector.
 
 Counters
 ~~~~~~~~
@@ -245,7 +322,7 @@ Every counter is 32 bits wide and stops at 0xFFFF_FFFF. The counters live in the
 
 A write to COUNTER_CONTROL sends a request to every set. Bit 0 (COPY) copies every counter of a set into its snapshot in one cycle of its domain. Bit 1 (CLEAR) zeroes the counters in the same cycle, and without COPY it zeroes the snapshot too. Writing both reads and clears a set with no event lost. An event in the cycle of the copy is not in the snapshot and is counted in the next one, and an event in the cycle of the clear is the first count after it. A read never sees an increment directly, so a read that meets an increment returns the value of the last snapshot.
 
-Reading COUNTER_CONTROL gives one busy bit a set. Bit 0 is the core set, bits 1 to 6 are lanes 0 to 5, and bit 7 is the local set. A set is busy from the write until its snapshot is in place, which takes less than 0.5 µs while its domain is out of reset, and for as long as its domain is held in reset. The sets are copied independently, each in one cycle of its own domain. While a set is busy its counters read as zero, and a new COUNTER_CONTROL write is ignored by that set. After a register block reset every set is sent a clear and reads as zero.
+Reading COUNTER_CONTROL gives one busy bit a set. Bit 0 is the core set, bits 1 to 6 are lanes 0 to 5, and bit 7 is the local set. A set is busy from the write until its snapshot is in place, which takes less than 0.5 µs while its domain is out of reset, and for as long as its domain is held in reset. The sets are copied independently, each in one cycle of its own domain. While a set is busy its counters read as zero, and a new COUNTER_CONTROL write is ignored by that set. A request that a reset of the set's domain cuts off is carried out once or not at all, so software repeats a copy or clear that it needs after such a reset. After a register block reset every set is sent a clear and reads as zero.
 
 =======  ======  =========================  ================================================================
 Address  Source  Name                       Event

@@ -10,7 +10,7 @@ Link words
 
 Both links are source synchronous at 600 Mb/s a pair with a forwarded 300 MHz clock. Each I/O cell gears four bits into one word-clock cycle, with time slot 0 received or sent first. Bit ``4*i + t`` of a link word is lane ``i`` in time slot ``t``. A receive link word has 32 bits and a transmit link word 64 bits.
 
-The frame lane is high for every link word of a frame and low for idle words. Idle words carry ``0x3333_3333`` on the receive link and ``0x3333_3333_3333_3333`` on the transmit link, so every lane shows the pattern 1, 1, 0, 0 in time slots 0 to 3. At least two idle words separate frames on both links.
+The frame lane is high for every link word of a frame and low for idle words. Idle words carry ``0x3333_3333`` on the receive link and ``0x3333_3333_3333_3333`` on the transmit link, so every lane shows the pattern 1, 1, 0, 0 in time slots 0 to 3. At least two idle words separate frames on both links. While the receive link trains, the ASIC sends training words in place of idle words, which carry the same pattern on the frame lane as well (Interface, section Receive link).
 
 Frames
 ------
@@ -65,13 +65,13 @@ Type   Name          Payload words     Type-specific field
 
 SECTOR carries the 512 data words of the sector, then the stored protection field word of the sector, then the status word. Data byte ``8w + k`` of the sector is in bits [8k+7:8k] of data word ``w``. The status word holds the sector status in [7:0] and the computed guard in [31:16], and zero elsewhere. The header carries the extent tag and the epoch in which the extent was opened.
 
-EXTENT_END holds the end status in [7:0], the detail code in [15:8] and the number of sectors delivered in [20:16]. Its header carries the extent tag and epoch.
+EXTENT_END holds the end status in [7:0], the detail code in [15:8] and the number of sectors delivered in [20:16]. Bit 21 and bits [47:32] are set only for an extent that lost a sector at read-out, as the interface document gives in its section Output records. Its header carries the extent tag and epoch.
 
 Each CREDIT payload word grants data frames to one extent, with the tag in [31:16] and the number of frames granted in [7:0]. Grants add to the ASIC's data credit for that extent. The header epoch is the current epoch and the header tag is zero.
 
 LINK_STATUS holds the epoch in [7:0], the lock flag in bit 8, the announce flag in bit 9 and the restart flag in bit 10. Its header tag is zero and its header epoch equals the payload epoch.
 
-The transmit sequence number counts every transmit frame modulo 256 and starts at zero after a hard reset. The RTL also restarts it after a soft reset of ``core_clk``, which the protocol models show to be wrong (see Rules from the protocol models). The receive sequence number counts every OPEN and DATA frame of an epoch modulo 256, starting at zero.
+The transmit sequence number counts every transmit frame modulo 256 and starts at zero after a hard reset only. A soft reset of ``core_clk`` keeps it, so the frames that such a reset loses show as a gap. The receive sequence number counts every OPEN and DATA frame of an epoch modulo 256, starting at zero.
 
 LZ format
 ---------
@@ -88,7 +88,7 @@ The match length is the code plus four. The match copies bytes starting the give
 
 The decompressed output of an extent is exactly its sector count times 4,096 bytes. An extent with the stored flag carries its sectors as raw bytes, and its compressed length must equal that size.
 
-The engine ends an extent with end status 1 (decode error) on the first of these faults in stream order, with the detail code given. A literal or a match is checked once its length is complete and before any of its bytes is output, so details 3 and 4 deliver only the sectors completed before that token. Reserved distance bits are checked before the distance range, and both before the match length extension. Detail 5 is raised at the extension byte that takes the length past 65,535, the match length counting its added four. Literal bytes that arrive before a truncation are output. Detail 9 is checked when the extent starts, and no word is output. The engine emits whole words only, so a partial word at an early end is dropped.
+The engine ends an extent with end status 1 (decode error) on the first of these faults in stream order, with the detail code given. A literal or a match is checked once its length is complete and before any of its bytes is output, so details 3 and 4 deliver only the sectors completed before that token. Reserved distance bits are checked before the distance range, and both before the match length extension. Detail 5 is raised at the extension byte that takes the length past 65,535, the match length counting its added four. Literal bytes that arrive before a truncation are output. Detail 9 is checked when the extent starts, and no word is output. The engine emits whole words only, so a partial word at an early end is dropped. A stream whose DATA frames stop before its compressed length is judged on the bytes that arrived, and it ends with detail 6 where they run out, also at a token boundary.
 
 ======  ======================================================================
 Detail  Fault
@@ -132,7 +132,7 @@ Status  Name          Cause and detail codes
 ======  ============  ====================================================================
 0       OK            every sector was decoded and checked
 1       DECODE        a fault of the LZ format, details 1 to 9
-2       ECC           uncorrectable staging word (10), poisoned window byte (11), uncorrectable lane FIFO word (14)
+2       ECC           uncorrectable staging word (10), poisoned window byte (11), uncorrectable lane FIFO word (14), sector lost at read-out (15)
 3       ABORT         new epoch (detail 12), lane reset (13)
 ======  ============  ====================================================================
 
@@ -162,7 +162,9 @@ BOUNDARY    the extent in the given stash slot has no more staged words after th
 ABORT       end every extent of the lane with status ABORT
 ==========  =========================================================================
 
-A lane holds at most two extents, the running one and the queued one, each with its own stash slot. After an extent ends, for any reason, the engine waits for its BOUNDARY command and then discards staged words one a cycle up to the pointer it gives, so that the queued extent starts on its own first word. The read pointer steps one word a cycle because it crosses back to ``core_clk`` in Gray code.
+A lane holds at most two extents, the running one and the queued one, each with its own stash slot. After an extent ends, for any reason, the engine waits for its BOUNDARY command and then discards staged words one a cycle up to the pointer it gives, so that the queued extent starts on its own first word. It never discards on the compressed length alone. After a normal end the BOUNDARY has usually arrived and the read pointer is already at it, so the queued extent starts without a wait. The pointers are 10 bits wide, and a BOUNDARY pointer more than 512 words ahead of the read pointer, modulo 1,024, is one that the engine has already passed, which it takes as reached. The read pointer steps one word a cycle because it crosses back to ``core_clk`` in Gray code.
+
+The engine's output to the realigner keeps the valid and ready rule: a word once presented stays valid and unchanged until it is taken. This holds through an ABORT too, whose END record follows every word that the engine had already queued.
 
 Credits and epochs
 ------------------
@@ -170,6 +172,12 @@ Credits and epochs
 The ASIC holds 12 extent credits, two for each lane, and sends an OPEN only while it holds one. The dispatcher places the extent on the lowest-numbered lane that holds no extent, or else on the lowest-numbered lane that holds one. The first extent of a lane runs and the second is queued. The EXTENT_END record of an extent returns its extent credit.
 
 Data credits are counted in DATA frames. Each grant reserves 128 staging words, and the lane's free space is 512 words less the words in its staging FIFO less 128 for every outstanding grant. The dispatcher grants a frame while the free space is at least 128 words and the extent's last frame has not arrived, the running extent of a lane first. A frame may carry fewer than 128 words, so the number of frames is not known in advance. Grants that the ASIC does not use are released when the last frame arrives. The queued extent gets grants only after the running extent's last frame has arrived or the running extent has ended. Grants are batched into CREDIT frames of up to four entries. A pending grant of a tag is discarded when the tag's EXTENT_END record is queued, and control frames leave ahead of the ready queue at every frame boundary, so no grant for a tag follows its EXTENT_END on the link.
+
+Every signal between the dispatcher and a lane passes a register at each end, so each wire runs from flop to flop. The dispatcher allows for two added ``core_clk`` cycles in each direction, one more than the lane's registers take. A staging write then shows in the lane's write pointer and used count at most eight cycles after the dispatcher decides it. The dispatcher keeps a lane busy, and its frame reserved, until 11 cycles after the last word of a frame is decided (``WRITE_SETTLE`` is 10), so the used count includes the frame before the reservation ends, and the BOUNDARY pointer, taken when the lane stops being busy, lies after the extent's last word. A read shows in the used count late, which only understates the free space. Commands pass a register slice at each end, which keeps their order and the valid and ready rule, and the last protection field of an OPEN leaves the dispatcher at least six cycles ahead of its OPEN command, a lead that the lane's registers do not change. A lane reset must last at least six cycles at the lane, so that every write decided before the dispatcher sees the reset still meets the lane in reset. The engine and core resets of a lane last longer.
+
+The credit loop gains at most six cycles (40 ns): two for the used count on its way back, two for the staging writes on their way out, one in the dispatcher's frame FIFO slice and one in its CREDIT slice. The credit round trip of 7.5 µs (see Sizes and margins) becomes 7.54 µs, and four frames every 7.54 µs allow 543 MB/s a lane. Four frames a round trip carry the 98 MB/s that a lane needs as long as the round trip stays below 4,096 B / 98 MB/s = 41.8 µs, so the margin is 34 µs.
+
+The dispatcher registers an end notice before it uses it, so a CREDIT that names the ended tag can still enter its CREDIT slice in the cycle of the notice. The slice takes a CREDIT only while it is empty, so that CREDIT is first offered on the credit outputs in the cycle after the notice, and no later CREDIT names the tag. The merger lets every CREDIT first offered up to five cycles after the notice leave ahead of the EXTENT_END (see the interface document, section Requests that meet).
 
 The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an accepted OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch and counts accepted frames modulo 256.
 
@@ -187,22 +195,22 @@ These events start a new epoch:
 
 A frame beyond its credit starts a new epoch rather than ending one extent, because it shows that the ASIC's credit state disagrees with the dispatcher's, and only a new epoch makes them agree again.
 
-At a new epoch the epoch register steps by one modulo 256 and every open extent is closed, so no more frames are accepted for it. Each lane with an open extent receives ABORT and then a BOUNDARY command for each of its extents. Sectors that are already in the ready queue still leave, because their checks completed. When every extent slot is free and the receive link is locked, the dispatcher queues a LINK_STATUS with the announce flag and the new epoch. It is queued in the ready queue behind the EXTENT_END records of the old epoch, so the ASIC receives every one of them before it.
+At a new epoch the epoch register steps by one modulo 256 and every open extent is closed, so no more frames are accepted for it. Each lane with an open extent receives ABORT and then a BOUNDARY command for each of its extents. An extent whose OPEN command has not left the dispatcher yet is open too, so its OPEN goes to the lane ahead of the ABORT and the extent ends with exactly one EXTENT_END like the others. If the new epoch cuts its OPEN frame short, the OPEN carries the protection fields that have arrived, which no sector reads, because the ABORT follows before any data. Sectors that are already in the ready queue still leave, because their checks completed. When every extent slot is free and the receive link is locked, the dispatcher queues a LINK_STATUS with the announce flag and the new epoch. It is queued in the ready queue behind the EXTENT_END records of the old epoch, so the ASIC receives every one of them before it.
 
-On an announce the ASIC abandons every extent that it has no EXTENT_END for, which covers an OPEN that never arrived. It takes the announced epoch, sets its extent credits to 12 and restarts its receive sequence at zero. An announce that follows a pin reset or a loss of PLL A lock also carries the restart flag, because such a reset clears the epoch register and the announced epoch may equal the one in which the ASIC still holds extents. The announce flag alone makes the ASIC abandon them, whatever the epoch value.
+On an announce the ASIC abandons every extent that it has no EXTENT_END for, which covers an OPEN that never arrived. It takes the announced epoch, sets its extent credits to 12 and restarts its receive sequence at zero. A pin reset or a loss of PLL A lock clears the epoch register, so the next epoch may equal the one in which the ASIC still holds extents. From such a reset the dispatcher holds ``restart_active`` high. While it is high the dispatcher drops every receive frame as stale except a RESYNC with bit 0 of its type-specific field set, opens nothing and queues no announce, and the merger sends LINK_STATUS with the restart flag set and the announce flag clear, once as ``restart_active`` rises and then with every periodic LINK_STATUS. The ASIC answers each restart status with a RESYNC with bit 0 set, takes no epoch from it and waits for the announce. It drops an acknowledgement that it has not sent yet when an announce arrives. The first acknowledging RESYNC clears ``restart_active`` and starts the next epoch, the epoch register plus one, which is announced in the normal way once the lanes are empty. That announce carries no restart flag. A RESYNC that arrives after ``restart_active`` has fallen is an ordinary RESYNC. The transmit sequence number restarts at zero only on such a reset, and the ASIC accepts any sequence number on a LINK_STATUS that carries the restart flag.
 
-The merger sends a LINK_STATUS without the announce flag every 16,384 ``core_clk`` cycles. It carries the last announced epoch and the current lock state. Every transmit frame carries a sequence number and a CRC, so the ASIC finds a lost or corrupted transmit frame at the latest with the next periodic LINK_STATUS. It then sends RESYNC, abandons its open extents and sends only idle words until the next announce. While LINK_STATUS reports no lock the ASIC sends idle words only.
+The merger sends a LINK_STATUS without the announce flag every 16,384 ``core_clk`` cycles. It carries the last announced epoch and the current lock state. Every transmit frame carries a sequence number and a CRC, so the ASIC finds a lost or corrupted transmit frame at the latest with the next periodic LINK_STATUS. It then sends RESYNC, abandons its open extents and sends only idle words until the next announce. While LINK_STATUS reports no lock the ASIC sends training words only.
 
 Rules from the protocol models
 ------------------------------
 
-The Murphi models of the extent lifecycle and the sector path (see the protocol models document) found rules that this protocol needs beyond the ones above. They are part of the specification. The RTL has not yet been checked against every one of them.
+The Murphi models of the extent lifecycle and the sector path (see the protocol models document) found rules that this protocol needs beyond the ones above. They are part of the specification, and the top-level testbench checks each of them with an assertion or a case (its README maps every rule to its check).
 
-* After a hard reset the announce flag alone is not enough, because an OPEN that the ASIC sends in the reset epoch before it sees the restart is accepted and leaks an extent slot. The FPGA must send LINK_STATUS with the restart flag and without the announce flag, drop every receive frame until a RESYNC that acknowledges the restart arrives, and only then start and announce the next epoch. RESYNC carries the acknowledgement in bit 0 of its type-specific field. The RTL does not do this yet: it puts the restart flag on the first announce.
-* The transmit sequence number survives a soft reset of ``core_clk``, as the epoch register does, because a restarted sequence hides a lost announce. The RTL does not do this yet: the merger restarts it at every core reset.
+* After a hard reset the announce flag alone is not enough, because an OPEN that the ASIC sends in the reset epoch before it sees the restart is accepted and leaks an extent slot. The FPGA must send LINK_STATUS with the restart flag and without the announce flag, drop every receive frame until a RESYNC that acknowledges the restart arrives, and only then start and announce the next epoch. RESYNC carries the acknowledgement in bit 0 of its type-specific field. The dispatcher does this with its ``restart_active`` level, described in the section on credits and epochs.
+* The transmit sequence number survives a soft reset of ``core_clk``, as the epoch register does, because a restarted sequence hides a lost announce.
 * An EXTENT_END leaves the merger only after the dispatcher has taken the end report, freed the slot and discarded the tag's pending grants.
-* The periodic LINK_STATUS carries the epoch of the last announce sent, not the last one queued. The RTL does this.
-* At most one announce waits in the ready queue, and the merger fills in the current epoch when it sends it.
+* The periodic LINK_STATUS carries the epoch of the last announce sent, not the last one queued.
+* At most one announce waits in the ready queue, and the merger fills in the current epoch when it sends it. The write arbiter takes and drops an announce offered while another waits, and an announce that would repeat the epoch of the last announce sent leaves as a LINK_STATUS without the announce flag.
 * The write arbiter records which extents of each lane it has ended, so a lane reset never ends one twice.
 * A DATA word for its lane's own partial slot never waits for the free list.
 * The receive link raises a lost-frame event for every frame that it cannot commit.
@@ -216,6 +224,10 @@ Every extent ends with exactly one EXTENT_END record, after all of its sectors. 
 An early end is an END word that arrives before the extent's last DATA frame. The dispatcher then closes the tag and sends the lane a BOUNDARY command with the current staging write pointer. Frames are written to staging whole, so the close takes effect between two frames. For an extent whose last frame has been written, the BOUNDARY command follows that frame.
 
 The delivered count of an EXTENT_END is the number of the extent's sectors that entered the ready queue. A partial sector is never sent and a lane holds at most one partial slot, so the 16 slots can always take the six partial sectors and still drain.
+
+Each lane FIFO word carries the stash slot of its extent in three copies beside the word type, decided by majority at the read side. The write arbiter keeps its own extent table, the tag and epoch of the extent in each stash slot of each lane, written from every OPEN command that a lane takes. An uncorrectable END word therefore still ends its extent and frees its slots, even when no good STATUS word of the extent came before it. The arbiter takes the tag and epoch from its table and queues the record with end status ECC, detail 14, and the sectors that entered the ready queue. The OPEN command is in the table long before the first word of its extent, which has to cross to ``engine_clk`` and back.
+
+A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose update stage comes after the arbiter has seen the reset is dropped there, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped passed the update stage while the arbiter saw no reset, so the reset began at most one cycle earlier at the lane, and the dispatcher has the end notice at most five cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request only while it sees the lane in reset, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs.
 
 ECC
 ---
@@ -232,11 +244,11 @@ PI stash                SECDED (72,64)    the sector fails with status bit 2
 lane FIFO               SECDED (72,64)    a DATA, PI or STATUS word fails its sector, an END word ends the extent with ECC status
 lane FIFO word type     three copies      decided by majority, so one wrong copy is outvoted
 checked-sector buffer   SECDED (72,64)    the sector fails with status bit 2
-slot table              SECDED            the sector fails with status bit 2
+slot table              SECDED            the sector fails with status bit 2, or is not sent if its queue copy is bad too
 error log               parity            the entry is read with its parity flag set
 ======================  ================  ==========================================================================================
 
-A double-bit error on a window read poisons the bytes read. Every output word that receives a poisoned byte fails its sector, and the extent then ends with ECC status, because later matches could copy the bad bytes with fresh check bits. The engine completes the sector that holds the first poisoned byte, marks every word from that byte to the end of the sector, and then ends the extent with ECC status and detail 11. A double-bit error in a staging word ends the extent at the first byte that the parser needs from that word. The realigner encodes each word as it writes it to the lane FIFO. The write arbiter decodes after its lane multiplexer and writes the corrected code word on, and the merger decodes again at read-out, so a single-bit error in each of two memories never adds up to one uncorrectable word.
+A double-bit error on a window read poisons the bytes read. Every output word that receives a poisoned byte fails its sector, and the extent then ends with ECC status, because later matches could copy the bad bytes with fresh check bits. The engine completes the sector that holds the first poisoned byte, marks every word from that byte to the end of the sector, and then ends the extent with ECC status and detail 11. Output byte *k* of an extent is written to window byte address *k* modulo 16,384, so a window injection aimed at word *w* flips the next output word written whose offset in its extent, modulo 16,384, is 8 × *w*. A double-bit error in a staging word ends the extent at the first byte that the parser needs from that word. The realigner encodes each word as it writes it to the lane FIFO. The write arbiter decodes after its lane multiplexer and writes the corrected code word on, and the merger decodes again at read-out, so a single-bit error in each of two memories never adds up to one uncorrectable word.
 
 Resets
 ------
@@ -248,8 +260,11 @@ Domain reset alone    Effect
 ====================  ===========================================================================================
 ``rx_word_clk``       as a loss of framing: a new epoch starts, every open extent ends with ABORT, the link relocks
 ``engine_clk``        every extent of every lane ends with ABORT, written by the write arbiter from the extent table, and partial slots are freed
-``core_clk``          buffered sectors are lost, the lanes are reset with it, a new epoch starts, and its announce follows once the lanes are empty; the epoch register keeps its value through a soft reset
+``core_clk``          buffered sectors are lost, the lanes are reset with it, a new epoch starts, and its announce follows once the lanes are empty; the epoch register, the transmit sequence number and the last announced epoch keep their values through a soft reset
 ``reg_clk``           registers return to their defaults and counters read as zero, and traffic continues
+``rst_n`` pin         every domain is reset, and the epoch register and the transmit sequence number are cleared. Registers return to their defaults and counters read as zero. LINK_STATUS frames carry the restart flag and every receive frame is dropped until a RESYNC acknowledges the restart, after which the next epoch starts and is announced
+PLL A lock lost       ``core_clk`` and the transmit clocks stop. When the lock returns, ``core_clk`` and the lanes leave reset as after the ``rst_n`` pin, with the epoch register and the transmit sequence number cleared and the same restart handshake. The register block keeps running, so registers and counters keep their values
+PLL B lock lost       ``engine_clk`` and ``reg_clk`` stop and both are reset, with the effects given above for each of them. No epoch starts and traffic continues once the lock returns
 ====================  ===========================================================================================
 
 Sizes and margins
