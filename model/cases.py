@@ -425,7 +425,7 @@ def window_read_tokens(random, sectors):
 @case("window_double")
 def window_double(builder):
     extent = builder.extent(4, window_read_tokens(builder.random, 4))
-    extent.injections.append(Injection(800, SECTOR_BYTES, (1 << 3) | (1 << 45)))
+    extent.injections.append(Injection(800, SECTOR_BYTES, 0b11))
     builder.sync()
     builder.compressed(1, 2)
 
@@ -433,7 +433,7 @@ def window_double(builder):
 @case("window_single")
 def window_single(builder):
     extent = builder.extent(4, window_read_tokens(builder.random, 4))
-    extent.injections.append(Injection(800, SECTOR_BYTES, 1 << 45))
+    extent.injections.append(Injection(800, SECTOR_BYTES, 0b01))
 
 
 # rate runs

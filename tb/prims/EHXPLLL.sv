@@ -80,6 +80,11 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
   // output frequency offset in ppm, from +EHXPLLL_PPM=<value> or written by the testbench
   real ppm_offset;
 
+  // written by the testbench, which holds the model out of lock while it is set, as a loss of
+  // the reference would; the model locks again LOCK_EDGES reference edges after it clears
+  reg lock_drop;
+  initial lock_drop = 1'b0;
+
   function integer divider(input integer index);
     case (index)
       0: divider = CLKOP_DIV;
@@ -134,7 +139,7 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
     edges = 0;
   end
 
-  wire held = (RST === 1'b1) || (STDBY === 1'b1);
+  wire held = (RST === 1'b1) || (STDBY === 1'b1) || (lock_drop === 1'b1);
 
   /* verilator lint_off BLKSEQ */
   /* verilator lint_off SYNCASYNCNET */
