@@ -374,6 +374,9 @@ module asic
   logic [7:0]  sequence_number = '0;
   int          extent_credits = 0;
   int          position = 0;
+  bit          restart_ack_due = 0;
+  int          restart_statuses = 0;
+  int          restart_acks_sent = 0;
 
   int          open_tag [EXTENT_SLOTS];
   int          open_item [EXTENT_SLOTS];
@@ -397,6 +400,23 @@ module asic
   int          stale_sent = 0;
   int          extra_idle_max = 3;
   bit          trace = 0;
+  int          withheld_tag = -1;
+  logic [7:0]  stale_epoch = '0;
+  logic [7:0]  stale_sequence = '0;
+  bit          stale_numbered = 0;
+  // the next stale OPEN starts at the next word, even while the link trains
+  bit          stale_at_once = 0;
+  bit          corrupt_next = 0;
+  realtime     open_sent_time [65536];
+
+  // transmit events that arrive while the ASIC is blind are kept and handled in order when it sees
+  // again, as if they had been delayed on the way
+  bit          blind = 0;
+  int          late_kind [$];
+  logic [7:0]  late_epoch [$];
+  bit          late_lock [$];
+  bit          late_announce [$];
+  bit          late_restart [$];
 
   // a well-formed stored one-sector OPEN, sent in whatever epoch the ASIC holds
   function automatic void request_stale_open(input int tag);
@@ -406,11 +426,21 @@ module asic
     word_store[words_used + 2] = 64'h0000_ffff_0000_1000;
     words_used += 3;
     stale_tag = tag;
+    stale_numbered = 0;
     stale_pending = 1;
   endfunction
 
+  // the same OPEN with the epoch and sequence number given, for frames that must look current
+  function automatic void request_open_as(input int tag, input logic [7:0] header_epoch, input logic [7:0] header_sequence);
+    request_stale_open(tag);
+    stale_epoch = header_epoch;
+    stale_sequence = header_sequence;
+    stale_numbered = 1;
+  endfunction
+
   function automatic bit finished();
-    return position == order_length && open_count == 0 && !waiting && !resync_next && !fault_resync;
+    return position == order_length && open_count == 0 && !waiting && !resync_next && !fault_resync && !restart_ack_due
+           && !blind;
   endfunction
 
   function automatic void describe();
@@ -451,8 +481,35 @@ module asic
 
   // events from the transmit monitor
   function automatic void link_status(input logic [7:0] status_epoch, input bit lock, input bit announce);
+    bit restart;
+    // the monitor passes no restart flag, so it is read from the frame that the monitor has just checked
+    restart = tb_top.monitor.frame_word[1][10];
     link_locked = lock;
+    if (blind) begin
+      late_kind.push_back(1);
+      late_epoch.push_back(status_epoch);
+      late_lock.push_back(lock);
+      late_announce.push_back(announce);
+      late_restart.push_back(restart);
+      return;
+    end
+    handle_status(status_epoch, lock, announce, restart);
+  endfunction
+
+  // a restart status takes no epoch; it is answered by an acknowledging RESYNC, and the ASIC sends
+  // nothing else until the announce
+  function automatic void handle_status(input logic [7:0] status_epoch, input bit lock, input bit announce, input bit restart);
+    link_locked = lock;
+    if (restart && !announce) begin
+      restart_statuses++;
+      restart_ack_due = 1;
+      waiting = 1;
+      resync_next = 0;
+      fault_resync = 0;
+      return;
+    end
     if (!announce) return;
+    restart_ack_due = 0;
     abandon_all();
     announced = 1;
     announces++;
@@ -485,10 +542,46 @@ module asic
 
   // a transmit frame with a bad CRC or an unexpected sequence number
   function automatic void transmit_error();
+    if (blind) begin
+      late_kind.push_back(0);
+      late_epoch.push_back('0);
+      late_lock.push_back(0);
+      late_announce.push_back(0);
+      late_restart.push_back(0);
+      return;
+    end
+    if (restart_sequence()) return;
+    handle_transmit_error();
+  endfunction
+
+  function automatic void handle_transmit_error();
     if (!announced || deaf || transmit_fault) return;
     transmit_fault = 1;
     fault_resync = 1;
     abandon_all();
+  endfunction
+
+  // a good LINK_STATUS with the restart flag may carry any sequence number
+  function automatic bit restart_sequence();
+    logic [31:0] crc;
+    if (tb_top.monitor.frame_length != 3 || tb_top.monitor.frame_word[0][63:60] != TX_LINK_STATUS
+        || !tb_top.monitor.frame_word[1][10])
+      return 0;
+    crc = crc32_next64(crc32_next64(CRC32_INIT, tb_top.monitor.frame_word[0]), tb_top.monitor.frame_word[1]);
+    return tb_top.monitor.frame_word[2] == {32'd0, crc ^ CRC32_XOR};
+  endfunction
+
+  function automatic void see_again();
+    blind = 0;
+    while (late_kind.size() != 0) begin
+      if (late_kind[0] == 1) handle_status(late_epoch[0], link_locked, late_announce[0], late_restart[0]);
+      else handle_transmit_error();
+      void'(late_kind.pop_front());
+      void'(late_epoch.pop_front());
+      void'(late_lock.pop_front());
+      void'(late_announce.pop_front());
+      void'(late_restart.pop_front());
+    end
   endfunction
 
   // frame selection
@@ -496,6 +589,7 @@ module asic
   localparam int PICK_FRAME = 1;
   localparam int PICK_RESYNC = 2;
   localparam int PICK_STALE = 3;
+  localparam int PICK_ACK = 4;
 
   int          pick_kind;
   int          pick_frame;
@@ -525,6 +619,14 @@ module asic
       stale_pending = 0;
       pick_kind = PICK_STALE;
       pick_tag = stale_tag;
+      return;
+    end
+    if (restart_ack_due) begin
+      if (link_locked && !hold) begin
+        restart_ack_due = 0;
+        waiting = 1;
+        pick_kind = PICK_ACK;
+      end
       return;
     end
     if (!announced || !link_locked || hold) return;
@@ -593,6 +695,7 @@ module asic
       if (open_next[slot] == item_frames[item]) continue;
       frame = item_frame[item] + open_next[slot];
       if (open_credit[slot] <= 0 && !frame_nocredit[frame]) continue;
+      if (frame_last[frame] && open_tag[slot] == withheld_tag) continue;
       open_next[slot]++;
       open_credit[slot]--;
       resync_next = frame_resync[frame];
@@ -625,7 +728,7 @@ module asic
     logic [31:0] crc;
     int k;
     crc = CRC32_INIT;
-    if (kind == RX_RESYNC) word = {RX_RESYNC, 60'd0};
+    if (kind == RX_RESYNC) word = {RX_RESYNC, 44'd0, special};
     else word = {kind, sequence_number, epoch, 12'(count), 16'(tag), special};
     if (numbered) sequence_number = sequence_number + 8'd1;
     k = 0;
@@ -646,6 +749,8 @@ module asic
 
   function automatic bit start_frame();
     int frame;
+    logic [7:0] epoch_held;
+    logic [7:0] sequence_held;
     pick();
     case (pick_kind)
       PICK_NONE: return 0;
@@ -654,18 +759,40 @@ module asic
         frame_is_data = 0;
         resyncs_sent++;
       end
+      PICK_ACK: begin
+        build(RX_RESYNC, 0, 16'd1, 0, 0, 0, 0, 0);
+        frame_is_data = 0;
+        resyncs_sent++;
+        restart_acks_sent++;
+      end
       PICK_STALE: begin
+        if (stale_numbered) begin
+          epoch_held = epoch;
+          sequence_held = sequence_number;
+          epoch = stale_epoch;
+          sequence_number = stale_sequence;
+        end
         build(RX_OPEN, pick_tag, 16'd0, stale_first, 3, 1, 0, 0);
+        if (stale_numbered) begin
+          epoch = epoch_held;
+          sequence_number = sequence_held;
+        end
         frame_is_data = 0;
         stale_sent++;
+        stale_at_once = 0;
       end
       default: begin
         frame = pick_frame;
         if (pick_gap) sequence_number = sequence_number + 8'd1;
         if (pick_block >= 0) tb_top.monitor.opened(pick_block, epoch);
+        if (frame_open[frame]) open_sent_time[pick_tag] = $realtime;
         if (pick_block >= 0 && block_injection_count[pick_block] != 0) tb_top.note_injection(pick_block);
         build(frame_open[frame] ? RX_OPEN : RX_DATA, pick_tag, {15'd0, frame_last[frame]},
               frame_first[frame], frame_count[frame], 1, frame_flip_first[frame], frame_flip_count[frame]);
+        if (corrupt_next) begin
+          link[link_length - 2][0] = ~link[link_length - 2][0];
+          corrupt_next = 0;
+        end
         frame_is_data = !frame_open[frame];
       end
     endcase
@@ -675,7 +802,8 @@ module asic
     if (frame_is_data) payload_bytes += 8 * frame_words_now;
     if (trace)
       $display("tb: trace %0.3f us asic sends %s tag %04h sequence %0d epoch %0d words %0d", $realtime / 1000.0,
-               pick_kind == PICK_RESYNC ? "RESYNC" : pick_kind == PICK_STALE ? "stale OPEN" :
+               pick_kind == PICK_RESYNC ? "RESYNC" : pick_kind == PICK_ACK ? "RESYNC acknowledging the restart" :
+               pick_kind == PICK_STALE ? "stale OPEN" :
                frame_open[pick_frame] ? "OPEN" : "DATA", pick_tag[15:0], sequence_number - 8'd1, epoch, frame_words_now);
     return 1;
   endfunction
@@ -686,15 +814,18 @@ module asic
   real         rx_ppm = 150.0;
   real         drift_ppm = 40.0;
   real         drift_period = 150000.0;
-  real         lane_skew [9] = '{0.00, 0.21, 0.43, 0.12, 0.57, 0.30, 0.65, 0.08, 0.00};
+  real         lane_skew [9] = '{0.00, 0.21, 0.43, 0.12, 0.57, 0.30, 0.65, 0.08, 0.45};
   real         next_edge;
   real         bit_time = 1000.0 / 600.0;
   bit          clock_stopped = 0;
+  // the frame lane toggles every bit while this is set, a pattern that is neither level nor a training word
+  bit          frame_lane_lost = 0;
   real         stop_until = 0.0;
 
   logic [8:0]  slot_bits = '0;
   logic [31:0] current_word = RX_IDLE_WORD;
   bit          current_frame = 0;
+  bit          current_training = 0;
   int          idle_words = 0;
   int          idle_target = MIN_IDLE_WORDS;
   logic        clock = 1'b0;
@@ -727,7 +858,7 @@ module asic
       end
       return;
     end
-    if (idle_words >= idle_target && start_frame()) begin
+    if ((idle_words >= idle_target || (stale_at_once && stale_pending)) && start_frame()) begin
       in_frame = 1;
       current_word = link[0];
       current_frame = 1;
@@ -748,9 +879,13 @@ module asic
     #(next_edge);
     forever begin
       next_word();
+      // until a LINK_STATUS reports lock, idle words are training words with 1, 1, 0, 0 on the frame
+      // lane, and only idle words with the frame lane low count towards the gap before a frame
+      current_training = !current_frame && !link_locked;
+      if (current_training) idle_words = 0;
       for (int slot = 0; slot < 4; slot++) begin
         for (int lane = 0; lane < 8; lane++) slot_bits[lane] = current_word[4 * lane + slot];
-        slot_bits[8] = current_frame;
+        slot_bits[8] = frame_lane_lost ? slot[0] : current_frame || (current_training && slot < 2);
         bit_time = 1000.0 / 600.0 / (1.0 + 1.0e-6 * (rx_ppm + drift_ppm * $sin(6.283185307 * $realtime / drift_period)));
         next_edge = next_edge + bit_time / 2.0;
         #(next_edge - $realtime);

@@ -4,7 +4,6 @@ module backdoor
 ();
 
   localparam int MAX_BLOCKS = 2048;
-  localparam int MAX_ARMED = 64;
 
   function automatic void error(input string message);
     tb_top.error(message);
@@ -30,6 +29,7 @@ module backdoor
   function automatic void opened_on(input int lane, input int tag);
     int block;
     if (tb_top.u_asic.trace) $display("tb: trace %0.3f us OPEN command for %04h to lane %0d", $realtime / 1000.0, tag[15:0], lane);
+    if (tag == tb_top.watched_tag) error($sformatf("OPEN command for %04h, whose OPEN the FPGA had to drop", tag[15:0]));
     block = tb_top.monitor.pending_block(tag);
     if (block >= 0 && lane_of_block[block] < 0) begin
       lane_of_block[block] = lane;
@@ -72,76 +72,6 @@ module backdoor
           end
           default: ;
         endcase
-
-  // window faults
-  // the stored code word is changed right after the engine writes it; the word of
-  // output byte offset is written once in every 16 KB of output, so the write to
-  // change is the one numbered offset / 16384 after the extent starts
-  int          armed_tag [MAX_ARMED];
-  int          armed_lane [MAX_ARMED];
-  int          armed_word [MAX_ARMED];
-  int          armed_pass [MAX_ARMED];
-  int          armed_seen [MAX_ARMED];
-  logic [71:0] armed_mask [MAX_ARMED];
-  bit          armed_done [MAX_ARMED];
-  int          armed = 0;
-  int          injected = 0;
-
-  function automatic void arm_injections(input int block);
-    int first;
-    int offset;
-    first = tb_top.u_asic.block_injection_first[block];
-    for (int i = first; i < first + tb_top.u_asic.block_injection_count[block]; i++) begin
-      if (armed == MAX_ARMED) begin
-        error("too many window faults");
-        return;
-      end
-      offset = tb_top.u_asic.injection_offset[i];
-      armed_tag[armed] = tb_top.u_asic.item_tag[tb_top.u_asic.block_item[block]];
-      armed_lane[armed] = -1;
-      armed_word[armed] = (offset / 8) % (WINDOW_BYTES / 8);
-      armed_pass[armed] = offset / WINDOW_BYTES;
-      armed_seen[armed] = 0;
-      armed_mask[armed] = tb_top.u_asic.injection_mask[i];
-      armed_done[armed] = 0;
-      armed++;
-    end
-  endfunction
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_window
-    always @(posedge tb_top.dut.engine_clk) begin
-      for (int a = 0; a < armed; a++) begin
-        if (armed_done[a]) continue;
-        if (armed_lane[a] < 0 && tb_top.dut.g_lane[lane].u_lane.u_engine.out_valid
-            && tb_top.dut.g_lane[lane].u_lane.u_engine.out_ready && tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1
-            && int'(tb_top.dut.g_lane[lane].u_lane.u_engine.out_desc.tag) == armed_tag[a])
-          armed_lane[a] = lane;
-        if (armed_lane[a] == lane && tb_top.dut.g_lane[lane].u_lane.u_engine.copier.write_valid
-            && int'(tb_top.dut.g_lane[lane].u_lane.u_engine.copier.write_word) == armed_word[a]) begin
-          if (armed_seen[a] == armed_pass[a]) begin
-            armed_done[a] = 1;
-            flip_window(a);
-          end
-          armed_seen[a]++;
-        end
-      end
-    end
-
-    task automatic flip_window(input int a);
-      int address;
-      address = armed_word[a] / 2;
-      @(negedge tb_top.dut.engine_clk);
-      if (armed_word[a] % 2 == 0)
-        tb_top.dut.g_lane[lane].u_lane.u_engine.copier.even_bank[address] =
-          tb_top.dut.g_lane[lane].u_lane.u_engine.copier.even_bank[address] ^ armed_mask[a];
-      else
-        tb_top.dut.g_lane[lane].u_lane.u_engine.copier.odd_bank[address] =
-          tb_top.dut.g_lane[lane].u_lane.u_engine.copier.odd_bank[address] ^ armed_mask[a];
-      injected++;
-      $display("tb: window word %0d of lane %0d changed by %h at %0.3f us", armed_word[a], lane, armed_mask[a],
-               $realtime / 1000.0);
-    endtask
-  end
 
   // a frame of the old epoch at the frame FIFO port in the first cycle after a core reset
   bit          stale_frame_armed = 0;
@@ -190,12 +120,20 @@ module backdoor
       #0.1;
       if (position < 4) forced_word = words[position];
     end
+
+    // ff_valid is a flop output and would keep a released 1 until its next load, so it is forced low
+    // in the cycle of the last pop, and the dispatcher cannot take that word twice
+    force tb_top.dut.ff_valid = 1'b0;
+    @(posedge tb_top.dut.core_clk);
+    #0.1;
     release tb_top.dut.ff_valid;
     release tb_top.dut.ff_data;
     release tb_top.dut.ff_parity_error;
     repeat (20) @(posedge tb_top.dut.core_clk);
     if (accepted_frames != accepted_before) error("the old-epoch frame in the first cycle after the core reset was accepted");
-    if (stale_frames == stale_before) error("the old-epoch frame in the first cycle after the core reset was not counted as stale");
+    if (stale_frames - stale_before != 1)
+      error($sformatf("the old-epoch frame in the first cycle after the core reset was counted as %0d stale frames",
+                      stale_frames - stale_before));
     $display("tb: old-epoch frame forced in the first cycle after the core reset, %0d stale", stale_frames - stale_before);
     stale_frame_armed = 0;
   end
@@ -206,8 +144,20 @@ module backdoor
     @(negedge tb_top.dut.u_reg_block.block_rst);
   endtask
 
+  // slot of the first sector of each lane
+  int          first_slot [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) first_slot[lane] = -1;
+
+  always @(posedge tb_top.dut.core_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb_top.dut.u_sector_buffer.u_arbiter.allocate_select[lane] && first_slot[lane] < 0)
+        first_slot[lane] = int'(tb_top.dut.u_sector_buffer.u_arbiter.candidate);
+
   // single-bit corrections of one sector
   bit          watch_corrections = 0;
+  int          aimed_sector = -1;
   int          lane_correction_sector = -1;
   int          buffer_correction_sector = -1;
 
@@ -267,8 +217,6 @@ module backdoor
 
   // end of case
   function automatic void final_check();
-    for (int a = 0; a < armed; a++)
-      if (!armed_done[a]) error($sformatf("window fault %0d of extent %04h was never applied", a, armed_tag[a][15:0]));
     if (tb_top.dut.u_sector_buffer.u_arbiter.free_map != '1)
       error($sformatf("buffer slots %b still held after the traffic", ~tb_top.dut.u_sector_buffer.u_arbiter.free_map));
     if (watch_corrections) begin
@@ -276,6 +224,8 @@ module backdoor
                buffer_correction_sector);
       if (lane_correction_sector < 0 || lane_correction_sector != buffer_correction_sector)
         error("the lane FIFO and the buffer corrections were not in the same sector");
+      else if (lane_correction_sector != aimed_sector)
+        error($sformatf("both corrections were in sector %0d, not in sector %0d", lane_correction_sector, aimed_sector));
     end
     if (tb_top.case_name == "decode_error_mid_sector") check_queued_behind_error();
   endfunction

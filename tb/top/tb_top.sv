@@ -68,13 +68,8 @@ module tb_top;
     end
   endfunction
 
-  // window faults go through the backdoor, which a netlist run leaves out
   function automatic void note_injection(input int block);
-`ifndef NETLIST
-    probe.arm_injections(block);
-`else
-    error("window fault needs the backdoor, which the netlist run leaves out");
-`endif
+    queue_window_fault(block);
   endfunction
 
   // unknown control outputs after reset
@@ -272,22 +267,29 @@ module tb_top;
 `ifndef NETLIST
     int w;
     int announces;
+    logic [7:0] old_sequence;
     wait_sectors(2);
     u_asic.deaf = 1;
     w = monitor.open_window(1, 1, 1, 1);
     announces = monitor.announce_count;
     probe.stale_frame_armed = 1;
     probe.stale_epoch = u_asic.epoch;
+    old_sequence = u_asic.sequence_number;
     control(1 << CONTROL_CORE_RESET);
     #1000;
     control(0);
     monitor.end_window(w, 1);
     wait (!link_up);
     wait (link_up);
-    u_asic.request_stale_open(16'hfffe);
+
+    // the ASIC sends nothing until a LINK_STATUS reports lock, and that status is the announce, so
+    // the OPEN carries the old epoch explicitly
+    watched_tag = 16'hfffe;
+    u_asic.request_open_as(16'hfffe, probe.stale_epoch, old_sequence);
     probe.stale_count_from = probe.stale_frames;
     wait (u_asic.stale_sent == 1);
     wait_announce(announces);
+    #5000;
     u_asic.deaf = 0;
     if (probe.stale_frame_armed) error("the forced frame never reached the dispatcher");
     if (probe.stale_frames == probe.stale_count_from)
@@ -297,14 +299,17 @@ module tb_top;
 `endif
   endtask
 
+  // both requests go out while the ASIC is held after the first announce, when nothing has been written
+  // since reset, so the one extent takes lane 0, its first sector takes slot 0, and word 300 of that
+  // sector is lane FIFO address 300 and buffer address 300
   task automatic single_bits_lane_and_buffer();
 `ifndef NETLIST
-    int lane;
-    wait (probe.lane_of_block[0] >= 0);
-    lane = probe.lane_of_block[0];
-    wait (probe.status_words[lane] == 1 && probe.data_words[lane] >= SECTOR_WORDS + 150);
-    qspi.write_register(ADDR_ECC_INJECT, (32'd1 << INJECT_LANE) | (32'd1 << INJECT_BUFFER) | (32'd1 << (INJECT_LANES + lane)));
     probe.watch_corrections = 1;
+    probe.aimed_sector = 0;
+    hold_for_injection();
+    inject(INJ_LANE, 0, 0, 300);
+    inject(INJ_BUFFER, 0, 0, 300);
+    u_asic.hold = 0;
 `else
     error("single_bits_lane_and_buffer needs the backdoor");
 `endif
@@ -325,23 +330,6 @@ module tb_top;
     monitor.end_window(w, 1);
     wait_announce(announces);
     $display("tb: traffic announced again after the lost CREDIT at %0.3f us", $realtime / 1000.0);
-  endtask
-
-  task automatic hard_reset_reannounce();
-    int w;
-    int announces;
-    wait_sectors(4);
-    w = monitor.open_window(1, 1, 1, 1);
-    announces = monitor.announce_count;
-    rst_n = 1'b0;
-    #1000;
-    rst_n = 1'b1;
-    monitor.hard_reset_seen();
-    monitor.end_window(w, 1);
-    wait_announce(announces);
-    if (!monitor.announce_restart[announces]) error("the first announce after the pin reset has no restart flag");
-    $display("tb: announce with restart %0d after the pin reset at %0.3f us", monitor.announce_restart[announces],
-             $realtime / 1000.0);
   endtask
 
   // the ASIC holds its frames over the reset, so the next copy starts on running lanes
@@ -412,8 +400,13 @@ module tb_top;
     u_asic.add_to_order(queued);
   endtask
 
+  `include "scenarios_protocol.svh"
+  `include "scenarios_faults.svh"
+
   // scenarios pick their traffic from the short cases
   function automatic bit scenario_setup(input string name);
+    if (protocol_setup(name)) return 1;
+    if (faults_setup(name)) return 1;
     if (name == "drift_reset_mid_frame") begin
       counters_comparable = 0;
       traffic = "queued_sixteen";
@@ -426,11 +419,6 @@ module tb_top;
       timeout_us = 4000;
     end else if (name == "single_bits_lane_and_buffer") begin
       traffic = "tokens6";
-    end else if (name == "hard_reset_reannounce") begin
-      counters_comparable = 0;
-      traffic = "queued_sixteen";
-      repeat_count = 2;
-      timeout_us = 4000;
     end else if (name == "tx_frame_lost" || name == "engine_reset_mid_traffic" || name == "clock_stop_relock") begin
       traffic = "queued_sixteen";
       repeat_count = 2;
@@ -459,10 +447,11 @@ module tb_top;
     else if (name == "stale_after_core_reset") stale_after_core_reset();
     else if (name == "single_bits_lane_and_buffer") single_bits_lane_and_buffer();
     else if (name == "tx_frame_lost") tx_frame_lost();
-    else if (name == "hard_reset_reannounce") hard_reset_reannounce();
     else if (name == "engine_reset_mid_traffic") engine_reset_mid_traffic();
     else if (name == "reg_reset_mid_traffic") reg_reset_mid_traffic();
     else if (name == "clock_stop_relock") clock_stop_relock();
+    else if (fault_scenario(name)) faults_run(name);
+    else protocol_run(name);
   endtask
 
   // progress
@@ -524,6 +513,8 @@ module tb_top;
 `endif
 
     if (case_name == "decode_error_mid_sector") decode_error_mid_sector();
+    protocol_load(case_name);
+    faults_load(case_name);
     // a sync between copies makes the next copy wait for the announce after a disruption
     for (int copy = 0; copy < repeat_count && traffic != ""; copy++) begin
       if (copy > 0) u_asic.add_sync();
@@ -604,11 +595,18 @@ module tb_top;
   endtask
 
   task automatic scenario_end_checks();
+    protocol_end_checks();
+    faults_end_checks();
     if (case_name == "single_bits_lane_and_buffer") begin
       if (core_count[CORE_LANE_CORRECTED] != 1) error($sformatf("%0d lane FIFO corrections counted", core_count[CORE_LANE_CORRECTED]));
       if (core_count[CORE_BUFFER_CORRECTED] != 1) error($sformatf("%0d buffer corrections counted", core_count[CORE_BUFFER_CORRECTED]));
       if (core_count[CORE_LANE_UNCORRECTABLE] != 0 || core_count[CORE_BUFFER_UNCORRECTABLE] != 0)
         error("uncorrectable errors counted after single-bit injection");
+`ifndef NETLIST
+      if (probe.lane_of_block[0] != 0 || probe.first_slot[0] != 0)
+        error($sformatf("the aimed sector ran on lane %0d in slot %0d, not on lane 0 in slot 0", probe.lane_of_block[0],
+                        probe.first_slot[0]));
+`endif
     end else if (case_name == "stale_after_core_reset") begin
       if (core_count[CORE_STALE_FRAME] < 2) error($sformatf("%0d stale frames counted, 2 were sent", core_count[CORE_STALE_FRAME]));
     end else if (case_name == "clock_stop_relock") begin

@@ -25,6 +25,8 @@ module tx_monitor
   logic [7:0]  block_status [MAX_BLOCKS];
   logic [7:0]  block_detail [MAX_BLOCKS];
   int          block_delivered [MAX_BLOCKS];
+  // sectors that a scenario expects to be lost at read-out, one bit an index
+  logic [15:0] block_lost [MAX_BLOCKS];
   int          blocks_used = 0;
 
   logic [7:0]  sector_status [MAX_SECTORS_LISTED];
@@ -77,6 +79,7 @@ module tx_monitor
       block_status[block] = '0;
       block_detail[block] = '0;
       block_delivered[block] = 0;
+      block_lost[block] = '0;
       expect_line(kind);
       if (load_failed || block_mode[block] == MODE_ABSENT) continue;
 
@@ -123,6 +126,7 @@ module tx_monitor
   realtime     block_open_time [MAX_BLOCKS];
   realtime     block_end_time [MAX_BLOCKS];
   int          block_received [MAX_BLOCKS];
+  logic [15:0] block_sent [MAX_BLOCKS];
 
   function automatic void error(input string message);
     tb_top.error(message);
@@ -137,6 +141,19 @@ module tx_monitor
     block_epoch[block] = epoch;
     block_open_time[block] = $realtime;
     block_received[block] = 0;
+    block_sent[block] = '0;
+  endfunction
+
+  // index of the next SECTOR record, passing over the sectors expected to be lost
+  function automatic int due_index(input int block);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < 16; index++)
+      if (!block_lost[block][index]) begin
+        if (seen == block_received[block]) return index;
+        seen++;
+      end
+    return 16;
   endfunction
 
   function automatic int pending_block(input int tag);
@@ -223,6 +240,9 @@ module tx_monitor
   bit          announced_since_reset = 0;
   logic [7:0]  last_announced = '0;
 
+  // after a lost frame the monitor cannot know which announce the merger sent last
+  bit          epoch_unknown = 0;
+
   function automatic void hard_reset_seen();
     announced_since_reset = 0;
   endfunction
@@ -273,8 +293,8 @@ module tx_monitor
     end
     if (header[51:44] != block_epoch[block])
       error($sformatf("SECTOR %0d of %s in epoch %0d, opened in %0d", index, tag_text(tag), header[51:44], block_epoch[block]));
-    if (index != block_received[block]) begin
-      error($sformatf("SECTOR %0d of %s where sector %0d was due", index, tag_text(tag), block_received[block]));
+    if (index != due_index(block)) begin
+      error($sformatf("SECTOR %0d of %s where sector %0d was due", index, tag_text(tag), due_index(block)));
       return;
     end
     if (index >= block_sector_count[block]) begin
@@ -294,6 +314,7 @@ module tx_monitor
     if (frame_word[SECTOR_WORDS + 2] != status_word)
       error($sformatf("SECTOR %0d of %s status word %h, expected %h", index, tag_text(tag), frame_word[SECTOR_WORDS + 2], status_word));
     block_received[block]++;
+    block_sent[block][index] = 1'b1;
   endfunction
 
   function automatic void extent_end_record(input logic [63:0] header);
@@ -326,6 +347,14 @@ module tx_monitor
       error($sformatf("EXTENT_END of %s in epoch %0d, opened in %0d", tag_text(tag), header[51:44], block_epoch[block]));
     if (delivered != block_received[block])
       error($sformatf("EXTENT_END of %s says %0d delivered, %0d were sent", tag_text(tag), delivered, block_received[block]));
+
+    // the lost flag and the mask of sectors sent are zero unless a sector was lost at read-out
+    if (frame_word[1][21] != (block_lost[block] != 0))
+      error($sformatf("EXTENT_END of %s has the sectors lost flag %0d, expected %0d", tag_text(tag), frame_word[1][21],
+                      block_lost[block] != 0));
+    if (frame_word[1][47:32] != (block_lost[block] != 0 ? block_sent[block] : 16'h0000))
+      error($sformatf("EXTENT_END of %s has the sent mask %h, expected %h", tag_text(tag), frame_word[1][47:32],
+                      block_lost[block] != 0 ? block_sent[block] : 16'h0000));
 
     case (block_mode[block])
       MODE_EXACT: good = status == block_status[block] && detail == block_detail[block]
@@ -365,7 +394,12 @@ module tx_monitor
       return;
     end
     if (header[51:44] != word[7:0]) error($sformatf("LINK_STATUS header epoch %0d, payload epoch %0d", header[51:44], word[7:0]));
-    if (!announce && announced_since_reset && word[7:0] != last_announced)
+    // a restart status follows a hard reset, which clears the epoch register
+    if (restart && !announce) begin
+      announced_since_reset = 0;
+      epoch_unknown = 0;
+    end
+    if (!announce && announced_since_reset && !epoch_unknown && word[7:0] != last_announced)
       error($sformatf("periodic LINK_STATUS carries epoch %0d, last announced %0d", word[7:0], last_announced));
     if (announce) begin
       if (announce_count < MAX_ANNOUNCES) begin
@@ -374,6 +408,7 @@ module tx_monitor
       announce_count++;
       $display("tb: announce of epoch %0d, restart %0d, lock %0d at %0.3f us", word[7:0], restart, lock, $realtime / 1000.0);
       announced_since_reset = 1;
+      epoch_unknown = 0;
       last_announced = word[7:0];
       abandon_pending();
       for (int w = 0; w < windows; w++)
@@ -399,6 +434,10 @@ module tx_monitor
   logic [7:0]  expected_sequence = '0;
   bit          sequence_known = 0;
 
+  function automatic bit restart_status(input logic [63:0] header);
+    return header[63:60] == TX_LINK_STATUS && frame_length == 3 && frame_word[1][10] && !frame_word[1][9];
+  endfunction
+
   function automatic void frame_done();
     logic [31:0] crc;
     logic [63:0] header;
@@ -413,6 +452,7 @@ module tx_monitor
     if (frame_word[frame_length - 1] != {32'd0, crc ^ CRC32_XOR}) begin
       crc_errors++;
       sequence_known = 0;
+      epoch_unknown = 1;
       if (!link_errors_allowed()) error($sformatf("transmit frame of %0d words with a bad CRC", frame_length));
       tb_top.u_asic.transmit_error();
       return;
@@ -424,13 +464,17 @@ module tx_monitor
       credit_frames++;
       dropped_on_purpose++;
       sequence_known = 0;
+      epoch_unknown = 1;
       $display("tb: CREDIT frame %0d discarded at %0.3f us", credit_frames, $realtime / 1000.0);
       tb_top.u_asic.transmit_error();
       return;
     end
 
+    // the sequence restarts only with a hard reset, which the restart status tells
+    if (restart_status(header)) sequence_known = 0;
     if (sequence_known && header[59:52] != expected_sequence) begin
       sequence_gaps++;
+      epoch_unknown = 1;
       if (!link_errors_allowed())
         error($sformatf("transmit sequence %0d where %0d was due", header[59:52], expected_sequence));
       tb_top.u_asic.transmit_error();
@@ -476,6 +520,7 @@ module tx_monitor
       in_frame = 0;
       crc_errors++;
       sequence_known = 0;
+      epoch_unknown = 1;
       tb_top.u_asic.transmit_error();
     end
   endfunction
