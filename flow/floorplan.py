@@ -13,7 +13,7 @@ for lane in range(6):
     columns = LEFT if lane < 3 else RIGHT
     rows = BANDS[lane % 3]
     REGIONS[f"lane{lane}"] = (columns[0], rows[0], columns[1], rows[1])
-REGIONS["dispatcher"] = (MIDDLE[0], 24, MIDDLE[1], 70)
+REGIONS["dispatcher"] = (47, 30, 79, 64)
 REGIONS["buffer"] = (MIDDLE[0], 2, MIDDLE[1], 92)
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
@@ -49,11 +49,14 @@ for cell_name, cell in ctx.cells:
             split.add(driver)
             split.add(cell_name)
 
-# only the block RAMs are constrained; the logic of each unit follows its RAMs, because hard regions
-# for the logic left the router with more demand than the regions have wires
+# the block RAMs are constrained and the logic of each lane follows its RAMs, because hard regions
+# for the lanes' logic left the router with more demand than the regions have wires. The
+# dispatcher has no RAM, so its logic is held together in the middle, where the placer spread it
 placed = {}
 for cell_name, region in regions.items():
-    if region is not None and cell_name not in split and ctx.cells[cell_name].type == "DP16KD":
+    if region is None or cell_name in split:
+        continue
+    if region == "dispatcher" or ctx.cells[cell_name].type == "DP16KD":
         ctx.constrainCellToRegion(cell_name, region)
         placed[region] = placed.get(region, 0) + 1
 
