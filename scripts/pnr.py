@@ -106,8 +106,9 @@ def boundaries(report):
             if "core_clk" not in endpoint.get("event", ""):
                 continue
             b = unit_of(endpoint["cell"])
-            pair = {a[:4], b[:4]}
-            if pair not in ({"lane", "u_di"}, {"lane", "u_se"}):
+            lanes = [unit for unit in (a, b) if re.fullmatch(r"lane\d", unit)]
+            middle = [unit for unit in (a, b) if unit in ("u_dispatcher", "u_sector_buffer")]
+            if len(lanes) != 1 or len(middle) != 1:
                 continue
             delay = max(endpoint["delay"])
             key = (a, b)

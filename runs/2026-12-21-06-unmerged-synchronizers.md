@@ -22,7 +22,7 @@ crossing reg_clk -> core_clk, handshake data: worst 1.26 ns, bound 12.83 ns, ok 
 crossing engine_clk -> reg_clk, handshake data: worst 9.20 ns, bound 39.50 ns, ok (u_reg_block.read_value[19])
 ```
 
-Every clock but `core_clk` now meets its target on every seed. The lanes sit in their six regions around the buffer (picture 2026-12-21-06-placement-seed1.png: lanes 0 to 5 red, green, yellow, blue, orange and purple, buffer cyan, dispatcher magenta).
+Every clock but `core_clk` now meets its target on every seed. The lanes sit in their six regions around the buffer, much as in the picture of run 07.
 
 ## Cause
 
