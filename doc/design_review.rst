@@ -201,3 +201,8 @@ Findings of the completion work
      - yosys merged the identical reset synchronizers of the six lanes into one set of flops, so one net gated the command slice of every lane from the middle of the die (11.2 ns, the worst ``core_clk`` path of the full-size run with boundary registers).
      - The flops of ``reset_sync`` and ``cdc_sync`` carry ``keep``, so every instance keeps its own synchronizer.
      - full-size place and route record
+   * - S21
+     - high
+     - The seven counterexamples of the protocol models (rules 1 to 7 of their decisions): an OPEN of the reset epoch after a hard reset, an EXTENT_END ahead of the dispatcher's end report, a periodic status after a lost announce, a core reset after a lost frame, two epoch starts behind one announce, a lane reset in the cycle of an END word, and six partial slots with the transmit link stalled.
+     - The rules are part of the specification, section Rules from the protocol models, and the RTL follows each of them.
+     - top cases ``hard_reset_open``, ``end_before_report``, ``status_after_lost_announce``, ``core_reset_lost_frame``, ``two_epochs_one_announce``, ``lane_reset_end_word`` and ``all_lanes_partial``

@@ -44,7 +44,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" means the run of `.ci/run` on a clean checkout of commit 59db61e, given below with its result; the commits after it change documents only.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" means the run of `.ci/run` on a clean checkout of commit 59db61e, given below with its result. The commits after it change documents, run records and the boundary report of scripts/pnr.py, which CI does not run.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
@@ -78,7 +78,7 @@ Each item names its reason. Figures come from the runs named in the status table
 7. The receive link resolves word alignment only within one bit, so every lane, the frame lane included, must be within one UI of lane 0; a single idle word between training words can show false frame-lane errors at one sampling phase. The link budgets rest on assumed figures, marked in the interface document, and the REGMODE of each half of the frame FIFO's 36-bit EBRs follows nextpnr's timing model and the netlist model, not a measurement.
 8. A QSPI read at 12.5 MHz leaves 2 ns of margin on assumed pad and board delays.
 9. The window corrected and uncorrectable counts step once per read, so one stored error read twice counts twice.
-10. Testbench reach and coverage: five of the six every-case protocol assertions and the cases `ecc_lane_status_double`, `stale_after_core_reset`, `rx_reset_first_access` and `boundary_race` read or force RTL names and cannot run on the netlist; forced disturbances run only under Verilator. `end_before_report` does not hold the dispatcher busy as the counterexample describes, and after the engine reset the reopen follows the release of the ASIC's hold rather than the EXTENT_END itself. The frame FIFO port force would hide a real word present in the same cycles; this is not checked. The dispatcher bench models two lane cycles each way, the lane takes one. The realigner unit benches no longer inject lane FIFO faults, which the top-level `ecc_lane_*` cases cover.
+10. Testbench reach and coverage: five of the six every-case protocol assertions and the cases `ecc_lane_status_double`, `stale_after_core_reset`, `rx_reset_first_access` and `boundary_race` read or force RTL names and cannot run on the netlist; forced disturbances run only under Verilator. `end_before_report` does not hold the dispatcher busy as the counterexample describes, and after the engine reset the reopen follows the release of the ASIC's hold rather than the EXTENT_END itself. The frame FIFO port force would hide a real word present in the same cycles; this is not checked. The dispatcher bench models two lane cycles each way, the lane takes one. The realigner unit benches no longer inject lane FIFO faults, which the top-level `ecc_lane_*` cases cover. `engine_reset_first_access` makes its first lane command about 990 core_clk cycles after the engine reset ends, not in the first engine cycle, and the old-epoch frame that `rx_reset_first_access` sends on the pins in the first cycle after the receive reset is lost in training, so only the frame forced at the frame FIFO port is checked as stale there.
 11. Only ratio_2to1 runs on the netlist, it was last run on the working tree of 21:22, and the DP16KD model leaves two ports on one word in one cycle to the simulation order. The engine unit bench takes 43 minutes under Icarus and runs only under Verilator in CI; the Icarus run of a whole top case (41 minutes) is outside CI.
 12. The Murphi extent model runs three tags without frame loss and leaves SECTOR frames, CREDIT batching, control-frame priority, grant discarding, the lock flag and malformed frames out; the loss runs use one or two tags.
 13. Repeated code: the three address-armed injection blocks of rtl/lane.sv (staging, stash, lane FIFO) repeat one pattern, and the receive edge bench repeats the clock and lane set-up of the receive link bench.
