@@ -265,10 +265,16 @@ module top (
       if (core_rst) lane_open_valid[lane_index] <= 1'b0;
       else lane_open_valid[lane_index] <= cmd_valid[lane_index] && cmd_ready[lane_index] && cmd_type[lane_index] == CMD_OPEN;
 
+    // the descriptor is named first, because Icarus cannot select a field of an array element
+    /* verilator lint_off UNUSEDSIGNAL */
+    extent_desc_t open_desc;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign open_desc = cmd_desc[lane_index];
+
     always_ff @(posedge core_clk) begin
       lane_open_slot[lane_index] <= cmd_slot[lane_index];
-      lane_open_tag[lane_index] <= cmd_desc[lane_index].tag;
-      lane_open_epoch[lane_index] <= cmd_desc[lane_index].epoch;
+      lane_open_tag[lane_index] <= open_desc.tag;
+      lane_open_epoch[lane_index] <= open_desc.epoch;
     end
 
     event_counters #(.N(reg_pkg::LANE_COUNTERS), .ALERT_MASK(reg_pkg::LANE_ALERT_MASK)) u_lane_counters (

@@ -284,7 +284,7 @@ module tb_top;
 
     // the ASIC sends nothing until a LINK_STATUS reports lock, and that status is the announce, so
     // the OPEN carries the old epoch explicitly
-    watched_tag = 16'hfffe;
+    tb_top.watched_tag = 16'hfffe;
     u_asic.request_open_as(16'hfffe, probe.stale_epoch, old_sequence);
     probe.stale_count_from = probe.stale_frames;
     wait (u_asic.stale_sent == 1);
