@@ -48,7 +48,7 @@ Status at the commit that carries this README. The figures name the run they com
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, clock and reset plan, floorplan, review table | written | review findings R1 to R12 and S1 to S20 | |
+| Specification, interface, clock and reset plan, floorplan, review table | written | review findings R1 to R12 and S1 to S21 | |
 | Pin and bank plan | frozen, checked against the Trellis database; the frozen check was seen to fail on a changed copy | 39 pins, banks 1, 2, 3 and 6 | runs/pins-frozen-check.md |
 | Reference model, cases, pin and document checks | 31 short and 7 long cases; the Python tests pass | 261 tests | CI |
 | Murphi models | `make model` passes in 5 min 8 s; each of seven removed rules is seen to fail with its own counterexample; not rerun this session, the models did not change | 10,630,076 states in the largest run | doc/protocol_models.rst |
