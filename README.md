@@ -57,7 +57,7 @@ Status at the commit that carries this README. The figures name the run they com
 | Top-level testbench, Verilator | 70 of 70 short cases and scenarios pass | drifting forwarded clock 150 ppm fast with 40 ppm wander, PLL B 100 ppm off PLL A | coverage run of ea5b35b; CI |
 | Four-state run under Icarus | passes | | CI |
 | Whole-design synthesis and pack | fits | 56,364 of 83,640 LUT4 (67%), 43,454 flip-flops, 125 EBR, no multipliers | runs/2026-12-21-06-unmerged-synchronizers.md |
-| Full-size place and route, four seeds | **not met**: core_clk misses on every seed reported; engine_clk, rx_word_clk, reg_clk and ref_clk are met; hold and every crossing bound are met | final commit's RTL: core_clk 125.1 and 138.6 MHz on seeds 2 and 4 against 150 (seeds 1 and 3 did not finish routing in the session); on the RTL of ea5b35b: 143.0, 136.3, 133.6 and 133.5 MHz, engine_clk 106.8 to 113.8 (90), rx_word_clk 193.1 to 211.0 (150), reg_clk 96.3 to 101.7 (50) | runs/2026-12-21-08-final-commit.md (RTL of f21672f), runs/2026-12-21-07-dispatcher-region.md (RTL of ea5b35b), flow of c571013 |
+| Full-size place and route, four seeds | **not met**: core_clk misses on every seed reported; engine_clk, rx_word_clk, reg_clk and ref_clk are met; hold and every crossing bound are met | final commit's RTL: core_clk 125.3, 125.1 and 138.6 MHz on seeds 1, 2 and 4 against 150 (seed 3 did not finish routing in the session); on the RTL of ea5b35b: 143.0, 136.3, 133.6 and 133.5 MHz, engine_clk 106.8 to 113.8 (90), rx_word_clk 193.1 to 211.0 (150), reg_clk 96.3 to 101.7 (50) | runs/2026-12-21-08-final-commit.md (RTL of f21672f), runs/2026-12-21-07-dispatcher-region.md (RTL of ea5b35b), flow of c571013 |
 | Units out of context | see known issues for the misses | engine 130.0 to 139.1 MHz (120 aimed); lane with engine and realigner: engine_clk 120.9 to 131.7, core_clk 162.3 to 187.1 (200 aimed); dispatcher 196.8 to 202.3 (200); receive link core side 227 to 236, word side 199.2 to 215.3 (200); buffer 197.2 to 204.6 (200); transmit link 251 to 256 (200); register block 115.5 to 115.7 (67) | dispatcher and lane: flow/ooc/dispatcher.sh on ea5b35b; the others from their units' final RTL, runs/2026-12-21-rx-link-ooc.md |
 | Planted faults | F1 (constraints), F2 and F4 (receive alignment, caught by the receive edge bench) and F3 (write arbiter) | 4 of 4 caught | CI |
 | Full-length rate runs in Verilator | pass | 1,124.6 MB/s on 2:1, 1,143.6 on the 6-byte match stream, 1,132.5 on the token mix, 1,172.0 on 3:1, 1,171.7 on 4:1; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow | `make sim-long` on the RTL of ea5b35b, testbench as of 22:43 (before the last five test fixes, which do not touch the long cases) |
@@ -69,7 +69,7 @@ Status at the commit that carries this README. The figures name the run they com
 
 Each item names its reason. Figures come from the runs named in the status table.
 
-1. Timing is not closed. On the final commit's RTL core_clk reaches 125.1 and 138.6 MHz against 150 MHz on seeds 2 and 4 (run 08, where seeds 1 and 3 did not finish routing and are not reported), and 143.0, 136.3, 133.6 and 133.5 MHz on the RTL of ea5b35b, whose netlist differs by 38 LUT4 (run 07); every other clock, hold and every crossing bound are met on every seed reported. Three full-size attempts missed it: boundary registers at both ends of every lane-to-middle wire with the block RAMs anchored (85.4 to 89.9 MHz, run 05), separate synchronizers in every lane and the FIFO empty compare made a cycle ahead (121.8 to 129.7 MHz, run 06), and the dispatcher's logic held in its own region (133.5 to 143.0 MHz, run 07). Hard regions for all the logic of each unit were tried before and congested the router (runs 04 and 05). The worst paths left are the read side of the lane FIFO (take, move, fetch and the next empty compare in one cycle, seed 1), a lane's command handshake pulled out of its region toward the dispatcher (seed 2) and the dispatcher's offer and header decode logic (seeds 3 and 4). The floorplan assigns cells to units by name, and some LUTs that serve a lane carry a dispatcher name and are held in the middle. The next steps, not taken, are to register the select of the FIFO's empty compare, to register a lane's reset state before it gates the command slice, and to split the dispatcher's header decode and offer logic over two cycles.
+1. Timing is not closed. On the final commit's RTL core_clk reaches 125.3, 125.1 and 138.6 MHz against 150 MHz on seeds 1, 2 and 4 (run 08, where seed 3 did not finish routing and is not reported), and 143.0, 136.3, 133.6 and 133.5 MHz on the RTL of ea5b35b, whose netlist differs by 38 LUT4 (run 07); every other clock, hold and every crossing bound are met on every seed reported. Three full-size attempts missed it: boundary registers at both ends of every lane-to-middle wire with the block RAMs anchored (85.4 to 89.9 MHz, run 05), separate synchronizers in every lane and the FIFO empty compare made a cycle ahead (121.8 to 129.7 MHz, run 06), and the dispatcher's logic held in its own region (133.5 to 143.0 MHz, run 07). Hard regions for all the logic of each unit were tried before and congested the router (runs 04 and 05). The worst paths left are the read side of the lane FIFO (take, move, fetch and the next empty compare in one cycle, seed 1), a lane's command handshake pulled out of its region toward the dispatcher (seed 2) and the dispatcher's offer and header decode logic (seeds 3 and 4). The floorplan assigns cells to units by name, and some LUTs that serve a lane carry a dispatcher name and are held in the middle. The next steps, not taken, are to register the select of the FIFO's empty compare, to register a lane's reset state before it gates the command slice, and to split the dispatcher's header decode and offer logic over two cycles.
 2. Out of context, the lane's core side reaches 162.3 to 187.1 MHz against the aim of 200 MHz, limited by the read side of the lane FIFO (take, move, fetch and the next empty compare in one cycle). The dispatcher misses 200 MHz on seed 1 (196.8), the receive word side on seed 3 (199.2) and the buffer on seed 1 (197.2, measured before its last change).
 3. The units are larger than the estimates of the requirements: the whole design uses 56,364 LUT4 against the 48,000 estimated, the register block about 5,700 (59 counters of 32 bits and their read multiplexer), the engine 5,460 against 4,200, a whole lane 5,722 with its realigner, the dispatcher 3,171 against 2,000. The boundary registers added about 6,000 flip-flops. The estimates are not targets, so nothing was trimmed.
 4. A reset of the source side alone of a four-phase handshake loses a transfer that the destination has not yet captured (two or three destination cycles after acceptance). In this design that happens only at a loss of PLL B lock for the crossings from reg_clk to core_clk; a reset of the destination alone neither loses nor repeats a transfer.
