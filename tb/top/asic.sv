@@ -480,10 +480,8 @@ module asic
   endfunction
 
   // events from the transmit monitor
-  function automatic void link_status(input logic [7:0] status_epoch, input bit lock, input bit announce);
-    bit restart;
-    // the monitor passes no restart flag, so it is read from the frame that the monitor has just checked
-    restart = tb_top.monitor.frame_word[1][10];
+  function automatic void link_status(input logic [7:0] status_epoch, input bit lock, input bit announce,
+                                      input bit restart);
     link_locked = lock;
     if (blind) begin
       late_kind.push_back(1);

@@ -414,7 +414,7 @@ module tx_monitor
       for (int w = 0; w < windows; w++)
         if (window_until_announce[w] && window_end[w] > 1.0e29) window_end[w] = $realtime;
     end
-    tb_top.u_asic.link_status(word[7:0], lock, announce);
+    tb_top.u_asic.link_status(word[7:0], lock, announce, restart);
   endfunction
 
   function automatic void credit_record(input logic [63:0] header);
