@@ -44,7 +44,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" means the run of `.ci/run` on a clean checkout of commit f21672f, which printed `177 passed, 0 failed` and took 27.6 minutes on this machine while two full-size runs shared it; the commits after it change documents and run records only. Commit f21672f names each lane's descriptor through a wire in rtl/top.sv so that Icarus can build it. That changes no function, but synthesis maps it to 38 more LUT4, so the full-size runs were repeated on it (run 08).
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" means the run of `.ci/run` on a clean checkout of commit f21672f, which printed `177 passed, 0 failed` and took 27.6 minutes on this machine while two full-size runs shared it. The commits after it change documents and run records, and f8572e1 passes the restart flag from the transmit monitor to the ASIC model as an argument; after that change `make sim` passed 70 of 70 cases and the four-state run passed, and the full CI was not rerun. Commit f21672f names each lane's descriptor through a wire in rtl/top.sv so that Icarus can build it. That changes no function, but synthesis maps it to 38 more LUT4, so the full-size runs were repeated on it (run 08).
 
 | Item | State | Figure | Run |
 |---|---|---|---|
