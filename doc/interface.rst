@@ -134,6 +134,8 @@ Requests that meet
      - A grant still pending when the end is queued is discarded. A record at the head of the ready queue leaves only when no CREDIT is on its way from the dispatcher, in the dispatcher's output slice, the buffer's input slice or the merger, or once five CREDIT frames have left since it reached the head, which is all that those three places can hold. Control frames go first at every frame boundary. An EXTENT_END becomes visible to the merger six cycles after its ``end_notice_valid``, so every CREDIT that the dispatcher first offers up to five cycles after that notice leaves ahead of it. The dispatcher must offer no grant for the tag later than that. No grant for a tag follows its EXTENT_END.
    * - An ECC injection request for the sector buffer or the slot table while one of the same memory is armed
      - The new request replaces the armed one. A request that arrives in the cycle of the armed one's write also replaces it, and that write is not changed.
+   * - An ECC injection request for a staging FIFO or a PI stash while one of the same memory is armed
+     - The new request replaces the armed one. The lane decides a hit in the cycle before the write. A request that arrives in that cycle replaces the armed one and neither changes the write, and a request that arrives in the cycle of the write replaces the armed one after it has changed the write.
    * - A frame arrives in the first cycle after a reset of ``core_clk`` ends
      - The epoch register keeps its value through a soft core reset and the reset starts a new epoch, so a frame of the old epoch is dropped as stale. The same holds for a frame at the frame FIFO port after a reset of ``rx_word_clk``, which also starts a new epoch, even while the link is still training. After a hard reset the frame FIFO refuses transfers until both of its sides are out of reset.
    * - A QSPI read of a counter while it counts

@@ -68,6 +68,14 @@ module lane
 
   assign in_reset = core_side_rst || engine_reset_at_core;
 
+  // the command slice sits by the dispatcher, far from the reset flops, so it is gated by a copy
+  // of in_reset of its own, which ends a cycle later
+  logic command_blocked;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) command_blocked <= 1'b1;
+    else command_blocked <= engine_reset_at_core;
+
   // boundary registers, so that the wires to the dispatcher and the buffer run from flop to flop
   logic        stage_wr_en_q;
   logic [63:0] stage_wr_data_q;
@@ -137,27 +145,41 @@ module lane
   logic        stage_armed;
   logic        stage_double;
   logic [8:0]  stage_target;
+  logic [8:0]  stage_target_before;
+  logic        stage_write_next;
+  logic        stage_request;
   logic        stage_hit;
+
+  assign stage_write_next = stage_wr_en_q && !in_reset;
+  assign stage_request = core_request && core_request_data.memory == INJ_STAGE;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) stage_we <= 1'b0;
-    else stage_we <= stage_wr_en_q && !in_reset;
+    else stage_we <= stage_write_next;
 
   always_ff @(posedge core_clk)
     stage_word <= secded_encode(stage_wr_data_q);
 
-  // the staging fifo is never written while full, because the credits reserve its space
-  assign stage_hit = stage_armed && stage_we && stage_wr_ptr_fifo[8:0] == stage_target;
+  // the hit is decided a cycle ahead, against the pointer as the write will find it, so that only
+  // a flop reaches the ram's data. The staging fifo is never written while full, because the
+  // credits reserve its space, so every write steps the pointer. A new request cancels the hit
+  // being decided, or that hit would disarm the new request
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) stage_hit <= 1'b0;
+    else stage_hit <= stage_armed && stage_write_next && !stage_request
+                      && (stage_we ? stage_wr_ptr_fifo[8:0] == stage_target_before : stage_wr_ptr_fifo[8:0] == stage_target);
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
       stage_armed <= 1'b0;
       stage_double <= 1'b0;
       stage_target <= '0;
-    end else if (core_request && core_request_data.memory == INJ_STAGE) begin
+      stage_target_before <= '0;
+    end else if (stage_request) begin
       stage_armed <= 1'b1;
       stage_double <= core_request_data.double_bit;
       stage_target <= core_request_data.address[8:0];
+      stage_target_before <= core_request_data.address[8:0] - 9'd1;
     end else if (stage_hit) begin
       stage_armed <= 1'b0;
     end
@@ -185,10 +207,14 @@ module lane
   logic        stash_hit;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
-    if (core_side_rst) stash_we <= 1'b0;
-    else stash_we <= stash_wr_en_q && !in_reset;
-
-  assign stash_hit = stash_armed && stash_we && stash_write_addr == stash_target;
+    if (core_side_rst) begin
+      stash_we <= 1'b0;
+      stash_hit <= 1'b0;
+    end else begin
+      stash_we <= stash_wr_en_q && !in_reset;
+      stash_hit <= stash_armed && stash_wr_en_q && !in_reset && stash_addr_q == stash_target
+                   && !(core_request && core_request_data.memory == INJ_STASH);
+    end
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) begin
@@ -231,10 +257,10 @@ module lane
     .out_valid(command_valid), .out_ready(command_taken), .out_data(command)
   );
 
-  assign command_taken = command_ready && !in_reset;
+  assign command_taken = command_ready && !command_blocked;
 
   cdc_handshake #(.WIDTH(COMMAND_BITS)) u_command (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && !in_reset),
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && !command_blocked),
     .src_ready(command_ready), .src_data(command),
     .dst_clk(engine_clk), .dst_rst(engine_side_rst), .dst_valid(engine_cmd_valid),
     .dst_ready(engine_cmd_ready), .dst_data(engine_cmd)

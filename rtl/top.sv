@@ -383,6 +383,9 @@ module top (
     .irq_n, .fault
   );
 
+  // kept apart from the dispatcher's own copy of locked, which yosys would otherwise merge into
+  // this flop at the pin
+  (* keep *)
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) link_up <= 1'b0;
     else link_up <= locked;

@@ -27,7 +27,7 @@ def clock_name(event):
     return name
 
 
-def place_and_route(build, seed, placer, netlist, floorplan):
+def place_and_route(build, seed, placer, netlist, floorplan, router_options=()):
     out = build / f"seed{seed}"
     out.mkdir(parents=True, exist_ok=True)
     command = [
@@ -38,10 +38,18 @@ def place_and_route(build, seed, placer, netlist, floorplan):
         "--pre-place", str(floorplan),
         "--report", str(out / "report.json"), "--detailed-timing-report",
         "--textcfg", str(out / "top.config"), "--write", str(out / "routed.json"),
+        "--sdf", str(out / "routed.sdf"),
         "--log", str(out / "pnr.log"),
+        *router_options,
     ]
     with open(out / "stdout.log", "w") as stdout:
         proc = subprocess.run(command, stdout=stdout, stderr=subprocess.STDOUT)
+    if (out / "routed.sdf").exists():
+        with open(out / "paths.txt", "w") as paths:
+            subprocess.run([sys.executable, str(ROOT / "scripts" / "timing_paths.py"), "--sdf", str(out / "routed.sdf"),
+                            "--routed", str(out / "routed.json"), "--log", str(out / "pnr.log"),
+                            "--clock", "core_clk", "--period", str(CLOCK_PERIODS["core_clk"]), "--groups", "60"],
+                           stdout=paths, stderr=subprocess.STDOUT)
     return seed, proc.returncode, out
 
 
@@ -167,6 +175,8 @@ def main():
     parser.add_argument("--placer", default="static")
     parser.add_argument("--netlist", help="synthesized json, default <build>/synth/top.json")
     parser.add_argument("--floorplan", default=str(ROOT / "flow" / "floorplan.py"))
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
+    parser.add_argument("--tmg-ripup", action="store_true", help="timing-driven rip-up in the router")
     args = parser.parse_args()
     build = (ROOT / args.build).resolve() / "pnr"
     build.mkdir(parents=True, exist_ok=True)
@@ -177,7 +187,9 @@ def main():
     else:
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.seeds)) as pool:
             netlist = Path(args.netlist) if args.netlist else build.parent / "synth" / "top.json"
-            results = list(pool.map(lambda seed: place_and_route(build, seed, args.placer, netlist, args.floorplan),
+            router_options = ["--router", args.router] + (["--tmg-ripup"] if args.tmg_ripup else [])
+            results = list(pool.map(lambda seed: place_and_route(build, seed, args.placer, netlist, args.floorplan,
+                                                                 router_options),
                                     args.seeds))
 
     summary = []
@@ -201,6 +213,10 @@ def main():
         for a, b, kind, delay, bound, net, cell, ok in cross:
             bound_text = f"{bound:.2f}" if bound is not None else "none"
             print(f"  crossing {a} -> {b}, {kind}: worst {delay:.2f} ns, bound {bound_text} ns, {'ok' if ok else 'OVER'} ({net})")
+        paths = out / "paths.txt"
+        if paths.exists():
+            for line in paths.read_text().splitlines()[:3]:
+                print(f"  paths: {line}")
         for a, b, delay, net in bounds:
             print(f"  boundary {a} -> {b}: longest core_clk net {delay:.2f} ns ({net})")
         if (out / "routed.json").exists() and seed == args.seeds[0]:

@@ -32,7 +32,7 @@ fi
 
 # lane with its engine and checker, both clocks a third above their own
 if [ "$unit" = lane ] || [ "$unit" = all ]; then
-  sources="rtl/pi_pkg.sv rtl/lib/async_fifo.sv rtl/lib/cdc_sync.sv rtl/lib/cdc_handshake.sv rtl/lib/reset_sync.sv rtl/lib/register_slice.sv
+  sources="rtl/pi_pkg.sv rtl/lib/gray_counter.sv rtl/lib/async_fifo.sv rtl/lib/cdc_sync.sv rtl/lib/cdc_handshake.sv rtl/lib/reset_sync.sv rtl/lib/register_slice.sv
     rtl/lz_fifo.sv rtl/lz_stage.sv rtl/lz_parse.sv rtl/lz_copy.sv rtl/lz_engine.sv rtl/sector_checker.sv rtl/lane.sv"
   yosys -q -l "$out/lane_synth.log" -p "
     read_slang $(echo $sources) --top lane
@@ -42,6 +42,7 @@ if [ "$unit" = lane ] || [ "$unit" = all ]; then
   for seed in $seeds; do
     nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static --seed "$seed" \
       --json "$out/lane.json" --sdc flow/ooc/dispatcher_lane.sdc --report "$out/lane_seed$seed.json" \
+      --sdf "$out/lane_seed$seed.sdf" --write "$out/lane_seed$seed.routed.json" \
       --log "$out/lane_seed$seed.log" --quiet &
   done
   wait

@@ -9,7 +9,7 @@ common="rtl/pi_pkg.sv rtl/reg_pkg.sv rtl/lib/cdc_sync.sv rtl/lib/reset_sync.sv r
 rm -f "$out"/*.json "$out"/*.log
 
 yosys -q -l "$out/reg_block.synth.log" -p "
-  read_slang $common rtl/lib/async_fifo.sv rtl/event_counters.sv rtl/qspi_slave.sv rtl/reg_block.sv --top reg_block
+  read_slang $common rtl/lib/gray_counter.sv rtl/lib/async_fifo.sv rtl/event_counters.sv rtl/qspi_slave.sv rtl/reg_block.sv --top reg_block
   synth_ecp5 -nowidelut -top reg_block -json $out/reg_block.netlist.json
 "
 

@@ -20,10 +20,6 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
   // each bit is the parity of the gray bits above it, written as its own tree and not as a chain
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] gray);
     logic [ADDR_BITS:0] value;
@@ -49,16 +45,18 @@ module async_fifo #(
   logic [ADDR_BITS:0] rd_ptr_at_wr;
 
   logic                 wr_step;
-  logic [ADDR_BITS:0]   wr_ptr_next;
+  logic [ADDR_BITS:0]   wr_ptr_plus;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ADDR_BITS:0]   wr_gray_plus;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ADDR_BITS:0]   used_if_write;
   logic [ADDR_BITS:0]   used_if_idle;
   logic                 wr_full_count;
 
   // both outcomes are formed from registers, and the write enable only selects between them
   assign wr_step = wr_en && !wr_full;
-  assign wr_ptr_next = wr_ptr + wr_step;
   assign wr_full = rd_rst_at_wr || wr_full_count;
-  assign used_if_write = wr_ptr + 1'b1 - rd_ptr_at_wr;
+  assign used_if_write = wr_ptr_plus - rd_ptr_at_wr;
   assign used_if_idle = wr_ptr - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
@@ -75,21 +73,23 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (wr_step) memory[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
 
-  always_ff @(posedge wr_clk or posedge wr_rst)
-    if (wr_rst) begin
-      wr_ptr <= '0;
-      wr_gray <= '0;
-    end else begin
-      wr_ptr <= wr_ptr_next;
-      wr_gray <= wr_step ? to_gray(wr_ptr + 1'b1) : to_gray(wr_ptr);
-    end
+  gray_counter #(.WIDTH(ADDR_BITS + 1)) u_wr_count (
+    .clk(wr_clk), .rst(wr_rst), .step(wr_step),
+    .value(wr_ptr), .value_plus(wr_ptr_plus), .gray(wr_gray), .gray_plus(wr_gray_plus)
+  );
 
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_gray_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_at_wr));
 
   // read side, first word fall through with an output register behind the ram register
   logic [ADDR_BITS:0] wr_gray_at_rd;
+  logic [ADDR_BITS:0] fetch_gray;
+  logic [ADDR_BITS:0] fetch_gray_plus;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ADDR_BITS:0] fetch_ptr;
   logic [ADDR_BITS:0] fetch_ptr_plus;
+  logic [ADDR_BITS:0] rd_ptr_plus;
+  logic [ADDR_BITS:0] rd_gray_plus;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               available_next;
   logic [WIDTH-1:0]   ram_data;
   logic               ram_valid;
@@ -99,15 +99,32 @@ module async_fifo #(
   logic               move;
   logic               take;
 
+  // compared in gray code, which needs no decode, and kept as nets, so that synthesis cannot fold
+  // the late fetch select into the compares
+  (* keep *) logic    more_if_fetch;
+  (* keep *) logic    more_if_idle;
+
   cdc_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_gray_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_at_rd));
 
   assign rd_valid = out_valid && !wr_rst_at_rd;
   assign take = rd_pop && rd_valid;
-  // the compare is made a cycle ahead for both outcomes of fetch, so that fetch, which enables the
-  // wide read registers, starts from flops
+  // the compare is made a cycle ahead for both outcomes of fetch, and fetch only selects between
+  // them, so that fetch, which enables the wide read registers, starts from flops
   assign available = !wr_rst_at_rd && available_next;
   assign move = ram_valid && (!out_valid || take);
   assign fetch = available && (!ram_valid || move);
+  assign more_if_fetch = wr_gray_at_rd != fetch_gray_plus;
+  assign more_if_idle = wr_gray_at_rd != fetch_gray;
+
+  gray_counter #(.WIDTH(ADDR_BITS + 1)) u_fetch_count (
+    .clk(rd_clk), .rst(rd_rst), .step(fetch),
+    .value(fetch_ptr), .value_plus(fetch_ptr_plus), .gray(fetch_gray), .gray_plus(fetch_gray_plus)
+  );
+
+  gray_counter #(.WIDTH(ADDR_BITS + 1)) u_rd_count (
+    .clk(rd_clk), .rst(rd_rst), .step(take),
+    .value(rd_ptr), .value_plus(rd_ptr_plus), .gray(rd_gray), .gray_plus(rd_gray_plus)
+  );
 
   always_ff @(posedge rd_clk)
     if (fetch) ram_data <= memory[fetch_ptr[ADDR_BITS-1:0]];
@@ -117,25 +134,15 @@ module async_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      fetch_ptr <= '0;
-      fetch_ptr_plus <= (ADDR_BITS + 1)'(1);
       available_next <= 1'b0;
       ram_valid <= 1'b0;
       out_valid <= 1'b0;
-      rd_ptr <= '0;
-      rd_gray <= '0;
     end else begin
-      available_next <= fetch ? from_gray(wr_gray_at_rd) != fetch_ptr_plus : from_gray(wr_gray_at_rd) != fetch_ptr;
-      if (fetch) begin
-        fetch_ptr <= fetch_ptr_plus;
-        fetch_ptr_plus <= fetch_ptr_plus + 1'b1;
-      end
+      available_next <= fetch ? more_if_fetch : more_if_idle;
       if (fetch) ram_valid <= 1'b1;
       else if (move) ram_valid <= 1'b0;
       if (move) out_valid <= 1'b1;
       else if (take) out_valid <= 1'b0;
-      if (take) rd_ptr <= rd_ptr + 1'b1;
-      rd_gray <= take ? to_gray(rd_ptr + 1'b1) : to_gray(rd_ptr);
     end
 
 endmodule
