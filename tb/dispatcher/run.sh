@@ -34,7 +34,7 @@ tail -n 3 "$out/icarus.log"
 grep -qx PASS "$out/icarus.log"
 
 # lane with its engine and checker, in Verilator only because Icarus cannot elaborate the engine
-lane_sources="$root/rtl/pi_pkg.sv $root/rtl/lib/gray_counter.sv rtl/lib/async_fifo.sv $root/rtl/lib/cdc_sync.sv $root/rtl/lib/cdc_handshake.sv
+lane_sources="$root/rtl/pi_pkg.sv $root/rtl/lib/gray_counter.sv $root/rtl/lib/async_fifo.sv $root/rtl/lib/cdc_sync.sv $root/rtl/lib/cdc_handshake.sv
   $root/rtl/lib/reset_sync.sv $root/rtl/lib/register_slice.sv $root/rtl/lz_fifo.sv $root/rtl/lz_stage.sv
   $root/rtl/lz_parse.sv $root/rtl/lz_copy.sv $root/rtl/lz_engine.sv $root/rtl/sector_checker.sv
   ${LANE_RTL:-$root/rtl/lane.sv} $root/tb/dispatcher/tb_lane.sv"
