@@ -175,9 +175,13 @@ Data credits are counted in DATA frames. Each grant reserves 128 staging words, 
 
 Every signal between the dispatcher and a lane passes a register at each end, so each wire runs from flop to flop. The dispatcher allows for two added ``core_clk`` cycles in each direction, one more than the lane's registers take. A staging write then shows in the lane's write pointer and used count at most eight cycles after the dispatcher decides it. The dispatcher keeps a lane busy, and its frame reserved, until 11 cycles after the last word of a frame is decided (``WRITE_SETTLE`` is 10), so the used count includes the frame before the reservation ends, and the BOUNDARY pointer, taken when the lane stops being busy, lies after the extent's last word. A read shows in the used count late, which only understates the free space. Commands pass a register slice at each end, which keeps their order and the valid and ready rule, and the last protection field of an OPEN leaves the dispatcher at least six cycles ahead of its OPEN command, a lead that the lane's registers do not change. A lane reset must last at least six cycles at the lane, so that every write decided before the dispatcher sees the reset still meets the lane in reset. The engine and core resets of a lane last longer.
 
-The credit loop gains at most six cycles (40 ns): two for the used count on its way back, two for the staging writes on their way out, one in the dispatcher's frame FIFO slice and one in its CREDIT slice. The credit round trip of 7.5 µs (see Sizes and margins) becomes 7.54 µs, and four frames every 7.54 µs allow 543 MB/s a lane. Four frames a round trip carry the 98 MB/s that a lane needs as long as the round trip stays below 4,096 B / 98 MB/s = 41.8 µs, so the margin is 34 µs.
+The credit loop gains at most seven cycles (47 ns): two for the used count on its way back, two for the staging writes on their way out, one in the dispatcher's frame FIFO slice, one in its CREDIT slice and one that holds a checked grant before it enters the batch. The credit round trip of 7.5 µs (see Sizes and margins) becomes 7.55 µs, and four frames every 7.55 µs allow 543 MB/s a lane. Four frames a round trip carry the 98 MB/s that a lane needs as long as the round trip stays below 4,096 B / 98 MB/s = 41.8 µs, so the margin is 34 µs.
 
 The dispatcher registers an end notice before it uses it, so a CREDIT that names the ended tag can still enter its CREDIT slice in the cycle of the notice. The slice takes a CREDIT only while it is empty, so that CREDIT is first offered on the credit outputs in the cycle after the notice, and no later CREDIT names the tag. The merger lets every CREDIT first offered up to five cycles after the notice leave ahead of the EXTENT_END (see the interface document, section Requests that meet).
+
+The extent table takes an end three cycles after its notice arrives, because the tag is compared in two halves before the match is joined with the lane. That is three cycles before the merger shows the EXTENT_END. The grant check waits out those cycles after every notice, so no grant is checked against an entry whose end is on its way.
+
+A grant is chosen from the state of its lane as registered a cycle earlier. That state only moves towards granting the queued extent, except when the running extent leaves its slot, and the slot it leaves holds no extent to grant, so the older state never grants a queued extent too soon. The tag and the descriptor of a new extent are written a cycle after the allocation. The two frame words that enter the parser meanwhile are matched against the new tag as well, and the descriptor is read only after the extent's protection fields have arrived, so neither write is late.
 
 The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an accepted OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch and counts accepted frames modulo 256.
 

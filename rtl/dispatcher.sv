@@ -79,12 +79,11 @@ module dispatcher
 
   localparam entry_set_t ODD_ENTRIES = 12'b1010_1010_1010;
 
-  function automatic logic [3:0] encode(input entry_set_t set);
-    logic [3:0] index;
-    index = '0;
-    for (int e = 0; e < ENTRIES; e++)
-      if (set[e]) index = index | 4'(e);
-    return index;
+  // the one-hot picks are written as one reduction for each bit, which maps to a tree rather than a chain
+  function automatic entry_set_t lowest_set(input entry_set_t set);
+    entry_set_t first;
+    for (int e = 0; e < ENTRIES; e++) first[e] = set[e] && (set & entry_set_t'((1 << e) - 1)) == '0;
+    return first;
   endfunction
 
   function automatic logic [3:0] lowest(input entry_set_t set);
@@ -95,19 +94,23 @@ module dispatcher
     return index;
   endfunction
 
-  // registered inputs
+  // registered inputs. lock_lost and relocked compare an input with its register, so they are flops as well.
   logic [9:0]  used_q         [LANES];
   logic [9:0]  pointer_q      [LANES];
   logic        lane_reset_q   [LANES];
   logic        lane_reset_was [LANES];
   logic        locked_q;
-  logic        locked_was;
   logic        present_q;
-  logic        present_was;
+  logic        lock_lost;
+  logic        relocked;
   logic        link_loss_q;
   logic        notice_q;
   logic [2:0]  notice_lane_q;
   logic [15:0] notice_tag_q;
+  logic [LANES-1:0] lane_resets;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) lane_resets[l] = lane_reset_q[l];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -118,9 +121,9 @@ module dispatcher
         lane_reset_was[l] <= 1'b1;
       end
       locked_q <= 1'b0;
-      locked_was <= 1'b0;
       present_q <= 1'b0;
-      present_was <= 1'b0;
+      lock_lost <= 1'b0;
+      relocked <= 1'b0;
       link_loss_q <= 1'b0;
       notice_q <= 1'b0;
       notice_lane_q <= '0;
@@ -133,19 +136,14 @@ module dispatcher
         lane_reset_was[l] <= lane_reset_q[l];
       end
       locked_q <= locked;
-      locked_was <= locked_q;
       present_q <= clock_present;
-      present_was <= present_q;
+      lock_lost <= (locked_q && !locked) || (present_q && !clock_present);
+      relocked <= locked && !locked_q;
       link_loss_q <= ev_crc_error || ev_length_error || ev_overflow || ev_framing_lost;
       notice_q <= end_notice_valid;
       notice_lane_q <= end_notice_lane;
       notice_tag_q <= end_notice_tag;
     end
-
-  logic lock_lost;
-  logic relocked;
-  assign lock_lost = (locked_was && !locked_q) || (present_was && !present_q);
-  assign relocked = locked_q && !locked_was;
 
   // frame fifo words, taken through a slice so that ff_pop is a flop
   logic        frame_valid;
@@ -171,7 +169,7 @@ module dispatcher
   logic        boundary_sent [ENTRIES];
   logic        ended         [ENTRIES];
   logic        abort_sent    [ENTRIES];
-  logic [2:0]  credit        [ENTRIES];
+  logic [4:1]  credit_level  [ENTRIES];
   logic [15:0] tag           [ENTRIES];
   logic [7:0]  entry_epoch   [ENTRIES];
   logic [9:0]  boundary_pointer [ENTRIES];
@@ -180,9 +178,8 @@ module dispatcher
   entry_set_t  c_alloc_set;
   logic        c_alloc_lost;
 
-  // kept as registers of the next state, so the frame decisions read them without logic in front
+  // the same as valid, not closed and not lost, kept as a register of the next state
   entry_set_t  accepting_set;
-  entry_set_t  creditable_set;
 
   entry_set_t  open_pending_set;
   entry_set_t  boundary_ready_set;
@@ -261,8 +258,13 @@ module dispatcher
   // is closed with it.
   logic [5:0] trigger_parser;
   logic reset_pending;
+  logic trigger_low;
+  logic trigger_high;
 
+  // the trigger terms in groups of four inputs, shared by every user of them
   assign trigger_q = |trigger_parts;
+  assign trigger_low = |trigger_parts[3:0];
+  assign trigger_high = trigger_parts[4] || trigger_parts[5] || link_loss_q || lock_lost;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -276,14 +278,15 @@ module dispatcher
     end else begin
       reset_pending <= 1'b0;
       trigger_parts <= trigger_parser;
-      epoch_pending <= trigger_q || link_loss_q || lock_lost || reset_pending;
+      epoch_pending <= trigger_low || trigger_high || reset_pending;
       apply_epoch <= epoch_pending;
       refresh <= apply_epoch;
-      hold <= trigger_q || link_loss_q || lock_lost || reset_pending || epoch_pending || apply_epoch;
+      hold <= trigger_low || trigger_high || reset_pending || epoch_pending || apply_epoch;
       ev_new_epoch <= apply_epoch && !awaiting_announce && !announce_taken && !restart_wait;
     end
 
   // lane selection for the next open, in three register stages. An allocation still in c counts as taken.
+  // The last stage takes each choice ready encoded from the stage before, so no encoder follows a choice.
   logic [LANES-1:0] lane_empty;
   logic [LANES-1:0] lane_single;
   logic [LANES-1:0] lane_free;
@@ -292,19 +295,30 @@ module dispatcher
   logic [LANES-1:0] first_single;
   logic [LANES-1:0] first_free;
   logic [LANES-1:0] slot_q;
+  logic [3:0]       empty_entry;
+  logic [3:0]       single_entry;
+  logic [3:0]       free_entry;
   logic             found_empty;
   logic             found_single;
   logic             found_free;
   logic             candidate_found;
   logic [3:0]       candidate_entry;
   entry_set_t       candidate_set;
+  logic [LANES-1:0] candidate_lanes;
   logic             candidate_lost;
 
   function automatic logic [LANES-1:0] first_lane(input logic [LANES-1:0] lanes);
-    logic [LANES-1:0] below;
-    below = '0;
-    for (int l = 1; l < LANES; l++) below[l] = below[l - 1] || lanes[l - 1];
-    return lanes & ~below;
+    logic [LANES-1:0] first;
+    for (int l = 0; l < LANES; l++) first[l] = lanes[l] && (lanes & LANES'((1 << l) - 1)) == '0;
+    return first;
+  endfunction
+
+  function automatic logic [3:0] first_entry(input logic [LANES-1:0] lanes, input logic [LANES-1:0] slots);
+    logic [3:0] entry;
+    entry = '0;
+    for (int l = LANES - 1; l >= 0; l--)
+      if (lanes[l]) entry = {3'(l), slots[l]};
+    return entry;
   endfunction
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -317,12 +331,16 @@ module dispatcher
       first_single <= '0;
       first_free <= '0;
       slot_q <= '0;
+      empty_entry <= '0;
+      single_entry <= '0;
+      free_entry <= '0;
       found_empty <= 1'b0;
       found_single <= 1'b0;
       found_free <= 1'b0;
       candidate_found <= 1'b0;
       candidate_entry <= '0;
       candidate_set <= '0;
+      candidate_lanes <= '0;
       candidate_lost <= 1'b0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
@@ -342,6 +360,9 @@ module dispatcher
       first_empty <= first_lane(lane_empty);
       first_single <= first_lane(lane_single);
       first_free <= first_lane(lane_free);
+      empty_entry <= first_entry(lane_empty, '0);
+      single_entry <= first_entry(lane_single, free_slot);
+      free_entry <= first_entry(lane_free, free_slot);
       found_empty <= |lane_empty;
       found_single <= |lane_single;
       found_free <= |lane_free;
@@ -364,11 +385,9 @@ module dispatcher
         end
         candidate_set[2 * l] <= chosen && !slot;
         candidate_set[2 * l + 1] <= chosen && slot;
+        candidate_lanes[l] <= chosen;
       end
-      candidate_entry <= '0;
-      for (int l = 0; l < LANES; l++)
-        if (found_empty ? first_empty[l] : found_single ? first_single[l] : first_free[l])
-          candidate_entry <= {3'(l), found_empty ? 1'b0 : slot_q[l]};
+      candidate_entry <= found_empty ? empty_entry : found_single ? single_entry : free_entry;
     end
 
   // lost mode: after a corrupt header or a lock loss the frame boundaries are unknown, so words
@@ -380,18 +399,22 @@ module dispatcher
   logic       enter_lost;
   logic       dropping;
   logic [3:0] quiet_count;
+  logic       quiet_done;
 
-  assign dropping = lost_mode && quiet_count != 4'(QUIET_CYCLES);
+  assign dropping = lost_mode && !quiet_done;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       lost_mode <= 1'b0;
       quiet_count <= '0;
+      quiet_done <= 1'b0;
     end else begin
       if (!lost_mode || frame_valid) quiet_count <= '0;
-      else if (quiet_count != 4'(QUIET_CYCLES)) quiet_count <= quiet_count + 4'd1;
+      else if (!quiet_done) quiet_count <= quiet_count + 4'd1;
+      quiet_done <= lost_mode && !frame_valid
+                    && (quiet_count == 4'(QUIET_CYCLES - 1) || quiet_count == 4'(QUIET_CYCLES));
       if (enter_lost) lost_mode <= 1'b1;
-      else if (quiet_count == 4'(QUIET_CYCLES)) lost_mode <= 1'b0;
+      else if (quiet_done) lost_mode <= 1'b0;
     end
 
   // frame word pipeline: a takes the fifo word, b decides, c updates the table
@@ -400,14 +423,21 @@ module dispatcher
   logic        a_last;
   logic        a_parity;
   logic [63:0] a_word;
+  logic        a_data_count;
+  logic        a_open_count;
   logic [5:0]  a_class;
   logic [11:0] remaining;
+  logic        remaining_zero;
+  logic        remaining_one;
 
   logic        b_valid;
   logic        b_live;
   logic        b_header;
   logic        b_last;
   logic        b_parity;
+  logic        b_bad_header;
+  logic        b_payload_ok;
+  logic        b_payload_end;
   logic [63:0] b_word;
   entry_set_t  b_hit;
   logic [5:0]  b_class;
@@ -415,29 +445,38 @@ module dispatcher
   logic        b_seq_ok;
   logic        b_resync_ok;
   logic        b_descriptor_ok;
+  logic        b_open_candidate;
+  logic        b_violation_class;
 
-  logic [11:0] frame_sectors;
+  logic [4:0]  frame_sectors;
+  logic [15:0] frame_tag;
+  logic        allocate;
 
+  logic move;
+  logic restart_count;
 
   assign frame_ready = !hold;
-
-  entry_set_t a_hit;
-  always_comb
-    for (int e = 0; e < ENTRIES; e++)
-      a_hit[e] = a_word[31:16] == tag[e];
+  assign move = !hold && frame_valid;
+  assign restart_count = dropping || enter_lost || relocked;
 
   // header classes that do not depend on the epoch: data, data with a bad count, open, any other
   // current-epoch header that is a violation, resync, and any header that is neither resync nor damaged
   localparam int CLASS_DATA = 0, CLASS_DATA_BAD = 1, CLASS_OPEN = 2, CLASS_OTHER = 3, CLASS_RESYNC = 4,
                  CLASS_PLAIN = 5;
 
-  function automatic logic [5:0] header_class(input logic [3:0] kind, input logic [11:0] count,
-                                              input logic not_header);
-    logic        data_count_ok;
-    logic        open_count_ok;
+  // the count tests are taken as the word enters a, spelt out for 1 to 128 and 3 to 18 so that no
+  // comparator carry chain is built, and the class is formed from them in a
+  function automatic logic data_count_test(input logic [11:0] count);
+    return count[11:8] == 4'd0 && (count[7] ? count[6:0] == 7'd0 : count[6:0] != 7'd0);
+  endfunction
+
+  function automatic logic open_count_test(input logic [11:0] count);
+    return count[11:5] == 7'd0 && (count[4] ? count[3:0] <= 4'd2 : count[3:0] >= 4'd3);
+  endfunction
+
+  function automatic logic [5:0] header_class(input logic [3:0] kind, input logic data_count_ok,
+                                              input logic open_count_ok, input logic not_header);
     logic [5:0]  class_bits;
-    data_count_ok = count != 12'd0 && count <= 12'(MAX_DATA_WORDS);
-    open_count_ok = count >= 12'd3 && count <= 12'(2 + MAX_SECTORS);
     class_bits[CLASS_DATA] = kind == RX_DATA && data_count_ok;
     class_bits[CLASS_DATA_BAD] = kind == RX_DATA && !data_count_ok;
     class_bits[CLASS_OPEN] = kind == RX_OPEN && open_count_ok;
@@ -447,12 +486,26 @@ module dispatcher
     return not_header ? 6'd0 : class_bits;
   endfunction
 
-  // word 1 of an open, checked one stage early
-  logic a_descriptor_ok;
+  // word 1 of an open, checked in parts: the fields alone and the low half of the length as the word
+  // enters a, and the sector count against the header as it enters b
+  logic a_descriptor_zero;
+  logic a_descriptor_sectors;
+  logic a_length_low_zero;
+
+  assign a_class = header_class(a_word[63:60], a_data_count, a_open_count, a_parity || !a_header);
+
+  // tag matches of the word in a. The tag of an allocation is written a cycle after the decision, so the
+  // two words that enter a meanwhile are also matched against frame_tag, and a_fix marks the entry whose
+  // match they take. A protection field always follows the descriptor word, so no header is decided in
+  // the cycle after an allocation and frame_tag holds.
+  entry_set_t a_hit_low;
+  entry_set_t a_hit_high;
+  entry_set_t a_fix;
+  entry_set_t a_hit_fixed;
+  logic       a_frame_match;
+
   always_comb
-    a_descriptor_ok = a_word[36:32] != 5'd0 && a_word[36:32] <= 5'(MAX_SECTORS) && frame_sectors == 12'(a_word[36:32])
-                      && a_word[31:0] != 32'd0 && a_word[31:17] == 15'd0 && !(a_word[16] && a_word[15:0] != 16'd0)
-                      && a_word[39:37] == 3'd0 && a_word[47:41] == 7'd0;
+    for (int e = 0; e < ENTRIES; e++) a_hit_fixed[e] = a_fix[e] ? a_frame_match : a_hit_low[e] && a_hit_high[e];
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -461,28 +514,48 @@ module dispatcher
       a_last <= 1'b0;
       a_parity <= 1'b0;
       a_word <= '0;
-      a_class <= '0;
+      a_data_count <= 1'b0;
+      a_open_count <= 1'b0;
+      a_descriptor_zero <= 1'b0;
+      a_descriptor_sectors <= 1'b0;
+      a_length_low_zero <= 1'b0;
+      a_hit_low <= '0;
+      a_hit_high <= '0;
+      a_fix <= '0;
+      a_frame_match <= 1'b0;
       remaining <= '0;
+      remaining_zero <= 1'b1;
+      remaining_one <= 1'b0;
     end else begin
       if (enter_lost) a_valid <= 1'b0;
       else if (!hold) a_valid <= frame_valid && !dropping;
-      if (!hold) begin
-        if (frame_valid) begin
-          a_word <= frame_word;
-          a_parity <= frame_parity;
-          a_class <= header_class(frame_word[63:60], frame_word[43:32], frame_parity || remaining != 12'd0);
-          if (remaining == 12'd0) begin
-            a_header <= 1'b1;
-            a_last <= frame_word[43:32] == 12'd0;
-            remaining <= frame_word[43:32];
-          end else begin
-            a_header <= 1'b0;
-            a_last <= remaining == 12'd1;
-            remaining <= remaining - 12'd1;
-          end
-        end
+      if (move) begin
+        a_word <= frame_word;
+        a_parity <= frame_parity;
+        a_data_count <= data_count_test(frame_word[43:32]);
+        a_open_count <= open_count_test(frame_word[43:32]);
+        a_header <= remaining_zero;
+        a_last <= remaining_zero ? frame_word[43:32] == 12'd0 : remaining_one;
+        a_descriptor_zero <= frame_word[31:17] == 15'd0 && frame_word[39:37] == 3'd0 && frame_word[47:41] == 7'd0;
+        a_descriptor_sectors <= frame_word[36:32] != 5'd0 && frame_word[36:32] <= 5'(MAX_SECTORS);
+        a_length_low_zero <= frame_word[15:0] == 16'd0;
+        a_frame_match <= frame_word[31:16] == frame_tag;
       end
-      if (dropping || enter_lost || relocked) remaining <= '0;
+      if (move)
+        for (int e = 0; e < ENTRIES; e++) begin
+          a_hit_low[e] <= frame_word[23:16] == tag[e][7:0];
+          a_hit_high[e] <= frame_word[31:24] == tag[e][15:8];
+          a_fix[e] <= (allocate && candidate_set[e]) || c_alloc_set[e];
+        end
+      if (restart_count) begin
+        remaining <= '0;
+        remaining_zero <= 1'b1;
+        remaining_one <= 1'b0;
+      end else if (move) begin
+        remaining <= remaining_zero ? frame_word[43:32] : remaining - 12'd1;
+        remaining_zero <= remaining_zero ? frame_word[43:32] == 12'd0 : remaining_one;
+        remaining_one <= remaining_zero ? frame_word[43:32] == 12'd1 : remaining == 12'd2;
+      end
     end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -490,8 +563,8 @@ module dispatcher
       b_live <= 1'b0;
     end else begin
       // b_live says the word in b is decided this cycle, worked out a cycle ahead
-      b_live <= (hold ? b_valid : a_valid) && !enter_lost
-                && !(trigger_q || link_loss_q || lock_lost || reset_pending || epoch_pending || apply_epoch);
+      b_live <= (hold ? b_valid : a_valid) && !(b_live && b_bad_header)
+                && !(trigger_low || trigger_high || reset_pending || epoch_pending || apply_epoch);
     end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -507,6 +580,9 @@ module dispatcher
       b_header <= 1'b0;
       b_last <= 1'b0;
       b_parity <= 1'b0;
+      b_bad_header <= 1'b0;
+      b_payload_ok <= 1'b0;
+      b_payload_end <= 1'b0;
       b_word <= '0;
       b_hit <= '0;
       b_descriptor_ok <= 1'b0;
@@ -514,9 +590,14 @@ module dispatcher
       b_header <= a_header;
       b_last <= a_last;
       b_parity <= a_parity;
+      b_bad_header <= a_header && a_parity;
+      b_payload_ok <= !a_header && !a_parity;
+      b_payload_end <= !a_header && (a_last || a_parity);
       b_word <= a_word;
-      b_hit <= a_hit;
-      b_descriptor_ok <= a_descriptor_ok;
+      b_hit <= a_hit_fixed;
+      // a length of 1 to 65,536 with bits 31:17 clear is bit 16 alone or a nonzero low half
+      b_descriptor_ok <= a_descriptor_zero && a_descriptor_sectors && a_word[36:32] == frame_sectors
+                         && (a_word[16] ? a_length_low_zero : !a_length_low_zero);
     end
 
   // the epoch checks of the word that moves into b, or of the word held in b after an epoch change
@@ -537,7 +618,27 @@ module dispatcher
       b_resync_ok <= b_word[0] || !restart_wait;
     end
 
-  // decisions
+  // class bits joined with the candidate of the lane selection, which shows candidate_found a cycle later
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      b_open_candidate <= 1'b0;
+      b_violation_class <= 1'b0;
+    end else begin
+      b_open_candidate <= (hold ? b_class[CLASS_OPEN] : a_class[CLASS_OPEN]) && found_free;
+      b_violation_class <= (hold ? b_class[CLASS_OTHER] : a_class[CLASS_OTHER])
+                           || ((hold ? b_class[CLASS_OPEN] : a_class[CLASS_OPEN]) && !found_free);
+    end
+
+  // tag matches of the word in b next cycle, joined with the table as it will be then
+  entry_set_t hit_next;
+  entry_set_t present_hits;
+  entry_set_t open_hits;
+  entry_set_t credit_hits;
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++) hit_next[e] = hold ? b_hit[e] : a_hit_fixed[e];
+
+  // decisions. Every joined tag match is a register, so a decision is one or two LUT levels deep.
   logic header_cycle;
   logic payload_cycle;
   logic b_last_flag;
@@ -547,25 +648,33 @@ module dispatcher
   assign b_last_flag = b_word[0];
 
   logic        frame_open;
-  logic        frame_data;
   logic        index_zero;
   logic        index_one;
   logic        index_pi;
   logic [3:0]  pi_index;
   logic        frame_slot;
   entry_set_t  frame_entry_set;
-  logic [15:0] frame_tag;
   logic [63:0] frame_lba;
 
-  entry_set_t present_set;
-  entry_set_t hit_open_set;
-  entry_set_t hit_credit_set;
+  logic [LANES-1:0] frame_lanes;
+  logic [LANES-1:0] frame_lanes_now;
+  logic             frame_slot_now;
+  entry_set_t       frame_entry_set_now;
 
-  assign present_set = b_hit & valid_set;
-  assign hit_open_set = b_hit & accepting_set;
-  assign hit_credit_set = b_hit & creditable_set;
+  // the allocation of an open, registered for the frame registers, the tag and the descriptor
+  logic             c_write;
+  logic [3:0]       c_entry;
+  logic [LANES-1:0] c_lanes;
+
+  assign frame_lanes_now = c_write ? c_lanes : frame_lanes;
+  assign frame_slot_now = c_write ? c_entry[0] : frame_slot;
+  assign frame_entry_set_now = c_write ? c_alloc_set : frame_entry_set;
+  logic [LANES-1:0] data_lanes;
+  logic [LANES-1:0] credit_lanes;
 
   logic data_candidate;
+  logic open_candidate;
+  logic header_data;
   logic header_stale;
   logic header_resync;
   logic header_sequence;
@@ -573,30 +682,33 @@ module dispatcher
   logic header_unknown;
   logic header_beyond;
   logic header_open;
-  logic header_data;
   logic open_word;
-  logic allocate;
   logic open_rejected;
   logic open_complete;
 
+  always_comb
+    for (int l = 0; l < LANES; l++) credit_lanes[l] = credit_hits[2 * l] || credit_hits[2 * l + 1];
+
+  // the tag of a current-epoch header is open in at most one entry, since an OPEN of an open tag is refused
   always_comb begin
     data_candidate = b_live && b_class[CLASS_DATA] && b_epoch_ok && b_seq_ok;
+    open_candidate = b_live && b_open_candidate && b_epoch_ok && b_seq_ok;
     header_stale = b_live && ((b_class[CLASS_PLAIN] && !b_epoch_ok) || (b_class[CLASS_RESYNC] && !b_resync_ok));
     header_resync = b_live && b_class[CLASS_RESYNC] && b_resync_ok;
     restart_ack = header_resync;
     header_sequence = b_live && b_class[CLASS_PLAIN] && b_epoch_ok && !b_seq_ok;
-    header_open = b_live && b_class[CLASS_OPEN] && b_epoch_ok && b_seq_ok && !(|present_set) && candidate_found;
-    header_data = data_candidate && |hit_credit_set;
-    header_unknown = data_candidate && !(|hit_open_set);
+    header_open = open_candidate && !(|present_hits);
+    header_data = data_candidate && |credit_hits;
+    header_unknown = data_candidate && !(|open_hits);
     header_beyond = b_live && b_epoch_ok && b_seq_ok
-                    && (b_class[CLASS_DATA_BAD] || (b_class[CLASS_DATA] && |hit_open_set && !(|hit_credit_set)));
+                    && (b_class[CLASS_DATA_BAD] || (b_class[CLASS_DATA] && |(open_hits & ~credit_hits)));
     header_violation = b_live && b_epoch_ok && b_seq_ok
-                       && (b_class[CLASS_OTHER] || (b_class[CLASS_OPEN] && (|present_set || !candidate_found)));
+                       && (b_violation_class || (b_class[CLASS_OPEN] && |present_hits));
     seq_step = b_live && b_epoch_ok && b_seq_ok && b_class[CLASS_PLAIN];
-    enter_lost = lock_lost || (header_cycle && b_parity);
+    enter_lost = lock_lost || (b_live && b_bad_header);
   end
 
-  assign open_word = payload_cycle && !b_parity && frame_open;
+  assign open_word = b_live && b_payload_ok && frame_open;
   assign allocate = open_word && index_one && b_descriptor_ok && candidate_found;
   assign open_rejected = open_word && index_one && !(b_descriptor_ok && candidate_found);
   assign open_complete = open_word && b_last && index_pi;
@@ -604,18 +716,15 @@ module dispatcher
   assign trigger_parser = {b_live && b_parity, header_resync, header_sequence, header_violation, header_beyond,
                            open_rejected};
 
-  // frames are written to staging whole, so a lane stays busy until its pointer has followed the last word
+  // frames are written to staging whole, so a lane stays busy until its pointer has followed the last word.
+  // data_lanes is the lane of the DATA frame being written, and a lane reset drops the rest of that frame.
   logic       frame_on      [LANES];
   logic [3:0] write_settle  [LANES];
   logic       settling      [LANES];
   logic       lane_busy     [LANES];
-  logic [LANES-1:0] frame_lanes;
-  logic       frame_lane_reset;
+  logic       data_reset;
 
-  always_comb begin
-    frame_lane_reset = 1'b0;
-    for (int l = 0; l < LANES; l++) frame_lane_reset = frame_lane_reset || (frame_lanes[l] && lane_reset_q[l]);
-  end
+  assign data_reset = |(data_lanes & lane_resets);
 
   always_comb
     for (int l = 0; l < LANES; l++) lane_busy[l] = frame_on[l] || settling[l];
@@ -623,7 +732,6 @@ module dispatcher
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       frame_open <= 1'b0;
-      frame_data <= 1'b0;
       index_zero <= 1'b0;
       index_one <= 1'b0;
       index_pi <= 1'b0;
@@ -631,6 +739,7 @@ module dispatcher
       frame_slot <= 1'b0;
       frame_entry_set <= '0;
       frame_lanes <= '0;
+      data_lanes <= '0;
       frame_tag <= '0;
       frame_lba <= '0;
       frame_sectors <= '0;
@@ -651,13 +760,13 @@ module dispatcher
         index_pi <= 1'b0;
         pi_index <= '0;
         frame_tag <= b_word[31:16];
-        frame_sectors <= b_word[43:32] - 12'd2;
+        frame_sectors <= b_word[36:32] - 5'd2;
         frame_open <= header_open;
-        frame_data <= header_data;
-        if (data_candidate) frame_slot <= |(hit_credit_set & ODD_ENTRIES);
+        if (data_candidate) frame_slot <= |(credit_hits & ODD_ENTRIES);
         for (int l = 0; l < LANES; l++) begin
-          if (data_candidate) frame_lanes[l] <= hit_credit_set[2 * l] || hit_credit_set[2 * l + 1];
-          if (data_candidate && (hit_credit_set[2 * l] || hit_credit_set[2 * l + 1])) frame_on[l] <= 1'b1;
+          data_lanes[l] <= data_candidate && credit_lanes[l];
+          if (data_candidate) frame_lanes[l] <= credit_lanes[l];
+          if (data_candidate && credit_lanes[l]) frame_on[l] <= 1'b1;
         end
       end else if (payload_cycle) begin
         index_zero <= 1'b0;
@@ -665,38 +774,38 @@ module dispatcher
         index_pi <= index_pi || index_one;
         if (index_pi) pi_index <= pi_index + 4'd1;
         if (index_zero) frame_lba <= b_word;
-        if (allocate) begin
-          frame_slot <= candidate_entry[0];
-          frame_entry_set <= candidate_set;
-          for (int l = 0; l < LANES; l++) frame_lanes[l] <= candidate_set[2 * l] || candidate_set[2 * l + 1];
+        if (b_parity || open_rejected) frame_open <= 1'b0;
+        if (b_parity) data_lanes <= '0;
+      end
+      for (int l = 0; l < LANES; l++)
+        if (b_live && b_payload_end && data_lanes[l]) begin
+          frame_on[l] <= 1'b0;
+          write_settle[l] <= 4'(WRITE_SETTLE);
+          settling[l] <= 1'b1;
         end
-        if (b_parity || open_rejected) begin
-          frame_open <= 1'b0;
-          frame_data <= 1'b0;
-        end
-        for (int l = 0; l < LANES; l++)
-          if ((b_last || b_parity) && frame_data && frame_lanes[l]) begin
-            frame_on[l] <= 1'b0;
-            write_settle[l] <= 4'(WRITE_SETTLE);
-            settling[l] <= 1'b1;
-          end
+      // the allocation reaches the frame registers a cycle late, and frame_lanes_now and the other _now
+      // values stand in for them in that cycle
+      if (c_write) begin
+        frame_slot <= c_entry[0];
+        frame_entry_set <= c_alloc_set;
+        frame_lanes <= c_lanes;
       end
       // an open still being read belongs to the old epoch, and a lock loss ends every frame
       if (apply_epoch) frame_open <= 1'b0;
 
       // a lane reset drops the rest of a frame to that lane, or its tail would start the fresh staging fifo
-      if (frame_data && frame_lane_reset) frame_data <= 1'b0;
+      if (data_reset) data_lanes <= '0;
       for (int l = 0; l < LANES; l++)
-        if (frame_data && frame_lanes[l] && lane_reset_q[l]) begin
+        if (data_lanes[l] && lane_reset_q[l]) begin
           frame_on[l] <= 1'b0;
           write_settle[l] <= 4'(WRITE_SETTLE);
           settling[l] <= 1'b1;
         end
       if (enter_lost) begin
         frame_open <= 1'b0;
-        frame_data <= 1'b0;
+        data_lanes <= '0;
         for (int l = 0; l < LANES; l++) begin
-          if (frame_lanes[l] && frame_on[l]) begin
+          if (frame_lanes_now[l] && frame_on[l]) begin
             write_settle[l] <= 4'(WRITE_SETTLE);
             settling[l] <= 1'b1;
           end
@@ -720,13 +829,13 @@ module dispatcher
       c_alloc_lost <= 1'b0;
       c_alloc_epoch <= '0;
     end else begin
-      c_arrive <= data_candidate ? hit_credit_set : '0;
+      c_arrive <= data_candidate ? credit_hits : '0;
       c_arrive_last <= b_last_flag;
-      c_alloc_lost <= candidate_lost || lane_reset_q[candidate_entry[3:1]];
+      c_alloc_lost <= candidate_lost || |(candidate_lanes & lane_resets);
       c_alloc_epoch <= active_epoch;
       for (int e = 0; e < ENTRIES; e++) begin
         c_alloc_set[e] <= allocate && candidate_set[e];
-        c_complete_set[e] <= open_complete && frame_entry_set[e];
+        c_complete_set[e] <= open_complete && frame_entry_set_now[e];
       end
     end
 
@@ -744,16 +853,16 @@ module dispatcher
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        stage_we[l] <= payload_cycle && !b_parity && frame_data && frame_lanes[l] && !lane_reset_q[l];
-        stash_we[l] <= open_word && index_pi && frame_lanes[l] && !lane_reset_q[l];
+        stage_we[l] <= b_live && b_payload_ok && data_lanes[l] && !lane_reset_q[l];
+        stash_we[l] <= open_word && index_pi && frame_lanes_now[l] && !lane_reset_q[l];
       end
     end
 
   always_ff @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (payload_cycle && frame_lanes[l]) begin
+      if (payload_cycle && frame_lanes_now[l]) begin
         write_data[l] <= b_word;
-        stash_address[l] <= {frame_slot, pi_index};
+        stash_address[l] <= {frame_slot_now, pi_index};
       end
 
   always_comb
@@ -765,13 +874,24 @@ module dispatcher
       stash_data[l] = write_data[l];
     end
 
-  // descriptors wait here until their open command leaves
+  // descriptors wait here until their open command leaves. The write follows the allocation by a cycle,
+  // from registers loaded every cycle, so the decision drives one enable only.
   logic [110:0] descriptor_ram [16];
   logic [110:0] open_descriptor;
+  logic [110:0] c_descriptor;
+
+  always_ff @(posedge core_clk) begin
+    c_descriptor <= {frame_tag, active_epoch, frame_lba, b_word[36:32], b_word[16:0], b_word[40]};
+    c_entry <= candidate_entry;
+    c_lanes <= candidate_lanes;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) c_write <= 1'b0;
+    else c_write <= allocate;
 
   always_ff @(posedge core_clk)
-    if (allocate)
-      descriptor_ram[candidate_entry] <= {frame_tag, active_epoch, frame_lba, b_word[36:32], b_word[16:0], b_word[40]};
+    if (c_write) descriptor_ram[c_entry] <= c_descriptor;
 
   // open command stage, shared by all lanes
   entry_set_t sendable_set;
@@ -779,8 +899,9 @@ module dispatcher
   logic       pick_found;
   logic [3:0] pick_entry;
   logic       stage_loaded;
-  logic [3:0] stage_entry;
+  logic       stage_slot;
   entry_set_t stage_set;
+  logic [LANES-1:0] stage_lanes;
   logic [1:0] stage_rest;
   logic       stage_drop;
   entry_set_t open_taken_set;
@@ -797,8 +918,9 @@ module dispatcher
       pick_found <= 1'b0;
       pick_entry <= '0;
       stage_loaded <= 1'b0;
-      stage_entry <= '0;
+      stage_slot <= 1'b0;
       stage_set <= '0;
+      stage_lanes <= '0;
       stage_rest <= '0;
       stage_drop <= 1'b0;
     end else begin
@@ -807,17 +929,19 @@ module dispatcher
       pick_entry <= lowest(sendable_q);
       // the pick is two cycles old, so the stage rests for three cycles after it empties
       if (stage_rest != 2'd0) stage_rest <= stage_rest - 2'd1;
-      stage_drop <= stage_loaded && (lane_reset_q[stage_entry[3:1]] || (stage_set & open_pending_set) == '0);
+      stage_drop <= stage_loaded && (|(stage_lanes & lane_resets) || (stage_set & open_pending_set) == '0);
       if (stage_loaded) begin
         if (open_taken || stage_drop) begin
           stage_loaded <= 1'b0;
           stage_set <= '0;
+          stage_lanes <= '0;
           stage_rest <= 2'd3;
         end
       end else if (pick_found && stage_rest == 2'd0) begin
         stage_loaded <= 1'b1;
-        stage_entry <= pick_entry;
+        stage_slot <= pick_entry[0];
         for (int e = 0; e < ENTRIES; e++) stage_set[e] <= pick_entry == 4'(e);
+        for (int l = 0; l < LANES; l++) stage_lanes[l] <= pick_entry[3:1] == 3'(l);
       end
     end
 
@@ -840,13 +964,17 @@ module dispatcher
   logic       command_accept [LANES];
   logic       desc_load      [LANES];
 
+  // only the staged entry's lane can hold an open offer, and an open offer is valid, so open_taken needs
+  // neither offer_valid nor the stage's lane
+  logic [LANES-1:0] open_accepts;
+
   always_comb begin
-    open_taken = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       offer_taken[l] = offer_valid[l] && command_accept[l];
-      if (offer_taken[l] && offer_open[l]) open_taken = 1'b1;
+      open_accepts[l] = offer_open[l] && command_accept[l];
     end
-    for (int e = 0; e < ENTRIES; e++) open_taken_set[e] = stage_set[e] && offer_open[e / 2] && command_accept[e / 2];
+    open_taken = |open_accepts;
+    for (int e = 0; e < ENTRIES; e++) open_taken_set[e] = stage_set[e] && open_accepts[e / 2];
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -875,9 +1003,9 @@ module dispatcher
         // an open of the lane goes before its abort, and its boundary after it
         next_valid[l] <= 1'b0;
         if (open_pending_set[2 * l] || open_pending_set[2 * l + 1]) begin
-          next_valid[l] <= stage_loaded && stage_entry[3:1] == 3'(l);
+          next_valid[l] <= stage_loaded && stage_lanes[l];
           next_type[l] <= CMD_OPEN;
-          next_slot[l] <= stage_entry[0];
+          next_slot[l] <= stage_slot;
         end else if (abort_due[l]) begin
           next_valid[l] <= 1'b1;
           next_type[l] <= CMD_ABORT;
@@ -919,7 +1047,7 @@ module dispatcher
 
   always_ff @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (desc_load[l]) command_desc[l] <= {open_descriptor, stage_entry[0]};
+      if (desc_load[l]) command_desc[l] <= {open_descriptor, stage_slot};
 
   for (genvar l = 0; l < LANES; l++) begin : g_command
     register_slice #(.WIDTH(COMMAND_BITS)) u_command_slice (
@@ -949,9 +1077,15 @@ module dispatcher
       end
     end
 
-  // room for one more 1 KB frame in each staging FIFO
-  logic [2:0] reserved [LANES];
+  // room for one more 1 KB frame in each staging FIFO. reserved counts the grants of the lane and its busy
+  // frame as a thermometer, bit k set while they are k or more.
+  logic [4:1] reserved [LANES];
   logic       room     [LANES];
+
+  // the used count is at most the given number of whole frames
+  function automatic logic fits(input logic [9:0] used, input logic [2:0] frames);
+    return used[9:7] < frames || (used[9:7] == frames && used[6:0] == 7'd0);
+  endfunction
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -961,42 +1095,69 @@ module dispatcher
       end
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        reserved[l] <= credit[2 * l] + credit[2 * l + 1] + 3'(lane_busy[l]);
+        logic [5:0] first;
+        logic [5:0] second;
+        first = {1'b0, credit_level[2 * l], 1'b1};
+        second = {1'b0, credit_level[2 * l + 1], 1'b1};
+        for (int k = 1; k <= 4; k++) begin
+          logic reach;
+          reach = 1'b0;
+          for (int i = 0; i <= k; i++) reach = reach || (first[i] && second[k - i]);
+          for (int i = 0; i < k; i++) reach = reach || (lane_busy[l] && first[i] && second[k - 1 - i]);
+          reserved[l][k] <= reach;
+        end
         case (reserved[l])
-          3'd0: room[l] <= used_q[l] <= 10'(STAGING_WORDS - 1 * MAX_DATA_WORDS);
-          3'd1: room[l] <= used_q[l] <= 10'(STAGING_WORDS - 2 * MAX_DATA_WORDS);
-          3'd2: room[l] <= used_q[l] <= 10'(STAGING_WORDS - 3 * MAX_DATA_WORDS);
-          3'd3: room[l] <= used_q[l] <= 10'(STAGING_WORDS - 4 * MAX_DATA_WORDS);
+          4'b0000: room[l] <= fits(used_q[l], 3);
+          4'b0001: room[l] <= fits(used_q[l], 2);
+          4'b0011: room[l] <= fits(used_q[l], 1);
+          4'b0111: room[l] <= fits(used_q[l], 0);
           default: room[l] <= 1'b0;
         endcase
       end
     end
 
-  // grants, one every third cycle, chosen, checked, then applied. Each lane comes round every 18 cycles,
-  // long after its room has followed the last grant.
-  logic [1:0]  grant_phase;
-  logic [2:0]  grant_lane;
+  // grants, one every third cycle: the lane's state is read, the grant chosen, checked, staged, then
+  // applied to the batch and the table in the same cycle. Each lane comes round every 18 cycles, long
+  // after its room has followed the last grant.
+  logic [1:0]       grant_phase;
+  logic [LANES-1:0] grant_lane;
+  logic        older_needs  [LANES];
+  logic        younger_needs [LANES];
+  logic        older_clear  [LANES];
+  logic        choice_older [LANES];
   logic        choice_valid [LANES];
   logic [3:0]  choice_entry [LANES];
   logic [15:0] choice_tag   [LANES];
   logic        g1_valid;
   logic [3:0]  g1_entry;
+  entry_set_t  g1_set;
   logic [15:0] g1_tag;
-  logic        g2_fire;
+  entry_set_t  grant_set;
+  logic        g2_any;
   logic [3:0]  g2_entry;
   logic [15:0] g2_tag;
   logic        g2_match;
   logic [BATCH-1:0] g2_match_set;
   logic [BATCH-1:0] g2_append_set;
   logic        g2_stale;
-  entry_set_t  grant_set;
+  logic        g2_pass;
+  logic        g2_merge;
+  entry_set_t  g3_set;
+  logic        g3_fire;
+  logic        g3_adds;
+  logic [BATCH-1:0] g3_merge_set;
+  logic [BATCH-1:0] g3_load_set;
+  logic [3:0]  g3_entry;
+  logic [15:0] g3_tag;
 
+  logic [BATCH-1:0] batch_valid;
   logic [2:0]  batch_count;
   logic [3:0]  batch_entry  [BATCH];
   logic [15:0] batch_tag    [BATCH];
   logic [2:0]  batch_frames [BATCH];
   logic        credit_taken;
   logic        remove_pending;
+  logic        remove_late;
   logic        remove_found;
   logic [BATCH-1:0] remove_match;
   logic [BATCH-1:0] remove_shift;
@@ -1006,86 +1167,131 @@ module dispatcher
   // CREDIT that can name an ended tag is on the outputs by the cycle after its end notice.
   logic       credit_offer;
   logic       credit_accept;
-  logic       grant_fire;
   entry_set_t grant_hit;
 
-  assign credit_taken = credit_offer && !notice_q && credit_accept;
-  assign grant_fire = g2_fire && !notice_q;
+  // g3_set, g3_fire and credit_offer take the notice mask a cycle ahead from the notice input, which is the
+  // value that notice_q will have, so the mask costs no LUT level where they are used
+  assign credit_taken = credit_offer && credit_accept;
+  assign grant_hit = g3_set;
+
+  logic [LANES-1:0] choice_valid_lanes;
+  logic [LANES-1:0] choice_entry_bits [4];
+  logic [LANES-1:0] choice_tag_bits   [16];
+
   always_comb
-    for (int e = 0; e < ENTRIES; e++) grant_hit[e] = grant_set[e] && !notice_q;
+    for (int l = 0; l < LANES; l++) begin
+      choice_valid_lanes[l] = choice_valid[l];
+      for (int b = 0; b < 4; b++) choice_entry_bits[b][l] = choice_entry[l][b];
+      for (int b = 0; b < 16; b++) choice_tag_bits[b][l] = choice_tag[l][b];
+    end
+
+  assign g2_any = |grant_set;
+  // a grant checked in g2 is staged unless a notice or an epoch change meets it. A take of the batch in g1
+  // or g2 leaves the match of g1 stale.
+  assign g2_pass = g2_any && !notice_q && !apply_epoch;
+  assign g2_merge = g2_match && !g2_stale && !credit_taken;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       grant_phase <= '0;
-      grant_lane <= '0;
+      grant_lane <= LANES'(1);
       for (int l = 0; l < LANES; l++) begin
+        older_needs[l] <= 1'b0;
+        younger_needs[l] <= 1'b0;
+        older_clear[l] <= 1'b0;
+        choice_older[l] <= 1'b0;
         choice_valid[l] <= 1'b0;
         choice_entry[l] <= '0;
         choice_tag[l] <= '0;
       end
       g1_valid <= 1'b0;
       g1_entry <= '0;
+      g1_set <= '0;
       g1_tag <= '0;
-      g2_fire <= 1'b0;
+      grant_set <= '0;
       g2_entry <= '0;
       g2_tag <= '0;
       g2_match <= 1'b0;
       g2_match_set <= '0;
       g2_append_set <= '0;
       g2_stale <= 1'b0;
-      grant_set <= '0;
+      g3_set <= '0;
+      g3_fire <= 1'b0;
+      g3_adds <= 1'b0;
+      g3_merge_set <= '0;
+      g3_load_set <= '0;
+      g3_entry <= '0;
+      g3_tag <= '0;
     end else begin
-      logic [3:0] older_entry;
-      logic [3:0] younger_entry;
-      logic older_clear;
       grant_phase <= (grant_phase == 2'd2) ? 2'd0 : grant_phase + 2'd1;
-      if (grant_phase == 2'd2) grant_lane <= (grant_lane == 3'(LANES - 1)) ? 3'd0 : grant_lane + 3'd1;
+      if (grant_phase == 2'd2) grant_lane <= {grant_lane[LANES-2:0], grant_lane[LANES-1]};
 
-      // choose: the queued extent only after the running one has its last frame or has ended
+      // read the lane: the queued extent is chosen only after the running one has its last frame or has ended
       for (int l = 0; l < LANES; l++) begin
+        logic [3:0] older_entry;
+        logic [3:0] younger_entry;
         older_entry = {3'(l), older_slot[l]};
         younger_entry = {3'(l), !older_slot[l]};
-        older_clear = !valid[older_entry]
-                      || ((last_arrived[older_entry] || closed[older_entry])
-                          && (boundary_held[older_entry] || boundary_sent[older_entry]));
-        choice_valid[l] <= room[l] && !lane_reset_q[l]
-                           && (needs_set[older_entry] || (needs_set[younger_entry] && older_clear));
-        choice_entry[l] <= needs_set[older_entry] ? older_entry : younger_entry;
-        choice_tag[l] <= needs_set[older_entry] ? tag[older_entry] : tag[younger_entry];
+        older_needs[l] <= needs_set[older_entry];
+        younger_needs[l] <= needs_set[younger_entry];
+        older_clear[l] <= !valid[older_entry]
+                          || ((last_arrived[older_entry] || closed[older_entry])
+                              && (boundary_held[older_entry] || boundary_sent[older_entry]));
+        choice_older[l] <= older_slot[l];
       end
-      g1_valid <= grant_phase == 2'd0 && choice_valid[grant_lane];
-      g1_entry <= choice_entry[grant_lane];
-      g1_tag <= choice_tag[grant_lane];
+
+      // choose
+      for (int l = 0; l < LANES; l++) begin
+        choice_valid[l] <= room[l] && !lane_reset_q[l] && (older_needs[l] || (younger_needs[l] && older_clear[l]));
+        choice_entry[l] <= {3'(l), older_needs[l] ? choice_older[l] : !choice_older[l]};
+        choice_tag[l] <= (older_needs[l] ? choice_older[l] : !choice_older[l]) ? tag[2 * l + 1] : tag[2 * l];
+      end
+      // grant_lane is one-hot, so each field is an OR of the lanes
+      g1_valid <= grant_phase == 2'd0 && |(grant_lane & choice_valid_lanes);
+      for (int b = 0; b < 4; b++) g1_entry[b] <= |(grant_lane & choice_entry_bits[b]);
+      for (int b = 0; b < 16; b++) g1_tag[b] <= |(grant_lane & choice_tag_bits[b]);
+      for (int e = 0; e < ENTRIES; e++) g1_set[e] <= grant_lane[e / 2] && choice_entry[e / 2][0] == e[0];
 
       // check against the table and the batch as they are now
-      g2_fire <= g1_valid && needs_set[g1_entry] && !lane_reset_q[g1_entry[3:1]]
-                 && !notice_q && !remove_pending && !apply_epoch
-                 && batch_count != 3'(BATCH);
+      for (int e = 0; e < ENTRIES; e++) grant_set[e] <= g1_valid && g1_set[e] && needs_set[e] && !lane_reset_q[e / 2]
+                                                        && !notice_q && !remove_pending && !remove_late
+                                                        && !apply_epoch
+                                                        && !batch_valid[BATCH-1];
       g2_entry <= g1_entry;
       g2_tag <= g1_tag;
       for (int i = 0; i < BATCH; i++) begin
-        g2_match_set[i] <= 3'(i) < batch_count && batch_entry[i] == g1_entry;
-        g2_append_set[i] <= 3'(i) == batch_count;
+        g2_match_set[i] <= batch_valid[i] && batch_entry[i] == g1_entry;
+        g2_append_set[i] <= batch_valid[i] == 1'b0 && (i == 0 || batch_valid[(i + BATCH - 1) % BATCH]);
       end
       g2_match <= 1'b0;
       for (int i = 0; i < BATCH; i++)
-        if (3'(i) < batch_count && batch_entry[i] == g1_entry) g2_match <= 1'b1;
+        if (batch_valid[i] && batch_entry[i] == g1_entry) g2_match <= 1'b1;
       g2_stale <= credit_taken;
 
-      for (int e = 0; e < ENTRIES; e++) grant_set[e] <= g1_valid && g1_entry == 4'(e) && needs_set[e]
-                                                        && !lane_reset_q[e / 2] && !notice_q
-                                                        && !remove_pending && !apply_epoch
-                                                        && batch_count != 3'(BATCH);
+      // stage, with the merge and the append slot worked out for a batch that is not taken meanwhile. Only
+      // g3_fire carries the check, so the wide OR of grant_set drives a single flop.
+      for (int e = 0; e < ENTRIES; e++) g3_set[e] <= grant_set[e] && !notice_q && !apply_epoch && !end_notice_valid;
+      g3_fire <= g2_pass && !end_notice_valid;
+      g3_adds <= !g2_merge;
+      for (int i = 0; i < BATCH; i++) begin
+        g3_merge_set[i] <= g2_merge && g2_match_set[i];
+        g3_load_set[i] <= (g2_stale || credit_taken) ? i == 0 : !g2_match && g2_append_set[i];
+      end
+      g3_entry <= g2_entry;
+      g3_tag <= g2_tag;
     end
 
-  // credit batch: an end notice removes its tag before the batch is offered again
+  // credit batch: an end notice removes its tag before the batch is offered again. batch_valid is a
+  // thermometer of the batch count.
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       remove_pending <= 1'b0;
+      remove_late <= 1'b0;
       remove_match <= '0;
     end else begin
       remove_pending <= notice_q;
-      for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && 3'(i) < batch_count && batch_tag[i] == notice_tag_q;
+      remove_late <= remove_pending;
+      for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && batch_valid[i] && batch_tag[i] == notice_tag_q;
     end
 
   always_comb begin
@@ -1098,9 +1304,24 @@ module dispatcher
     remove_found = found;
   end
 
+  always_comb begin
+    batch_count = '0;
+    for (int i = 0; i < BATCH; i++) batch_count = batch_count + 3'(batch_valid[i]);
+  end
+
+  // a removal never meets a take or a grant, because both are held off by the notice before it
+  logic [BATCH-1:0] batch_merge;
+  logic [BATCH-1:0] batch_load;
+
+  always_comb
+    for (int i = 0; i < BATCH; i++) begin
+      batch_merge[i] = g3_fire && g3_merge_set[i] && !credit_taken;
+      batch_load[i] = g3_fire && (credit_taken ? i == 0 : g3_load_set[i]);
+    end
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      batch_count <= '0;
+      batch_valid <= '0;
       credit_offer <= 1'b0;
       for (int i = 0; i < BATCH; i++) begin
         batch_entry[i] <= '0;
@@ -1108,29 +1329,23 @@ module dispatcher
         batch_frames[i] <= '0;
       end
     end else begin
-      logic merge;
-      logic append;
-      logic [2:0] count;
-      merge = grant_fire && g2_match && !g2_stale && !credit_taken;
-      append = grant_fire && !merge;
-      if (apply_epoch) count = '0;
-      else if (remove_pending) count = batch_count - 3'(remove_found);
-      else count = (credit_taken ? 3'd0 : batch_count) + 3'(append);
-      batch_count <= count;
-      credit_offer <= count != 3'd0 && !notice_q && !remove_pending && !credit_valid && !credit_taken;
+      for (int i = 0; i < BATCH; i++)
+        if (apply_epoch) batch_valid[i] <= 1'b0;
+        else if (remove_found) batch_valid[i] <= i == BATCH - 1 ? 1'b0 : batch_valid[i + 1];
+        else batch_valid[i] <= batch_load[i] || (batch_valid[i] && !credit_taken);
+      credit_offer <= !apply_epoch && !notice_q && !remove_pending && !credit_valid && !credit_taken
+                      && (batch_valid[0] || (g3_fire && g3_adds)) && !end_notice_valid;
 
       for (int i = 0; i < BATCH; i++)
-        if (remove_pending) begin
-          if (remove_shift[i]) begin
-            batch_entry[i] <= batch_entry[(i + 1) % BATCH];
-            batch_tag[i] <= batch_tag[(i + 1) % BATCH];
-            batch_frames[i] <= batch_frames[(i + 1) % BATCH];
-          end
-        end else if (merge && g2_match_set[i]) begin
+        if (remove_shift[i]) begin
+          batch_entry[i] <= batch_entry[(i + 1) % BATCH];
+          batch_tag[i] <= batch_tag[(i + 1) % BATCH];
+          batch_frames[i] <= batch_frames[(i + 1) % BATCH];
+        end else if (batch_merge[i]) begin
           batch_frames[i] <= batch_frames[i] + 3'd1;
-        end else if (append && ((g2_stale || credit_taken) ? i == 0 : g2_append_set[i])) begin
-          batch_entry[i] <= g2_entry;
-          batch_tag[i] <= g2_tag;
+        end else if (batch_load[i]) begin
+          batch_entry[i] <= g3_entry;
+          batch_tag[i] <= g3_tag;
           batch_frames[i] <= 3'd1;
         end
     end
@@ -1147,23 +1362,50 @@ module dispatcher
   // grants of an old epoch are dropped at the change, also from the slice
   register_slice #(.WIDTH(3 + BATCH * 24 + 8)) u_credit_slice (
     .clk(core_clk), .rst(core_rst), .flush(apply_epoch),
-    .in_valid(credit_offer && !notice_q), .in_ready(credit_accept),
+    .in_valid(credit_offer), .in_ready(credit_accept),
     .in_data({batch_count, batch_packed, active_epoch}),
     .out_valid(credit_valid), .out_ready(credit_ready),
     .out_data({credit_count, credit_packed, credit_epoch})
   );
 
-  // end notices
-  entry_set_t notice_hit_q;
+  // end notices, matched against the table in two halves first and joined a cycle later, so the table
+  // sees an end three cycles after the notice arrives. Grants are held off for that long (remove_late).
+  entry_set_t       notice_low;
+  entry_set_t       notice_high;
+  entry_set_t       notice_valid;
+  logic [LANES-1:0] notice_lanes;
+  entry_set_t       notice_hit_q;
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) notice_hit_q <= '0;
-    else
-      for (int e = 0; e < ENTRIES; e++)
-        notice_hit_q[e] <= notice_q && valid[e] && notice_lane_q == 3'(e / 2) && tag[e] == notice_tag_q;
+    if (core_rst) begin
+      notice_low <= '0;
+      notice_high <= '0;
+      notice_valid <= '0;
+      notice_lanes <= '0;
+      notice_hit_q <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        notice_low[e] <= tag[e][7:0] == notice_tag_q[7:0];
+        notice_high[e] <= tag[e][15:8] == notice_tag_q[15:8];
+        notice_valid[e] <= valid[e];
+        notice_hit_q[e] <= notice_lanes[e / 2] && notice_valid[e] && notice_low[e] && notice_high[e];
+      end
+      for (int l = 0; l < LANES; l++) notice_lanes[l] <= notice_q && notice_lane_q == 3'(l);
+    end
 
   // after a lane reset, an end notice of an END that left the lane FIFO before it may still be on its way
   logic [4:0] settle_count [LANES];
+
+  function automatic logic [4:0] increment5(input logic [4:0] value);
+    logic [4:0] result;
+    logic       carry;
+    carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      result[i] = value[i] ^ carry;
+      carry = carry && value[i];
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
@@ -1171,16 +1413,16 @@ module dispatcher
     end else begin
       for (int l = 0; l < LANES; l++)
         if (lane_reset_q[l] && !lane_reset_was[l]) settle_count[l] <= '0;
-        else if (settle_count[l] != 5'(NOTICE_SETTLE)) settle_count[l] <= settle_count[l] + 5'd1;
+        else if (settle_count[l] != 5'(NOTICE_SETTLE)) settle_count[l] <= increment5(settle_count[l]);
     end
 
   // abort end requests for the extents of a lane that was reset, the running one first. The pick takes
   // two stages, so after each request the offer rests until the table shows it as sent.
   entry_set_t abort_set;
   entry_set_t abort_first_set;
+  entry_set_t abort_pick_set;
   logic       abort_seen;
   logic       abort_found;
-  logic [3:0] abort_pick;
   logic [2:0] abort_rest;
   logic       abort_offer;
   entry_set_t abort_offer_set;
@@ -1193,13 +1435,31 @@ module dispatcher
 
   assign abort_taken = abort_offer && abort_accept;
 
+  // the table by bit, for the one-hot selects of the abort offer
+  entry_set_t tag_bits   [16];
+  entry_set_t epoch_bits [8];
+  entry_set_t older_set;
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < 16; b++) tag_bits[b][e] = tag[e][b];
+      for (int b = 0; b < 8; b++) epoch_bits[b][e] = entry_epoch[e][b];
+      older_set[e] = older_slot[e / 2] == e[0];
+    end
+
+  function automatic entry_set_t lane_bit_set(input int b);
+    entry_set_t set;
+    for (int e = 0; e < ENTRIES; e++) set[e] = 1'(((e / 2) >> b) & 1);
+    return set;
+  endfunction
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       abort_set <= '0;
       abort_first_set <= '0;
+      abort_pick_set <= '0;
       abort_seen <= 1'b0;
       abort_found <= 1'b0;
-      abort_pick <= '0;
       abort_rest <= '0;
       abort_offer <= 1'b0;
       abort_offer_set <= '0;
@@ -1211,10 +1471,10 @@ module dispatcher
       for (int e = 0; e < ENTRIES; e++)
         abort_set[e] <= valid[e] && lost[e] && !ended[e] && !abort_sent[e] && settle_count[e / 2] == 5'(NOTICE_SETTLE)
                         && (older_slot[e / 2] == e[0] || abort_sent[e ^ 1]);
-      abort_first_set <= abort_set & ~(abort_set - entry_set_t'(1));
+      abort_first_set <= lowest_set(abort_set);
       abort_seen <= |abort_set;
       abort_found <= abort_seen;
-      abort_pick <= encode(abort_first_set);
+      abort_pick_set <= abort_first_set;
       if (abort_taken) abort_rest <= 3'd4;
       else if (abort_rest != 3'd0) abort_rest <= abort_rest - 3'd1;
       if (abort_offer) begin
@@ -1224,11 +1484,11 @@ module dispatcher
         end
       end else if (abort_found && abort_rest == 3'd0) begin
         abort_offer <= 1'b1;
-        for (int e = 0; e < ENTRIES; e++) abort_offer_set[e] <= abort_pick == 4'(e);
-        abort_lane <= abort_pick[3:1];
-        abort_tag <= tag[abort_pick];
-        abort_epoch <= entry_epoch[abort_pick];
-        abort_first <= older_slot[abort_pick[3:1]] == abort_pick[0];
+        abort_offer_set <= abort_pick_set;
+        for (int b = 0; b < 3; b++) abort_lane[b] <= |(abort_pick_set & lane_bit_set(b));
+        for (int b = 0; b < 16; b++) abort_tag[b] <= |(abort_pick_set & tag_bits[b]);
+        for (int b = 0; b < 8; b++) abort_epoch[b] <= |(abort_pick_set & epoch_bits[b]);
+        abort_first <= |(abort_pick_set & older_set);
       end
     end
 
@@ -1241,11 +1501,12 @@ module dispatcher
   );
 
   // announce once the old epoch has drained
-  logic any_abort_due;
-  always_comb begin
-    any_abort_due = 1'b0;
-    for (int l = 0; l < LANES; l++) any_abort_due = any_abort_due || abort_due[l];
-  end
+  logic [LANES-1:0] abort_due_lanes;
+  logic             any_abort_due;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) abort_due_lanes[l] = abort_due[l];
+  assign any_abort_due = |abort_due_lanes;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) announce_offer <= 1'b0;
@@ -1270,7 +1531,9 @@ module dispatcher
   logic        boundary_sent_n [ENTRIES];
   logic        ended_n         [ENTRIES];
   logic        abort_sent_n    [ENTRIES];
-  logic [2:0]  credit_n        [ENTRIES];
+  entry_set_t  credit_cleared;
+  entry_set_t  accepting_n;
+  entry_set_t  creditable_n;
 
   always_comb
     for (int e = 0; e < ENTRIES; e++) begin
@@ -1288,11 +1551,8 @@ module dispatcher
       abort_sent_n[e] = abort_sent[e];
       // credit is cleared at allocation, at the last frame and whenever the entry may close. A frame
       // decided just before the close still arrives at a closed entry, so a closed entry holds none.
-      if ((c_alloc_set[e] && !apply_epoch) || (c_arrive[e] && c_arrive_last) || notice_hit_q[e] || apply_epoch
-          || lane_reset_q[e / 2] || closed[e])
-        credit_n[e] = '0;
-      else
-        credit_n[e] = credit[e] + 3'(grant_hit[e]) - 3'(c_arrive[e]);
+      credit_cleared[e] = c_alloc_set[e] || apply_epoch || (c_arrive[e] && c_arrive_last) || notice_hit_q[e]
+                          || lane_reset_q[e / 2] || closed[e];
       close = notice_hit_q[e] || apply_epoch;
 
       // an open decided just before an epoch change is of the old epoch and is not taken
@@ -1338,6 +1598,18 @@ module dispatcher
 
         if (ended[e] && (lost[e] || boundary_sent[e])) valid_n[e] = 1'b0;
       end
+
+      // accepting is valid, not closed and not lost, and creditable adds a credit, both written out flat
+      if (c_alloc_set[e] && !apply_epoch) begin
+        accepting_n[e] = !c_alloc_lost;
+        creditable_n[e] = 1'b0;
+      end else begin
+        accepting_n[e] = accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2];
+        creditable_n[e] = accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2]
+                          && !(c_arrive[e] && c_arrive_last)
+                          && (grant_hit[e] ? (!c_arrive[e] || credit_level[e][1])
+                                           : (c_arrive[e] ? credit_level[e][2] : credit_level[e][1]));
+      end
     end
 
   always_ff @(posedge core_clk or posedge core_rst)
@@ -1354,16 +1626,18 @@ module dispatcher
         boundary_sent[e] <= 1'b0;
         ended[e] <= 1'b0;
         abort_sent[e] <= 1'b0;
-        credit[e] <= '0;
+        credit_level[e] <= '0;
         tag[e] <= '0;
         entry_epoch[e] <= '0;
         boundary_pointer[e] <= '0;
       end
       for (int l = 0; l < LANES; l++) order[l] <= 1'b0;
       accepting_set <= '0;
-      creditable_set <= '0;
       open_pending_set <= '0;
       boundary_ready_set <= '0;
+      present_hits <= '0;
+      open_hits <= '0;
+      credit_hits <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
         valid[e] <= valid_n[e];
@@ -1377,27 +1651,28 @@ module dispatcher
         boundary_sent[e] <= boundary_sent_n[e];
         ended[e] <= ended_n[e];
         abort_sent[e] <= abort_sent_n[e];
-        credit[e] <= credit_n[e];
-        // the same as valid, not closed, not lost and credit not zero, written out flat
-        if (c_alloc_set[e] && !apply_epoch) begin
-          accepting_set[e] <= !c_alloc_lost;
-          creditable_set[e] <= 1'b0;
-        end else begin
-          accepting_set[e] <= accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2];
-          creditable_set[e] <= accepting_set[e] && !notice_hit_q[e] && !apply_epoch && !lane_reset_q[e / 2]
-                               && !(c_arrive[e] && c_arrive_last)
-                               && (grant_hit[e] ? (!c_arrive[e] || credit[e] != 3'd0)
-                                                : (c_arrive[e] ? credit[e] > 3'd1 : credit[e] != 3'd0));
-        end
+        // credit is a thermometer, level k set while the entry holds k or more grants. A lane holds at
+        // most four, because a grant needs room and room follows each grant long before the next one.
+        if (credit_cleared[e]) credit_level[e] <= '0;
+        else if (grant_hit[e] != c_arrive[e])
+          credit_level[e] <= grant_hit[e] ? {credit_level[e][3:1], 1'b1} : {1'b0, credit_level[e][4:2]};
+        accepting_set[e] <= accepting_n[e];
         open_pending_set[e] <= open_due_n[e];
-        boundary_ready_set[e] <= valid_n[e] && boundary_held_n[e] && !boundary_sent_n[e] && !lost_n[e];
+        // the same as valid_n && boundary_held_n && !boundary_sent_n && !lost_n, written flat
+        boundary_ready_set[e] <= !(c_alloc_set[e] && !apply_epoch) && valid[e] && !lane_reset_q[e / 2]
+                                 && !boundary_sent[e] && !lost[e]
+                                 && (boundary_held[e] || (boundary_due[e] && !lane_busy[e / 2]))
+                                 && !(offer_taken[e / 2] && offer_type[e / 2] == CMD_BOUNDARY
+                                      && offer_slot[e / 2] == e[0]);
+        present_hits[e] <= hit_next[e] && valid_n[e];
+        open_hits[e] <= hit_next[e] && accepting_n[e];
+        credit_hits[e] <= hit_next[e] && creditable_n[e];
         if (c_alloc_set[e] && !apply_epoch) begin
           entry_epoch[e] <= c_alloc_epoch;
           order[e / 2] <= valid[e ^ 1] ? !e[0] : e[0];
         end
         if (boundary_due[e] && !boundary_held[e] && !lane_busy[e / 2]) boundary_pointer[e] <= pointer_q[e / 2];
-        // the tag is written as the allocation is decided, so the next header already meets it
-        if (allocate && candidate_set[e]) tag[e] <= frame_tag;
+        if (c_alloc_set[e]) tag[e] <= frame_tag;
       end
     end
 

@@ -9,7 +9,8 @@ seeds=${SEEDS:-1 2 3 4}
 status=0
 mkdir -p "$out"
 
-# dispatcher, core_clk only, 200 MHz for a third above 150 MHz
+# dispatcher, core_clk only. 220 MHz rather than the third above 150 MHz, because the full device adds
+# long routes to the dispatcher's decisions.
 if [ "$unit" = dispatcher ] || [ "$unit" = all ]; then
   rm -f "$out"/dispatcher_seed*.json
   yosys -q -l "$out/dispatcher_synth.log" -p "
@@ -18,7 +19,7 @@ if [ "$unit" = dispatcher ] || [ "$unit" = all ]; then
     tee -q -o $out/dispatcher_stat.txt stat
   "
   for seed in $seeds; do
-    nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 200 --placer static --seed "$seed" \
+    nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 220 --placer static --seed "$seed" \
       --json "$out/dispatcher.json" --report "$out/dispatcher_seed$seed.json" \
       --log "$out/dispatcher_seed$seed.log" --quiet &
   done
@@ -27,7 +28,7 @@ if [ "$unit" = dispatcher ] || [ "$unit" = all ]; then
   for seed in $seeds; do
     reports="$reports $out/dispatcher_seed$seed.json"
   done
-  python3 flow/ooc/report.py --target 200 --ebr 0 $reports || status=1
+  python3 flow/ooc/report.py --target 220 --ebr 0 $reports || status=1
 fi
 
 # lane with its engine and checker, both clocks a third above their own

@@ -727,12 +727,26 @@ module tb_dispatcher;
                dut.header_data, dut.header_open, dut.header_stale, dut.header_sequence, dut.header_resync,
                dut.header_violation, dut.header_beyond, dut.header_unknown, dut.active_epoch, dut.expected_seq);
 
-  // a lane never holds more than four outstanding grants, so a count above it is an underflow
+  // credit is a thermometer of four levels. A lane never holds more than four outstanding grants, so a
+  // larger sum is an underflow, and a grant to an entry already at four would be lost.
+  function automatic int grants_of(input int e);
+    return int'(dut.credit_level[e][1]) + int'(dut.credit_level[e][2]) + int'(dut.credit_level[e][3])
+           + int'(dut.credit_level[e][4]);
+  endfunction
+
   always @(posedge core_clk)
-    if (!core_rst)
+    if (!core_rst) begin
       for (int l = 0; l < LANES; l++)
-        if (int'(dut.credit[2 * l]) + int'(dut.credit[2 * l + 1]) > 4)
-          fail($sformatf("lane %0d holds %0d outstanding grants", l, int'(dut.credit[2 * l]) + int'(dut.credit[2 * l + 1])));
+        if (grants_of(2 * l) + grants_of(2 * l + 1) > 4)
+          fail($sformatf("lane %0d holds %0d outstanding grants", l, grants_of(2 * l) + grants_of(2 * l + 1)));
+      for (int e = 0; e < 12; e++) begin
+        if (dut.credit_level[e] != 4'b0000 && dut.credit_level[e] != 4'b0001 && dut.credit_level[e] != 4'b0011
+            && dut.credit_level[e] != 4'b0111 && dut.credit_level[e] != 4'b1111)
+          fail($sformatf("entry %0d credit levels %b", e, dut.credit_level[e]));
+        if (dut.grant_hit[e] && !dut.c_arrive[e] && dut.credit_level[e][4])
+          fail($sformatf("grant to entry %0d, which holds four", e));
+      end
+    end
 
   // helpers
   task automatic clocks(input int n);
@@ -766,9 +780,9 @@ module tb_dispatcher;
         $display("  entry %0d valid %0d tag %0d closed %0d lost %0d last %0d open_due %0d pi %0d bdue %0d held %0d sent %0d ended %0d credit %0d",
                  e, dut.valid[e], dut.tag[e], dut.closed[e], dut.lost[e], dut.last_arrived[e], dut.open_due[e],
                  dut.pi_done[e], dut.boundary_due[e], dut.boundary_held[e], dut.boundary_sent[e], dut.ended[e],
-                 dut.credit[e]);
+                 grants_of(e));
       for (int l = 0; l < LANES; l++)
-        $display("  lane %0d room %0d reserved %0d used %0d busy %0d older %0d", l, dut.room[l], dut.reserved[l],
+        $display("  lane %0d room %0d reserved %b used %0d busy %0d older %0d", l, dut.room[l], dut.reserved[l],
                  stage_used[l], dut.lane_busy[l], dut.older_slot[l]);
     end
     clocks(20);
