@@ -231,7 +231,37 @@ The delivered count of an EXTENT_END is the number of the extent's sectors that 
 
 Each lane FIFO word carries the stash slot of its extent in three copies beside the word type, decided by majority at the read side. The write arbiter keeps its own extent table, the tag and epoch of the extent in each stash slot of each lane, written from every OPEN command that a lane takes. An uncorrectable END word therefore still ends its extent and frees its slots, even when no good STATUS word of the extent came before it. The arbiter takes the tag and epoch from its table and queues the record with end status ECC, detail 14, and the sectors that entered the ready queue. The OPEN command is in the table long before the first word of its extent, which has to cross to ``engine_clk`` and back.
 
-A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose update stage comes after the arbiter has seen the reset is dropped there, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped passed the update stage while the arbiter saw no reset, so the reset began at most one cycle earlier at the lane, and the dispatcher has the end notice at most five cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request only while it sees the lane in reset, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs.
+A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request only while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs.
+
+Checked-sector buffer
+---------------------
+
+Every decision of the write arbiter and the merger that feeds a wide enable, a block RAM or another unit is taken from registers through at most three LUT levels. A decision that would need more is taken a cycle earlier or from registered inputs, and the table gives the cycles that this adds and why they are safe.
+
+=====================================  ==============================  ======================================================================================================
+Step                                   Change                          Why it is safe
+=====================================  ==============================  ======================================================================================================
+lane pick                              from requests of the cycle      a request goes stale only by a lane reset, whose word then pops dead, or misses a head that arrives
+                                       before                          after it, which waits a cycle
+lane head                              a word passes a second entry    the second entry is requested while the head pops, so words of one lane are still two cycles apart
+                                       first, one cycle
+record offer                           four free records, five while   up to three picks are on their way when the offer is formed
+                                       a reservation is due
+lane look-up of a word                 reset seen two cycles after     see section Extent end
+                                       the pop
+slot candidate                         two stages                      allocations are three cycles apart, and slots only return meanwhile
+slot and record returns                one to two cycles later         they only delay reuse
+merger frame choice                    a cycle ahead                   queue head, records and CREDITs are seen in one snapshot, so the order of CREDIT and EXTENT_END holds
+record fields of an EXTENT_END         looked up at the check stage    the lane's counts already hold every sector read out ahead of the record
+bank reads                             registered at the merger        latency only, the FIFO has 32 entries, derived below
+output FIFO credit                     issue, move and dropped word    the FIFO has 32 entries, derived below
+                                       counted a cycle late
+transmit link data term                one stage more                  latency only
+=====================================  ==============================  ======================================================================================================
+
+The transmit link takes one frame word a cycle within a frame, and a SECTOR frame of 515 words takes 518 cycles with its CRC word and two idle words. The merger issues one operation a cycle, so a sector frame takes 516 issue cycles and one idle cycle, 517 in all, and the merger stays one cycle a sector ahead of the link. An output word holds its FIFO entry from its issue until 16 cycles later when the link takes it at once, and the issue keeps two entries back, so 18 of the 32 entries carry a word a cycle and the others absorb the pause between frames.
+
+The write arbiter takes one lane word a cycle while two lanes have words, and each lane at most every second cycle. A sector is 514 lane words, so 1,000 MB/s needs 0.84 words a cycle at the write port, and a lane at its share of 1,000 / 6 = 167 MB/s needs 0.14 words a cycle, against the half word a cycle that it may take. A record that the offer holds back only delays an END word until the merger has sent an earlier record, which never waits for the write arbiter.
 
 ECC
 ---

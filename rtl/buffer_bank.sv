@@ -51,7 +51,22 @@ module buffer_bank (
     );
   end
 
-  // a register by the bank, because the four banks lie apart
-  always_ff @(posedge clk) read_data <= array_data;
+  // A register by the bank, because the four banks lie apart. It reads as
+  // zero unless the bank was read, so the merger ORs the four banks without a
+  // select that would reach all of them. The flag is kept inverted, so it
+  // drives the reset of the register without a LUT.
+  logic read_array;
+  logic read_skip;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_array <= 1'b0;
+      read_skip <= 1'b1;
+    end else begin
+      read_array <= read_enable_copy;
+      read_skip <= !read_array;
+    end
+
+  always_ff @(posedge clk) read_data <= read_skip ? '0 : array_data;
 
 endmodule

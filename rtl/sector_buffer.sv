@@ -76,16 +76,22 @@ module sector_buffer
   logic        abort_valid;
   logic        abort_ready;
   logic [2:0]  abort_lane;
+  logic [LANES-1:0] abort_select;
+  logic [LANES-1:0] abort_end_select;
   logic [15:0] abort_tag;
   logic [7:0]  abort_epoch;
   logic        abort_first;
 
-  register_slice #(.WIDTH(28)) u_abort_slice (
+  // the lane also goes through as a one-hot select, for the arbiter's reset check
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) abort_end_select[lane] = abort_end_lane == 3'(lane);
+
+  register_slice #(.WIDTH(28 + LANES)) u_abort_slice (
     .clk(core_clk), .rst(core_rst), .flush(1'b0),
     .in_valid(abort_end_valid), .in_ready(abort_end_ready),
-    .in_data({abort_end_lane, abort_end_tag, abort_end_epoch, abort_end_first}),
+    .in_data({abort_end_lane, abort_end_select, abort_end_tag, abort_end_epoch, abort_end_first}),
     .out_valid(abort_valid), .out_ready(abort_ready),
-    .out_data({abort_lane, abort_tag, abort_epoch, abort_first})
+    .out_data({abort_lane, abort_select, abort_tag, abort_epoch, abort_first})
   );
 
   logic        announce_offer;
@@ -121,7 +127,10 @@ module sector_buffer
   logic    credit_offered;
   logic    restart_seen;
   logic    locked_seen;
-  logic    inject_seen;
+  logic    inject_buffer;
+  logic    inject_slot;
+  logic    inject_copy;
+  logic    inject_low;
   inject_t inject_seen_request;
   logic [7:0] epoch_seen;
 
@@ -130,14 +139,22 @@ module sector_buffer
       credit_offered <= 1'b0;
       restart_seen <= 1'b0;
       locked_seen <= 1'b0;
-      inject_seen <= 1'b0;
+      inject_buffer <= 1'b0;
+      inject_slot <= 1'b0;
+      inject_copy <= 1'b0;
+      inject_low <= 1'b0;
       inject_seen_request <= '0;
       epoch_seen <= '0;
     end else begin
       credit_offered <= credit_valid;
       restart_seen <= restart_active;
       locked_seen <= locked;
-      inject_seen <= inject_valid;
+
+      // address bit 4 of a slot request aims at the ready queue copy of the entry
+      inject_buffer <= inject_valid && inject_request.memory == INJ_BUFFER;
+      inject_slot <= inject_valid && inject_request.memory == INJ_SLOT && !inject_request.address[4];
+      inject_copy <= inject_valid && inject_request.memory == INJ_SLOT && inject_request.address[4];
+      inject_low <= inject_request.address[13:4] == '0;
       inject_seen_request <= inject_request;
       epoch_seen <= current_epoch;
     end
@@ -163,6 +180,7 @@ module sector_buffer
   logic [5:0]  queue_write_entry;
   logic [63:0] queue_write_copy;
   logic [2:0]  queue_write_lane;
+  logic        queue_write_parity;
   logic        queue_write_flip;
   logic        queue_available;
   logic        queue_head_record;
@@ -187,6 +205,7 @@ module sector_buffer
     .lane_valid, .lane_data, .lane_type, .lane_slot, .lane_pop, .lane_in_reset,
     .lane_open_valid, .lane_open_slot, .lane_open_tag, .lane_open_epoch,
     .abort_end_valid(abort_valid), .abort_end_ready(abort_ready), .abort_end_lane(abort_lane),
+    .abort_end_select(abort_select),
     .abort_end_tag(abort_tag), .abort_end_epoch(abort_epoch), .abort_end_first(abort_first),
     .announce_valid(announce_offer), .announce_ready(announce_taken), .announce_epoch(announce_offer_epoch),
     .announce_filled,
@@ -195,9 +214,10 @@ module sector_buffer
     .buffer_write_load, .buffer_write_enable, .buffer_write_address, .buffer_write_data,
     .pi_write_enable, .status_write_enable, .table_write_slot, .pi_write_word, .status_write_word,
     .status_write_flip,
-    .queue_write_enable, .queue_write_entry, .queue_write_copy, .queue_write_lane, .queue_write_flip,
+    .queue_write_enable, .queue_write_entry, .queue_write_copy, .queue_write_lane, .queue_write_parity,
+    .queue_write_flip,
     .record_write_enable, .record_write_word,
-    .inject_valid(inject_seen), .inject_request(inject_seen_request),
+    .inject_buffer, .inject_slot, .inject_copy, .inject_low, .inject_request(inject_seen_request),
     .ev_lane_corrected, .ev_lane_uncorrectable,
     .lane_drop_valid, .lane_drop_lane
   );
@@ -264,7 +284,7 @@ module sector_buffer
 
   always_ff @(posedge core_clk)
     if (queue_write_enable)
-      queue_memory[queue_write_pointer[4:0]] <= {^queue_write_packed ^ queue_write_flip, queue_write_packed};
+      queue_memory[queue_write_pointer[4:0]] <= {queue_write_parity ^ queue_write_flip, queue_write_packed};
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin

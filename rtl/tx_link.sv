@@ -30,6 +30,10 @@ module tx_link (
   logic        draining;
   logic        underrun;
   logic [1:0]  gap;
+  logic        part_valid;
+  logic        part_last;
+  logic [63:0] part_word;
+  logic [31:0][3:0] part_term;
   logic        word_valid;
   logic        word_last;
   logic [63:0] word;
@@ -46,11 +50,15 @@ module tx_link (
       in_frame <= 1'b0;
       draining <= 1'b0;
       gap <= '0;
+      part_valid <= 1'b0;
+      part_last <= 1'b0;
       word_valid <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      word_valid <= accept && !draining;
-      word_last <= accept && slice_last && !draining;
+      part_valid <= accept && !draining;
+      part_last <= accept && slice_last && !draining;
+      word_valid <= part_valid;
+      word_last <= part_last;
 
       if (accept && slice_last) begin
         in_frame <= 1'b0;
@@ -69,10 +77,16 @@ module tx_link (
       end
     end
 
-  // masked parity gives each crc bit a balanced tree
+  // The data term of each crc bit is summed over quarters of the word in one
+  // stage and the quarters are added in the next, so no tree is deeper than
+  // two LUTs.
   always_ff @(posedge core_clk) begin
-    word <= slice_data;
-    for (int row = 0; row < 32; row++) word_term[row] <= ^(slice_data & pi_pkg::CRC32_DATA_MASKS[64 * row +: 64]);
+    part_word <= slice_data;
+    for (int row = 0; row < 32; row++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        part_term[row][quarter] <= ^(slice_data[16 * quarter +: 16] & pi_pkg::CRC32_DATA_MASKS[64 * row + 16 * quarter +: 16]);
+    word <= part_word;
+    for (int row = 0; row < 32; row++) word_term[row] <= ^part_term[row];
   end
 
   // send stage
@@ -86,9 +100,15 @@ module tx_link (
   always_comb
     for (int row = 0; row < 32; row++) crc_image[row] = ^(crc & pi_pkg::CRC32_STATE_MASKS[32 * row +: 32]);
 
+  // The crc is the one loop here. It loads only while words pass or after
+  // the crc word, so its feedback holds the state term, the data term and
+  // the word flag, and the hold is an enable.
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) crc <= pi_pkg::CRC32_INIT;
+    else if (word_valid || sending || crc_due) crc <= word_valid ? crc_image ^ word_term : pi_pkg::CRC32_INIT;
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      crc <= pi_pkg::CRC32_INIT;
       crc_due <= 1'b0;
       sending <= 1'b0;
       link_word <= pi_pkg::TX_IDLE_WORD;
@@ -96,17 +116,14 @@ module tx_link (
     end else begin
       crc_due <= word_valid && word_last;
       if (word_valid) begin
-        crc <= crc_image ^ word_term;
         link_word <= word;
         link_frame <= 1'b1;
         sending <= !word_last;
       end else if (sending) begin
-        crc <= pi_pkg::CRC32_INIT;
         link_word <= {32'd0, crc};
         link_frame <= 1'b1;
         sending <= 1'b0;
       end else if (crc_due) begin
-        crc <= pi_pkg::CRC32_INIT;
         link_word <= {32'd0, crc ^ pi_pkg::CRC32_XOR};
         link_frame <= 1'b1;
       end else begin

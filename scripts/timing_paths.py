@@ -172,7 +172,8 @@ def main():
             failing.append((slack, pin))
     failing.sort()
 
-    worst = min(args.period - s for s, _ in failing) if failing else None
+    if endpoints == 0:
+        raise SystemExit(f"timing_paths: no endpoint of a clock named like {args.clock}")
     worst_arrival = max((arrival[f"{i}/{p}"] + d for (i, p), (cp, d) in setup.items()
                          if f"{i}/{p}" in arrival and (clock_of(i, cp) or "").find(args.clock) >= 0), default=0.0)
     print(f"clock {args.clock}: {endpoints} endpoints timed, {len(failing)} with negative slack against {args.period:.3f} ns; "

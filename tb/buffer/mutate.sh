@@ -4,28 +4,28 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/buffer/mutants
+out=${OUT:-build/buffer/mutants}
 rm -rf "$out"
 mkdir -p "$out"
 
 # name|file|sed expression
 cat > "$out/list" <<'EOF'
 delivered|buffer_arbiter.sv|s/delivered\[index\] <= hold_delivered + 5'd1;/delivered[index] <= hold_delivered + 5'd2;/
-lane_kill|buffer_arbiter.sv|s/kill = hold_word_op \&\& |(hold_lane_select \& dead);/kill = 1'b0;/
-slot_return|buffer_arbiter.sv|s/resolve_free = hold_status_free || (hold_queue \&\& kill);/resolve_free = hold_status_free;/
+lane_kill|buffer_arbiter.sv|s/lookup_dead <= early_word \&\& |(early_select \& early_dead);/lookup_dead <= 1'b0;/
+slot_return|buffer_arbiter.sv|s/hold_resolve <= lookup_status_owned \&\& (!check_queue || check_dead);/hold_resolve <= lookup_status_owned \&\& !check_queue;/
 suppress|buffer_arbiter.sv|s/if (hold_lost) suppress\[index\] <= 1'b1;/if (hold_lost) suppress[index] <= 1'b0;/
 readout_ecc|buffer_merger.sv|s/(sector_failed || readout_failed) << ST_ECC/sector_failed << ST_ECC/
 sequence|buffer_merger.sv|s/tx_sequence <= tx_sequence + 8'd1;/tx_sequence <= tx_sequence + 8'd2;/
-queue_first|buffer_merger.sv|s/assign queue_pop = running \&\& !active \&\& !start_credit \&\& !link_pending \&\& queue_available/assign queue_pop = running \&\& !active \&\& queue_available/
-parity_flip|buffer_secded_decode.sv|s/flip\[71\] = odd \&\& syndrome == 7'd0;/flip[71] = 1'b0;/
+queue_first|buffer_merger.sv|s/choose_queue <= control_idle \&\& queue_available/choose_queue <= queue_available/
+parity_flip|buffer_secded_decode.sv|s/flip\[71\] = odd \&\& syndrome_high\[0\] \&\& syndrome_low\[0\];/flip[71] = 1'b0;/
 restart_flag|buffer_merger.sv|s/{53'h0, restart_active, 1'b0, locked, last_announced}/{53'h0, 1'b0, 1'b0, locked, last_announced}/
 restart_at_once|buffer_merger.sv|s/ || (restart_active \&\& !restart_was)//
 sequence_soft|buffer_merger.sv|s/if (epoch_rst) tx_sequence <= '0;/if (epoch_rst || rst) tx_sequence <= '0;/
 end_table|buffer_arbiter.sv|s/end_tag = hold_uncorrectable ? hold_table_tag : hold_word\[31:16\];/end_tag = hold_word[31:16];/
 credit_wait|buffer_merger.sv|s/ \&\& !(queue_head_record \&\& credit_busy);/;/
 slot_lost|buffer_merger.sv|s/lost_count\[lane\] <= lost_count\[lane\] + 5'd1;/lost_count[lane] <= lost_count[lane] + 5'd0;/
-inject_address|buffer_arbiter.sv|s/ \&\& buffer_address == {1'b0, check_op.slot, check_op.address};/;/
-head_flush|buffer_arbiter.sv|s/.flush(in_reset\[index\])/.flush(1'b0)/
+inject_address|buffer_arbiter.sv|s/hold_inject <= buffer_armed \&\& !inject_buffer \&\& !buffer_fire \&\& check_inject;/hold_inject <= buffer_armed \&\& !inject_buffer \&\& !buffer_fire;/
+head_flush|buffer_arbiter.sv|s/end else if (in_reset\[index\]) begin/end else if (1'b0) begin/
 EOF
 
 run_mutant() {

@@ -14,6 +14,9 @@ module tb_buffer_secded;
   logic [31:0] out_side;
   logic        out_corrected;
   logic        out_uncorrectable;
+  logic        stage_valid [3];
+  logic [31:0] stage_side [3];
+  logic [71:0] stage_word [3];
 
   always #2.5 clk = ~clk;
 
@@ -26,6 +29,24 @@ module tb_buffer_secded;
   int          singles = 0;
   int          doubles = 0;
   int          number = 0;
+  int          lead_errors = 0;
+
+  // The write arbiter reads the side field a stage early and encodes the
+  // last inner word, so both must lead the outputs by one cycle, and an
+  // uncorrectable word must leave unchanged.
+  logic        last_valid = 1'b0;
+  logic [31:0] last_side;
+  logic [71:0] last_word;
+
+  always @(posedge clk) begin
+    if (out_valid && (!last_valid || out_side !== last_side || (out_uncorrectable && out_word !== last_word))) begin
+      if (lead_errors < 10) $display("ERROR word %0d: the inner stage did not lead the output", out_side);
+      lead_errors++;
+    end
+    last_valid <= stage_valid[2];
+    last_side <= stage_side[2];
+    last_word <= stage_word[2];
+  end
 
   always @(posedge clk)
     if (out_valid) begin
@@ -72,9 +93,9 @@ module tb_buffer_secded;
     @(negedge clk);
     in_valid = 1'b0;
     repeat (LATENCY + 2) @(posedge clk);
-    $display("secded decode: %0d words checked, %0d corrected, %0d uncorrectable, %0d errors",
-             checked, singles, doubles, errors);
-    if (errors == 0 && checked == number && checked > 10000) $display("PASS tb_buffer_secded");
+    $display("secded decode: %0d words checked, %0d corrected, %0d uncorrectable, %0d errors, %0d lead errors",
+             checked, singles, doubles, errors, lead_errors);
+    if (errors == 0 && lead_errors == 0 && checked == number && checked > 10000) $display("PASS tb_buffer_secded");
     else $display("FAIL tb_buffer_secded");
     $finish;
   end

@@ -938,6 +938,7 @@ module tb_sector_buffer;
   int expect_failed;
   int expect_ends_failed;
   int expect_sectors;
+  int counted;
 
   initial begin
     for (int tag = 0; tag < 65536; tag++) ext_of_tag[tag] = -1;
@@ -1047,9 +1048,10 @@ module tb_sector_buffer;
       if (ext_error[e] == ERROR_STATUS_END) lane_doubles += 2;
       if ((ext_error[e] == ERROR_STATUS_DOUBLE && ext_error_sector[e] == 0) || ext_error[e] == ERROR_STATUS_END) lane_drops++;
       if (ext_expect_status[e] != END_OK) expect_ends_failed++;
-      for (int s = 0, n = 0; n < ext_expect_delivered[e]; s++)
+      counted = 0;
+      for (int s = 0; counted < ext_expect_delivered[e]; s++)
         if (s != ext_drop_index[e]) begin
-          n++;
+          counted++;
           expect_sectors++;
           if (expected_status(e, s) != 8'h00) expect_failed++;
         end
