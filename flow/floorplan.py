@@ -20,7 +20,14 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 
-def region_of(cell_name):
+# yosys names a cell after one of the nets it drives, so a flop of the dispatcher that feeds a lane
+# can carry the lane's name. A flop goes by the source file of its always_ff where that is a unit's
+# own file, a LUT by the flop that it feeds in its slice, and every other cell by its name
+UNIT_FILES = {"rtl/dispatcher.sv": "dispatcher", "rtl/buffer_arbiter.sv": "buffer", "rtl/buffer_merger.sv": "buffer",
+              "rtl/sector_buffer.sv": "buffer", "rtl/buffer_bank.sv": "buffer", "rtl/buffer_secded_decode.sv": "buffer"}
+
+
+def region_by_name(cell_name):
     if cell_name.startswith("g_lane["):
         return "lane" + cell_name[len("g_lane[")]
     if cell_name.startswith("u_dispatcher."):
@@ -30,13 +37,24 @@ def region_of(cell_name):
     return None
 
 
-# a LUT and the flop it feeds are packed into one slice, so a pair whose halves belong to
-# different regions would have no legal place; such pairs stay unconstrained
+def source_file(cell):
+    for item in cell.attrs:
+        if str(item.first) == "src":
+            return str(item.second).split("|")[0].split(":")[0]
+    return ""
+
+
 regions = {}
 for cell_name, cell in ctx.cells:
-    regions[cell_name] = region_of(cell_name)
+    region = region_by_name(cell_name)
+    if cell.type == "TRELLIS_FF":
+        region = UNIT_FILES.get(source_file(cell), region)
+    regions[cell_name] = region
 
-split = set()
+# a LUT and the flop it feeds are packed into one slice, so a pair whose halves belong to
+# different regions would have no legal place; a LUT follows its flop, and a LUT that feeds flops
+# of two regions stays unconstrained with them
+feeds = {}
 for cell_name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":
         continue
@@ -44,10 +62,38 @@ for cell_name, cell in ctx.cells:
         net = port.net
         if port_name not in ("DI", "M") or net is None or net.driver.cell is None:
             continue
-        driver = net.driver.cell.name
-        if regions.get(driver) != regions[cell_name]:
-            split.add(driver)
-            split.add(cell_name)
+        if net.driver.cell.type != "TRELLIS_COMB":
+            continue
+        feeds.setdefault(net.driver.cell.name, set()).add(cell_name)
+
+split = set()
+for driver, flops in feeds.items():
+    wanted = {regions[flop] for flop in flops}
+    if len(wanted) == 1:
+        regions[driver] = wanted.pop()
+    else:
+        split.add(driver)
+        split.update(flops)
+
+# a LUT that feeds only cells of one region, through any pin, joins that region too, a few
+# levels back from the flops
+loads = {}
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_COMB" or cell_name in split or cell_name in feeds:
+        continue
+    users = []
+    for port_name, port in cell.ports:
+        if port_name not in ("F", "OFX") or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell is not None:
+                users.append(user.cell.name)
+    loads[cell_name] = users
+for level in range(4):
+    for cell_name, users in loads.items():
+        sinks = {regions.get(user) for user in users}
+        if len(sinks) == 1 and None not in sinks:
+            regions[cell_name] = sinks.pop()
 
 # the block RAMs are constrained and the logic of each lane follows its RAMs, because hard regions
 # for the lanes' logic left the router with more demand than the regions have wires. The
