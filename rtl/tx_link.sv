@@ -33,7 +33,7 @@ module tx_link (
   logic        part_valid;
   logic        part_last;
   logic [63:0] part_word;
-  logic [31:0][3:0] part_term;
+  logic [127:0] part_term;
   logic        word_valid;
   logic        word_last;
   logic [63:0] word;
@@ -80,13 +80,18 @@ module tx_link (
   // The data term of each crc bit is summed over quarters of the word in one
   // stage and the quarters are added in the next, so no tree is deeper than
   // two LUTs.
+  logic [2047:0] masked_data;
+
+  always_comb
+    for (int row = 0; row < 32; row++) masked_data[64 * row +: 64] = slice_data & pi_pkg::CRC32_DATA_MASKS[64 * row +: 64];
+
   always_ff @(posedge core_clk) begin
     part_word <= slice_data;
     for (int row = 0; row < 32; row++)
       for (int quarter = 0; quarter < 4; quarter++)
-        part_term[row][quarter] <= ^(slice_data[16 * quarter +: 16] & pi_pkg::CRC32_DATA_MASKS[64 * row + 16 * quarter +: 16]);
+        part_term[4 * row + quarter] <= ^masked_data[64 * row + 16 * quarter +: 16];
     word <= part_word;
-    for (int row = 0; row < 32; row++) word_term[row] <= ^part_term[row];
+    for (int row = 0; row < 32; row++) word_term[row] <= ^part_term[4 * row +: 4];
   end
 
   // send stage
