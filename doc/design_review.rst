@@ -206,3 +206,28 @@ Findings of the completion work
      - The seven counterexamples of the protocol models (rules 1 to 7 of their decisions): an OPEN of the reset epoch after a hard reset, an EXTENT_END ahead of the dispatcher's end report, a periodic status after a lost announce, a core reset after a lost frame, two epoch starts behind one announce, a lane reset in the cycle of an END word, and six partial slots with the transmit link stalled.
      - The rules are part of the specification, section Rules from the protocol models, and the RTL follows each of them.
      - top cases ``hard_reset_open``, ``end_before_report``, ``status_after_lost_announce``, ``core_reset_lost_frame``, ``two_epochs_one_announce``, ``lane_reset_end_word`` and ``all_lanes_partial``
+   * - S22
+     - high
+     - nextpnr reports one path per clock, so each full-size run showed one failing ``core_clk`` path a seed and the fixes followed one path at a time. Listing every failing endpoint showed nine groups, all in the dispatcher, the write arbiter and the core side of the lanes, none of them visible in the out-of-context runs.
+     - ``scripts/timing_paths.py`` lists every failing endpoint from the SDF and routed netlist, checked against nextpnr's worst path, and ``scripts/pnr.py`` runs it on every seed. Every group was restructured so that its decision comes from registers.
+     - full-size run records 09 to 13
+   * - S23
+     - medium
+     - yosys merged the pin flop ``link_up`` with the dispatcher's registered ``locked`` (same input and reset), so a dispatcher decision started at the pad.
+     - ``link_up`` carries ``keep``.
+     - full-size run record 10
+   * - S24
+     - medium
+     - The floorplan went by cell names, and yosys names a cell after a net it drives, so the dispatcher's stash write flop of lane 5 was taken for a lane flop, left free and pulled to the lane's corner, and the enable of the dispatcher's stash registers crossed the die twice.
+     - A flop goes by the source file of its always_ff and a LUT by the flops it feeds.
+     - full-size run records 11 and 12
+   * - S25
+     - medium
+     - Two end notices in consecutive cycles whose tags both hold grants in the dispatcher's credit batch: the second removal uses the batch positions from before the first, so the wrong grant is dropped, one tag's CREDIT can follow its EXTENT_END and another extent loses a grant. Found by reading the dispatcher, not by a test.
+     - Open, listed in the known issues.
+     - none
+   * - S26
+     - low
+     - A DATA header decided while the lane of the previous DATA frame is in reset is dropped although its credit is used, and the lane stays busy until a later frame to it ends. Found by reading the dispatcher, not by a test.
+     - Open, listed in the known issues.
+     - none
