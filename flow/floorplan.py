@@ -15,7 +15,6 @@ for lane in range(6):
     REGIONS[f"lane{lane}"] = (columns[0], rows[0], columns[1], rows[1])
 REGIONS["dispatcher"] = (47, 30, 79, 64)
 REGIONS["buffer"] = (MIDDLE[0], 2, MIDDLE[1], 92)
-REGIONS["core_reset"] = (60, 44, 66, 50)
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
@@ -108,10 +107,16 @@ for cell_name, region in regions.items():
         placed[region] = placed.get(region, 0) + 1
 
 # the last stage of the core_clk reset synchronizer resets flops in every corner of the die, so
-# it sits at the centre, where its longest route is about half the width
+# it is fixed at the centre, where its longest route is about half the width
 reset_flop = ctx.nets["core_rst"].driver.cell
-ctx.constrainCellToRegion(reset_flop.name, "core_reset")
-placed["core_reset"] = 1
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if location.x == 63 and location.y == 47 and ctx.getBelType(bel) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+        ctx.bindBel(bel, reset_flop, STRENGTH_USER)
+        break
+if reset_flop.bel is None:
+    raise SystemExit("floorplan: no free flop site at X63/Y47 for the core reset")
+print(f"floorplan: {reset_flop.name} fixed at {reset_flop.bel}")
 
 for region in sorted(placed):
     print(f"floorplan: {placed[region]} cells in {region} {REGIONS[region]}")
