@@ -134,7 +134,7 @@ The two ECC injection crossings take the hard ``reg_clk`` reset on their source 
 Resets
 ------
 
-Each domain has a reset synchronizer that asserts asynchronously and releases on the third edge of its own clock.
+Each domain has a reset synchronizer that asserts asynchronously and releases on the third edge of its own clock. The ``core_clk`` reset has a fourth stage, which the floorplan fixes at the centre of the die, so it releases on the fourth edge, one cycle after the epoch register reset. The first three stages are then placed by their sources near the pins, and only the fourth drives the loads in every corner.
 
 ================  ================================================================================
 Reset             Sources

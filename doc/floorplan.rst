@@ -25,7 +25,7 @@ A lane region of 44 by 31 tiles holds about 20 block RAM sites in its RAM row ag
 
 Constraining all the logic of each unit to its region was tried first. The placers then had to be kept from splitting a slice between two regions (a LUT and the flop that it feeds share a slice), and the router could not resolve the demand inside the regions (full-size run records 04 and 05), so only the block RAMs are fixed. The dispatcher has no block RAM to pull its logic together, and left free the placer spread it along the middle column, so its logic is held in its region.
 
-The last flop of the ``core_clk`` reset synchronizer resets flops in every corner of the die, and the routing from it is timed like any ``core_clk`` path. Left free, it was once placed in a corner, and its route to the receive link took 6.5 ns (full-size run record 12), so it is fixed to the flop site at X63/Y47, the centre of the die, where no load is more than about half the die away. A region of 7 by 7 tiles was tried first; the static placer then spent over 13 minutes legalising on every seed and the run was stopped (full-size run record 13). With the flop at the centre, the synchronized input of that flop, from the pin reset, becomes the tightest crossing (up to 6.16 ns against its bound of 6.17 ns).
+The ``core_clk`` reset reaches flops in every corner of the die, and the routing from its last flop is timed like any ``core_clk`` path. Left free, that flop was once placed in a corner, and its route to the receive link took 6.5 ns (full-size run record 12), so it is fixed to the flop site at X63/Y47, the centre of the die, where no load is more than about half the die away. A region of 7 by 7 tiles was tried first, and the static placer then spent over 13 minutes legalising on every seed (full-size run record 13). With the synchronizer's last stage at the centre, the pin reset into that stage became the tightest crossing, 6.16 ns against its bound of 6.17 ns, and it went over the bound on three seeds once the dispatcher changed (full-size run record 15). The synchronizer now has a fourth stage of its own. Only that flop is fixed at the centre, and the three stages that take the pin reset are placed freely near their sources.
 
 A cell belongs to a unit by its source, not by its name, because yosys names a cell after one of the nets that it drives, and the dispatcher's flop that drives a lane's input then carries the lane's name. A flop goes by the source file of its always_ff where that file is a unit's own. A LUT goes with the flops that it feeds in its slice, and a LUT that feeds cells of only one region, up to four LUT levels back, joins that region. A LUT that feeds flops of two regions is left free with its flops, because a LUT and the flop that it feeds share a slice. When the floorplan went by names, the stash write enable of lane 5 was left free, was placed in the lane's corner and came back across the die to the dispatcher (full-size run record 11).
 

@@ -106,8 +106,8 @@ for cell_name, region in regions.items():
         ctx.constrainCellToRegion(cell_name, region)
         placed[region] = placed.get(region, 0) + 1
 
-# the last stage of the core_clk reset synchronizer resets flops in every corner of the die, so
-# it is fixed at the centre, where its longest route is about half the width
+# the fourth stage of the core_clk reset resets flops in every corner of the die, so it is fixed
+# at the centre, where its longest route is about half the width
 reset_flop = ctx.nets["core_rst"].driver.cell
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)

@@ -722,9 +722,6 @@ module dispatcher
   logic [3:0] write_settle  [LANES];
   logic       settling      [LANES];
   logic       lane_busy     [LANES];
-  logic       data_reset;
-
-  assign data_reset = |(data_lanes & lane_resets);
 
   always_comb
     for (int l = 0; l < LANES; l++) lane_busy[l] = frame_on[l] || settling[l];
@@ -793,8 +790,10 @@ module dispatcher
       // an open still being read belongs to the old epoch, and a lock loss ends every frame
       if (apply_epoch) frame_open <= 1'b0;
 
-      // a lane reset drops the rest of a frame to that lane, or its tail would start the fresh staging fifo
-      if (data_reset) data_lanes <= '0;
+      // a lane reset drops the rest of a frame to that lane, or its tail would start the fresh staging fifo.
+      // a header cycle has set data_lanes for the next frame, which stays.
+      for (int l = 0; l < LANES; l++)
+        if (lane_reset_q[l] && !header_cycle) data_lanes[l] <= 1'b0;
       for (int l = 0; l < LANES; l++)
         if (data_lanes[l] && lane_reset_q[l]) begin
           frame_on[l] <= 1'b0;
@@ -1161,6 +1160,8 @@ module dispatcher
   logic        remove_found;
   logic [BATCH-1:0] remove_match;
   logic [BATCH-1:0] remove_shift;
+  logic [BATCH-1:0] same_hit;
+  logic [BATCH-1:0] next_hit;
 
   // an end notice is seen a cycle after it arrives, so the offer and a grant decided before it are
   // masked in that cycle too. A CREDIT enters the slice only while its output is empty, so the last
@@ -1291,7 +1292,15 @@ module dispatcher
     end else begin
       remove_pending <= notice_q;
       remove_late <= remove_pending;
-      for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && batch_valid[i] && batch_tag[i] == notice_tag_q;
+      // a removal in this cycle moves the entries down by one after the first match, so a second notice
+      // in the next cycle is matched against the positions that the batch will have
+      for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && (remove_shift[i] ? next_hit[i] : same_hit[i]);
+    end
+
+  always_comb
+    for (int i = 0; i < BATCH; i++) begin
+      same_hit[i] = batch_valid[i] && batch_tag[i] == notice_tag_q;
+      next_hit[i] = i < BATCH - 1 && batch_valid[(i + 1) % BATCH] && batch_tag[(i + 1) % BATCH] == notice_tag_q;
     end
 
   always_comb begin

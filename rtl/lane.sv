@@ -66,7 +66,9 @@ module lane
     .clk(core_clk), .rst(core_side_rst), .d(engine_side_rst), .q(engine_reset_at_core)
   );
 
-  assign in_reset = core_side_rst || engine_reset_at_core;
+  // every flop that in_reset feeds is held by core_side_rst itself, and engine_reset_at_core is set
+  // by it, so the core side reset adds nothing here and stays off the data paths
+  assign in_reset = engine_reset_at_core;
 
   // the command slice sits by the dispatcher, far from the reset flops, so it is gated by a copy
   // of in_reset of its own, which ends a cycle later

@@ -99,9 +99,17 @@ module top (
   assign pin_reset = !rst_n;
 
   reset_sync u_epoch_rst (.clk(core_clk), .rst_in(pin_reset || tx_edge_rst), .rst_out(epoch_rst));
-  reset_sync u_core_rst (.clk(core_clk), .rst_in(pin_reset || tx_edge_rst || soft_core), .rst_out(core_rst));
+  logic core_rst_early;
+  reset_sync u_core_rst (.clk(core_clk), .rst_in(pin_reset || tx_edge_rst || soft_core), .rst_out(core_rst_early));
   reset_sync u_engine_rst (.clk(engine_clk), .rst_in(pin_reset || !pll_b_lock || soft_engine), .rst_out(engine_rst));
   reset_sync u_reg_rst (.clk(reg_clk), .rst_in(pin_reset || !pll_b_lock), .rst_out(reg_rst));
+
+  // a fourth stage, so that the synchronizer stays by its sources and only this flop, which the
+  // floorplan fixes at the centre of the die, drives the loads in every corner
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_rst_early)
+    if (core_rst_early) core_rst <= 1'b1;
+    else core_rst <= 1'b0;
 
   logic soft_rx_core;
   cdc_sync u_soft_rx_sync (.clk(core_clk), .rst(core_rst), .d(soft_rx), .q(soft_rx_core));
