@@ -223,11 +223,21 @@ Findings of the completion work
      - full-size run records 11 and 12
    * - S25
      - medium
-     - Two end notices in consecutive cycles whose tags both hold grants in the dispatcher's credit batch: the second removal uses the batch positions from before the first, so the wrong grant is dropped, one tag's CREDIT can follow its EXTENT_END and another extent loses a grant. Found by reading the dispatcher, not by a test.
-     - Open, listed in the known issues.
-     - none
+     - Two end notices in consecutive cycles whose tags both hold grants in the dispatcher's credit batch: the second removal used the batch positions from before the first, so the wrong grant was dropped, one tag's CREDIT could follow its EXTENT_END and another extent lost a grant. Found by reading the dispatcher.
+     - Each entry's match for a notice is taken from the entry above it when the removal of the cycle before moves the batch down, so the second notice is matched against the positions that the batch will have.
+     - dispatcher bench case ``batch_ends``, seen to fail on the dispatcher before the fix
    * - S26
      - low
-     - A DATA header decided while the lane of the previous DATA frame is in reset is dropped although its credit is used, and the lane stays busy until a later frame to it ends. Found by reading the dispatcher, not by a test.
-     - Open, listed in the known issues.
-     - none
+     - A DATA header decided while the lane of the previous DATA frame was in reset was dropped although its credit was used, and the lane stayed busy until a later frame to it ended. Found by reading the dispatcher.
+     - A lane reset clears only that lane's write flag, and not in a header cycle, where the flags are set for the next frame.
+     - dispatcher bench case ``reset_header``, seen to fail on the dispatcher before the fix
+   * - S27
+     - medium
+     - With the last stage of the ``core_clk`` reset synchronizer fixed at the centre of the die, its first stages followed it there, and the pin reset into the synchronizer, bounded at 6.17 ns, went over its bound on three seeds once the dispatcher changed.
+     - The ``core_clk`` reset has a fourth stage, and only that flop is fixed at the centre. The pin reset crossing fell to 3.3 to 4.3 ns.
+     - full-size run records 15, 16 and 18
+   * - S28
+     - low
+     - The lane's staging and stash write gates took the lane's own core-side reset flop as well as the engine reset, and that flop sat up to 4 ns of wire from them, so one seed missed ``core_clk`` by 0.88 ns through five LUT levels.
+     - The gates take only the engine reset as seen in ``core_clk``. Every flop that they feed is held by the core-side reset itself, and the synchronized engine reset is set by it, so the behaviour is unchanged.
+     - full-size run records 15 and 16; every top-level case

@@ -578,6 +578,7 @@ module tb_dispatcher;
   int hold_time [$];
   int hold_tag [$];
   int hold_epoch [$];
+  int credit_got [TAGS];
 
   always @(posedge core_clk) begin
     bit end_due;
@@ -592,6 +593,7 @@ module tb_dispatcher;
         for (int j = 0; j < i; j++)
           if (credit_tag[j] == credit_tag[i]) fail("CREDIT names a tag twice");
         n_credit_frames += int'(credit_frames[i]);
+        if (credit_tag[i] < TAGS) credit_got[credit_tag[i]] += int'(credit_frames[i]);
         if (verbose) $display("%0d credit tag %0d frames %0d", cycle, credit_tag[i], credit_frames[i]);
         check_queued_grant(int'(credit_tag[i]));
         downlink(DOWN_CREDIT, int'(credit_tag[i]), int'(credit_frames[i]));
@@ -960,6 +962,70 @@ module tb_dispatcher;
     check_all_ended(33, 33, "grants pending at an end notice");
   endtask
 
+  task automatic stop_engine(input int tag);
+    int l;
+    l = lane_of_tag[tag];
+    for (int k = 0; k < x_count[l]; k++)
+      if (x_tag[l][k] == tag && x_state[l][k] == X_RUN) begin
+        x_state[l][k] = X_ENDED;
+        end_extent(l, tag, a_open_epoch[tag]);
+      end
+  endtask
+
+  // a full batch waits behind a held CREDIT while two of its tags end in consecutive cycles. Every other
+  // extent has an empty staging fifo and gets no frames, so it must be granted exactly four.
+  task automatic case_batch_ends();
+    $display("%0d case two end notices in a row against a held batch", cycle);
+    for (int first = 0; first < 4; first++)
+      for (int second = 0; second < 4; second++)
+        if (first != second) begin
+          int batch_tags [4];
+          int first_tag;
+          int second_tag;
+          int stable;
+          int waited;
+          string what;
+          what = $sformatf("batch ends at %0d then %0d", first, second);
+          reset_tags();
+          for (int t = 104; t < 110; t++) credit_got[t] = 0;
+          credit_rate = 0;
+          hold_data = 1;
+          for (int t = 104; t < 110; t++) open_extent(t, 1, 1000);
+          stable = 0;
+          waited = 0;
+          while (stable < 60 && waited < 5000) begin
+            clocks(1);
+            waited++;
+            stable = opens[109] == 1 && dut.batch_count == 4 ? stable + 1 : 0;
+          end
+          if (stable < 60) fail($sformatf("%s: batch not full", what));
+          for (int i = 0; i < 4; i++) batch_tags[i] = int'(dut.batch_tag[i]);
+          first_tag = batch_tags[first];
+          second_tag = batch_tags[second];
+          if (verbose) $display("%0d batch %0d %0d %0d %0d, ending %0d then %0d", cycle, batch_tags[0], batch_tags[1],
+                                batch_tags[2], batch_tags[3], first_tag, second_tag);
+          if (notice_time.size() != 0) fail($sformatf("%s: another end notice is due", what));
+
+          @(negedge core_clk);
+          stop_engine(first_tag);
+          stop_engine(second_tag);
+          while (!(end_seen[first_tag] && end_seen[second_tag])) clocks(1);
+          check_count($sformatf("%s: notice spacing", what), end_cycle[second_tag] - end_cycle[first_tag], 1);
+          clocks(12);
+
+          // no data moves yet, so the grants stand as they were made
+          credit_rate = 100;
+          clocks(300);
+          for (int t = 104; t < 110; t++)
+            if (t != first_tag && t != second_tag)
+              check_count($sformatf("%s: frames granted to tag %0d", what, t), credit_got[t], 4);
+          hold_data = 0;
+          credit_rate = 30;
+          wait_idle(100000, what);
+          check_all_ended(104, 109, what);
+        end
+  endtask
+
   task automatic case_stale();
     int base_stale;
     int base_writes;
@@ -1014,6 +1080,124 @@ module tb_dispatcher;
     open_extent(59, 2, 3000);
     wait_idle(40000, "after lane reset");
     check_all_ended(58, 59, "after lane reset");
+  endtask
+
+  // cycles in which the dispatcher decides a DATA header of watch_tag and first sees watch_lane in reset
+  int watch_tag = -1;
+  int watch_lane = 0;
+  int header_seen = -1;
+  int reset_seen = -1;
+  bit reset_was = 1'b0;
+  always @(posedge core_clk) begin
+    if (dut.header_cycle && dut.b_word[63:60] == 4'(RX_DATA) && int'(dut.b_word[31:16]) == watch_tag)
+      header_seen = cycle;
+    if (dut.lane_resets[watch_lane] && !reset_was) reset_seen = cycle;
+    reset_was = dut.lane_resets[watch_lane];
+  end
+
+  function automatic int extent_words(input int tag);
+    int words;
+    words = 0;
+    for (int f = 0; f < a_needed[tag]; f++) words += frame_words(tag, f);
+    return words;
+  endfunction
+
+  // lane 0 takes a reset that the dispatcher sees around the header of a DATA frame for lane 1, which
+  // follows a frame to lane 0 back to back. The first pass has no reset and measures the header's delay.
+  task automatic case_reset_header();
+    int header_delay;
+    $display("%0d case lane reset at the header of a frame to another lane", cycle);
+    for (int pass = 0; pass < 8; pass++) begin
+      int offset;
+      bit calibrate;
+      int start;
+      int waited;
+      int base_other;
+      int base_reset;
+      int entry;
+      bit settled;
+      string what;
+      offset = pass - 4;
+      calibrate = pass == 0;
+      what = $sformatf("reset header at %0d", offset);
+      if (calibrate) what = "reset header, no reset";
+      reset_tags();
+      hold_data = 1;
+      credit_rate = 30;
+      open_extent(112, 1, 4000);
+      open_extent(113, 1, 3000);
+      waited = 0;
+      while (waited < 5000 && !(opens[113] == 1 && a_credit[112] > 0 && a_credit[113] > 0)) begin
+        clocks(1);
+        waited++;
+      end
+      check_count($sformatf("%s: lane of tag 112", what), lane_of_tag[112], 0);
+      check_count($sformatf("%s: lane of tag 113", what), lane_of_tag[113], 1);
+      while (a_wait != 0 || fifo.size() != 0) clocks(1);
+      clocks(20);
+
+      @(negedge core_clk);
+      start = cycle;
+      base_other = st_wr[1];
+      watch_tag = 113;
+      watch_lane = 0;
+      header_seen = -1;
+      reset_seen = -1;
+      send_data(112);
+      send_data(113);
+      if (calibrate) begin
+        while (header_seen < 0 && cycle < start + 2000) clocks(1);
+        header_delay = header_seen - start;
+        if (header_seen < 0) fail("reset header: no DATA header of tag 113");
+      end else begin
+        // the stub passes the reset through lane_delay registers and the dispatcher registers it once more
+        repeat (start + header_delay + offset - lane_delay - 1 - cycle) @(negedge core_clk);
+        reset_lane_done[0] = 1;
+        lane_reset_drive[0] = 1;
+        clocks(8);
+        @(negedge core_clk);
+        lane_reset_drive[0] = 0;
+        base_reset = st_wr[0];
+        check_count($sformatf("%s: reset seen against the header", what), reset_seen - header_seen, offset);
+      end
+      clocks(300);
+      check_count($sformatf("%s: words of the frame to lane 1", what), st_wr[1] - base_other, frame_words(113, 0));
+
+      // with no data moving, the dispatcher's grants match the credit the ASIC holds once the CREDITs are home
+      clocks(1000);
+      entry = -1;
+      for (int e = 0; e < 12; e++) if (dut.valid[e] && dut.tag[e] == 16'd113) entry = e;
+      settled = entry >= 0 && dut.batch_count == 0 && !credit_valid;
+      for (int i = 0; i < down_kind.size(); i++)
+        if (down_kind[i] == DOWN_CREDIT && down_tag[i] == 113) settled = 0;
+      if (!settled) fail($sformatf("%s: grants of tag 113 not settled", what));
+      else check_count($sformatf("%s: grants of tag 113 against the ASIC's credit", what), grants_of(entry),
+                       a_credit[113]);
+
+      // the reset lane takes the next extent, and nothing of the old one follows the reset
+      if (!calibrate) begin
+        waited = 0;
+        while (waited < 5000 && a_open[112]) begin
+          clocks(1);
+          waited++;
+        end
+        check_count($sformatf("%s: ends of tag 112", what), ended[112], 1);
+        open_extent(114, 1, 900);
+      end
+      hold_data = 0;
+      wait_idle(100000, what);
+      check_count($sformatf("%s: frames of tag 113 written", what), x_frame[113], a_needed[113]);
+      check_count($sformatf("%s: words on lane 1", what), st_wr[1] - base_other, extent_words(113));
+      if (calibrate) begin
+        check_all_ended(112, 113, what);
+      end else begin
+        check_all_ended(112, 114, what);
+        check_count($sformatf("%s: lane of tag 114", what), lane_of_tag[114], 0);
+        check_count($sformatf("%s: words on lane 0 after its reset", what), st_wr[0] - base_reset, extent_words(114));
+      end
+      reset_lane_done[0] = 0;
+    end
+    watch_tag = -1;
   endtask
 
   task automatic case_parity(input bit on_header);
@@ -1264,6 +1448,7 @@ module tb_dispatcher;
     if (only == "all" || only == "queued") case_queued();
     if (only == "all" || only == "early") case_early_end();
     if (only == "all" || only == "credit_end") case_credit_at_end();
+    if (only == "all" || only == "batch_ends") case_batch_ends();
     if (only == "all" || only == "stale") case_stale();
     if (only == "all" || only == "sequence") new_epoch_case("sequence gap", 0);
     if (only == "all" || only == "resync") new_epoch_case("RESYNC", 1);
@@ -1271,6 +1456,7 @@ module tb_dispatcher;
     if (only == "all" || only == "malformed") new_epoch_case("malformed OPEN", 3);
     if (only == "all" || only == "crc") new_epoch_case("CRC error on the link", 4);
     if (only == "all" || only == "lane_reset") case_lane_reset();
+    if (only == "all" || only == "reset_header") case_reset_header();
     if (only == "all" || only == "parity") case_parity(0);
     if (only == "all" || only == "parity_header") case_parity(1);
     if (only == "all" || only == "core_reset") case_core_reset();
