@@ -27,7 +27,7 @@ def clock_name(event):
     return name
 
 
-def place_and_route(build, seed, placer, netlist, floorplan, router_options=()):
+def place_and_route(build, seed, placer, netlist, floorplan, router_options=(), timeout=None):
     out = build / f"seed{seed}"
     out.mkdir(parents=True, exist_ok=True)
     command = [
@@ -42,15 +42,21 @@ def place_and_route(build, seed, placer, netlist, floorplan, router_options=()):
         "--log", str(out / "pnr.log"),
         *router_options,
     ]
+    # the static placer's strict legalisation can spin without end, so a seed that runs too long is
+    # stopped and reported as not met
     with open(out / "stdout.log", "w") as stdout:
-        proc = subprocess.run(command, stdout=stdout, stderr=subprocess.STDOUT)
+        try:
+            code = subprocess.run(command, stdout=stdout, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            stdout.write(f"stopped after {timeout} s\n")
+            return seed, "timeout", out
     if (out / "routed.sdf").exists():
         with open(out / "paths.txt", "w") as paths:
             subprocess.run([sys.executable, str(ROOT / "scripts" / "timing_paths.py"), "--sdf", str(out / "routed.sdf"),
                             "--routed", str(out / "routed.json"), "--log", str(out / "pnr.log"),
                             "--clock", "core_clk", "--period", str(CLOCK_PERIODS["core_clk"]), "--groups", "60"],
                            stdout=paths, stderr=subprocess.STDOUT)
-    return seed, proc.returncode, out
+    return seed, code, out
 
 
 def parse_log(log_text):
@@ -177,6 +183,7 @@ def main():
     parser.add_argument("--floorplan", default=str(ROOT / "flow" / "floorplan.py"))
     parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--tmg-ripup", action="store_true", help="timing-driven rip-up in the router")
+    parser.add_argument("--timeout", type=float, default=3000.0, help="seconds a seed may run")
     args = parser.parse_args()
     build = (ROOT / args.build).resolve() / "pnr"
     build.mkdir(parents=True, exist_ok=True)
@@ -189,7 +196,7 @@ def main():
             netlist = Path(args.netlist) if args.netlist else build.parent / "synth" / "top.json"
             router_options = ["--router", args.router] + (["--tmg-ripup"] if args.tmg_ripup else [])
             results = list(pool.map(lambda seed: place_and_route(build, seed, args.placer, netlist, args.floorplan,
-                                                                 router_options),
+                                                                 router_options, args.timeout),
                                     args.seeds))
 
     summary = []
