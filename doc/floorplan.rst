@@ -27,6 +27,11 @@ Constraining all the logic of each unit to its region was tried first. The place
 
 The ``core_clk`` reset reaches flops in every corner of the die, and the routing from its last flop is timed like any ``core_clk`` path. Left free, that flop was once placed in a corner, and its route to the receive link took 6.5 ns (full-size run record 12), so it is fixed to the flop site at X63/Y47, the centre of the die, where no load is more than about half the die away. A region of 7 by 7 tiles was tried first, and the static placer then spent over 13 minutes legalising on every seed (full-size run record 13). With the synchronizer's last stage at the centre, the pin reset into that stage became the tightest crossing, 6.16 ns against its bound of 6.17 ns, and it went over the bound on three seeds once the dispatcher changed (full-size run record 15). The synchronizer now has a fourth stage of its own. Only that flop is fixed at the centre, and the three stages that take the pin reset are placed freely near their sources.
 
+The placement of the committed seed in the final full-size run is shown below. Lanes 0 to 5 are red, green, yellow, blue, orange and purple, the sector buffer cyan, the dispatcher magenta, the receive link lime, the transmit link pink and the register block brown, with block RAMs drawn lighter.
+
+.. image:: ../runs/2026-12-22-18-placement-seed1.png
+   :alt: placement of seed 1, full-size run 18
+
 A cell belongs to a unit by its source, not by its name, because yosys names a cell after one of the nets that it drives, and the dispatcher's flop that drives a lane's input then carries the lane's name. A flop goes by the source file of its always_ff where that file is a unit's own. A LUT goes with the flops that it feeds in its slice, and a LUT that feeds cells of only one region, up to four LUT levels back, joins that region. A LUT that feeds flops of two regions is left free with its flops, because a LUT and the flop that it feeds share a slice. When the floorplan went by names, the stash write enable of lane 5 was left free, was placed in the lane's corner and came back across the die to the dispatcher (full-size run record 11).
 
 Boundaries
@@ -34,4 +39,4 @@ Boundaries
 
 Every ``core_clk`` signal between a lane and the dispatcher or the buffer leaves a flop in one unit and ends in a flop in the other. The lane registers its staging and stash inputs, passes its command through a register slice (``rtl/lib/register_slice.sv``) and its lane FIFO output through another, and registers ``stage_full``, ``stage_wr_ptr``, ``stage_used`` and ``lane_in_reset``. The dispatcher and the write arbiter register the same signals at their ends. So each wire that crosses from a lane to the middle has a whole ``core_clk`` period less the clock-to-output and setup times, about 5.9 ns. The synchronizers of each lane are kept apart from those of the other lanes, so that no reset or crossing flop is shared across the die.
 
-The longest routed net across each boundary, from the final run, is given in the full-size run record and checked by ``scripts/pnr.py``, which prints it for every lane and both middle units.
+The longest routed net across each boundary is printed by ``scripts/pnr.py`` for every lane and both middle units. In the final full-size run (run 18) it is 5.57 ns on the committed seed, from lane 5 into the dispatcher, and 4.81 to 5.41 ns on the other seeds that finished.
