@@ -44,7 +44,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 8) means the run of `.ci/run` on a clean checkout of commit 28d84dd, which printed `177 passed, 0 failed` and took 34.8 minutes on this machine while full-size runs and simulations shared it. The commits after it change the dispatcher bench, `scripts/pnr.py` and the floorplan comments, which CI does not run, documents and run records.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 9) means the run of `.ci/run` on a clean checkout of commit b52e587, which printed `177 passed, 0 failed` and took 34.9 minutes on this machine while full-size runs shared it. An earlier run on 28d84dd, the commit of the final RTL, gave the same count in 34.8 minutes (CI 8). The commits after b52e587 change only this README and run records.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Status at the commit that carries this README. The figures name the run they com
 | Pin and bank plan | frozen, checked against the Trellis database; the frozen check was seen to fail on a changed copy | 39 pins, banks 1, 2, 3 and 6 | runs/pins-frozen-check.md |
 | Reference model, cases, pin and document checks | 31 short and 7 long cases; the Python tests pass | 261 tests | CI |
 | Murphi models | `make model` passed in 5 min 8 s at an earlier commit; each of seven removed rules is seen to fail with its own counterexample; not rerun, the models did not change | 10,630,076 states in the largest run | doc/protocol_models.rst |
-| Engine rate alone, out_ready high | met | 5.91 B a cycle on 2:1, 3.03 on 6-byte matches, 2.72 on the token mix, 7.98 on stored data, against 1.85 | engine unit bench in CI 8, on 28d84dd |
+| Engine rate alone, out_ready high | met | 5.91 B a cycle on 2:1, 3.03 on 6-byte matches, 2.72 on the token mix, 7.98 on stored data, against 1.85 | engine unit bench in CI 8 and CI 9 |
 | Unit benches | engine: every group passes; realigner: 13 of 13 groups; crossing library, register block and receive edge bench (4 checks) pass in CI; the dispatcher bench (eight runs, with the cases `batch_ends` and `reset_header`) and the buffer bench (Verilator seeds 1 to 4, Icarus, 16 of 16 planted mutants caught) pass outside CI | dispatcher bench 718 s | CI; dispatcher bench on f41125e, buffer bench on the RTL of b4a5e66 |
 | Top-level testbench, Verilator | 70 of 70 short cases and scenarios pass | drifting forwarded clock 150 ppm fast with 40 ppm wander, PLL B 100 ppm off PLL A | CI |
 | Four-state run under Icarus | passes | | CI |
@@ -69,7 +69,7 @@ Status at the commit that carries this README. The figures name the run they com
 
 Each item names its reason. Figures come from the runs named in the status table.
 
-1. Timing is met on the committed seed and on two of the three others in run 18, the run of the final RTL: core_clk reaches 158.9, 162.2 and 169.0 MHz on seeds 1, 3 and 4 against 150. Seed 2 did not finish, because the static placer's final strict legalisation did not end, and `scripts/pnr.py` stopped it after 3,000 s. The same seed stalled in the same way with the floorplan of run 19, and a run of the same fixes on the machine that was later replaced (run 16) finished it at 168.4 MHz. The tightest crossing is the engine_clk to core_clk reset into lane 0's core reset synchronizer, 6.00 ns against 6.17 ns on seed 1 (see item 17). The pin reset crossing, which run 13d left with 0.01 ns, is at 3.25 to 4.87 ns. The longest core_clk net across a lane boundary is 5.57 ns (lane 5 into the dispatcher, seed 1), against the 5.9 ns that a flop-to-flop wire has. Holding the lanes' reset synchronizers in their lane regions (run 19) gave 166.8 and 163.1 MHz on seeds 1 and 3, but seed 4 missed at 140.8 MHz through lane 3's staging read pointer decode (eight LUT levels, placed in the middle column), so it was not adopted. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed.
+1. Timing is met on the committed seed and on two of the three others in run 18, the run of the final RTL: core_clk reaches 158.9, 162.2 and 169.0 MHz on seeds 1, 3 and 4 against 150. Seed 2 did not finish, because the static placer's final strict legalisation did not end, and `scripts/pnr.py` stopped it after 3,000 s. The same seed stalled in the same way with the floorplan of run 19, and a run of the same fixes on the machine that was later replaced (run 16) finished it at 168.4 MHz. The tightest crossing is the engine_clk to core_clk reset into lane 0's core reset synchronizer, 6.00 ns against 6.17 ns on seed 1 (see item 17). The pin reset crossing, which run 13d left with 0.01 ns, is at 3.25 to 4.87 ns. The longest core_clk net across a lane boundary is 5.57 ns (lane 5 into the dispatcher, seed 1), against the 5.9 ns that a flop-to-flop wire has. Holding the lanes' reset synchronizers in their lane regions (run 19) gave 166.8 and 163.1 MHz on seeds 1 and 3, but seed 4 missed at 140.8 MHz through lane 3's staging read pointer decode (eight LUT levels, placed in the middle column), so it was not adopted. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed. Two netlists that keep the lanes' injection registers apart (runs 20 and 21, item 19) gave 154.5 and 153.6 MHz on seed 1 and missed on seed 3, so they were not adopted.
 2. Out of context, the lane's core side reaches 189.1 to 195.9 MHz against the aim of 200 MHz. Its only failing path is the lane FIFO block RAM's clock-to-output (4.26 ns) into the read register, which has more than 1 ns of slack at 150 MHz in the full device; the block RAM's own output register is not used, because the read side would need another stage. The dispatcher reaches 184.1 to 219.5 MHz against the 220 MHz that it was given, every seed below, through the descriptor load into the open decision, five LUT levels with 3.7 to 4.1 ns of routing. Some of its paths map to more LUT levels than their logic needs, because abc9's LUT model gives input A 141 ps and inputs C and D 379 ps and so trades a level for a fast pin, while nextpnr gives every input 0.18 ns and permutes them. Raising abc9's wire delay to 750 ps was tried and did not change the full-size result (run record 11), and the flow keeps the default.
 3. The units are larger than the estimates of the requirements: the whole design places 58,588 LUT sites (46,246 LUT4 and 3,492 CCU2C, run 18) against the 48,000 estimated, the register block about 5,700 (59 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (45,739 in all). The estimates are not targets, so nothing was trimmed.
 4. A reset of the source side alone of a four-phase handshake loses a transfer that the destination has not yet captured (two or three destination cycles after acceptance). In this design that happens only at a loss of PLL B lock for the crossings from reg_clk to core_clk; a reset of the destination alone neither loses nor repeats a transfer.
@@ -87,3 +87,5 @@ Each item names its reason. Figures come from the runs named in the status table
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
 17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 6.00 ns against 6.17 ns on seed 1 of run 18. The flops of the synchronizers are kept apart, but this LUT is not.
 18. The static placer sometimes does not leave its final strict legalisation (seed 2 of runs 18 and 19, and every seed with a region around the core reset flop in run 13). `scripts/pnr.py` stops a seed after 3,000 s and reports it as not met; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`.
+19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
+20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
