@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -102,7 +103,9 @@ def main():
     results.append(("tools present", not missing))
     print(f"{'PASS' if not missing else 'FAIL'} tools present{' missing ' + ' '.join(missing) if missing else ''}")
 
-    steps = [
+    # two chains side by side: the simulations, and synthesis with the planted faults, which share no
+    # build folder with them
+    simulation = [
         ("lint", "make -s lint", 900, None),
         ("python tests", f"{sys.executable} -m pytest tests -q -p no:cacheprovider", 900, pytest_counter),
         ("crossing library bench", "make -s bench-lib", 600, verdict_counter(1)),
@@ -112,14 +115,21 @@ def main():
         ("register block bench", "make -s bench-regs", 900, verdict_counter(1)),
         ("top testbench", "make -s sim", 2400, verdict_counter(40)),
         ("top testbench, icarus four-state run", "make -s sim-4state", 900, verdict_counter(1)),
+    ]
+    implementation = [
         ("synthesis and pack", "make -s pack", 2400, None),
         ("netlist checks", "make -s netlist-checks", 600, verdict_counter(1)),
         ("planted faults", "make -s faults", 3000, verdict_counter(4)),
     ]
-    for name, command, timeout, counter in steps:
-        if args.only and not any(word in name for word in args.only):
-            continue
-        run(name, command, timeout, log_dir, results, counter)
+    def chain(steps):
+        for name, command, timeout, counter in steps:
+            if args.only and not any(word in name for word in args.only):
+                continue
+            run(name, command, timeout, log_dir, results, counter)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for future in [pool.submit(chain, simulation), pool.submit(chain, implementation)]:
+            future.result()
 
     passed = sum(1 for _, ok in results if ok is True)
     known = [ok[1] for _, ok in results if isinstance(ok, tuple) and ok[1] in KNOWN]
