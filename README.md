@@ -19,7 +19,7 @@ The test command is
 
     make ci
 
-It runs `scripts/ci.py`, which lints the RTL with Verilator, runs the Python tests (reference model, pin plan, documents), the crossing-library bench, the engine and realigner unit benches, the receive-link edge bench, the register-block bench, the self-checking top-level testbench on every short case and scenario under Verilator and the four-state run under Icarus, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr for the device, checks the synthesis log and the cell models of the netlist, and runs the planted-fault check. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+It runs `scripts/ci.py`, which lints the RTL with Verilator, runs the Python tests (reference model, pin plan, documents), the crossing-library bench, the engine and realigner unit benches, the receive-link edge bench, the register-block bench, the self-checking top-level testbench on every short case and scenario under Verilator and the four-state run under Icarus, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr for the device, checks the synthesis log and the cell models of the netlist, and runs the planted-fault check. Synthesis, the netlist checks and the planted faults run as a second chain beside the simulations. It ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 
 Tools: yosys with `read_slang`, nextpnr-ecp5, ecppack, the Trellis database, Verilator 5, Icarus Verilog 13, Python 3.11 with pytest, and rumur for `make model`.
 
@@ -44,7 +44,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 9) means the run of `.ci/run` on a clean checkout of commit b52e587, which printed `177 passed, 0 failed` and took 34.9 minutes on this machine while full-size runs shared it. An earlier run on 28d84dd, the commit of the final RTL, gave the same count in 34.8 minutes (CI 8). The commits after b52e587 change only this README and run records.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 11) means the run of `.ci/run` on a clean checkout of commit fa5e897, which printed `177 passed, 0 failed` and took 20.3 minutes on this machine with nothing else running. Earlier runs on 28d84dd, the commit of the final RTL (CI 8), and on b52e587 (CI 9) gave the same count in about 35 minutes, with every step in one chain. The commit after fa5e897 changes only this README.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
