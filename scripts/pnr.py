@@ -30,6 +30,9 @@ def clock_name(event):
 def place_and_route(build, seed, placer, netlist, floorplan, router_options=(), timeout=None):
     out = build / f"seed{seed}"
     out.mkdir(parents=True, exist_ok=True)
+    # a seed that is stopped or fails must not be reported from an earlier run's files
+    for name in ("report.json", "routed.json", "routed.sdf", "top.config", "paths.txt"):
+        (out / name).unlink(missing_ok=True)
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8",
         "--json", str(netlist),

@@ -86,6 +86,6 @@ Each item names its reason. Figures come from the runs named in the status table
 15. The dispatcher bench cases of review rows S25 and S26 are narrow. `batch_ends` fails on the dispatcher before the fix in only 3 of its 12 position pairs, those in which the second tag sits after the first and is not the last entry. It covers only a full batch of four, early ends from the lane side, notices exactly one cycle apart and no CREDIT taken during the removals. `reset_header` fails before the fix only when the reset is first seen in the header cycle, its credit check does not tell the two versions apart, and it resets only lane 0 with the next frame to lane 1; no case sends a DATA header to a lane that is itself in reset. Both cases read internal dispatcher signals. With four lane cycles each way, outside the two that the specification allows, `basic`, `batch_ends` and `reset_header` fail. The dispatcher bench takes 718 s, 643 s of it under Icarus, and runs outside CI.
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
 17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 6.00 ns against 6.17 ns on seed 1 of run 18. The flops of the synchronizers are kept apart, but this LUT is not.
-18. The static placer sometimes does not leave its final strict legalisation (seed 2 of runs 18 and 19, and every seed with a region around the core reset flop in run 13). `scripts/pnr.py` stops a seed after 3,000 s and reports it as not met; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`.
+18. The static placer sometimes does not leave its final strict legalisation (seed 2 of runs 18 and 19, and every seed with a region around the core reset flop in run 13). `scripts/pnr.py` stops a seed after 3,000 s and reports it as not met; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts.
 19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
 20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
