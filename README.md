@@ -44,7 +44,7 @@ Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 11) means the run of `.ci/run` on a clean checkout of commit fa5e897, which printed `177 passed, 0 failed` and took 20.3 minutes on this machine with nothing else running. Earlier runs on 28d84dd, the commit of the final RTL (CI 8), and on b52e587 (CI 9) gave the same count in about 35 minutes, with every step in one chain. The commit after fa5e897 changes only this README.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 11) means the run of `.ci/run` on a clean checkout of commit fa5e897, which printed `177 passed, 0 failed` and took 20.3 minutes on this machine with nothing else running. Earlier runs on 28d84dd, the commit of the final RTL (CI 8), and on b52e587 (CI 9) gave the same count in about 35 minutes, with every step in one chain. The commits after fa5e897 change this README and `scripts/pnr.py`, which CI does not run.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
