@@ -82,12 +82,14 @@ bitstream: pnr
 
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
+	@for result in $(BUILD)/murphi/*.pass $(BUILD)/murphi/*.caught; do echo "$$(basename $$result): $$(cat $$result)"; done
 
 faults:
 	$(PYTHON) scripts/faults.py run --build $(BUILD)
 
-release: lint test sim sim-icarus sim-4state sim-long coverage sim-netlist pnr bitstream model
-	@echo "release targets done"
+# every release target from a clean checkout into an empty build folder, stopped at the first failure
+release:
+	$(PYTHON) scripts/release.py --build $(BUILD)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -3,6 +3,8 @@ import re
 import sys
 from pathlib import Path
 
+from clock_targets import errors as clock_errors
+
 EXPECTED = {"TRELLIS_IO": 39, "IOLOGIC": 27, "DP16KD": 125, "EHXPLLL": 2, "MULT18X18D": 0, "ALU54B": 0}
 
 
@@ -22,6 +24,7 @@ def main():
         if count > available:
             faults.append(f"{cell}: {count} used, only {available} on the device")
         print(f"{cell:14s} {count:6d} / {available}")
+    faults += [f"clock target {fault}" for fault in clock_errors(text, timed=False)]
     for fault in faults:
         print(f"FAIL {fault}")
     return 1 if faults else 0

@@ -9,14 +9,14 @@ import sys
 import zlib
 from pathlib import Path
 
+from clock_targets import errors as clock_errors
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # crossing bounds of the clock and reset plan: one period of the faster clock less 0.5 ns, and for
 # handshake data, which is held from request to acknowledge, two destination periods less 0.5 ns
 CLOCK_PERIODS = {"core_clk": 6.667, "rx_word_clk": 6.667, "engine_clk": 11.111, "reg_clk": 20.0, "ref_clk": 10.0}
 HANDSHAKE_DATA = re.compile(r"(\.held\[|snapshot|read_value)")
-
-TARGETS = {"core_clk": 150.0, "rx_word_clk": 150.0, "engine_clk": 90.0, "reg_clk": 50.0}
 
 
 def clock_name(event):
@@ -212,12 +212,18 @@ def main():
         cross = crossings(json.loads(report_path.read_text())) if report_path.exists() else []
         clocks_met = bool(fmax) and all(status == "PASS" for _, status, _ in fmax.values())
         cross_met = bool(cross) and all(row[7] for row in cross)
-        met = code == 0 and clocks_met and hold == 0 and cross_met
+        # nextpnr passes a clock against the constraint that it derives through the PLLs and dividers, so
+        # each constraint is also held against the specification's frequency
+        target_faults = clock_errors(text)
+        met = code == 0 and clocks_met and hold == 0 and cross_met and not target_faults
         met_any |= met
         bounds = boundaries(json.loads(report_path.read_text())) if report_path.exists() else []
         summary.append({"seed": seed, "exit": code, "fmax": fmax, "hold_violations": hold,
-                        "utilisation": utilisation, "crossings": cross, "boundaries": bounds, "met": met})
+                        "utilisation": utilisation, "crossings": cross, "boundaries": bounds,
+                        "clock_target_faults": target_faults, "met": met})
         print(f"seed {seed}: exit {code}, {'met' if met else 'NOT met'}, hold violations {hold}")
+        for fault in target_faults:
+            print(f"  clock target {fault}")
         for clock, (achieved, status, constraint) in sorted(fmax.items()):
             print(f"  {clock:12s} {achieved:8.2f} MHz against {constraint:7.2f} MHz {status}")
         for a, b, kind, delay, bound, net, cell, ok in cross:
