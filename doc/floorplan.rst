@@ -32,6 +32,8 @@ The placement of the committed seed in the final full-size run is shown below. L
 .. image:: ../runs/2026-12-22-18-placement-seed1.png
    :alt: placement of seed 1, full-size run 18
 
+A carry chain is placed as one cluster, and nextpnr adds a head and a tail cell to each chain when it packs it. Those cells come from no source of the dispatcher, so each dispatcher chain once had cells inside the region and cells outside, and on seed 2 the static placer's strict legalisation found no site for such a chain and never ended (full-size run records 18, 19 and 24). Every cell of a chain now takes the region of the chain's other cells, which adds 12 cells to the dispatcher region.
+
 A cell belongs to a unit by its source, not by its name, because yosys names a cell after one of the nets that it drives, and the dispatcher's flop that drives a lane's input then carries the lane's name. A flop goes by the source file of its always_ff where that file is a unit's own. A LUT goes with the flops that it feeds in its slice, and a LUT that feeds cells of only one region, up to four LUT levels back, joins that region. A LUT that feeds flops of two regions is left free with its flops, because a LUT and the flop that it feeds share a slice. When the floorplan went by names, the stash write enable of lane 5 was left free, was placed in the lane's corner and came back across the die to the dispatcher (full-size run record 11).
 
 Boundaries

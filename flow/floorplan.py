@@ -99,12 +99,44 @@ for level in range(4):
 # for the lanes' logic left the router with more demand than the regions have wires. The
 # dispatcher has no RAM, so its logic is held together in the middle, where the placer spread it
 placed = {}
+constrained = {}
 for cell_name, region in regions.items():
     if region is None or cell_name in split:
         continue
     if region == "dispatcher" or ctx.cells[cell_name].type == "DP16KD":
         ctx.constrainCellToRegion(cell_name, region)
         placed[region] = placed.get(region, 0) + 1
+        constrained[cell_name] = region
+
+# a carry chain is placed as one cluster, and the cells that nextpnr adds at the head and tail of a
+# chain when it packs it carry no region. With part of a chain in a region and part outside, the static
+# placer's strict legalisation found no site for the chain on some seeds and never ended, so every
+# cell of such a chain takes the region of the others
+carry_links = {}
+for cell_name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port_name != "FCO" or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.cell is not None and user.port == "FCI":
+                carry_links.setdefault(cell_name, []).append(user.cell.name)
+                carry_links.setdefault(user.cell.name, []).append(cell_name)
+
+chain_cells = 0
+for cell_name in list(constrained):
+    if cell_name not in carry_links:
+        continue
+    region = constrained[cell_name]
+    pending = [cell_name]
+    while pending:
+        for neighbour in carry_links[pending.pop()]:
+            if neighbour in constrained or neighbour in split:
+                continue
+            ctx.constrainCellToRegion(neighbour, region)
+            constrained[neighbour] = region
+            placed[region] = placed.get(region, 0) + 1
+            chain_cells += 1
+            pending.append(neighbour)
 
 # the fourth stage of the core_clk reset resets flops in every corner of the die, so it is fixed
 # at the centre, where its longest route is about half the width
@@ -121,3 +153,4 @@ print(f"floorplan: {reset_flop.name} fixed at {reset_flop.bel}")
 for region in sorted(placed):
     print(f"floorplan: {placed[region]} cells in {region} {REGIONS[region]}")
 print(f"floorplan: {len(split)} cells of split slices left free")
+print(f"floorplan: {chain_cells} carry chain cells added to the region of their chain")
