@@ -1,0 +1,3 @@
+rtl/pi_pkg.sv
+rtl/lib/register_slice.sv
+rtl/dispatcher.sv

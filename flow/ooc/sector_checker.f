@@ -1,0 +1,2 @@
+rtl/pi_pkg.sv
+rtl/sector_checker.sv
