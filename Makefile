@@ -77,7 +77,10 @@ pack: synth
 pnr: synth
 	$(PYTHON) scripts/pnr.py --build $(BUILD) --seeds $(SEEDS)
 
-bitstream: pnr
+# packs the committed seed of the last make pnr, which must have met every check
+bitstream:
+	$(PYTHON) -c "import json, sys; seed = json.load(open('$(BUILD)/pnr/summary.json'))[0]; \
+	  sys.exit(0 if seed['met'] else 'FAIL bitstream: seed %d of the last make pnr did not meet timing' % seed['seed'])"
 	ecppack --compress $(BUILD)/pnr/seed$(firstword $(SEEDS))/top.config $(BUILD)/pnr/top.bit
 
 model:
