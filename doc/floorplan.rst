@@ -27,10 +27,10 @@ Constraining all the logic of each unit to its region was tried first. The place
 
 The ``core_clk`` reset reaches flops in every corner of the die, and the routing from its last flop is timed like any ``core_clk`` path. Left free, that flop was once placed in a corner, and its route to the receive link took 6.5 ns (full-size run record 12), so it is fixed to the flop site at X63/Y47, the centre of the die, where no load is more than about half the die away. A region of 7 by 7 tiles was tried first, and the static placer then spent over 13 minutes legalising on every seed (full-size run record 13). With the synchronizer's last stage at the centre, the pin reset into that stage became the tightest crossing, 6.16 ns against its bound of 6.17 ns, and it went over the bound on three seeds once the dispatcher changed (full-size run record 15). The synchronizer now has a fourth stage of its own. Only that flop is fixed at the centre, and the three stages that take the pin reset are placed freely near their sources.
 
-The placement of the committed seed in the final full-size run is shown below. Lanes 0 to 5 are red, green, yellow, blue, orange and purple, the sector buffer cyan, the dispatcher magenta, the receive link lime, the transmit link pink and the register block brown, with block RAMs drawn lighter.
+The placement of the committed seed in the release 1.0 run is shown below. Lanes 0 to 5 are red, green, yellow, blue, orange and purple, the sector buffer cyan, the dispatcher magenta, the receive link lime, the transmit link pink and the register block brown, with block RAMs drawn lighter.
 
-.. image:: ../runs/2026-12-22-18-placement-seed1.png
-   :alt: placement of seed 1, full-size run 18
+.. image:: ../runs/2026-12-22-25-placement-seed1.png
+   :alt: placement of seed 1, release 1.0 run
 
 A carry chain is placed as one cluster, and nextpnr adds a head and a tail cell to each chain when it packs it. Those cells come from no source of the dispatcher, so each dispatcher chain once had cells inside the region and cells outside, and on seed 2 the static placer's strict legalisation found no site for such a chain and never ended (full-size run records 18, 19 and 24). Every cell of a chain now takes the region of the chain's other cells, which adds 12 cells to the dispatcher region.
 
@@ -41,4 +41,4 @@ Boundaries
 
 Every ``core_clk`` signal between a lane and the dispatcher or the buffer leaves a flop in one unit and ends in a flop in the other. The lane registers its staging and stash inputs, passes its command through a register slice (``rtl/lib/register_slice.sv``) and its lane FIFO output through another, and registers ``stage_full``, ``stage_wr_ptr``, ``stage_used`` and ``lane_in_reset``. The dispatcher and the write arbiter register the same signals at their ends. So each wire that crosses from a lane to the middle has a whole ``core_clk`` period less the clock-to-output and setup times, about 5.9 ns. The synchronizers of each lane are kept apart from those of the other lanes, so that no reset or crossing flop is shared across the die.
 
-The longest routed net across each boundary is printed by ``scripts/pnr.py`` for every lane and both middle units. In the final full-size run (run 18) it is 5.57 ns on the committed seed, from lane 5 into the dispatcher, and 4.81 to 5.41 ns on the other seeds that finished.
+The longest routed net across each boundary is printed by ``scripts/pnr.py`` for every lane and both middle units. In the release 1.0 run it is 5.03 ns on the committed seed, from lane 5 into the dispatcher, and 4.93 to 5.65 ns on the other seeds.

@@ -30,17 +30,36 @@ Tools: yosys with `read_slang`, nextpnr-ecp5, ecppack, the Trellis database, Ver
 | `make bench-engine`, `make bench-checker`, `make bench-lib`, `make bench-regs`, `make bench-rx-edge` | unit benches |
 | `make bench-dispatcher`, `make bench-buffer` | dispatcher and buffer benches, outside CI |
 | `make synth`, `make pack` | whole-design synthesis and pack; synthesis is redone only when the content of its inputs changes |
-| `make pnr` | full-size place and route on seeds 1 to 4 with the floorplan of flow/floorplan.py, each seed stopped after 3,000 s, clock, hold, crossing and boundary checks, placement picture |
-| `make bitstream` | `ecppack` of the committed seed |
+| `make pnr` | full-size place and route on seeds 1 to 4 with the floorplan of flow/floorplan.py, each seed stopped after 3,000 s, clock targets of the specification, clock, hold, crossing and boundary checks, placement picture |
+| `make bitstream` | `ecppack` of the committed seed of the last `make pnr`, which must have met every check |
 | `make sim-long` | full-length rate runs in Verilator |
 | `make coverage`, `make sim-netlist`, `make sim-4state` | line coverage, netlist smoke test (about 30 minutes), four-state run |
 | `make netlist-checks` | synthesis-log check and cell-model check of the netlist |
-| `make model` | both Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI) |
 | `make faults` | the planted faults of tests/faults.tsv |
-| `make release` | every release target from a clean checkout |
+| `make release` | every release target in one command, from a clean checkout into an empty build folder; stops at the first failure and writes `build/release/summary.txt` |
 | `make cases` | writes tests/cases again from the reference model |
 
 Build products go to `build/`, which may be a link to a cache folder.
+
+## Release 1.0
+
+Release 1.0 is commit 4280e51. Its RTL and floorplan are those of a9526be, and the commits after a9526be up to it change the Makefile, the out-of-context baseline flow and run records only. `make release` on a clean clone of 4280e51 with an empty build folder passed every target in 45 minutes (runs/2026-12-22-25-release-1.0.md). Every figure in this section comes from that run.
+
+| Target | Result |
+|---|---|
+| Murphi models | `make model` passed in 388 s; each of seven removed rules is seen to fail with its own counterexample | 10,630,076 states in the largest run | release run, runs/2026-12-22-25-release-1.0.md; doc/protocol_models.rst |
+| Lint and Python tests | pass; 267 tests |
+| Top-level testbench, Verilator | 70 of 70 short cases and scenarios |
+| Full-length rate runs | 7 of 7: 1,125.0 MB/s on 2:1, 1,171.9 on 3:1, 1,171.7 on 4:1, 1,143.7 on 6-byte matches, 1,132.4 on the token mix; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow |
+| Line coverage of rtl/ | 97.8% (3,620 of 3,700 lines), target 90%; every one of the 70 cases passed in the coverage build | lowest sector_checker 88.0%, tx_link 89.2% | release run, runs/2026-12-22-25-release-1.0.md |
+| Icarus run and four-state run | ratio_2to1 passes under Icarus; no unknown control output after reset |
+| Synthesis | 46,246 LUT4, 3,492 CCU2C, 45,739 flip-flops, 125 DP16KD, no multipliers |
+| Netlist smoke test | ratio_2to1 passed on the synthesized netlist | 89 s run | release run, runs/2026-12-22-25-release-1.0.md |
+| Place and route, four seeds | every seed meets every clock, hold and crossing bound, each clock checked at the specification's frequency; core_clk 160.59, 157.55, 163.40 and 152.67 MHz against 150 on seeds 1 to 4; engine_clk 103.66 to 108.81 (90); rx_word_clk 189.07 to 201.45 (150); reg_clk 89.15 to 96.48 (50); tightest crossing 5.47 ns against 6.17 ns |
+| Bitstream | 1,531,274 bytes from seed 1, not committed and not loaded into a device |
+
+Two earlier attempts are in the same record: one stopped because rumur was missing, and one passed everything but the bitstream, whose target placed and routed all four seeds again and ran out of time (fixed in 4280e51).
 
 ## Status
 
@@ -50,28 +69,28 @@ Status at the commit that carries this README. The figures name the run they com
 |---|---|---|---|
 | Specification, interface, clock and reset plan, floorplan, review table | written | review findings R1 to R12 and S1 to S28 | |
 | Pin and bank plan | frozen, checked against the Trellis database; the frozen check was seen to fail on a changed copy | 39 pins, banks 1, 2, 3 and 6 | runs/pins-frozen-check.md |
-| Reference model, cases, pin and document checks | 31 short and 7 long cases; the Python tests pass | 261 tests | CI |
-| Murphi models | `make model` passed in 5 min 8 s at an earlier commit; each of seven removed rules is seen to fail with its own counterexample; not rerun, the models did not change | 10,630,076 states in the largest run | doc/protocol_models.rst |
+| Reference model, cases, pin and document checks | 31 short and 7 long cases; the Python tests pass | 267 tests | release run, runs/2026-12-22-25-release-1.0.md |
+| Murphi models | `make model` passed in 388 s; each of seven removed rules is seen to fail with its own counterexample | 10,630,076 states in the largest run | release run, runs/2026-12-22-25-release-1.0.md; doc/protocol_models.rst |
 | Engine rate alone, out_ready high | met | 5.91 B a cycle on 2:1, 3.03 on 6-byte matches, 2.72 on the token mix, 7.98 on stored data, against 1.85 | engine unit bench in CI 8 and CI 9 |
 | Unit benches | engine: every group passes; realigner: 13 of 13 groups; crossing library, register block and receive edge bench (4 checks) pass in CI; the dispatcher bench (eight runs, with the cases `batch_ends` and `reset_header`) and the buffer bench (Verilator seeds 1 to 4, Icarus, 16 of 16 planted mutants caught) pass outside CI | dispatcher bench 718 s | CI; dispatcher bench on f41125e, buffer bench on the RTL of b4a5e66 |
 | Top-level testbench, Verilator | 70 of 70 short cases and scenarios pass | drifting forwarded clock 150 ppm fast with 40 ppm wander, PLL B 100 ppm off PLL A | CI |
 | Four-state run under Icarus | passes | | CI |
-| Whole-design synthesis and pack | fits | 58,588 of 83,640 LUT sites (70%; 46,246 LUT4 and 3,492 CCU2C), 45,739 flip-flops, 125 of 208 EBR, no multipliers | run 18, runs/2026-12-22-18-final-commit.md, netlist of 28d84dd (RTL of the final commit) |
-| Full-size place and route, four seeds | **met** on the committed seed 1 and on seeds 3 and 4: every clock, hold and every crossing bound; `make pnr` prints `PASS pnr`. Seed 2 did not leave the placer's final legalisation and was stopped after 3,000 s (known issue 1) | core_clk 158.9, stopped, 162.2 and 169.0 MHz against 150; engine_clk 104.0 to 110.8 (90); rx_word_clk 193.8 to 211.4 (150); reg_clk 92.0 to 100.3 (50); no core_clk endpoint with negative slack in `scripts/timing_paths.py`; tightest crossing 6.00 ns against 6.17 ns (engine reset into lane 0's core reset synchronizer, seed 1) | run 18, runs/2026-12-22-18-final-commit.md, netlist of 28d84dd (RTL of the final commit), floorplan of 28d84dd |
+| Whole-design synthesis and pack | fits | 58,588 of 83,640 LUT sites (70%; 46,246 LUT4 and 3,492 CCU2C), 45,739 flip-flops, 125 of 208 EBR, no multipliers | release run, runs/2026-12-22-25-release-1.0.md |
+| Full-size place and route, four seeds | **met** on all four seeds: every clock at the specification's frequency, hold and every crossing bound; `make pnr` prints `PASS pnr` | core_clk 160.59, 157.55, 163.40 and 152.67 MHz against 150; engine_clk 103.66 to 108.81 (90); rx_word_clk 189.07 to 201.45 (150); reg_clk 89.15 to 96.48 (50); no core_clk endpoint with negative slack in `scripts/timing_paths.py`; tightest crossing 5.47 ns against 6.17 ns (engine reset into lane 0's core reset synchronizer, seed 1) | release run, runs/2026-12-22-25-release-1.0.md |
 | Units out of context | see known issues for the misses | engine 138.2 to 146.3 MHz (120 aimed); lane with engine and realigner: engine_clk 125.4 to 134.5 (120), core_clk 189.1 to 195.9 (200); dispatcher 184.1 to 219.5 (220); buffer 226.7 to 243.5 (222); transmit link 254.8 to 268.7 (200); receive link core side 227 to 236, word side 199.2 to 215.3 (200); register block 115.5 to 115.7 (67) | engine, lane and dispatcher: flow/ooc on 28d84dd, runs/2026-12-22-18-final-commit.md; buffer and transmit link on the RTL of b4a5e66; receive link and register block from their earlier records, RTL unchanged since, runs/2026-12-21-rx-link-ooc.md |
 | Planted faults | F1 (constraints), F2 and F4 (receive alignment, caught by the receive edge bench) and F3 (write arbiter) | 4 of 4 caught | CI |
-| Full-length rate runs in Verilator | pass | 1,125.0 MB/s on 2:1, 1,143.7 on the 6-byte match stream, 1,132.4 on the token mix, 1,171.9 on 3:1, 1,171.7 on 4:1; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow; engines 2.05 to 2.12 B a cycle each on the compressed streams | `make sim-long` on 28d84dd, 7 of 7 long cases pass |
-| Line coverage of rtl/ | 97.8% (3,620 of 3,700 lines), target 90%; every one of the 70 cases passed in the coverage build | lowest sector_checker 88.0%, tx_link 89.2% | `make coverage` on 28d84dd |
-| Netlist smoke test | ratio_2to1 passed on the synthesized netlist of 28d84dd | 83 s run after a build of about 18 minutes | `make sim-netlist` on 28d84dd |
-| Bitstream of a timing-clean image | `ecppack --compress` of seed 1 gives a 1,531,686-byte bitstream, not committed and not loaded into a device | | run 18, runs/2026-12-22-18-final-commit.md |
+| Full-length rate runs in Verilator | pass | 1,125.0 MB/s on 2:1, 1,143.7 on the 6-byte match stream, 1,132.4 on the token mix, 1,171.9 on 3:1, 1,171.7 on 4:1; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow; engines 2.05 to 2.12 B a cycle each on the compressed streams | release run, runs/2026-12-22-25-release-1.0.md, 7 of 7 long cases pass |
+| Line coverage of rtl/ | 97.8% (3,620 of 3,700 lines), target 90%; every one of the 70 cases passed in the coverage build | lowest sector_checker 88.0%, tx_link 89.2% | release run, runs/2026-12-22-25-release-1.0.md |
+| Netlist smoke test | ratio_2to1 passed on the synthesized netlist | 89 s run | release run, runs/2026-12-22-25-release-1.0.md |
+| Bitstream of a timing-clean image | `ecppack --compress` of seed 1 gives a 1,531,274-byte bitstream, not committed and not loaded into a device | | release run, runs/2026-12-22-25-release-1.0.md |
 
 ## Known issues
 
 Each item names its reason. Figures come from the runs named in the status table.
 
-1. Timing is met on the committed seed and on two of the three others in run 18, the run of the final RTL: core_clk reaches 158.9, 162.2 and 169.0 MHz on seeds 1, 3 and 4 against 150. Seed 2 did not finish, because the static placer's final strict legalisation did not end, and `scripts/pnr.py` stopped it after 3,000 s. The same seed stalled in the same way with the floorplan of run 19, and a run of the same fixes on the machine that was later replaced (run 16) finished it at 168.4 MHz. The tightest crossing is the engine_clk to core_clk reset into lane 0's core reset synchronizer, 6.00 ns against 6.17 ns on seed 1 (see item 17). The pin reset crossing, which run 13d left with 0.01 ns, is at 3.25 to 4.87 ns. The longest core_clk net across a lane boundary is 5.57 ns (lane 5 into the dispatcher, seed 1), against the 5.9 ns that a flop-to-flop wire has. Holding the lanes' reset synchronizers in their lane regions (run 19) gave 166.8 and 163.1 MHz on seeds 1 and 3, but seed 4 missed at 140.8 MHz through lane 3's staging read pointer decode (eight LUT levels, placed in the middle column), so it was not adopted. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed. Two netlists that keep the lanes' injection registers apart (runs 20 and 21, item 19) gave 154.5 and 153.6 MHz on seed 1 and missed on seed 3, so they were not adopted.
+1. Timing is met on all four seeds in the release run, but the margins are small: core_clk reaches 160.59, 157.55, 163.40 and 152.67 MHz against 150 on seeds 1 to 4. Seed 4 has 0.12 ns of slack, on lane 3's staging read pointer, whose Gray decode (six LUTs and a carry chain) was placed in the middle column, away from the lane's region. The same path missed at 140.8 MHz on seed 4 when the lanes' reset synchronizers were held in their regions (run 19), which was not adopted. The carry chain change to the floorplan that let seed 2 finish moved seed 4 from 168.95 MHz (run 18) to 152.67. The tightest crossing is the engine_clk to core_clk reset into lane 0's core reset synchronizer, 5.47 ns against 6.17 ns on seed 1 (see item 17). The longest core_clk net across a lane boundary is 5.65 ns (lane 3 into the dispatcher, seed 4), against the 5.9 ns that a flop-to-flop wire has. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed. Two netlists that keep the lanes' injection registers apart (runs 20 and 21, item 19) gave 154.5 and 153.6 MHz on seed 1 and missed on seed 3, so they were not adopted.
 2. Out of context, the lane's core side reaches 189.1 to 195.9 MHz against the aim of 200 MHz. Its only failing path is the lane FIFO block RAM's clock-to-output (4.26 ns) into the read register, which has more than 1 ns of slack at 150 MHz in the full device; the block RAM's own output register is not used, because the read side would need another stage. The dispatcher reaches 184.1 to 219.5 MHz against the 220 MHz that it was given, every seed below, through the descriptor load into the open decision, five LUT levels with 3.7 to 4.1 ns of routing. Some of its paths map to more LUT levels than their logic needs, because abc9's LUT model gives input A 141 ps and inputs C and D 379 ps and so trades a level for a fast pin, while nextpnr gives every input 0.18 ns and permutes them. Raising abc9's wire delay to 750 ps was tried and did not change the full-size result (run record 11), and the flow keeps the default.
-3. The units are larger than the estimates of the requirements: the whole design places 58,588 LUT sites (46,246 LUT4 and 3,492 CCU2C, run 18) against the 48,000 estimated, the register block about 5,700 (59 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (45,739 in all). The estimates are not targets, so nothing was trimmed.
+3. The units are larger than the estimates of the requirements: the whole design places 58,588 LUT sites (46,246 LUT4 and 3,492 CCU2C, release run) against the 48,000 estimated, the register block as the requirements' table counts it 5,653 out of context (runs/2026-12-22-22-release-1.0-baselines.md, 59 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (45,739 in all). The estimates are not targets, so nothing was trimmed.
 4. A reset of the source side alone of a four-phase handshake loses a transfer that the destination has not yet captured (two or three destination cycles after acceptance). In this design that happens only at a loss of PLL B lock for the crossings from reg_clk to core_clk; a reset of the destination alone neither loses nor repeats a transfer.
 5. Weaknesses of the write arbiter and merger: an EXTENT_END record whose queue copy is also bad still gets no EXTENT_END; a ready-queue entry's slot number is used before its parity is checked; the arbiter's new extent table and the per-lane slot flops have no protection; the PI word of a slot-table entry cannot be aimed at by injection.
 6. Until an extent's BOUNDARY command arrives after an early end, the engine's reader still limits itself by the compressed length, so the queued extent's words would be lost if they were staged before that BOUNDARY. The credit round trip prevents it, and the `boundary_race` assertion checks the order at the top level (about 2 us of margin was seen), but it is not held by construction.
@@ -85,7 +104,7 @@ Each item names its reason. Figures come from the runs named in the status table
 14. A counter copy or clear cut off by a reset of its set's domain is carried out once or not at all, so software repeats it. An ECC injection request to a busy crossing is refused (ECC_INJECT.REFUSED) and not queued.
 15. The dispatcher bench cases of review rows S25 and S26 are narrow. `batch_ends` fails on the dispatcher before the fix in only 3 of its 12 position pairs, those in which the second tag sits after the first and is not the last entry. It covers only a full batch of four, early ends from the lane side, notices exactly one cycle apart and no CREDIT taken during the removals. `reset_header` fails before the fix only when the reset is first seen in the header cycle, its credit check does not tell the two versions apart, and it resets only lane 0 with the next frame to lane 1; no case sends a DATA header to a lane that is itself in reset. Both cases read internal dispatcher signals. With four lane cycles each way, outside the two that the specification allows, `basic`, `batch_ends` and `reset_header` fail. The dispatcher bench takes 718 s, 643 s of it under Icarus, and runs outside CI.
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
-17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 6.00 ns against 6.17 ns on seed 1 of run 18. The flops of the synchronizers are kept apart, but this LUT is not.
-18. The static placer sometimes does not leave its final strict legalisation (seed 2 of runs 18 and 19, and every seed with a region around the core reset flop in run 13). `scripts/pnr.py` stops a seed after 3,000 s and reports it as not met; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts.
+17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 5.47 ns against 6.17 ns on seed 1 of the release run (6.00 ns in run 18). The flops of the synchronizers are kept apart, but this LUT is not.
+18. The static placer's strict legalisation never ended on seed 2 in runs 18 and 19 and in a clean-checkout repeat of run 18. The cause was in the floorplan: nextpnr adds a head and a tail cell to each carry chain when it packs it, those cells had no region, and the dispatcher's six chains were split across the edge of its region, which left the legaliser without a site for them (run record 24). Every cell of a chain now takes its chain's region, and all four seeds finished in the release run. `scripts/pnr.py` still stops a seed after 3,000 s and reports it as not met, because nothing else bounds the legaliser; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts. With the region around the core reset flop of run 13, every seed stalled in the same way, and that was not investigated further.
 19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
 20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.

@@ -1,6 +1,6 @@
 # Out-of-context baselines of release 1.0
 
-Run on 2026-12-22 with `flow/ooc/baseline.sh` on commit e846b38, whose RTL is that of release 1.0 (unchanged since 28d84dd). The release commit a9526be differs from it only in the floorplan, scripts and documents. Each unit is synthesized with yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8 --out-of-context --placer static`) on seeds 1 to 4. The application-tag change is measured later with the same script, so these are the figures that its growth is taken from. Fmax is recorded, not judged, so nextpnr runs with `--timing-allow-fail`. The script still fails when a tool fails, a report or a line of it is missing, or a clock is missing from a report or carries another constraint.
+Run on 2026-12-22 with `flow/ooc/baseline.sh` on commit e846b38, whose RTL is that of release 1.0 (unchanged since 28d84dd). Release 1.0 is commit 4280e51, which differs from it only in the floorplan, scripts, Makefile and documents. Each unit is synthesized with yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8 --out-of-context --placer static`) on seeds 1 to 4. The application-tag change is measured later with the same script, so these are the figures that its growth is taken from. Fmax is recorded, not judged, so nextpnr runs with `--timing-allow-fail`. The script still fails when a tool fails, a report or a line of it is missing, or a clock is missing from a report or carries another constraint.
 
 The realigner is `sector_checker` alone, timed at 120 MHz, a third above engine_clk. The dispatcher is `dispatcher` with its register slice, timed at 220 MHz as in its own out-of-context flow. The register unit (`flow/ooc/register_unit.sv`) is the unit of the requirements' table: `u_reg_block` with its QSPI slave, local counter set and error log, the core counter set, the six lane counter sets and the two ECC injection crossings, wired among themselves as in `rtl/top.sv`. Every other signal (events, clocks, resets, lane-side ports, QSPI pins) is a port of the wrapper, and synthesis stops on any instance port left unconnected. Its constraints (`flow/ooc/register_unit.sdc`) give reg_clk 67 MHz, core_clk 200 MHz and engine_clk 120 MHz, each a third above its own clock.
 
