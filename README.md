@@ -63,7 +63,7 @@ Two earlier attempts are in the same record: one stopped because rumur was missi
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 11) means the run of `.ci/run` on a clean checkout of commit fa5e897, which printed `177 passed, 0 failed` and took 20.3 minutes on this machine with nothing else running. Earlier runs on 28d84dd, the commit of the final RTL (CI 8), and on b52e587 (CI 9) gave the same count in about 35 minutes, with every step in one chain. The commits after fa5e897 change this README and `scripts/pnr.py`, which CI does not run.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. "Release run" is the release 1.0 run above.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
