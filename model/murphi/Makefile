@@ -28,6 +28,18 @@ sector_path_model := sector_path
 sector_path_set :=
 sector_path_live := none
 
+lookup_model := volume_lookup
+lookup_set :=
+lookup_live := none
+
+lookup_lanes_model := volume_lookup
+lookup_lanes_set := SLOTS=1 NUMBERS=2
+lookup_lanes_live := none
+
+lookup_slots_model := volume_lookup
+lookup_slots_set := LANES=1 NUMBERS=2
+lookup_slots_live := none
+
 # runs with one rule taken out, each of which must report its counterexample,
 # searched on one thread so that the first error found is always the same
 restart_handshake_model := extent_lifecycle
@@ -65,9 +77,57 @@ own_slot_set := SLOTS=2 OWN_SLOT_ELIGIBLE=0
 own_slot_live := none
 own_slot_error := deadlock
 
-checks := extent_three extent_one extent_receive extent_transmit sector_path
+request_numbers_model := volume_lookup
+request_numbers_set := SLOTS=1 NUMBERS=2 WITH_CORE_RESET=0 REQUEST_NUMBERS=0
+request_numbers_live := none
+request_numbers_error := answer carries the entry of another volume
+
+oldest_only_model := volume_lookup
+oldest_only_set := SLOTS=1 NUMBERS=2 OLDEST_ONLY=0
+oldest_only_live := none
+oldest_only_error := answer carries the entry of another volume
+
+resend_model := volume_lookup
+resend_set := SLOTS=1 NUMBERS=2 RESEND_AFTER_REG_RESET=0
+resend_live := none
+resend_error := deadlock
+
+error_unlocked_model := volume_lookup
+error_unlocked_set := SLOTS=1 NUMBERS=2 TABLE_ERROR_ONLY_UNLOCKED=0
+error_unlocked_live := none
+error_unlocked_error := table error without a loss of PLL B lock
+
+hold_model := volume_lookup
+hold_set := SLOTS=1 NUMBERS=2 HOLD_AT_SLICE=0
+hold_live := none
+hold_error := OPEN reached its lane without its answer
+
+port_cleared_model := volume_lookup
+port_cleared_set := SLOTS=1 NUMBERS=2 LANE_RESET_CLEARS_PORT=0
+port_cleared_live := none
+port_cleared_error := more requests wait than there are extent slots
+
+answers_cleared_model := volume_lookup
+answers_cleared_set := SLOTS=1 NUMBERS=2 LANE_RESET_CLEARS_ANSWERS=0
+answers_cleared_live := none
+answers_cleared_error := table error without a loss of PLL B lock
+
+numbers_kept_model := volume_lookup
+numbers_kept_set := SLOTS=1 NUMBERS=2 NUMBERS_KEPT=0
+numbers_kept_live := none
+numbers_kept_error := answer carries the entry of another volume
+
+number_width_model := volume_lookup
+number_width_set := NUMBERS=3
+number_width_live := none
+number_width_error := answer carries the entry of another volume
+
+checks := extent_three extent_one extent_receive extent_transmit sector_path \
+          lookup lookup_lanes lookup_slots
 counterexamples := restart_handshake end_after_report announced_at_send sequence_kept \
-                   one_announce ends_tracked own_slot
+                   one_announce ends_tracked own_slot \
+                   request_numbers oldest_only resend error_unlocked hold port_cleared \
+                   answers_cleared numbers_kept number_width
 
 .PHONY: all checks counterexamples clean
 
