@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two Murphi models check the extent protocol before the dispatcher and the checked-sector buffer are built. The extent lifecycle model treats the ASIC and the FPGA as agents that exchange frames over two lossy channels. The sector path model follows the lane FIFOs, the write arbiter, the slot free list, the ready queue and the merger one ``core_clk`` cycle at a time. Both are checked with rumur, whose C output is compiled with ``cc -O2 -mcx16``, and ``make model`` runs them outside CI. A run fails if the verifier reports an error, runs past its time limit of 300 s, or ends without the line ``No error found``.
+Two Murphi models check the extent protocol before the dispatcher and the checked-sector buffer are built. The extent lifecycle model treats the ASIC and the FPGA as agents that exchange frames over two lossy channels. The sector path model follows the lane FIFOs, the write arbiter, the slot free list, the ready queue and the merger one ``core_clk`` cycle at a time. A third model checks the volume lookup of the application-tag check as messages between the dispatcher, the register block and the lanes. All three are checked with rumur, whose C output is compiled with ``cc -O2 -mcx16``, and ``make model`` runs them outside CI. A run fails if the verifier reports an error, runs past its time limit of 300 s, or ends without the line ``No error found``.
 
 Extent lifecycle model
 ----------------------
@@ -63,6 +63,55 @@ The model checks that every slot has exactly one owner among the free list, a la
 
 Deadlock is checked by a drain mode that can start in any state. In it the lanes finish their sectors and extents and the merger never stalls, and the path must return to idle. A drain cycle that leaves its state unchanged is reported as a deadlock. With 16 slots and six lanes a deadlock cannot arise, because a lane holds at most one partial slot and its DATA words need no free slot, so at least ten slots are always free or owned by complete sectors that the merger frees. The own-slot rule alone is enough: the model with two slots and two lanes drains with it and deadlocks without it, once both lanes hold a partial slot.
 
+Volume lookup model
+-------------------
+
+``model/murphi/volume_lookup.m`` checks the lookup of the application-tag check (specification, section Application-tag check) before the lookup port and the hold are built. Its agents are the dispatcher, the lookup port in ``core_clk``, a request crossing and an answer crossing of one transfer each, the register side that reads the table, and each lane's command slice, answer registers and engine. No other part of the extent protocol is in it, since the extent lifecycle model covers that.
+
+The dispatcher takes an OPEN for any free stash slot of a lane that is not in reset, with either of two volume numbers, and makes its request in the same step. It loads a lane's command slice with the lane's older waiting OPEN, or with an ABORT once every OPEN of the lane has left. The port numbers requests modulo ``NUMBERS``, keeps them oldest first, sends the oldest one not yet sent, and matches each answer against the oldest waiting request. The register side answers whenever the answer crossing is free. An OPEN leaves the slice only with the answer of its slot. The engine ends an extent that has reached it at any time, and an ABORT ends every extent of its lane that has reached it.
+
+==============================  ===================================  ========================
+Quantity                        Model                                Design
+==============================  ===================================  ========================
+lanes, stash slots a lane       2, 2 (2, 1 and 1, 2 in small runs)   6, 2
+volumes                         2                                    65,536
+waiting requests at most        4 (2 in small runs)                  12
+request numbers                 4 (2 in small runs)                  16
+transfers in each crossing      1                                    1
+==============================  ===================================  ========================
+
+These events can happen in any state.
+
+==================  ==========================================================================================
+Event               Model
+==================  ==========================================================================================
+REG_RESET           The register side is reset. The request crossing keeps its transfer, an answer in the answer
+                    crossing is lost or kept, and the port sends every waiting request again, nothing before that.
+PLL B lock loss     As REG_RESET, and while the lock is lost the port answers every waiting request at once with
+                    TABLE_ERROR, the engines stop, and every lane enters its reset before the lock returns.
+engine reset        Every lane enters its reset on its own and in any order, and a lane not yet in reset can still
+                    take an OPEN. The lanes leave their resets one by one once all have entered.
+lane reset          Part of the two events above. The lane's extents end, its slice and answer registers are
+                    emptied, and its waiting requests leave the port.
+core reset          Every extent ends and the slices, answer registers and waiting list are cleared. The request
+                    crossing keeps or loses its transfer, and the answer crossing keeps its own.
+new epoch           Every lane with an extent gets an ABORT, and no OPEN is taken until every slot is free.
+==================  ==========================================================================================
+
+The model has no time, so a transfer could stay in a crossing while the dispatcher numbers any number of OPENs, which the design's timing rules out. The model therefore lets fewer than ``NUMBERS`` requests be numbered while one transfer is in a crossing, counted in a ghost field of the transfer. That field is not cleared with the counter, so a counter cleared by a reset is still caught. The specification derives the design's figure, at most five against 16, in its section Sizes and margins. Waiting requests get no such limit, because answering only the oldest keeps their numbers apart.
+
+The model checks these properties.
+
+* Ownership: an answer reaches only a slot whose OPEN waits for it, it is the only answer there, and it carries the entry of that OPEN's volume, a ghost field that the register side copies from the volume it read. An OPEN leaves with the answer of its own volume only.
+* Data: no OPEN reaches its lane without its answer, and an OPEN takes TABLE_ERROR only if PLL B was unlocked while its lookup waited. UNCHECKED and CHECKED answers differ only in the volume number and the entry, which the register side reads by itself, so the model has one kind of answer for both. With ownership this means that a configured volume never leaves unchecked.
+* Order: the older OPEN of a lane reaches it first, and no ABORT is loaded while an OPEN of its lane has not left.
+* The port never holds more requests than there are extent slots.
+* Deadlock: a drain mode that can start in any state stops new OPENs and every event, as in the sector path model, so a state from which idle cannot be reached shows as a deadlock. Every OPEN therefore gets its answer or is ended by a reset.
+
+An answer for a slot with no waiting OPEN, a second answer for one slot and an OPEN command for a slot that holds no OPEN are errors too.
+
+The model leaves out the contents of the table and its QSPI writes (an answer carries its volume as a ghost), parity errors, which change only the state that the register side returns, the BOUNDARY command, which waits in the same slice as ABORT, and the dispatcher's choice of lane, for which any free slot stands. Frames, credits and the ASIC are left to the extent lifecycle model, and a new epoch is an event. The counters and the log are left out. The two registers of the answer path are folded into one step, which the specification's rule that they are shorter than a lane reset allows, and the hard reset and the loss of PLL A lock, whose restart handshake keeps every OPEN away far longer than a lookup takes, are not modelled. A REG_RESET and a loss of PLL B lock take effect on the port in the step in which they happen, because the request crossing offers nothing to the core side until it has seen the reset end, and the port sees the lock return before any lane leaves its reset.
+
 Left out
 --------
 
@@ -75,19 +124,38 @@ The sector path model leaves out the dispatcher, the queued extent of a lane, an
 Results
 -------
 
-``make model`` runs the checks below and then one run for each of rules 1 to 7 of the next section with that rule taken out, each of which must report its counterexample. The times are those of the verifiers, with 15 threads on a shared machine. The whole target took 5 min 8 s, of which compiling the twelve verifiers took about 90 s.
+``make model`` runs the checks below and then one run for each of rules 1 to 7 and 13 to 21 of the next section with that rule taken out, each of which must report its counterexample. The times are those of the verifiers, with 15 threads on a shared machine. The whole target took 7 min 57 s, most of the rest in compiling the 24 verifiers. The earlier run of the first two models alone, twelve verifiers on a quieter machine, took 5 min 8 s with the same state counts, and ``sector_path`` then took 96 s.
 
 =====================  =================================================  ============  ======
 Run                    Setting                                            States        Time
 =====================  =================================================  ============  ======
-``extent_three``       3 tags, no frame losses, safety only               10,630,076    25 s
-``extent_one``         1 tag, every event                                 290,700       5 s
-``extent_receive``     2 tags, every event but transmit loss              2,970,218     71 s
-``extent_transmit``    2 tags, transmit loss, decode error, soft reset    2,156,324     44 s
-``sector_path``        2 lanes, 3 slots                                   10,342,175    96 s
+``extent_three``       3 tags, no frame losses, safety only               10,630,076    22 s
+``extent_one``         1 tag, every event                                 290,700       4 s
+``extent_receive``     2 tags, every event but transmit loss              2,970,218     62 s
+``extent_transmit``    2 tags, transmit loss, decode error, soft reset    2,156,324     41 s
+``sector_path``        2 lanes, 3 slots                                   10,342,175    181 s
+``lookup``             2 lanes of 2 slots, 4 numbers, every event         21,851,648    64 s
+``lookup_lanes``       2 lanes of 1 slot, 2 numbers, every event          74,816        0 s
+``lookup_slots``       1 lane of 2 slots, 2 numbers, every event          57,088        1 s
 =====================  =================================================  ============  ======
 
-No run found an error. The seven runs with a rule taken out each stopped at their counterexample within 3,200 states. A run of ``extent_lifecycle.m`` with two tags, every event and an error placed on the receive sequence check explored 11,943,542 states without reaching it.
+No run found an error. The seven runs of the first two models with a rule taken out each stopped at their counterexample within 3,200 states. A run of ``extent_lifecycle.m`` with two tags, every event and an error placed on the receive sequence check explored 11,943,542 states without reaching it.
+
+The runs of the volume lookup model with a rule taken out are those of ``lookup_lanes`` with one constant changed, except ``request_numbers``, which also leaves out the core reset so that its counterexample differs from that of ``numbers_kept``, and ``number_width``, which is ``lookup`` with three numbers. Each is searched on one thread, so its first error is always the same.
+
+=====================  ======  ===============================================  =========
+Run                    Rule    First error                                      States
+=====================  ======  ===============================================  =========
+``request_numbers``    13      answer carries the entry of another volume       1,941
+``oldest_only``        14      answer carries the entry of another volume       64,663
+``number_width``       15      answer carries the entry of another volume       220,403
+``numbers_kept``       16      answer carries the entry of another volume       1,411
+``resend``             17      deadlock                                         3,242
+``error_unlocked``     18      table error without a loss of PLL B lock         570
+``hold``               19      OPEN reached its lane without its answer         42
+``port_cleared``       20      more requests wait than there are extent slots   4,979
+``answers_cleared``    21      table error without a loss of PLL B lock         14,673
+=====================  ======  ===============================================  =========
 
 Decisions
 ---------
@@ -107,6 +175,22 @@ Writing the models forced these rules. Rules 1 to 7 were each found as a counter
 11. The slot free list takes a release from the merger and one from the write arbiter in the same cycle.
 12. The epoch field does not wrap while a value of it is in flight, and a hard reset lasts longer than a frame's flight and the ASIC's answer to it, so no restart acknowledgement outlives the next hard reset.
 
+The volume lookup model added rules 13 to 21, each found as a counterexample, and rules 22 to 25, decided while it was written. Rule 20 makes the plan's rule that a lane or core reset clears the waiting answers of its domain precise: for a lane reset this must include the lane's requests in the port, not only its answer registers.
+
+13. Each request carries a 4-bit number through both crossings. Without numbers, an answer that a loss of PLL B lock left in the answer crossing, after the port had answered its request at once, is taken for the next waiting OPEN, which gets another volume's entry (finding L2 of the design review).
+14. An answer whose number is not that of the oldest waiting request is dropped, not matched against the others. Matched against any waiting request, the answer of a later request is taken first after a REG_RESET has lost an earlier one. Its extent ends, its slot takes a new OPEN with the earlier request's number, and the earlier request's answer reaches the new OPEN.
+15. The numbers are at least as many as the requests that can wait. With three numbers for four requests, two waiting requests share a number, and after an answer given at once the answer of the first reaches the other.
+16. The request number counter keeps its value through a soft reset of ``core_clk``. Cleared by the reset, it gives the first OPEN after the reset the number of an answer still in the crossing, which that OPEN then takes.
+17. After a reset of its register side the port sends every waiting request again. Without this, an answer lost in a REG_RESET leaves its OPEN waiting at the slice for ever.
+18. The port answers TABLE_ERROR at once only while PLL B is unlocked. Answering at once while a REG_RESET holds the register side fails every sector of an extent whose volume is configured (finding L1).
+19. An OPEN waits at its lane's command slice until its answer is there. Without the hold it reaches the lane before its answer exists.
+20. A lane reset removes the lane's waiting requests from the port. With only the answer registers cleared, the requests of the reset lane still wait after the reset, and the lane's next OPEN brings the list above the number of extent slots. Given room for it, the old answer reaches the slot of the new OPEN.
+21. A lane reset empties the lane's answer registers and keeps them empty until the reset ends. Otherwise an answer given at once at a loss of PLL B lock stays in its register and fails every sector of the slot's next OPEN with TABLE_ERROR.
+22. After a reset of its register side the port sends nothing until it has seen the reset, so no request sent after the reset overtakes those sent again.
+23. The port sees the return of PLL B lock before any lane leaves its engine reset, so that no OPEN taken after the lock returns is answered at once.
+24. Fewer than 16 requests are numbered while one transfer is in a crossing (at most five in the design), and the dispatcher makes exactly one request for each OPEN command that it sends.
+25. The announce of a new epoch follows the last ABORT out of the command slices. This holds because the ASIC needs the announce before it can send a new OPEN.
+
 Counterexamples
 ---------------
 
@@ -122,6 +206,15 @@ Case name                         What it does
 ``two_epochs_one_announce``       A CRC error and then a loss of lock start two epochs while SECTOR frames hold an announce in the ready queue. Exactly one announce must leave, with the second epoch.
 ``lane_reset_end_word``           An ``engine_clk`` reset in the cycle that the write arbiter takes a lane's END word. The extent must end with exactly one EXTENT_END.
 ``all_lanes_partial``             The transmit link is stalled until the ready queue holds ten sectors and all six lanes hold a partial slot. Every lane must finish its sector once the link runs again, and the buffer must drain.
+``apptag_reset_burst``            Volume 3 keeps a zero entry and volume 9 compares every bit. A burst of 12 one-sector OPENs alternates the two volumes, and every volume 9 extent carries a wrong application tag. The burst runs three times, with a REG_RESET, a core soft reset and a PLL B lock loss of 10 µs, each while at least four lookups wait. After the REG_RESET every extent must end OK, and after the other two every extent in flight must end with ABORT and the ASIC model sends the burst again. In every burst that is not aborted each volume 9 sector, and no volume 3 sector, must carry status bit 3.
+``apptag_core_reset_lookup``      An OPEN to volume 3 on an idle image, and a core soft reset while its answer crosses, swept over the round trip. After the announce the ASIC model opens a volume 9 extent with a wrong tag in sector 0, which takes the same lane and slot. The first extent must end with ABORT, and sector 0 of the second, and only it, must carry status bit 3.
+``apptag_reg_reset_phases``       Volumes 9 and 10 are configured, 10 with mask 0x00FF, and volumes 3 and 300 are not. Four-sector extents cycle over the four volumes, with sector 1 carrying a wrong tag and sector 2 a tag that differs only outside the mask. REG_RESET takes effect before an OPEN's request crosses, while its entry is read, while its answer crosses and just after the answer is registered, and one OPEN arrives in the first ``core_clk`` cycle after the reset ends. Every extent must end OK, sector 1 of every volume 9 or 10 extent and no other sector must carry status bit 3, and no log entry of type 5 may appear.
+``apptag_first_open``             An OPEN to volume 9 on an idle lane, with a wrong tag in sector 0, whose lookup a REG_RESET delays. Sector 0 must carry status bit 3, and no OPEN command may enter a lane command crossing without the answer of its slot.
+``apptag_engine_reset_queue``     The ASIC model sends eleven one-sector OPENs back to back to volumes 3 and 9, so that their lookups wait at the port, and ENGINE_RESET is set while at least six of them wait and cleared one command later. A twelfth OPEN, to volume 10 with a wrong tag in sector 0, waits in the frame FIFO during the reset and is taken as the lanes leave it, and the ASIC model reopens every lane to volume 10 once the EXTENT_END records return. Every extent of the burst must end with ABORT, and sector 0 of every volume 10 extent, and only it, must carry status bit 3.
+``apptag_reset_answer_waiting``   A 16-sector OPEN to volume 300, whose answer is registered while its protection fields still arrive, and then ENGINE_RESET, and in a second run a PLL B lock loss, before its OPEN command leaves. After the reset the ASIC model opens a volume 9 extent with a wrong tag in sector 0 on the same lane and slot. Sector 0 of it must carry status bit 3, and no other sector may.
+``apptag_epoch_mid_lookup``       An OPEN to volume 9 and then a DATA frame with a CRC error, while a REG_RESET holds its lookup. The extent must end with exactly one EXTENT_END, with ABORT and detail 12, its OPEN must reach the lane ahead of the ABORT, and the announce must follow.
 ================================  ======================================================================================================================================================
 
-The cases test rules 1 to 7 of the previous section in order. Rule 1 replaces the restart rule of the specification's section on credits and epochs, which is also the fix given for finding S3 of the design review, so ``hard_reset_open`` covers that finding too.
+Two assertions of the top-level testbench go with the ``apptag`` cases and run in every case: ``lookup_owner`` checks, against a record of the requests, that every answer written into a lane's answer register carries the entry of the volume whose OPEN waits in that slot, and ``lookup_waiting`` checks that the port never holds more than 12 requests. Both read RTL names.
+
+The cases test rules 1 to 7 of the previous section in order. Rule 1 replaces the restart rule of the specification's section on credits and epochs, which is also the fix given for finding S3 of the design review, so ``hard_reset_open`` covers that finding too. Of the ``apptag`` cases, ``apptag_reset_burst`` tests rules 13 to 15, ``apptag_core_reset_lookup`` rule 16, ``apptag_reg_reset_phases`` rules 17 and 18, ``apptag_first_open`` rule 19, ``apptag_engine_reset_queue`` rule 20 and ``apptag_reset_answer_waiting`` rule 21, and ``apptag_epoch_mid_lookup`` checks the order of an OPEN and its ABORT with a lookup in flight. In the design a late answer after a core reset arrives while no request waits, long before the ASIC can send the next OPEN, so ``apptag_core_reset_lookup`` cannot tell a counter cleared by the reset from one that is kept. It checks that the answer is dropped, and rule 16 keeps the port safe without that timing at no cost.
