@@ -109,6 +109,26 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``core_clk``, ``engine_clk``
      - four-phase handshake
      - 6.2 or 10.6 ns request, 12.8 or 21.7 ns data
+   * - lookup requests
+     - ``core_clk``
+     - ``reg_clk``
+     - four-phase handshake
+     - 6.2 ns request, 39.5 ns data
+   * - lookup answers
+     - ``reg_clk``
+     - ``core_clk``
+     - four-phase handshake
+     - 6.2 ns request, 12.8 ns data
+   * - register block reset, for the lookup port
+     - ``reg_clk``
+     - ``core_clk``
+     - two-flop synchronizer on a level of four ``reg_clk`` cycles or more
+     - 6.2 ns
+   * - PLL B lock, for the lookup port
+     - PLL B lock output
+     - ``core_clk``
+     - two-flop synchronizer on a level
+     - no clocked source, so no bound
    * - soft resets
      - ``reg_clk``
      - every domain
@@ -129,6 +149,8 @@ Each side of a four-phase handshake (``cdc_handshake``) is reset by its own rese
 * A reset of the destination alone neither loses nor repeats a transfer. A word captured but not yet taken is forgotten and captured again from the request, which is still high, and a word already taken leaves the acknowledge set, so it is not captured again.
 * A reset of the source alone never repeats a transfer. A word that the destination has captured is still delivered, and the source accepts nothing new until it has been taken. A word that the destination has not yet captured, in the two or three destination cycles after acceptance, is lost.
 
+The lookup request crossing takes the ``core_clk`` reset on its source side and the register block reset, REG_RESET or the hard ``reg_clk`` reset, on its destination side. The answer crossing takes them the other way round. A REG_RESET therefore keeps a request that the request crossing holds and loses an answer that the core side has not captured, and the core side sees the reset through its own synchronizer and sends every waiting request again (specification, section Application-tag check). The port sees PLL B lock through a synchronizer of its own rather than through the ``reg_clk`` reset, because it must see the lock return before any lane leaves its engine reset. Its synchronizer sees the lock within three ``core_clk`` cycles (20 ns), and a lane leaves the engine reset no earlier than three ``engine_clk`` edges and two ``core_clk`` cycles after the lock (46 ns), while the ``reg_clk`` reset ends only on the third ``reg_clk`` edge (60 ns).
+
 The two ECC injection crossings take the hard ``reg_clk`` reset on their source side, which the soft reset of the register block (REG_RESET) does not assert, so a register-block reset in the middle of an injection leaves it intact. Their source is reset alone only by a loss of PLL B lock, and then only the crossing to ``core_clk``, while every register returns to its default. The counter request crossings are reset alone on their source side by the same event, and on their destination side by the soft resets of ``core_clk`` and ``engine_clk``. The source data register has no reset, so a reset never changes the data under a capture in the other clock. The crossing-library bench sweeps a reset of the source alone, the destination alone and both over every phase of a transfer, in both clock ratios, offers a new transfer in the first source cycle after each reset, and fails on any loss that the rules above do not allow. It was seen to fail (42 repeated and 42 lost words in the slow-to-fast ratio) on a copy whose acknowledge was reset by the destination's reset.
 
 Resets
@@ -144,6 +166,7 @@ epoch register    ``rst_n`` pin, loss of PLL A lock, held until the transmit gea
 ``engine_clk``    ``rst_n`` pin, loss of PLL B lock, engine soft reset
 ``reg_clk``       ``rst_n`` pin, loss of PLL B lock; the register soft reset acts inside the register block
 ``rx_word_clk``   ``core_clk`` reset, receive soft reset, the lock state machine
+lookup numbers    as the epoch register, so a soft reset of ``core_clk`` keeps them
 lane crossings    ``core_clk`` reset or ``engine_clk`` reset, synchronized into both clocks
 ================  ================================================================================
 

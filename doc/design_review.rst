@@ -241,3 +241,48 @@ Findings of the completion work
      - The lane's staging and stash write gates took the lane's own core-side reset flop as well as the engine reset, and that flop sat up to 4 ns of wire from them, so one seed missed ``core_clk`` by 0.88 ns through five LUT levels.
      - The gates take only the engine reset as seen in ``core_clk``. Every flop that they feed is held by the core-side reset itself, and the synchronized engine reset is set by it, so the behaviour is unchanged.
      - full-size run records 15 and 16; every top-level case
+
+Findings on the application-tag change
+--------------------------------------
+
+The plan's application-tag check was reviewed against the requirements and the built first release in the same way, and the fixes are part of the specification, section Application-tag check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - REG_RESET during traffic with no volume configured. An OPEN whose lookup falls in the 80 ns reset, is in flight when it starts, or is made while ``core_clk`` still sees the synchronized reset, is answered TABLE_ERROR and fails all 16 of its sectors, although a reset of ``reg_clk`` alone must not interrupt traffic.
+     - The port keeps every request until its answer arrives and sends every waiting request again after a reset of its register side. TABLE_ERROR is answered at once only while PLL B is unlocked, when every lane aborts its extents anyway.
+     - Murphi volume lookup model (runs ``resend`` and ``error_unlocked``), top cases ``apptag_reg_reset_phases`` and ``apptag_first_open``
+   * - L2
+     - high
+     - OPEN A (volume 3, mask zero) is answered TABLE_ERROR by the reset path, and its request still reaches ``reg_clk`` after the reset and returns entry 3, which the port takes as the answer of OPEN B (volume 9, configured). B leaves unchecked, a B sector with a wrong tag passes as good, and every later answer is shifted by one.
+     - Every request carries a 4-bit number through both crossings, and an answer whose number is not that of the oldest waiting request is dropped. The counter keeps its value through a soft reset of ``core_clk``.
+     - Murphi volume lookup model (runs ``request_numbers``, ``oldest_only``, ``number_width`` and ``numbers_kept``), top cases ``apptag_reset_burst`` and ``apptag_core_reset_lookup``
+   * - L3
+     - high
+     - A hold of the OPEN command inside the dispatcher adds the answer flag to the open decision, which has five LUT levels and 0.37 ns of slack at full size. One more level costs about 0.8 ns, about 140 MHz against 150.
+     - The dispatcher only registers the request from fields that it already holds. The hold sits at each lane's command slice, and the answer reaches the lanes through a register at each end.
+     - out-of-context record of the dispatcher before and after the change, full-size place and route on four seeds
+   * - L4
+     - medium
+     - The register block alone is 2,556 LUTs out of context, so a tenth is 255. Three counters of 52 LUTs each in the local set, six lane mismatch counters in its read multiplexer, a shared write port, a second log source and the table path come to about 400 LUTs, 15%.
+     - The counts and the log entry are made in ``core_clk``, where the answer state is known, on the core counter set and the core log path. The unit is that of the requirements' table and is measured at the first release before the change.
+     - out-of-context record of the realigner, the register block and the dispatcher at the first release and after the change
+   * - L5
+     - medium
+     - A lookup takes the EBR's read port for one cycle. A QSPI READ of LOG_POP that samples in the next cycle returns a table entry, and its pop drops the real log entry uncounted, about one pop in 200 at full traffic.
+     - The EBR's read output is registered apart for the log and for lookups and table reads, and the log head loads only from a log read.
+     - register-block bench case ``log_pop_lookups``: log pops during a continuous stream of lookups and table reads, every entry read once and intact
+   * - L6
+     - high
+     - Found by the volume lookup model. A lane reset that clears only the lane's answer registers leaves its requests waiting at the port, so the lane's next OPENs bring the list above its 12 requests, and the old answer reaches the slot of a new OPEN. An answer left in a register across a lane reset is joined to the slot's next OPEN.
+     - A lane reset removes the lane's waiting requests from the port, whose late answers are then dropped by their numbers, and empties the lane's answer registers and keeps them empty until it ends.
+     - Murphi volume lookup model (runs ``port_cleared`` and ``answers_cleared``), top cases ``apptag_engine_reset_queue`` and ``apptag_reset_answer_waiting``

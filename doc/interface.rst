@@ -106,6 +106,8 @@ Every transmit frame is one record. SECTOR records of an extent leave in sector 
 
 A sector whose PI stash word is uncorrectable fails with status bit 2 and carries the stored field exactly as it was read, flipped bits included, and its guard and reference tag are checked against that field.
 
+Status bit 3 (APP_TAG) marks a sector of a CHECKED extent whose stored application tag differs from the volume's tag under its mask, and every sector of a TABLE_ERROR extent (specification, section Application-tag check). Such a sector is counted in SECTORS_FAILED and APP_TAG_MISMATCHES and logged as a failed sector, like any other.
+
 The merger reads each sector's status word from the slot table and falls back on the parity-checked copy that the ready queue keeps of its header fields. The copy holds no status or guard, so when only the slot-table status word is uncorrectable the sector leaves with the status word 0x0000_0000_0000_0004, status bit 2 alone. If both are bad, the tag and index of the sector are unknown and its SECTOR record is not sent. The extent's EXTENT_END then says exactly which sectors were sent, in the fields below, which are zero in every other EXTENT_END. The lane of the lost sector is held in flip-flops for each buffer slot, and the ready queue keeps the records of one lane in extent order, so the merger finds that EXTENT_END without the lost fields.
 
 =======  ==================  ====================================================================
@@ -148,6 +150,16 @@ Requests that meet
      - The dispatcher handles one frame word a cycle in arrival order. Frames of different extents are independent.
    * - Two window reads of one word
      - Both are counted, so the window corrected count can step more than once for one stored error.
+   * - A QSPI WRITE of a volume table entry and lookups of that entry
+     - The write takes effect in the ``reg_clk`` cycle in which the slave sees clock 14. A lookup that reads the EBR after that cycle returns the new entry, and one that reads it earlier the old one. A lookup reads the EBR at least two ``reg_clk`` cycles after its OPEN is taken, so every OPEN that the dispatcher takes after the write has taken effect uses the new entry, and an OPEN taken earlier may use either. Lookups and writes are not otherwise ordered, and a REG_RESET makes a waiting lookup read its entry again, so software quiesces a volume's extents around a change of its entry when the old and new values must not mix.
+   * - A lookup, a QSPI READ of a volume table entry and a read for the error log at the EBR's read port in one cycle
+     - They are served one after another, each with its own word. The log's read output is registered apart from that of lookups and table reads, and LOG_HEAD loads only from a log read, so a lookup or a table read never shows in LOG_HEAD or LOG_POP, and a READ of LOG_POP pops the entry that LOG_HEAD described.
+   * - A QSPI WRITE of a volume table entry and an error log entry at the EBR's write port in one cycle
+     - Both are written, one a cycle after the other. The order is free.
+   * - An ECC injection request for the volume table while one is armed
+     - The new request replaces the armed one. The request and the WRITE that it aims at are QSPI commands, at least one command apart, so they never meet in one cycle.
+   * - An OPEN in the first cycle after a reset of ``reg_clk`` ends
+     - Its lookup is sent once the port has seen the reset end and is answered from the table, which keeps its contents through the reset. The OPEN waits at its lane's command slice until then, and no sector fails.
 
 QSPI
 ----
@@ -223,7 +235,7 @@ Registers are 32 bits wide and addressed by word with the 16-bit address of a co
 Address        Name                  Access  Reset         Contents
 =============  ====================  ======  ============  ==============================================
 0x0000         ID                    RO      0x5049_5244   identification
-0x0001         VERSION               RO      0x0001_0000   major version in [31:16], minor in [15:0]
+0x0001         VERSION               RO      0x0001_0001   major version in [31:16], minor in [15:0]
 0x0002         SCRATCH               RW      0             no function
 0x0004         CONTROL               RW      0             soft resets
 0x0005         LINK_STATUS           RO      sampled       receive link state and epochs
@@ -234,13 +246,13 @@ Address        Name                  Access  Reset         Contents
 0x0014         LOG_STATUS            RO      0             number of log entries in [8:0], 0 to 256
 0x0015         LOG_HEAD              RO      0             state of the oldest log entry
 0x0016         LOG_POP               RO      0             oldest log entry, popped by the read
-0x0100–0x0116  core counters         RO      0             see Counters
+0x0017         TABLE_STATUS          RO      0             parity of the last volume table read
+0x0100–0x0119  core counters         RO      0             see Counters
 0x0200–0x0255  lane counters         RO      0             0x0200 + 16 × lane + counter
 0x0300–0x0302  local counters        RO      0             see Counters
-0x1000–0x10FF  volume table          none    none          reserved for the per-volume application-tag table
+0x1000–0x10FF  volume table          RW      none          expected application tag and mask of volumes 0 to 255
 =============  ====================  ======  ============  ==============================================
 
-The volume table is reserved for a later release. It will take the upper half of the EBR whose lower half holds the error log, so it reads as zero and ignores writes until then.
 
 Soft resets
 ~~~~~~~~~~~
@@ -254,7 +266,31 @@ Bit  Field         Function
 3    REG_RESET     writing 1 resets the register block, reads as zero
 ===  ============  ====================================================================
 
-RX_RESET, ENGINE_RESET and CORE_RESET are levels to the reset logic of each domain. A write of REG_RESET resets the register block for four ``reg_clk`` cycles. Every register then returns to its reset value, so the three other bits of CONTROL clear too and release their domains, and the other bits of the write that set REG_RESET have no lasting effect. Every counter reads as zero afterwards, and the error log is emptied. Traffic is not interrupted. LINK_STATUS is kept, because it is sampled from ``core_clk`` by logic that only the hard reset clears.
+RX_RESET, ENGINE_RESET and CORE_RESET are levels to the reset logic of each domain. A write of REG_RESET resets the register block for four ``reg_clk`` cycles. Every register then returns to its reset value, so the three other bits of CONTROL clear too and release their domains, and the other bits of the write that set REG_RESET have no lasting effect. Every counter reads as zero afterwards, and the error log is emptied. The volume table keeps its contents, and every lookup that the reset cuts off is sent again, so traffic is not interrupted and no extent fails. LINK_STATUS is kept, because it is sampled from ``core_clk`` by logic that only the hard reset clears.
+
+Volume table
+~~~~~~~~~~~~
+
+Register 0x1000 + *v* holds the entry of volume *v*, for *v* from 0 to 255. The entries are kept with four parity bits in the upper half of the error log's EBR (specification, section Application-tag check).
+
+=======  ======  ======  ==========================================================
+Bits     Field   Access  Contents
+=======  ======  ======  ==========================================================
+15:0     TAG     RW      expected application tag
+31:16    MASK    RW      1 for each bit of the tag that is compared
+=======  ======  ======  ==========================================================
+
+A WRITE stores the entry and its parity in the ``reg_clk`` cycle in which the slave sees clock 14. A READ returns TAG and MASK as stored, flipped bits included, and checks their parity. The entries have no reset: they are zero after configuration and keep their contents through every reset, REG_RESET and the ``rst_n`` pin included.
+
+=====  ============  ====================================================================
+Bit    Field         TABLE_STATUS
+=====  ============  ====================================================================
+0      PARITY_ERROR  the last READ of a volume table entry failed its parity check
+=====  ============  ====================================================================
+
+TABLE_STATUS is set or cleared by every READ of an entry, and REG_RESET clears it. A lookup does not change it.
+
+A lookup of an entry that fails its parity answers TABLE_ERROR, so every sector of the extent fails with status bit 3, the TABLE_ERRORS counter steps and a log entry of type 5 names the volume. The stored entry stays bad until it is written again, so every later extent of that volume fails the same way. Software must rewrite the entry, which stores a fresh parity, and can read it back to see TABLE_STATUS clear. A loss of PLL B lock also gives TABLE_ERROR answers, to OPENs whose extents then end with ABORT. Those need no rewrite, and their log entries meet a register block in reset, so the crossing refuses them and counts them in LOG_ENTRIES_LOST.
 
 Link status
 ~~~~~~~~~~~
@@ -286,14 +322,14 @@ Bit  Cause  Set
 ECC injection
 ~~~~~~~~~~~~~
 
-A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it.
+A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``, except a request for the volume table, which stays in ``reg_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it. A TABLE request flips bit 0 (single) or bits 0 and 8 (double) of the 36-bit stored entry at the next QSPI WRITE of that entry, so that either gives a parity error at the next lookup or READ of it. REG_RESET disarms it.
 
 =======  ===========  ======  ==============================================================================
 Bits     Field        Access  Contents
 =======  ===========  ======  ==============================================================================
 13:0     ADDRESS      RW      word address in the memory
 16       DOUBLE       RW      1 for a double-bit error, 0 for a single-bit error
-22:20    LANE         RW      lane 0 to 5 of a per-lane memory, ignored for BUFFER and SLOT
+22:20    LANE         RW      lane 0 to 5 of a per-lane memory, ignored for BUFFER, SLOT and TABLE
 26:24    MEMORY       RW      memory code, from the table below
 28       CORE_BUSY    RO      the ``core_clk`` crossing cannot take a request
 29       ENGINE_BUSY  RO      the ``engine_clk`` crossing cannot take a request
@@ -309,11 +345,12 @@ Code  Name       Memory                  Clock           ADDRESS
 3     LANE_FIFO  lane FIFO               ``engine_clk``  write address, 0 to 511
 4     BUFFER     checked-sector buffer   ``core_clk``    buffer word address, 0 to 8,191
 5     SLOT       slot table              ``core_clk``    slot number, 0 to 31
+6     TABLE      volume table            ``reg_clk``     volume number, 0 to 255
 ====  =========  ======================  ==============  ============================================
 
 Data word *w* of buffer slot *s* has the buffer word address 512 × *s* + *w*, and slots 4 × *b* to 4 × *b* + 3 make up bank *b*. A SLOT request flips the status word of the entry, the code word that holds the tag, index, status and guard of the sector. With ADDRESS bit 4 set it flips the parity bit of the ready queue copy of the entry of slot ADDRESS[3:0] instead, and it is armed apart from a request for the entry itself, so that two requests make both bad. A word that the write arbiter discards because its lane was reset is not a write, and the request stays armed.
 
-A write is refused if MEMORY is 6 or 7, if LANE is above 5 for a per-lane memory, if ADDRESS is beyond the memory, or if the crossing of the memory is busy. A refused write sends nothing. Every write to ECC_INJECT sets or clears REFUSED, and a read returns the fields of the last write. A crossing is busy from a request until its acknowledge returns, which takes less than 0.5 µs, and while the domain of its memory or ``reg_clk`` is in reset. Writes to ECC_INJECT are at least one command (1.1 µs) apart, so a write refused as busy means that the domain of its memory is in reset. A request that a reset of its memory's domain cuts off in the crossing still reaches its memory once, and one that a loss of PLL B lock cuts off on the ``reg_clk`` side reaches it once or not at all, never twice (clock and reset plan, section Crossings). The frame FIFO and the error log have no injection.
+A write is refused if MEMORY is 7, if LANE is above 5 for a per-lane memory, if ADDRESS is beyond the memory, or if the crossing of the memory is busy. A refused write sends nothing. Every write to ECC_INJECT sets or clears REFUSED, and a read returns the fields of the last write. A crossing is busy from a request until its acknowledge returns, which takes less than 0.5 µs, and while the domain of its memory or ``reg_clk`` is in reset. Writes to ECC_INJECT are at least one command (1.1 µs) apart, so a write refused as busy means that the domain of its memory is in reset. A request that a reset of its memory's domain cuts off in the crossing still reaches its memory once, and one that a loss of PLL B lock cuts off on the ``reg_clk`` side reaches it once or not at all, never twice (clock and reset plan, section Crossings). A TABLE request uses no crossing and is never refused as busy. The frame FIFO and the error log have no injection.
 
 The FIFO addresses count words from the reset of the FIFO, modulo 512, so the staging FIFO address of a lane is the number of staged words since the lane's last reset and the lane FIFO address the number of lane words. A sector takes the lowest-numbered free buffer slot when its first DATA word is written, and an extent takes the lowest-numbered lane that holds no extent. After a reset, tests can therefore aim a fault at a chosen word of a chosen sector.
 
@@ -352,6 +389,9 @@ Address  Source  Name                       Event
 0x0114   core    BUFFER_UNCORRECTABLE       uncorrectable sector buffer word, alert
 0x0115   core    FRAME_PARITY_ERRORS        frame FIFO word read with a parity error, alert
 0x0116   core    LOG_ENTRIES_LOST           error log entry refused by the log crossing
+0x0117   core    APP_TAG_MISMATCHES         SECTOR frame sent with status bit 3
+0x0118   core    UNCHECKED_OPENS            lookup answered UNCHECKED (volume number above 255)
+0x0119   core    TABLE_ERRORS               lookup answered TABLE_ERROR
 +0x0     lane    STAGE_CORRECTED            single-bit error corrected in a staging word
 +0x1     lane    STAGE_UNCORRECTABLE        uncorrectable staging word, alert
 +0x2     lane    WINDOW_CORRECTED           single-bit error corrected in a window word
@@ -368,9 +408,19 @@ Lane counter addresses are offsets from 0x0200 + 16 × lane. Each event is a one
 Error log
 ~~~~~~~~~
 
-The error log is a FIFO of 256 entries in the lower half of one EBR. The sector buffer writes one entry for every EXTENT_END record with a status other than OK and for every failed sector. Entries cross from ``core_clk`` through a 32-entry crossing, which the register block drains one entry a ``reg_clk`` cycle. An entry that the crossing refuses is counted in LOG_ENTRIES_LOST, and an entry that arrives while the log holds 256 entries is dropped and counted in LOG_ENTRIES_DROPPED, even if the oldest entry is popped in that cycle. The crossing refuses entries while the register block or ``core_clk`` is in reset, and entries still in the crossing when either reset starts are lost without a count.
+The error log is a FIFO of 256 entries in the lower half of one EBR. The sector buffer writes one entry for every EXTENT_END record with a status other than OK and for every failed sector, and the lookup port one for every TABLE_ERROR answer that it takes. An entry of the lookup port that meets one of the sector buffer in the same cycle follows it one cycle later. Entries cross from ``core_clk`` through a 32-entry crossing, which the register block drains one entry a ``reg_clk`` cycle. An entry that the crossing refuses is counted in LOG_ENTRIES_LOST, and an entry that arrives while the log holds 256 entries is dropped and counted in LOG_ENTRIES_DROPPED, even if the oldest entry is popped in that cycle. The crossing refuses entries while the register block or ``core_clk`` is in reset, and entries still in the crossing when either reset starts are lost without a count.
 
 Each entry is stored with even parity over its 35 stored bits, formed before the crossing, so the parity covers both memories. Bit 3 of the entry type is not stored and reads as zero.
+
+====  ============  =================================================================  ==============  ============  ====================
+Type  Name          Written for                                                        STATUS          TAG           DETAIL
+====  ============  =================================================================  ==============  ============  ====================
+1     SECTOR        a SECTOR frame sent with a nonzero status                          sector status   extent tag    sector index
+2     EXTENT        an EXTENT_END record with a status other than OK                   end status      extent tag    detail code
+3     BUFFER        an uncorrectable slot-table status word or record at read-out      zero            zero          slot or record
+4     LANE_WORD     an uncorrectable lane STATUS word whose sector is then not sent    zero            zero          lane
+5     TABLE_ERROR   a lookup answered TABLE_ERROR                                      zero            volume        2 × lane + slot
+====  ============  =================================================================  ==============  ============  ====================
 
 =======  ============  ======================================================================
 Bits     Field         LOG_HEAD

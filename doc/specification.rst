@@ -107,7 +107,7 @@ Detail  Fault
 Protection information
 ----------------------
 
-The guard is the CRC-16 of T10-DIF (polynomial 0x8BB7, initial value zero, no reflection, no final XOR) over the 4,096 data bytes of the sector, in byte order and most significant bit first. The expected reference tag is the lower 32 bits of the start LBA plus the sector index. Both are compared with the stored field of the sector. The escape values of T10 (an application tag of 0xFFFF) do not disable either check. The application tag is passed on unchecked.
+The guard is the CRC-16 of T10-DIF (polynomial 0x8BB7, initial value zero, no reflection, no final XOR) over the 4,096 data bytes of the sector, in byte order and most significant bit first. The expected reference tag is the lower 32 bits of the start LBA plus the sector index. Both are compared with the stored field of the sector. The stored application tag is compared with the expected tag of the extent's volume under its mask, as section Application-tag check gives. The escape values of T10 (an application tag of 0xFFFF) disable none of the three checks.
 
 Sector status
 ~~~~~~~~~~~~~
@@ -120,6 +120,7 @@ Bit  Meaning
 0    computed guard differs from the stored guard
 1    expected reference tag differs from the stored reference tag
 2    uncorrectable ECC error in a word of the sector, or a poisoned window byte
+3    application tag differs from the expected tag under the mask, or the extent's volume table entry could not be read (APP_TAG)
 ===  ===========================================================================
 
 A sector whose check did not complete is never sent. It is counted as not delivered in the EXTENT_END record.
@@ -157,7 +158,7 @@ The dispatcher sends each lane three commands through one four-phase handshake f
 ==========  =========================================================================
 Command     Meaning
 ==========  =========================================================================
-OPEN        start an extent: descriptor ``extent_desc_t`` of ``pi_pkg``
+OPEN        start an extent: descriptor ``extent_desc_t`` of ``pi_pkg``, which carries the volume table answer ``app_check_t``
 BOUNDARY    the extent in the given stash slot has no more staged words after the given staging write pointer
 ABORT       end every extent of the lane with status ABORT
 ==========  =========================================================================
@@ -208,7 +209,7 @@ The merger sends a LINK_STATUS without the announce flag every 16,384 ``core_clk
 Rules from the protocol models
 ------------------------------
 
-The Murphi models of the extent lifecycle and the sector path (see the protocol models document) found rules that this protocol needs beyond the ones above. They are part of the specification, and the top-level testbench checks each of them with an assertion or a case (its README maps every rule to its check).
+The Murphi models of the extent lifecycle and the sector path (see the protocol models document) found rules that this protocol needs beyond the ones above. They are part of the specification, and the top-level testbench checks each of them with an assertion or a case (its README maps every rule to its check). The rules that the volume lookup model found are given in section Application-tag check.
 
 * After a hard reset the announce flag alone is not enough, because an OPEN that the ASIC sends in the reset epoch before it sees the restart is accepted and leaks an extent slot. The FPGA must send LINK_STATUS with the restart flag and without the announce flag, drop every receive frame until a RESYNC that acknowledges the restart arrives, and only then start and announce the next epoch. RESYNC carries the acknowledgement in bit 0 of its type-specific field. The dispatcher does this with its ``restart_active`` level, described in the section on credits and epochs.
 * The transmit sequence number survives a soft reset of ``core_clk``, as the epoch register does, because a restarted sequence hides a lost announce.
@@ -232,6 +233,115 @@ The delivered count of an EXTENT_END is the number of the extent's sectors that 
 Each lane FIFO word carries the stash slot of its extent in three copies beside the word type, decided by majority at the read side. The write arbiter keeps its own extent table, the tag and epoch of the extent in each stash slot of each lane, written from every OPEN command that a lane takes. An uncorrectable END word therefore still ends its extent and frees its slots, even when no good STATUS word of the extent came before it. The arbiter takes the tag and epoch from its table and queues the record with end status ECC, detail 14, and the sectors that entered the ready queue. The OPEN command is in the table long before the first word of its extent, which has to cross to ``engine_clk`` and back.
 
 A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request only while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs.
+
+Application-tag check
+---------------------
+
+The register block holds a volume table with one entry for each volume number from 0 to 255. For every OPEN that the dispatcher takes, the lookup port of the register block reads the entry of the extent's volume, and the answer is joined to the OPEN command at the lane's command slice, so the realigner has the expected tag and mask before the first sector ends. At each sector end the realigner compares the stored application tag (protection field [47:32]) with the expected tag under the mask, beside the guard and reference tag compares.
+
+Volume table
+~~~~~~~~~~~~
+
+The table takes words 256 to 511 of the EBR whose lower half holds the error log. Entry *v* is word 256 + *v* and has 36 bits.
+
+=======  ==========================================================================
+Bits     Field
+=======  ==========================================================================
+15:0     TAG, the expected application tag
+31:16    MASK, a 1 compares that bit of the tag
+35:32    even parity of one byte each, bit 32 over [7:0] up to bit 35 over [31:24]
+=======  ==========================================================================
+
+The parity is generated on every QSPI write. The table has no reset. It is zero after configuration, so every volume compares nothing until software writes its entry, and it keeps its contents through every reset, because an EBR cannot be cleared in one cycle. Software reaches the entries as registers 0x1000 to 0x10FF (interface document, section Volume table).
+
+Answer
+~~~~~~
+
+An answer is a ``pi_pkg::app_check_t``, a packed struct of ``state`` [33:32], ``mask`` [31:16] and ``tag`` [15:0].
+
+=====  ============  ===========================================================  =========================================
+State  Name          Answer for                                                   Sector status bit 3
+=====  ============  ===========================================================  =========================================
+0      UNCHECKED     a volume number above 255, with tag and mask zero            never set
+1      CHECKED       an entry read with good parity, with its tag and mask        set when ((stored tag ^ tag) & mask) != 0
+2      TABLE_ERROR   an entry that failed its parity, or any volume while PLL B   set on every sector
+                     is unlocked
+=====  ============  ===========================================================  =========================================
+
+State 3 is not used. A CHECKED entry with a mask of zero compares nothing, so its sectors pass as those of an UNCHECKED extent do, but the OPEN is not counted as unchecked. An UNCHECKED extent passes its application tags on without a compare. A TABLE_ERROR extent fails every sector, because a configured volume must never leave unchecked. The port counts every UNCHECKED and TABLE_ERROR answer that it takes and logs every TABLE_ERROR answer, as the interface document gives in sections Counters and Error log.
+
+Lookup
+~~~~~~
+
+=================  =====  ==================================================================
+Signal             Width  Meaning
+=================  =====  ==================================================================
+``lookup_valid``   1      request, one ``core_clk`` cycle for each OPEN, with no ready
+``lookup_volume``  16     volume number, OPEN word 1 [63:48]
+``lookup_lane``    3      lane of the OPEN
+``lookup_slot``    1      stash slot of the OPEN
+``answer_valid``   1      answer, one ``core_clk`` cycle, seen by every lane
+``answer_lane``    3      lane of the request
+``answer_slot``    1      stash slot of the request
+``answer_check``   34     ``pi_pkg::app_check_t``
+=================  =====  ==================================================================
+
+The dispatcher makes one request for every OPEN command that it will send to a lane, in OPEN order, from registers that it already holds, so its open decision gains no input and never waits. It makes none for an OPEN that it does not send, such as one decided in the cycle of an epoch change or placed on a lane in reset. The port takes a request in every cycle.
+
+The port numbers each request with a 4-bit count, modulo 16, and keeps it in a list of waiting requests, oldest first. The list holds at most 12 requests, one for each extent slot. The port sends the oldest request not yet sent, with its number and volume, through a four-phase handshake to ``reg_clk``, as soon as the crossing is free. The register side reads the entry through the EBR's read port and returns the number and the answer through a second handshake. The core side takes an answer only if its number is that of the oldest waiting request, removes that request and broadcasts the answer with the request's lane and slot. An answer with any other number is dropped. A request leaves the list only with its answer or through one of the resets below. A lookup takes about 0.2 µs from its request to the answer register.
+
+The answer passes a register at the port and one at each lane. Each lane's command slice has an answer register for each stash slot, which takes the answers of its lane and slot. An OPEN command at the slice waits until the register of its slot holds an answer, and enters the lane command crossing with the answer joined to its descriptor, which empties the register. Commands to one lane stay in order, so an ABORT or BOUNDARY behind a waiting OPEN waits too, and an OPEN that has not left at a new epoch still reaches its lane ahead of the ABORT. The OPEN of a lane's queued extent has its answer long before the running extent ends, so the hold costs no rate. Only the first extent of an idle lane starts about 0.2 µs later.
+
+A lookup and a QSPI write of the same entry are ordered as the interface document gives in section Requests that meet.
+
+Resets
+~~~~~~
+
+A lane reset below is a lane's own view of a reset of ``engine_clk`` or ``core_clk``, through the lane's synchronizer.
+
+=========================  ===================================================================================================
+Reset alone                Effect on a waiting lookup
+=========================  ===================================================================================================
+``reg_clk`` (REG_RESET)    No extent fails. The register side of the port is reset with the register block. The request
+                           crossing keeps a request that it holds, a request whose entry is being read is lost, and an answer
+                           that the core side has not captured is lost. The core side sees the reset through a synchronizer,
+                           sends nothing while it sees it, and then sends every waiting request again, oldest first. A request
+                           sent twice is answered twice, and the second answer is dropped because its number is no longer the
+                           oldest. The table keeps its contents.
+PLL B lock lost            ``reg_clk`` and ``engine_clk`` stop. While the port sees PLL B unlocked, it answers every waiting
+                           request at once with TABLE_ERROR, oldest first, and so every request that arrives meanwhile. Every
+                           lane goes into engine reset and its extents end with ABORT, so none of their sectors leaves. A request
+                           that was in a crossing is answered after the lock returns and dropped by its number. The port sees
+                           the lock return before any lane leaves its engine reset, so no OPEN taken after that gets
+                           TABLE_ERROR at once.
+lane reset                 The port removes the lane's waiting requests, and the lane's answer registers are emptied and stay
+                           empty while the lane is in reset. A late answer to a removed request is dropped by its number. The
+                           answer path from the port to an answer register is two registers, shorter than the six cycles that
+                           a lane reset lasts at least, so an answer on its way when the reset starts arrives while the lane is
+                           in reset. The lane's extents end with ABORT.
+``core_clk``               The waiting list and every answer register are cleared with the rest of ``core_clk``, and every
+                           lane is reset. The request number counter keeps its value through a soft reset, as the epoch register
+                           does, so an answer that the crossing delivers after the reset carries a number that is not waiting,
+                           and is dropped. Only the resets that clear the epoch register (``rst_n`` pin, PLL A lock lost) clear
+                           the counter, and the restart handshake that follows them keeps every OPEN away for far longer than a
+                           lookup takes.
+``rx_word_clk``            A new epoch starts. An OPEN that has not reached its lane still waits for its answer and goes ahead
+                           of its ABORT.
+=========================  ===================================================================================================
+
+Rules from the protocol model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi model of the volume lookup (see the protocol models document) found these rules. Each was seen to fail without it, and each is covered by a top-level case named there.
+
+* An answer is used only if its number is that of the oldest waiting request. Without numbers, an answer made late by the at-once path of a PLL B lock loss is taken for the next OPEN, which gets another volume's entry. An answer that may match any waiting number lets a later request be answered first after a REG_RESET, its extent end and its slot take a new OPEN whose number is still waiting, and the earlier request's answer then reaches the new OPEN.
+* The numbers are at least as many as the requests that can wait (16 against 12), and fewer than 16 requests are numbered while one transfer is in a crossing (section Sizes and margins). With one number fewer than the waiting requests, one volume's entry reaches another volume's OPEN.
+* The request number counter keeps its value through a soft reset of ``core_clk``. A counter cleared by the reset hands an answer in flight to the first OPEN after it.
+* After a reset of its register side the port sends every waiting request again. Without this, an answer lost in a REG_RESET leaves its OPEN, and every command of its lane behind it, waiting forever.
+* TABLE_ERROR is answered at once only while PLL B is unlocked, never for a REG_RESET alone, which would fail every sector of an extent whose volume is configured.
+* An OPEN waits at its lane's command slice for its answer. Without the hold an OPEN reaches its lane unchecked.
+* A lane reset removes the lane's waiting requests from the port, not only the answers in the lane's registers. Otherwise a lane that leaves its reset and takes a new OPEN brings the waiting list above 12, and the old request's answer is broadcast to the slot of the new OPEN.
+* A lane reset empties the lane's answer registers and keeps them empty until it ends. Otherwise an answer given at once at a PLL B lock loss stays in its register and is joined to the next OPEN of that slot, which then fails every sector.
 
 Checked-sector buffer
 ---------------------
@@ -280,6 +390,7 @@ lane FIFO word type     three copies      decided by majority, so one wrong copy
 checked-sector buffer   SECDED (72,64)    the sector fails with status bit 2
 slot table              SECDED            the sector fails with status bit 2, or is not sent if its queue copy is bad too
 error log               parity            the entry is read with its parity flag set
+volume table            byte parity       a lookup answers TABLE_ERROR, so every sector of the extent fails with status bit 3, and a QSPI read sets TABLE_STATUS.PARITY_ERROR
 ======================  ================  ==========================================================================================
 
 A double-bit error on a window read poisons the bytes read. Every output word that receives a poisoned byte fails its sector, and the extent then ends with ECC status, because later matches could copy the bad bytes with fresh check bits. The engine completes the sector that holds the first poisoned byte, marks every word from that byte to the end of the sector, and then ends the extent with ECC status and detail 11. Output byte *k* of an extent is written to window byte address *k* modulo 16,384, so a window injection aimed at word *w* flips the next output word written whose offset in its extent, modulo 16,384, is 8 × *w*. A double-bit error in a staging word ends the extent at the first byte that the parser needs from that word. The realigner encodes each word as it writes it to the lane FIFO. The write arbiter decodes after its lane multiplexer and writes the corrected code word on, and the merger decodes again at read-out, so a single-bit error in each of two memories never adds up to one uncorrectable word.
@@ -295,10 +406,10 @@ Domain reset alone    Effect
 ``rx_word_clk``       as a loss of framing: a new epoch starts, every open extent ends with ABORT, the link relocks
 ``engine_clk``        every extent of every lane ends with ABORT, written by the write arbiter from the extent table, and partial slots are freed
 ``core_clk``          buffered sectors are lost, the lanes are reset with it, a new epoch starts, and its announce follows once the lanes are empty; the epoch register, the transmit sequence number and the last announced epoch keep their values through a soft reset
-``reg_clk``           registers return to their defaults and counters read as zero, and traffic continues
+``reg_clk``           registers return to their defaults and counters read as zero, and traffic continues. The volume table keeps its contents, and every lookup that the reset cuts off is sent again (section Application-tag check)
 ``rst_n`` pin         every domain is reset, and the epoch register and the transmit sequence number are cleared. Registers return to their defaults and counters read as zero. LINK_STATUS frames carry the restart flag and every receive frame is dropped until a RESYNC acknowledges the restart, after which the next epoch starts and is announced
 PLL A lock lost       ``core_clk`` and the transmit clocks stop. When the lock returns, ``core_clk`` and the lanes leave reset as after the ``rst_n`` pin, with the epoch register and the transmit sequence number cleared and the same restart handshake. The register block keeps running, so registers and counters keep their values
-PLL B lock lost       ``engine_clk`` and ``reg_clk`` stop and both are reset, with the effects given above for each of them. No epoch starts and traffic continues once the lock returns
+PLL B lock lost       ``engine_clk`` and ``reg_clk`` stop and both are reset, with the effects given above for each of them. Lookups are answered with TABLE_ERROR while the lock is lost. No epoch starts and traffic continues once the lock returns
 ====================  ===========================================================================================
 
 Sizes and margins
@@ -318,7 +429,9 @@ A window read is issued three cycles before its bytes reach the output word regi
 
 The ready queue holds every slot (16), every EXTENT_END record (12) and one announce, 29 entries, so it is 32 entries deep and never stalls the write arbiter.
 
-The total of block RAMs is 125 EBRs against 132 estimated and 208 on the device.
+The lookup port's list of waiting requests holds at most 12 requests, one for each extent slot, because a request leaves the list with its answer or when its lane is reset. While a request waits, no extent opened after it can end, because that extent's answer comes later and the engine and core resets reach every lane, so at most 11 requests are numbered while any request waits, and the 16 numbers never give two waiting requests the same number. A transfer can still be in a crossing for a request that has left the list after a loss of PLL B lock or a lane or core reset. Such a transfer spends at most about 0.35 µs in the crossings: a REG_RESET of four ``reg_clk`` cycles, three cycles to leave it and one round trip of 0.2 µs, or the same time after the lock returns, because while PLL B is unlocked every lane is in reset and no OPEN is taken. An OPEN frame takes at least 12 link words (80 ns), so at most five requests are numbered meanwhile, far fewer than the 16 that would bring the number of that transfer round again.
+
+The total of block RAMs is 125 EBRs against 132 estimated and 208 on the device. The volume table takes the upper half of the error log's EBR, so the application-tag check adds none.
 
 ======================  =========  =========  =====
 Memory                  Instances  EBRs each  EBRs
@@ -329,6 +442,6 @@ window                  6          8          48
 PI stash                6          2          12
 lane FIFO               6          3          18
 checked-sector buffer   1          32         32
-error log               1          1          1
+error log and table     1          1          1
 total                                         125
 ======================  =========  =========  =====
