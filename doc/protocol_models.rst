@@ -175,7 +175,7 @@ Writing the models forced these rules. Rules 1 to 7 were each found as a counter
 11. The slot free list takes a release from the merger and one from the write arbiter in the same cycle.
 12. The epoch field does not wrap while a value of it is in flight, and a hard reset lasts longer than a frame's flight and the ASIC's answer to it, so no restart acknowledgement outlives the next hard reset.
 
-The volume lookup model added rules 13 to 21, each found as a counterexample, and rules 22 to 25, decided while it was written. Rule 20 makes the plan's rule that a lane or core reset clears the waiting answers of its domain precise: for a lane reset this must include the lane's requests in the port, not only its answer registers.
+The volume lookup model added rules 13 to 21, each found as a counterexample, and rules 22 to 25, decided while it was written. Rule 20 makes precise the earlier rule that a lane or core reset clears the waiting answers of its domain: for a lane reset these include the lane's requests in the port, not only its answer registers.
 
 13. Each request carries a 4-bit number through both crossings. Without numbers, an answer that a loss of PLL B lock left in the answer crossing, after the port had answered its request at once, is taken for the next waiting OPEN, which gets another volume's entry (finding L2 of the design review).
 14. An answer whose number is not that of the oldest waiting request is dropped, not matched against the others. Matched against any waiting request, the answer of a later request is taken first after a REG_RESET has lost an earlier one. Its extent ends, its slot takes a new OPEN with the earlier request's number, and the earlier request's answer reaches the new OPEN.
