@@ -55,9 +55,17 @@ module lane
   logic engine_side_rst;
   logic engine_reset_at_core;
   /* verilator lint_on SYNCASYNCNET */
+  logic engine_rst_lane;
   logic in_reset;
 
-  assign combined_rst = core_rst || engine_rst;
+  // the join takes the engine reset from a flop of this lane, so that yosys cannot share one LUT
+  // between all six lanes, and the join is placed with the lane
+  (* keep *)
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) engine_rst_lane <= 1'b1;
+    else engine_rst_lane <= 1'b0;
+
+  assign combined_rst = core_rst || engine_rst_lane;
 
   reset_sync u_core_reset (.clk(core_clk), .rst_in(combined_rst), .rst_out(core_side_rst));
   reset_sync u_engine_reset (.clk(engine_clk), .rst_in(combined_rst), .rst_out(engine_side_rst));
