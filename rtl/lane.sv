@@ -125,25 +125,37 @@ module lane
   endfunction
 
   logic        core_request;
+  logic [2:0]  core_memory;
+  logic        core_double;
+  logic [8:0]  core_address;
   logic        engine_request;
-  /* verilator lint_off UNUSEDSIGNAL */
-  inject_t     core_request_data;
-  inject_t     engine_request_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  engine_memory;
+  logic        engine_double;
+  logic [10:0] engine_address;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) core_request <= 1'b0;
     else core_request <= inject_core_valid && inject_core.lane == 3'(LANE);
 
-  always_ff @(posedge core_clk)
-    core_request_data <= inject_core;
+  // each lane keeps its own copy of the request fields, which yosys would otherwise merge into one
+  // set that the other lanes reach across the die
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_memory <= inject_core.memory;
+    core_double <= inject_core.double_bit;
+    core_address <= inject_core.address[8:0];
+  end
 
   always_ff @(posedge engine_clk or posedge engine_side_rst)
     if (engine_side_rst) engine_request <= 1'b0;
     else engine_request <= inject_engine_valid && inject_engine.lane == 3'(LANE);
 
-  always_ff @(posedge engine_clk)
-    engine_request_data <= inject_engine;
+  (* keep *)
+  always_ff @(posedge engine_clk) begin
+    engine_memory <= inject_engine.memory;
+    engine_double <= inject_engine.double_bit;
+    engine_address <= inject_engine.address[10:0];
+  end
 
   // staging fifo
   logic        stage_we;
@@ -161,7 +173,7 @@ module lane
   logic        stage_hit;
 
   assign stage_write_next = stage_wr_en_q && !in_reset;
-  assign stage_request = core_request && core_request_data.memory == INJ_STAGE;
+  assign stage_request = core_request && core_memory == INJ_STAGE;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) stage_we <= 1'b0;
@@ -187,9 +199,9 @@ module lane
       stage_target_before <= '0;
     end else if (stage_request) begin
       stage_armed <= 1'b1;
-      stage_double <= core_request_data.double_bit;
-      stage_target <= core_request_data.address[8:0];
-      stage_target_before <= core_request_data.address[8:0] - 9'd1;
+      stage_double <= core_double;
+      stage_target <= core_address;
+      stage_target_before <= core_address - 9'd1;
     end else if (stage_hit) begin
       stage_armed <= 1'b0;
     end
@@ -223,7 +235,7 @@ module lane
     end else begin
       stash_we <= stash_wr_en_q && !in_reset;
       stash_hit <= stash_armed && stash_wr_en_q && !in_reset && stash_addr_q == stash_target
-                   && !(core_request && core_request_data.memory == INJ_STASH);
+                   && !(core_request && core_memory == INJ_STASH);
     end
 
   always_ff @(posedge core_clk or posedge core_side_rst)
@@ -231,10 +243,10 @@ module lane
       stash_armed <= 1'b0;
       stash_double <= 1'b0;
       stash_target <= '0;
-    end else if (core_request && core_request_data.memory == INJ_STASH) begin
+    end else if (core_request && core_memory == INJ_STASH) begin
       stash_armed <= 1'b1;
-      stash_double <= core_request_data.double_bit;
-      stash_target <= core_request_data.address[4:0];
+      stash_double <= core_double;
+      stash_target <= core_address[4:0];
     end else if (stash_hit) begin
       stash_armed <= 1'b0;
     end
@@ -285,11 +297,12 @@ module lane
 
   always_ff @(posedge engine_clk or posedge engine_side_rst)
     if (engine_side_rst) window_inject <= 1'b0;
-    else window_inject <= engine_request && engine_request_data.memory == INJ_WINDOW;
+    else window_inject <= engine_request && engine_memory == INJ_WINDOW;
 
+  (* keep *)
   always_ff @(posedge engine_clk) begin
-    window_double <= engine_request_data.double_bit;
-    window_address <= engine_request_data.address[10:0];
+    window_double <= engine_double;
+    window_address <= engine_address;
   end
 
   // engine and checker
@@ -349,10 +362,10 @@ module lane
       lane_armed <= 1'b0;
       lane_double <= 1'b0;
       lane_target <= '0;
-    end else if (engine_request && engine_request_data.memory == INJ_LANE) begin
+    end else if (engine_request && engine_memory == INJ_LANE) begin
       lane_armed <= 1'b1;
-      lane_double <= engine_request_data.double_bit;
-      lane_target <= engine_request_data.address[8:0];
+      lane_double <= engine_double;
+      lane_target <= engine_address[8:0];
     end else if (lane_hit) begin
       lane_armed <= 1'b0;
     end
