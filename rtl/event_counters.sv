@@ -33,6 +33,19 @@ module event_counters #(
   assign copy = command_valid && command[0];
   assign clear = command_valid && command[1];
 
+  // events come from anywhere on the die, so they are registered here before they reach the
+  // counter enables. Copy and clear are delayed by the same cycle, so an event that arrives with
+  // them still goes to the new period
+  logic [N-1:0] counted;
+  logic         copy_now;
+  logic         clear_now;
+
+  always_ff @(posedge clk) begin
+    counted <= events;
+    copy_now <= copy;
+    clear_now <= clear;
+  end
+
   // counters and snapshot, without reset so that counts survive a reset of clk
   // snapshot is read in reg_clk without a synchronizer, and changes only while request_ready is low
   logic [31:0] count [N];
@@ -41,12 +54,12 @@ module event_counters #(
   // near_full is a cycle late, but a count cannot pass 0xffff_fffe within that cycle
   always_ff @(posedge clk)
     for (int i = 0; i < N; i++) begin
-      if (clear) count[i] <= {31'd0, events[i]};
-      else if (events[i] && !(near_full[i] && count[i][0])) count[i] <= count[i] + 1'b1;
-      near_full[i] <= !clear && &count[i][31:1];
+      if (clear_now) count[i] <= {31'd0, counted[i]};
+      else if (counted[i] && !(near_full[i] && count[i][0])) count[i] <= count[i] + 1'b1;
+      near_full[i] <= !clear_now && &count[i][31:1];
 
-      if (copy) snapshot[32 * i +: 32] <= count[i];
-      else if (clear) snapshot[32 * i +: 32] <= '0;
+      if (copy_now) snapshot[32 * i +: 32] <= count[i];
+      else if (clear_now) snapshot[32 * i +: 32] <= '0;
     end
 
   // alert to reg_clk
@@ -58,7 +71,7 @@ module event_counters #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) alert_pending <= 1'b0;
-    else alert_pending <= (alert_pending && !alert_ready) || |(events & ALERT_MASK);
+    else alert_pending <= (alert_pending && !alert_ready) || |(counted & ALERT_MASK);
 
   cdc_handshake #(.WIDTH(1)) u_alert (
     .src_clk(clk), .src_rst(rst),
