@@ -1039,14 +1039,14 @@ module dispatcher
   // the slice carries type, slot and pointer. An offer is loaded only while the slice is empty, so the
   // slice never holds two commands, and the descriptor loaded beside the offer holds still until the
   // lane has taken its OPEN. A lane reset empties the slice, so the fresh lane never sees a command of
-  // the old one.
+  // the old one. The lane fills in the application-tag check.
   localparam int COMMAND_BITS = 2 + 1 + 10;
 
   extent_desc_t command_desc [LANES];
 
   always_ff @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (desc_load[l]) command_desc[l] <= {open_descriptor, stage_slot};
+      if (desc_load[l]) command_desc[l] <= {app_check_t'('0), open_descriptor, stage_slot};
 
   for (genvar l = 0; l < LANES; l++) begin : g_command
     register_slice #(.WIDTH(COMMAND_BITS)) u_command_slice (

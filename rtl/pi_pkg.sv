@@ -30,9 +30,10 @@ package pi_pkg;
   localparam int MAX_COMPRESSED   = 65536;
 
   // sector status bits
-  localparam int ST_GUARD  = 0;
-  localparam int ST_REFTAG = 1;
-  localparam int ST_ECC    = 2;
+  localparam int ST_GUARD   = 0;
+  localparam int ST_REFTAG  = 1;
+  localparam int ST_ECC     = 2;
+  localparam int ST_APP_TAG = 3;
 
   // extent end status
   localparam logic [7:0] END_OK       = 8'd0;
@@ -76,6 +77,7 @@ package pi_pkg;
   localparam logic [2:0] INJ_LANE   = 3'd3;
   localparam logic [2:0] INJ_BUFFER = 3'd4;
   localparam logic [2:0] INJ_SLOT   = 3'd5;
+  localparam logic [2:0] INJ_TABLE  = 3'd6;
 
   typedef struct packed {
     logic [2:0]  memory;
@@ -84,7 +86,19 @@ package pi_pkg;
     logic [13:0] address;
   } inject_t;
 
+  // application-tag check of an extent, as the lookup of its volume answered it
+  localparam logic [1:0] APP_UNCHECKED   = 2'd0;
+  localparam logic [1:0] APP_CHECKED     = 2'd1;
+  localparam logic [1:0] APP_TABLE_ERROR = 2'd2;
+
   typedef struct packed {
+    logic [1:0]  state;
+    logic [15:0] mask;
+    logic [15:0] tag;
+  } app_check_t;
+
+  typedef struct packed {
+    app_check_t  app_check;
     logic [15:0] tag;
     logic [7:0]  epoch;
     logic [63:0] start_lba;

@@ -83,6 +83,7 @@ module sector_checker
 
   logic [15:0] tag;
   logic [7:0]  epoch;
+  app_check_t  app_check;
   logic        slot;
   logic [31:0] reftag;
   logic [8:0]  word_index;
@@ -137,6 +138,7 @@ module sector_checker
     if (accept && in_kind == KIND_BEGIN) begin
       tag <= in_desc.tag;
       epoch <= in_desc.epoch;
+      app_check <= in_desc.app_check;
       reftag <= in_desc.start_lba[31:0];
     end else if (load_status) begin
       reftag <= reftag + 32'd1;
@@ -250,6 +252,10 @@ module sector_checker
       sector_status[ST_GUARD] <= stored_field[63:48] != guard;
       sector_status[ST_REFTAG] <= stored_field[31:0] != reftag;
       sector_status[ST_ECC] <= poisoned || stored_uncorrectable;
+      // a table error fails every sector, because a configured volume must never pass unchecked
+      sector_status[ST_APP_TAG] <= app_check.state == APP_TABLE_ERROR
+                                   || (app_check.state == APP_CHECKED
+                                       && ((stored_field[47:32] ^ app_check.tag) & app_check.mask) != '0);
     end
 
   always_ff @(posedge clk or posedge rst)
