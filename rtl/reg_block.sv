@@ -149,8 +149,10 @@ module reg_block
 
   assign log_protected = {^log_entry[34:0], log_entry[34:0]};
 
-  // the log fifo below takes or drops every entry, so the crossing is popped every cycle
+  // the log fifo below takes or drops every entry, so the crossing is popped in every cycle that
+  // has no table write
   logic        log_full;
+  logic        log_take;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  crossing_write_ptr;
   logic [5:0]  crossing_used;
@@ -162,7 +164,7 @@ module reg_block
     .wr_en(log_valid), .wr_data(log_protected), .wr_full(log_full),
     .wr_ptr(crossing_write_ptr), .wr_used(crossing_used),
     .rd_clk(clk), .rd_rst(log_reg_rst),
-    .rd_pop(1'b1), .rd_valid(crossing_valid), .rd_data(crossing_entry), .rd_ptr(crossing_read_ptr)
+    .rd_pop(log_take), .rd_valid(crossing_valid), .rd_data(crossing_entry), .rd_ptr(crossing_read_ptr)
   );
 
   assign log_ready = !log_full;
@@ -171,14 +173,39 @@ module reg_block
     if (core_rst) ev_log_lost <= 1'b0;
     else ev_log_lost <= log_valid && log_full;
 
-  // error log fifo, lower half of one ebr
-  // head is read every cycle and may meet a write of the same address, so an entry becomes
-  // visible one cycle after its write
-  logic [35:0] log_memory [LOG_ENTRIES];
+  // log ebr, holding the error log and the volume table
+  // the log fills the lower half and the table the upper half, and they share both ports. The read
+  // output is registered apart for each half, so a table read never shows in LOG_HEAD or LOG_POP
+  localparam logic [7:0] TABLE_PAGE = ADDR_VOLUME_TABLE[15:8];
+
+  logic [35:0] log_memory [LOG_ENTRIES + TABLE_ENTRIES];
+  logic        memory_write;
+  logic [8:0]  write_address;
+  logic [35:0] write_word;
+  logic [8:0]  read_address;
+  logic [35:0] read_data;
+  logic        table_write;
+  logic        read_table;
+
+  // the ebr is zero after configuration, which leaves every volume unchecked
+  initial
+    for (int i = 0; i < LOG_ENTRIES + TABLE_ENTRIES; i++) log_memory[i] = '0;
+
+  always_ff @(posedge clk)
+    if (memory_write) log_memory[write_address] <= write_word;
+
+  always_ff @(posedge clk)
+    read_data <= log_memory[read_address];
+
+  // error log fifo
+  // the head is read in every cycle that no table access takes, and a new entry becomes visible only
+  // once the head register has been loaded after its write
   logic [8:0]  log_write_ptr;
   logic [8:0]  log_visible_ptr;
+  logic [8:0]  log_seen_ptr;
   logic [8:0]  log_read_ptr;
   logic [8:0]  log_next_read;
+  logic        log_was_read;
   logic [35:0] log_head;
   logic [8:0]  log_stored;
   logic [8:0]  log_entries;
@@ -187,18 +214,19 @@ module reg_block
   logic        log_pop;
   logic        log_nonempty;
 
+  assign log_take = !table_write;
   assign log_stored = log_write_ptr - log_read_ptr;
   assign log_entries = log_visible_ptr - log_read_ptr;
   assign log_nonempty = log_entries != 0;
-  assign log_accept = crossing_valid && log_stored != 9'(LOG_ENTRIES);
-  assign log_dropped = crossing_valid && log_stored == 9'(LOG_ENTRIES);
+  assign log_accept = crossing_valid && log_take && log_stored != 9'(LOG_ENTRIES);
+  assign log_dropped = crossing_valid && log_take && log_stored == 9'(LOG_ENTRIES);
   assign log_next_read = log_read_ptr + log_pop;
 
-  always_ff @(posedge clk)
-    if (log_accept) log_memory[log_write_ptr[7:0]] <= crossing_entry;
-
-  always_ff @(posedge clk)
-    log_head <= log_memory[log_next_read[7:0]];
+  always_ff @(posedge clk) begin
+    log_was_read <= !read_table;
+    log_seen_ptr <= log_write_ptr;
+    if (log_was_read) log_head <= read_data;
+  end
 
   always_ff @(posedge clk or posedge block_rst)
     if (block_rst) begin
@@ -207,8 +235,53 @@ module reg_block
       log_read_ptr <= '0;
     end else begin
       if (log_accept) log_write_ptr <= log_write_ptr + 1'b1;
-      log_visible_ptr <= log_write_ptr;
+      if (log_was_read) log_visible_ptr <= log_seen_ptr;
       log_read_ptr <= log_next_read;
+    end
+
+  // volume table
+  // a QSPI read of an entry takes the read port in the cycle after its command. The ebr's own output
+  // register is the table's read register, and it holds the entry for the one cycle after the read,
+  // long before QSPI shifts the data out
+  logic        table_read_due;
+  logic        table_for_qspi;
+  logic        table_parity_ok;
+  logic        table_parity_error;
+  logic [35:0] table_word;
+  logic        table_armed;
+  logic        table_double;
+  logic [7:0]  table_target;
+
+  function automatic logic [3:0] byte_parity(input logic [31:0] word);
+    logic [3:0] parity;
+    for (int b = 0; b < 4; b++) parity[b] = ^word[8 * b +: 8];
+    return parity;
+  endfunction
+
+  assign table_write = write_valid && address[15:8] == TABLE_PAGE;
+  assign read_table = table_read_due;
+  assign read_address = read_table ? {1'b1, address[7:0]} : {1'b0, log_next_read[7:0]};
+  assign table_parity_ok = byte_parity(read_data[31:0]) == read_data[35:32];
+
+  // parity is formed on every write, and an armed injection flips bit 0, or bits 0 and 8, after it
+  always_comb begin
+    table_word = {byte_parity(write_data), write_data};
+    if (table_armed && address[7:0] == table_target) table_word ^= {27'd0, table_double, 8'd1};
+  end
+
+  assign memory_write = table_write || log_accept;
+  assign write_address = table_write ? {1'b1, address[7:0]} : {1'b0, log_write_ptr[7:0]};
+  assign write_word = table_write ? table_word : crossing_entry;
+
+  always_ff @(posedge clk or posedge block_rst)
+    if (block_rst) begin
+      table_read_due <= 1'b0;
+      table_for_qspi <= 1'b0;
+      table_parity_error <= 1'b0;
+    end else begin
+      table_read_due <= read_valid && address[15:8] == TABLE_PAGE;
+      table_for_qspi <= table_read_due;
+      if (table_for_qspi) table_parity_error <= !table_parity_ok;
     end
 
   // local counters
@@ -349,7 +422,8 @@ module reg_block
     written.address = write_data[INJECT_ADDRESS +: 14];
 
     inject_accepted = (INJECT_CORE_MEMORIES[written.memory] && inject_core_ready)
-                      || (INJECT_ENGINE_MEMORIES[written.memory] && inject_engine_ready);
+                      || (INJECT_ENGINE_MEMORIES[written.memory] && inject_engine_ready)
+                      || written.memory == pi_pkg::INJ_TABLE;
     if (INJECT_LANE_MEMORIES[written.memory] && written.lane >= 3'(LANES)) inject_accepted = 1'b0;
     if (written.address >> inject_address_bits(written.memory) != 0) inject_accepted = 1'b0;
   end
@@ -365,6 +439,20 @@ module reg_block
         inject_request <= written;
         inject_refused <= !inject_accepted;
       end
+    end
+
+  // the table is armed here, and no crossing takes its requests
+  always_ff @(posedge clk or posedge block_rst)
+    if (block_rst) begin
+      table_armed <= 1'b0;
+      table_double <= 1'b0;
+      table_target <= '0;
+    end else if (inject_write && inject_accepted && written.memory == pi_pkg::INJ_TABLE) begin
+      table_armed <= 1'b1;
+      table_double <= written.double_bit;
+      table_target <= written.address[7:0];
+    end else if (table_write && address[7:0] == table_target) begin
+      table_armed <= 1'b0;
     end
 
   // read multiplexer
@@ -414,6 +502,7 @@ module reg_block
             read_value = log_nonempty ? log_head[31:0] : '0;
             pop_selected = log_nonempty;
           end
+          ADDR_TABLE_STATUS[7:0]:    read_value = {31'd0, table_parity_error};
           default: ;
         endcase
       ADDR_CORE_COUNTERS[15:8]:
@@ -424,11 +513,14 @@ module reg_block
             read_value = lane_snapshot[lane][32 * lane_counter[2:0] +: 32];
       ADDR_LOCAL_COUNTERS[15:8]:
         if (offset < 8'(LOCAL_COUNTERS) && !busy[LOCAL]) read_value = local_snapshot[32 * offset[1:0] +: 32];
+      TABLE_PAGE:
+        read_value = read_data[31:0];
       default: ;
     endcase
   end
 
-  // the pop waits for the end of the read, so an aborted read leaves the entry in place
+  // the pop waits for the end of the read, so an aborted read leaves the entry in place. A table read
+  // loads the word again once the ebr holds the entry
   logic pop_armed;
 
   always_ff @(posedge clk or posedge block_rst)
@@ -438,6 +530,8 @@ module reg_block
     end else if (read_valid) begin
       read_word <= read_value;
       pop_armed <= pop_selected;
+    end else if (table_for_qspi) begin
+      read_word <= read_value;
     end else if (read_done) begin
       pop_armed <= 1'b0;
     end

@@ -1,7 +1,7 @@
 package reg_pkg;
 
   localparam logic [31:0] ID_VALUE      = 32'h5049_5244;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // qspi commands
   localparam logic [7:0] QSPI_READ    = 8'h0b;
@@ -21,6 +21,7 @@ package reg_pkg;
   localparam logic [15:0] ADDR_LOG_STATUS      = 16'h0014;
   localparam logic [15:0] ADDR_LOG_HEAD        = 16'h0015;
   localparam logic [15:0] ADDR_LOG_POP         = 16'h0016;
+  localparam logic [15:0] ADDR_TABLE_STATUS    = 16'h0017;
   localparam logic [15:0] ADDR_CORE_COUNTERS   = 16'h0100;
   localparam logic [15:0] ADDR_LANE_COUNTERS   = 16'h0200;
   localparam logic [15:0] ADDR_LOCAL_COUNTERS  = 16'h0300;
@@ -63,6 +64,7 @@ package reg_pkg;
       pi_pkg::INJ_LANE:   return 9;
       pi_pkg::INJ_BUFFER: return 13;
       pi_pkg::INJ_SLOT:   return 5;
+      pi_pkg::INJ_TABLE:  return 8;
       default:            return 0;
     endcase
   endfunction
@@ -76,6 +78,9 @@ package reg_pkg;
   localparam int LOG_WIDTH   = 36;
   localparam int LOG_VALID   = 31;
   localparam int LOG_PARITY  = 30;
+
+  // volume table, in the upper half of the log ebr
+  localparam int TABLE_ENTRIES = 256;
 
   // core_clk counters
   localparam int CORE_FRAME_ACCEPTED       = 0;

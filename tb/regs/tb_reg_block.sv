@@ -756,7 +756,7 @@ module tb_reg_block;
     check_injection(make_request(INJ_WINDOW, 3'd1, 1'b0, 14'h000), 1'b0, "window address 0");
 
     // refused requests
-    check_injection(make_request(3'd6, 3'd0, 1'b0, 14'h000), 1'b1, "memory code 6");
+    check_injection(make_request(INJ_TABLE, 3'd0, 1'b0, 14'h100), 1'b1, "table address 256");
     check_injection(make_request(3'd7, 3'd0, 1'b0, 14'h000), 1'b1, "memory code 7");
     check_injection(make_request(INJ_STAGE, 3'd6, 1'b0, 14'h000), 1'b1, "stage lane 6");
     check_injection(make_request(INJ_LANE, 3'd7, 1'b0, 14'h000), 1'b1, "lane fifo lane 7");
