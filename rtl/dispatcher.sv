@@ -61,6 +61,11 @@ module dispatcher
   input  logic [2:0]   end_notice_lane,
   input  logic [15:0]  end_notice_tag,
 
+  output logic         lookup_valid,
+  output logic [15:0]  lookup_volume,
+  output logic [2:0]   lookup_lane,
+  output logic         lookup_slot,
+
   output logic         ev_frame_accepted,
   output logic         ev_stale_frame,
   output logic         ev_unknown_tag,
@@ -891,6 +896,23 @@ module dispatcher
 
   always_ff @(posedge core_clk)
     if (c_write) descriptor_ram[c_entry] <= c_descriptor;
+
+  // lookup of the volume of every open that is taken, a cycle after the table write, so that it adds
+  // nothing to the open decision
+  logic [15:0] c_volume;
+
+  always_ff @(posedge core_clk)
+    c_volume <= b_word[63:48];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) lookup_valid <= 1'b0;
+    else lookup_valid <= c_write && !c_alloc_lost && !apply_epoch;
+
+  always_ff @(posedge core_clk) begin
+    lookup_volume <= c_volume;
+    lookup_lane <= c_entry[3:1];
+    lookup_slot <= c_entry[0];
+  end
 
   // open command stage, shared by all lanes
   entry_set_t sendable_set;

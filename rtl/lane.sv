@@ -25,6 +25,11 @@ module lane
   input  logic         cmd_slot,
   input  logic [9:0]   cmd_pointer,
 
+  input  logic         answer_valid,
+  input  logic [2:0]   answer_lane,
+  input  logic         answer_slot,
+  input  app_check_t   answer_check,
+
   output logic         lane_valid,
   output logic [71:0]  lane_data,
   output logic [1:0]   lane_type,
@@ -260,10 +265,46 @@ module lane
   always_ff @(posedge engine_clk)
     if (stash_rd) stash_read <= stash_ram[{4'd0, stash_read_addr}];
 
-  // command crossing, behind a slice at the lane's edge
+  // lookup answers, registered at the lane's edge and held for each stash slot until its OPEN leaves
+  logic       answer_here;
+  logic       answer_slot_q;
+  app_check_t answer_check_q;
+  logic [1:0] answer_held;
+  app_check_t answer_kept [2];
+  logic       open_leaves;
+  logic       open_slot;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) answer_here <= 1'b0;
+    else answer_here <= answer_valid && answer_lane == 3'(LANE);
+
+  always_ff @(posedge core_clk) begin
+    answer_slot_q <= answer_slot;
+    answer_check_q <= answer_check;
+  end
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) answer_held <= '0;
+    else
+      for (int s = 0; s < 2; s++)
+        if (answer_here && answer_slot_q == s[0]) answer_held[s] <= 1'b1;
+        else if (open_leaves && open_slot == s[0]) answer_held[s] <= 1'b0;
+
+  always_ff @(posedge core_clk)
+    for (int s = 0; s < 2; s++)
+      if (answer_here && answer_slot_q == s[0]) answer_kept[s] <= answer_check_q;
+
+  // command crossing, behind a slice at the lane's edge. An OPEN waits in the slice until the answer
+  // for its stash slot is held, and the commands behind it wait too
   logic                    command_valid;
+  logic                    command_go;
   logic                    command_taken;
   logic [COMMAND_BITS-1:0] command;
+  logic [1:0]              command_type;
+  extent_desc_t            command_desc;
+  logic                    command_slot;
+  logic [9:0]              command_pointer;
+  extent_desc_t            joined_desc;
   logic                    command_ready;
   logic                    engine_cmd_valid;
   logic                    engine_cmd_ready;
@@ -279,11 +320,20 @@ module lane
     .out_valid(command_valid), .out_ready(command_taken), .out_data(command)
   );
 
-  assign command_taken = command_ready && !command_blocked;
+  assign {command_type, command_desc, command_slot, command_pointer} = command;
+  assign open_slot = command_desc.stash_slot;
+  assign command_go = !command_blocked && (command_type != CMD_OPEN || answer_held[open_slot]);
+  assign command_taken = command_ready && command_go;
+  assign open_leaves = command_valid && command_taken && command_type == CMD_OPEN;
+
+  always_comb begin
+    joined_desc = command_desc;
+    joined_desc.app_check = answer_kept[open_slot];
+  end
 
   cdc_handshake #(.WIDTH(COMMAND_BITS)) u_command (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && !command_blocked),
-    .src_ready(command_ready), .src_data(command),
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && command_go),
+    .src_ready(command_ready), .src_data({command_type, joined_desc, command_slot, command_pointer}),
     .dst_clk(engine_clk), .dst_rst(engine_side_rst), .dst_valid(engine_cmd_valid),
     .dst_ready(engine_cmd_ready), .dst_data(engine_cmd)
   );

@@ -1,5 +1,5 @@
 module reg_block
-  import pi_pkg::LANES, pi_pkg::inject_t;
+  import pi_pkg::LANES, pi_pkg::inject_t, pi_pkg::app_check_t;
   import reg_pkg::*;
 (
   input  logic        clk,
@@ -52,6 +52,21 @@ module reg_block
   input  logic        clock_present,
   input  logic [7:0]  epoch,
   input  logic [7:0]  announced_epoch,
+
+  // volume lookup, core_clk side
+  input  logic        number_rst,
+  input  logic        lookup_valid,
+  input  logic [15:0] lookup_volume,
+  input  logic [2:0]  lookup_lane,
+  input  logic        lookup_slot,
+  input  logic        lane_in_reset [LANES],
+  input  logic        pll_b_lock,
+  output logic        answer_valid,
+  output logic [2:0]  answer_lane,
+  output logic        answer_slot,
+  output app_check_t  answer_check,
+  output logic        ev_unchecked_open,
+  output logic        ev_table_error,
 
   // status pins
   output logic        irq_n,
@@ -147,7 +162,20 @@ module reg_block
   reset_sync u_log_core_reset (.clk(core_clk), .rst_in(core_rst || block_rst), .rst_out(log_core_rst));
   reset_sync u_log_reg_reset (.clk(clk), .rst_in(core_rst || block_rst), .rst_out(log_reg_rst));
 
-  assign log_protected = {^log_entry[34:0], log_entry[34:0]};
+  // a table error from the lookup port waits for a cycle without a sector buffer entry
+  localparam logic [3:0] LOG_TABLE_ERROR = 4'd5;
+
+  logic        error_valid;
+  logic        error_taken;
+  logic [15:0] error_volume;
+  logic [3:0]  error_place;
+  logic        log_write;
+  logic [34:0] log_source;
+
+  assign error_taken = error_valid && !log_valid;
+  assign log_write = log_valid || error_valid;
+  assign log_source = log_valid ? log_entry[34:0] : {LOG_TABLE_ERROR[2:0], 8'h00, error_volume, 4'h0, error_place};
+  assign log_protected = {^log_source, log_source};
 
   // the log fifo below takes or drops every entry, so the crossing is popped in every cycle that
   // has no table write
@@ -161,7 +189,7 @@ module reg_block
 
   async_fifo #(.WIDTH(LOG_WIDTH), .ADDR_BITS(5)) u_log_crossing (
     .wr_clk(core_clk), .wr_rst(log_core_rst),
-    .wr_en(log_valid), .wr_data(log_protected), .wr_full(log_full),
+    .wr_en(log_write), .wr_data(log_protected), .wr_full(log_full),
     .wr_ptr(crossing_write_ptr), .wr_used(crossing_used),
     .rd_clk(clk), .rd_rst(log_reg_rst),
     .rd_pop(log_take), .rd_valid(crossing_valid), .rd_data(crossing_entry), .rd_ptr(crossing_read_ptr)
@@ -171,7 +199,7 @@ module reg_block
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) ev_log_lost <= 1'b0;
-    else ev_log_lost <= log_valid && log_full;
+    else ev_log_lost <= log_write && log_full;
 
   // log ebr, holding the error log and the volume table
   // the log fills the lower half and the table the upper half, and they share both ports. The read
@@ -240,11 +268,13 @@ module reg_block
     end
 
   // volume table
-  // a QSPI read of an entry takes the read port in the cycle after its command. The ebr's own output
-  // register is the table's read register, and it holds the entry for the one cycle after the read,
-  // long before QSPI shifts the data out
+  // a QSPI read of an entry takes the read port in the cycle after its command and a lookup any other
+  // cycle. The ebr's own output register is the table's read register, and it holds the entry for the
+  // one cycle after the read, long before QSPI shifts the data out
   logic        table_read_due;
   logic        table_for_qspi;
+  logic        lookup_read;
+  logic [7:0]  lookup_index;
   logic        table_parity_ok;
   logic        table_parity_error;
   logic [35:0] table_word;
@@ -259,8 +289,9 @@ module reg_block
   endfunction
 
   assign table_write = write_valid && address[15:8] == TABLE_PAGE;
-  assign read_table = table_read_due;
-  assign read_address = read_table ? {1'b1, address[7:0]} : {1'b0, log_next_read[7:0]};
+  assign read_table = table_read_due || lookup_read;
+  assign read_address = !read_table ? {1'b0, log_next_read[7:0]}
+                        : {1'b1, table_read_due ? address[7:0] : lookup_index};
   assign table_parity_ok = byte_parity(read_data[31:0]) == read_data[35:32];
 
   // parity is formed on every write, and an armed injection flips bit 0, or bits 0 and 8, after it
@@ -283,6 +314,23 @@ module reg_block
       table_for_qspi <= table_read_due;
       if (table_for_qspi) table_parity_error <= !table_parity_ok;
     end
+
+  // volume lookup
+  logic [LANES-1:0] lanes_in_reset;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) lanes_in_reset[l] = lane_in_reset[l];
+
+  lookup_port u_lookup (
+    .core_clk, .core_rst, .number_rst,
+    .lookup_valid, .lookup_volume, .lookup_lane, .lookup_slot,
+    .lane_in_reset(lanes_in_reset), .pll_b_lock,
+    .answer_valid, .answer_lane, .answer_slot, .answer_check, .ev_unchecked_open, .ev_table_error,
+    .error_valid, .error_taken, .error_volume, .error_place,
+    .reg_clk(clk), .reg_rst(block_rst),
+    .table_read(lookup_read), .table_index(lookup_index), .table_granted(lookup_read && !table_read_due),
+    .table_entry(read_data[31:0]), .table_intact(table_parity_ok)
+  );
 
   // local counters
   logic [32*LOCAL_COUNTERS-1:0] local_snapshot;

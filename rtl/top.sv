@@ -192,6 +192,10 @@ module top (
   logic ev_new_epoch;
   logic ev_resync;
   logic [7:0] epoch;
+  logic        lookup_valid;
+  logic [15:0] lookup_volume;
+  logic [2:0]  lookup_lane;
+  logic        lookup_slot;
 
   dispatcher u_dispatcher (
     .core_clk, .core_rst, .epoch_rst,
@@ -206,9 +210,16 @@ module top (
     .credit_valid, .credit_ready, .credit_count, .credit_tag, .credit_frames, .credit_epoch,
     .current_epoch,
     .end_notice_valid, .end_notice_lane, .end_notice_tag,
+    .lookup_valid, .lookup_volume, .lookup_lane, .lookup_slot,
     .ev_frame_accepted, .ev_stale_frame, .ev_unknown_tag, .ev_sequence_error, .ev_beyond_credit,
     .ev_protocol_violation, .ev_new_epoch, .ev_resync, .epoch
   );
+
+  // lookup answers, broadcast to every lane
+  logic        answer_valid;
+  logic [2:0]  answer_lane;
+  logic        answer_slot;
+  app_check_t  answer_check;
 
   // ecc injection, one crossing for each destination clock
   logic    inject_valid;
@@ -256,6 +267,7 @@ module top (
       .cmd_valid(cmd_valid[lane_index]), .cmd_ready(cmd_ready[lane_index]),
       .cmd_type(cmd_type[lane_index]), .cmd_desc(cmd_desc[lane_index]),
       .cmd_slot(cmd_slot[lane_index]), .cmd_pointer(cmd_pointer[lane_index]),
+      .answer_valid, .answer_lane, .answer_slot, .answer_check,
       .lane_valid(lane_valid[lane_index]), .lane_data(lane_data[lane_index]),
       .lane_type(lane_type[lane_index]), .lane_slot(lane_slot[lane_index]), .lane_pop(lane_pop[lane_index]),
       .lane_in_reset(lane_in_reset[lane_index]),
@@ -388,6 +400,9 @@ module top (
     .lane_snapshot, .lane_alert,
     .core_clk, .core_rst, .log_valid, .log_entry, .log_ready, .ev_log_lost,
     .locked, .clock_present, .epoch, .announced_epoch,
+    .number_rst(epoch_rst), .lookup_valid, .lookup_volume, .lookup_lane, .lookup_slot,
+    .lane_in_reset, .pll_b_lock,
+    .answer_valid, .answer_lane, .answer_slot, .answer_check, .ev_unchecked_open(), .ev_table_error(),
     .irq_n, .fault
   );
 

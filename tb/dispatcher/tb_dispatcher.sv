@@ -79,6 +79,11 @@ module tb_dispatcher;
   logic         ev_resync;
   logic [7:0]   epoch;
 
+  logic         lookup_valid;
+  logic [15:0]  lookup_volume;
+  logic [2:0]   lookup_lane;
+  logic         lookup_slot;
+
   dispatcher dut (.*);
 
   // event counters

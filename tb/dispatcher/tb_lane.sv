@@ -40,6 +40,23 @@ module tb_lane;
   logic         ev_stash_corrected;
   logic         ev_stash_uncorrectable;
 
+  // every OPEN taken by the lane is answered unchecked a few cycles later
+  logic         answer_valid = 1'b0;
+  logic [2:0]   answer_lane = '0;
+  logic         answer_slot = 1'b0;
+  app_check_t   answer_check = '0;
+
+  always @(posedge core_clk)
+    if (cmd_valid && cmd_ready && cmd_type == CMD_OPEN) begin : answer
+      logic slot;
+      slot = cmd_desc.stash_slot;
+      repeat (4) @(posedge core_clk);
+      answer_valid <= 1'b1;
+      answer_slot <= slot;
+      @(posedge core_clk);
+      answer_valid <= 1'b0;
+    end
+
   lane dut (.*);
 
   int errors = 0;

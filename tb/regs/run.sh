@@ -5,7 +5,7 @@ out=${1:-$root/build/regs/tb}
 mkdir -p "$out"
 sources="$root/rtl/pi_pkg.sv $root/rtl/reg_pkg.sv $root/rtl/lib/cdc_sync.sv $root/rtl/lib/reset_sync.sv
   $root/rtl/lib/cdc_handshake.sv $root/rtl/lib/gray_counter.sv $root/rtl/lib/async_fifo.sv $root/rtl/lib/injection_crossing.sv $root/rtl/event_counters.sv $root/rtl/qspi_slave.sv
-  $root/rtl/reg_block.sv $root/tb/regs/tb_reg_block.sv"
+  $root/rtl/lookup_port.sv $root/rtl/reg_block.sv $root/tb/regs/tb_reg_block.sv"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reg_block \
   -Mdir "$out/verilator" -o tb_reg_block $sources > "$out/verilator_build.log" 2>&1 \

@@ -75,6 +75,10 @@ module tb_reg_block;
   logic [7:0]  announced_epoch = '0;
   logic        irq_n;
   logic        fault;
+  logic        lane_in_reset [LANES];
+
+  initial
+    for (int l = 0; l < LANES; l++) lane_in_reset[l] = 1'b0;
 
   reg_block dut (
     .clk(clk), .rst(rst),
@@ -91,6 +95,9 @@ module tb_reg_block;
     .core_clk(core_clk), .core_rst(core_rst),
     .log_valid(log_valid), .log_entry(log_entry), .log_ready(log_ready), .ev_log_lost(ev_log_lost),
     .locked(locked), .clock_present(clock_present), .epoch(epoch), .announced_epoch(announced_epoch),
+    .number_rst(hard_reset), .lookup_valid(1'b0), .lookup_volume(16'h0000), .lookup_lane(3'd0), .lookup_slot(1'b0),
+    .lane_in_reset(lane_in_reset), .pll_b_lock(1'b1),
+    .answer_valid(), .answer_lane(), .answer_slot(), .answer_check(), .ev_unchecked_open(), .ev_table_error(),
     .irq_n(irq_n), .fault(fault)
   );
 

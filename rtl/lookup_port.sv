@@ -1,0 +1,272 @@
+module lookup_port
+  import pi_pkg::*;
+(
+  input  logic             core_clk,
+  input  logic             core_rst,
+  input  logic             number_rst,
+
+  input  logic             lookup_valid,
+  input  logic [15:0]      lookup_volume,
+  input  logic [2:0]       lookup_lane,
+  input  logic             lookup_slot,
+  input  logic [LANES-1:0] lane_in_reset,
+  input  logic             pll_b_lock,
+
+  output logic             answer_valid,
+  output logic [2:0]       answer_lane,
+  output logic             answer_slot,
+  output app_check_t       answer_check,
+  output logic             ev_unchecked_open,
+  output logic             ev_table_error,
+
+  output logic             error_valid,
+  input  logic             error_taken,
+  output logic [15:0]      error_volume,
+  output logic [3:0]       error_place,
+
+  input  logic             reg_clk,
+  input  logic             reg_rst,
+  output logic             table_read,
+  output logic [7:0]       table_index,
+  input  logic             table_granted,
+  input  logic [31:0]      table_entry,
+  input  logic             table_intact
+);
+
+  localparam int NUMBERS = 16;
+
+  typedef struct packed {
+    logic [3:0] number;
+    logic       above;
+    logic [7:0] index;
+  } request_t;
+
+  typedef struct packed {
+    logic [3:0] number;
+    app_check_t check;
+  } reply_t;
+
+  // request register at the port's end of the dispatcher's wires
+  logic        pushed;
+  logic [15:0] pushed_volume;
+  logic [3:0]  pushed_place;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) pushed <= 1'b0;
+    else pushed <= lookup_valid;
+
+  always_ff @(posedge core_clk) begin
+    pushed_volume <= lookup_volume;
+    pushed_place <= {lookup_lane, lookup_slot};
+  end
+
+  // waiting requests, by number
+  // entries from oldest up to send have been sent, and those from send up to next wait to be sent.
+  // The numbers go on through a core reset, so that an answer still in the crossing matches no
+  // later request. A core reset forgets every waiting request by moving oldest and send up to next
+  /* verilator lint_off SYNCASYNCNET */
+  logic        reg_reset_seen;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [3:0]  next;
+  logic [3:0]  oldest;
+  logic [3:0]  send;
+  logic [15:0] volumes [NUMBERS];
+  logic [3:0]  places [NUMBERS];
+  logic        waiting;
+  logic        pop;
+  logic        sent;
+
+  assign waiting = oldest != next;
+
+  always_ff @(posedge core_clk)
+    if (pushed) begin
+      volumes[next] <= pushed_volume;
+      places[next] <= pushed_place;
+    end
+
+  always_ff @(posedge core_clk or posedge number_rst)
+    if (number_rst) begin
+      next <= '0;
+      oldest <= '0;
+      send <= '0;
+    end else if (core_rst) begin
+      oldest <= next;
+      send <= next;
+    end else begin
+      if (pushed) next <= next + 4'd1;
+      if (pop) oldest <= oldest + 4'd1;
+      // a reset of the register side may have cut off any request that has no answer yet
+      if (reg_reset_seen) send <= oldest + 4'(pop);
+      else if (sent || (pop && send == oldest)) send <= send + 4'd1;
+    end
+
+  // lanes in reset
+  // a lane reset drops every request of the lane numbered before it ends, and only the oldest
+  // request can leave, so the lane's mark is the number below which its requests are dropped
+  logic [LANES-1:0] lane_reset;
+  logic [3:0]       mark [LANES];
+  logic [LANES-1:0] marked;
+  logic [LANES-1:0] dropping;
+
+  always_comb
+    for (int l = 0; l < LANES; l++) dropping[l] = marked[l] && mark[l] != oldest;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      lane_reset <= '1;
+      marked <= '0;
+    end else begin
+      lane_reset <= lane_in_reset;
+      for (int l = 0; l < LANES; l++)
+        if (lane_reset[l]) marked[l] <= 1'b1;
+        else if (mark[l] == oldest) marked[l] <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < LANES; l++)
+      if (lane_reset[l]) mark[l] <= next + 4'(pushed);
+
+  // oldest request
+  // the head registers are loaded from the oldest entry every cycle and are valid when no pop or
+  // first push changed the oldest entry in the cycle before
+  logic       head_fresh;
+  logic [3:0] head_place;
+  logic       head_dropped;
+
+  always_ff @(posedge core_clk) begin
+    head_place <= places[oldest];
+    head_dropped <= dropping[places[oldest][3:1]];
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) head_fresh <= 1'b0;
+    else head_fresh <= !pop && !(pushed && !waiting);
+
+  // answers from the register side, and the table error answered at once while PLL B is unlocked
+  logic   reply_valid;
+  logic   reply_ready;
+  reply_t reply;
+  logic   locked;
+  logic   unlocked;
+  logic   reply_oldest;
+  logic   log_free;
+  logic   head_ready;
+  logic   drop_head;
+  logic   take_reply;
+  logic   take_unlocked;
+
+  cdc_sync #(.RESET_VALUE(1'b1)) u_lock_sync (.clk(core_clk), .rst(core_rst), .d(pll_b_lock), .q(locked));
+
+  assign unlocked = !locked;
+  assign reply_oldest = waiting && reply.number == oldest;
+  assign log_free = !error_valid || error_taken;
+  assign head_ready = head_fresh && waiting;
+  assign drop_head = head_ready && head_dropped;
+  assign take_reply = head_ready && !head_dropped && reply_valid && reply_oldest
+                      && (reply.check.state != APP_TABLE_ERROR || log_free);
+  assign take_unlocked = head_ready && !head_dropped && !reply_valid && unlocked && log_free;
+  assign pop = drop_head || take_reply || take_unlocked;
+  assign reply_ready = reply_valid && (!reply_oldest || take_reply || drop_head);
+
+  // broadcast to the lanes. The lane and slot come from the head registers, which still hold the
+  // popped entry in the cycle after the pop, and the tag and mask from the crossing's register,
+  // which holds them until the next answer crosses
+  logic [1:0] answer_state;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      answer_valid <= 1'b0;
+      ev_unchecked_open <= 1'b0;
+      ev_table_error <= 1'b0;
+    end else begin
+      answer_valid <= take_reply || take_unlocked;
+      ev_unchecked_open <= take_reply && reply.check.state == APP_UNCHECKED;
+      ev_table_error <= (take_reply && reply.check.state == APP_TABLE_ERROR) || take_unlocked;
+    end
+
+  always_ff @(posedge core_clk)
+    answer_state <= take_unlocked ? APP_TABLE_ERROR : reply.check.state;
+
+  assign {answer_lane, answer_slot} = head_place;
+
+  assign answer_check = {answer_state, reply.check.mask, reply.check.tag};
+
+  // table error log entry, held until the core log path takes it
+  logic [3:0] read_number;
+
+  assign read_number = reply_valid || unlocked ? oldest : send;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) error_valid <= 1'b0;
+    else if ((take_reply && reply.check.state == APP_TABLE_ERROR) || take_unlocked) error_valid <= 1'b1;
+    else if (error_taken) error_valid <= 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (log_free) begin
+      error_volume <= volumes[read_number];
+      error_place <= head_place;
+    end
+
+  // request crossing
+  logic     send_valid;
+  logic     request_ready;
+  request_t request;
+
+  reset_sync u_reg_reset (.clk(core_clk), .rst_in(reg_rst), .rst_out(reg_reset_seen));
+
+  assign send_valid = send != next && !reg_reset_seen && !reply_valid && !unlocked;
+  assign sent = send_valid && request_ready;
+  assign request = {send, volumes[read_number][15:8] != '0, volumes[read_number][7:0]};
+
+  logic     taken_valid;
+  logic     taken_ready;
+  request_t taken;
+  logic     answer_sent_ready;
+  logic     answer_sent;
+  reply_t   answer_sent_data;
+
+  cdc_handshake #(.WIDTH($bits(request_t))) u_request (
+    .src_clk(core_clk), .src_rst(core_rst),
+    .src_valid(send_valid),
+    .src_ready(request_ready), .src_data(request),
+    .dst_clk(reg_clk), .dst_rst(reg_rst),
+    .dst_valid(taken_valid), .dst_ready(taken_ready), .dst_data(taken)
+  );
+
+  // register side, one lookup at a time
+  // the entry is read only while the answer crossing is free, so the answer always leaves in the
+  // cycle after the read, while the ebr output still holds the entry
+  logic read_sent;
+  logic read_back;
+
+  assign table_read = taken_valid && !taken.above && !read_sent && answer_sent_ready;
+  assign table_index = taken.index;
+  assign answer_sent = taken_valid && answer_sent_ready && (taken.above || read_back);
+  assign taken_ready = answer_sent;
+
+  always_comb begin
+    answer_sent_data.number = taken.number;
+    answer_sent_data.check.state = taken.above ? APP_UNCHECKED : table_intact ? APP_CHECKED : APP_TABLE_ERROR;
+    answer_sent_data.check.mask = table_entry[31:16];
+    answer_sent_data.check.tag = table_entry[15:0];
+  end
+
+  always_ff @(posedge reg_clk or posedge reg_rst)
+    if (reg_rst) begin
+      read_sent <= 1'b0;
+      read_back <= 1'b0;
+    end else begin
+      read_back <= table_read && table_granted;
+      if (taken_ready || (read_back && !answer_sent_ready)) read_sent <= 1'b0;
+      else if (table_read && table_granted) read_sent <= 1'b1;
+    end
+
+  // answer crossing
+  cdc_handshake #(.WIDTH($bits(reply_t))) u_answer (
+    .src_clk(reg_clk), .src_rst(reg_rst),
+    .src_valid(answer_sent), .src_ready(answer_sent_ready), .src_data(answer_sent_data),
+    .dst_clk(core_clk), .dst_rst(core_rst),
+    .dst_valid(reply_valid), .dst_ready(reply_ready), .dst_data(reply)
+  );
+
+endmodule
