@@ -46,6 +46,7 @@ module buffer_merger
   output logic        ev_buffer_uncorrectable,
   output logic        ev_sector_sent,
   output logic        ev_sector_failed,
+  output logic        ev_app_tag_mismatch,
   output logic        ev_extent_end,
   output logic        ev_extent_error,
   input  logic        lane_drop_valid,
@@ -796,6 +797,7 @@ module buffer_merger
       ev_buffer_uncorrectable <= 1'b0;
       ev_sector_sent <= 1'b0;
       ev_sector_failed <= 1'b0;
+      ev_app_tag_mismatch <= 1'b0;
       ev_extent_end <= 1'b0;
       ev_extent_error <= 1'b0;
       log_valid <= 1'b0;
@@ -809,6 +811,7 @@ module buffer_merger
       ev_buffer_uncorrectable <= from_memory && format_uncorrectable;
       ev_sector_sent <= format_select[SECTOR_STATUS] && !drop;
       ev_sector_failed <= format_select[SECTOR_STATUS] && !drop && (sector_flagged || readout_failed);
+      ev_app_tag_mismatch <= format_select[SECTOR_STATUS] && !drop && sector_status[ST_APP_TAG];
       ev_extent_end <= format_select[RECORD_PAYLOAD] && !drop && !record_announce;
       ev_extent_error <= format_select[RECORD_PAYLOAD] && !drop && end_error;
 

@@ -106,7 +106,10 @@ package reg_pkg;
   localparam int CORE_BUFFER_UNCORRECTABLE = 20;
   localparam int CORE_FRAME_PARITY         = 21;
   localparam int CORE_LOG_LOST             = 22;
-  localparam int CORE_COUNTERS             = 23;
+  localparam int CORE_APP_TAG_MISMATCH     = 23;
+  localparam int CORE_UNCHECKED_OPEN       = 24;
+  localparam int CORE_TABLE_ERROR          = 25;
+  localparam int CORE_COUNTERS             = 26;
 
   localparam logic [CORE_COUNTERS-1:0] CORE_ALERT_MASK =
     (1 << CORE_LANE_UNCORRECTABLE) | (1 << CORE_BUFFER_UNCORRECTABLE) | (1 << CORE_FRAME_PARITY);

@@ -53,6 +53,7 @@ module sector_buffer
   output logic        ev_buffer_uncorrectable,
   output logic        ev_sector_sent,
   output logic        ev_sector_failed,
+  output logic        ev_app_tag_mismatch,
   output logic        ev_extent_end,
   output logic        ev_extent_error,
 
@@ -323,7 +324,7 @@ module sector_buffer
     .slot_release, .slot_release_index,
     .tx_valid, .tx_ready, .tx_data, .tx_last,
     .ev_buffer_corrected, .ev_buffer_uncorrectable,
-    .ev_sector_sent, .ev_sector_failed, .ev_extent_end, .ev_extent_error,
+    .ev_sector_sent, .ev_sector_failed, .ev_app_tag_mismatch, .ev_extent_end, .ev_extent_error,
     .lane_drop_valid, .lane_drop_lane,
     .log_valid, .log_entry
   );

@@ -324,6 +324,7 @@ module top (
   logic ev_buffer_uncorrectable;
   logic ev_sector_sent;
   logic ev_sector_failed;
+  logic ev_app_tag_mismatch;
   logic ev_extent_end;
   logic ev_extent_error;
 
@@ -339,7 +340,7 @@ module top (
     .tx_valid, .tx_ready, .tx_data(tx_word), .tx_last,
     .inject_valid(inject_core_valid), .inject_request(inject_core),
     .ev_lane_corrected, .ev_lane_uncorrectable, .ev_buffer_corrected, .ev_buffer_uncorrectable,
-    .ev_sector_sent, .ev_sector_failed, .ev_extent_end, .ev_extent_error,
+    .ev_sector_sent, .ev_sector_failed, .ev_app_tag_mismatch, .ev_extent_end, .ev_extent_error,
     .log_valid, .log_entry, .log_ready
   );
 
@@ -358,10 +359,13 @@ module top (
   logic [32*reg_pkg::CORE_COUNTERS-1:0] core_snapshot;
   logic        core_alert;
   logic        ev_log_lost;
+  logic        ev_unchecked_open;
+  logic        ev_table_error;
 
   event_counters #(.N(reg_pkg::CORE_COUNTERS), .ALERT_MASK(reg_pkg::CORE_ALERT_MASK)) u_core_counters (
     .clk(core_clk), .rst(core_rst),
-    .events({ev_log_lost, ff_parity_error && ff_valid && ff_pop,
+    .events({ev_table_error, ev_unchecked_open, ev_app_tag_mismatch,
+             ev_log_lost, ff_parity_error && ff_valid && ff_pop,
              ev_buffer_uncorrectable, ev_buffer_corrected, ev_lane_uncorrectable, ev_lane_corrected,
              ev_extent_error, ev_extent_end, ev_sector_failed, ev_sector_sent,
              ev_relocked, ev_framing_lost, ev_overflow, ev_length_error, ev_crc_error,
@@ -402,7 +406,7 @@ module top (
     .locked, .clock_present, .epoch, .announced_epoch,
     .number_rst(epoch_rst), .lookup_valid, .lookup_volume, .lookup_lane, .lookup_slot,
     .lane_in_reset, .pll_b_lock,
-    .answer_valid, .answer_lane, .answer_slot, .answer_check, .ev_unchecked_open(), .ev_table_error(),
+    .answer_valid, .answer_lane, .answer_slot, .answer_check, .ev_unchecked_open, .ev_table_error,
     .irq_n, .fault
   );
 

@@ -77,6 +77,7 @@ module tb_sector_buffer;
   logic        ev_buffer_uncorrectable;
   logic        ev_sector_sent;
   logic        ev_sector_failed;
+  logic        ev_app_tag_mismatch;
   logic        ev_extent_end;
   logic        ev_extent_error;
   logic        log_valid;
