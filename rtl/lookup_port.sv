@@ -64,9 +64,7 @@ module lookup_port
   // entries from oldest up to send have been sent, and those from send up to next wait to be sent.
   // The numbers go on through a core reset, so that an answer still in the crossing matches no
   // later request. A core reset forgets every waiting request by moving oldest and send up to next
-  /* verilator lint_off SYNCASYNCNET */
   logic        reg_reset_seen;
-  /* verilator lint_on SYNCASYNCNET */
   logic [3:0]  next;
   logic [3:0]  oldest;
   logic [3:0]  send;
