@@ -61,6 +61,11 @@ module dispatcher
   input  logic [2:0]   end_notice_lane,
   input  logic [15:0]  end_notice_tag,
 
+  output logic         lookup_valid,
+  output logic [15:0]  lookup_volume,
+  output logic [2:0]   lookup_lane,
+  output logic         lookup_slot,
+
   output logic         ev_frame_accepted,
   output logic         ev_stale_frame,
   output logic         ev_unknown_tag,
@@ -892,6 +897,23 @@ module dispatcher
   always_ff @(posedge core_clk)
     if (c_write) descriptor_ram[c_entry] <= c_descriptor;
 
+  // lookup of the volume of every open that is taken, a cycle after the table write, so that it adds
+  // nothing to the open decision
+  logic [15:0] c_volume;
+
+  always_ff @(posedge core_clk)
+    c_volume <= b_word[63:48];
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) lookup_valid <= 1'b0;
+    else lookup_valid <= c_write && !c_alloc_lost && !apply_epoch;
+
+  always_ff @(posedge core_clk) begin
+    lookup_volume <= c_volume;
+    lookup_lane <= c_entry[3:1];
+    lookup_slot <= c_entry[0];
+  end
+
   // open command stage, shared by all lanes
   entry_set_t sendable_set;
   entry_set_t sendable_q;
@@ -1039,14 +1061,14 @@ module dispatcher
   // the slice carries type, slot and pointer. An offer is loaded only while the slice is empty, so the
   // slice never holds two commands, and the descriptor loaded beside the offer holds still until the
   // lane has taken its OPEN. A lane reset empties the slice, so the fresh lane never sees a command of
-  // the old one.
+  // the old one. The lane fills in the application-tag check.
   localparam int COMMAND_BITS = 2 + 1 + 10;
 
   extent_desc_t command_desc [LANES];
 
   always_ff @(posedge core_clk)
     for (int l = 0; l < LANES; l++)
-      if (desc_load[l]) command_desc[l] <= {open_descriptor, stage_slot};
+      if (desc_load[l]) command_desc[l] <= {app_check_t'('0), open_descriptor, stage_slot};
 
   for (genvar l = 0; l < LANES; l++) begin : g_command
     register_slice #(.WIDTH(COMMAND_BITS)) u_command_slice (

@@ -25,6 +25,11 @@ module lane
   input  logic         cmd_slot,
   input  logic [9:0]   cmd_pointer,
 
+  input  logic         answer_valid,
+  input  logic [2:0]   answer_lane,
+  input  logic         answer_slot,
+  input  app_check_t   answer_check,
+
   output logic         lane_valid,
   output logic [71:0]  lane_data,
   output logic [1:0]   lane_type,
@@ -55,9 +60,17 @@ module lane
   logic engine_side_rst;
   logic engine_reset_at_core;
   /* verilator lint_on SYNCASYNCNET */
+  logic engine_rst_lane;
   logic in_reset;
 
-  assign combined_rst = core_rst || engine_rst;
+  // the join takes the engine reset from a flop of this lane, so that yosys cannot share one LUT
+  // between all six lanes, and the join is placed with the lane
+  (* keep *)
+  always_ff @(posedge engine_clk or posedge engine_rst)
+    if (engine_rst) engine_rst_lane <= 1'b1;
+    else engine_rst_lane <= 1'b0;
+
+  assign combined_rst = core_rst || engine_rst_lane;
 
   reset_sync u_core_reset (.clk(core_clk), .rst_in(combined_rst), .rst_out(core_side_rst));
   reset_sync u_engine_reset (.clk(engine_clk), .rst_in(combined_rst), .rst_out(engine_side_rst));
@@ -117,25 +130,37 @@ module lane
   endfunction
 
   logic        core_request;
+  logic [2:0]  core_memory;
+  logic        core_double;
+  logic [8:0]  core_address;
   logic        engine_request;
-  /* verilator lint_off UNUSEDSIGNAL */
-  inject_t     core_request_data;
-  inject_t     engine_request_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  engine_memory;
+  logic        engine_double;
+  logic [10:0] engine_address;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) core_request <= 1'b0;
     else core_request <= inject_core_valid && inject_core.lane == 3'(LANE);
 
-  always_ff @(posedge core_clk)
-    core_request_data <= inject_core;
+  // each lane keeps its own copy of the request fields, which yosys would otherwise merge into one
+  // set that the other lanes reach across the die
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_memory <= inject_core.memory;
+    core_double <= inject_core.double_bit;
+    core_address <= inject_core.address[8:0];
+  end
 
   always_ff @(posedge engine_clk or posedge engine_side_rst)
     if (engine_side_rst) engine_request <= 1'b0;
     else engine_request <= inject_engine_valid && inject_engine.lane == 3'(LANE);
 
-  always_ff @(posedge engine_clk)
-    engine_request_data <= inject_engine;
+  (* keep *)
+  always_ff @(posedge engine_clk) begin
+    engine_memory <= inject_engine.memory;
+    engine_double <= inject_engine.double_bit;
+    engine_address <= inject_engine.address[10:0];
+  end
 
   // staging fifo
   logic        stage_we;
@@ -153,7 +178,7 @@ module lane
   logic        stage_hit;
 
   assign stage_write_next = stage_wr_en_q && !in_reset;
-  assign stage_request = core_request && core_request_data.memory == INJ_STAGE;
+  assign stage_request = core_request && core_memory == INJ_STAGE;
 
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) stage_we <= 1'b0;
@@ -179,9 +204,9 @@ module lane
       stage_target_before <= '0;
     end else if (stage_request) begin
       stage_armed <= 1'b1;
-      stage_double <= core_request_data.double_bit;
-      stage_target <= core_request_data.address[8:0];
-      stage_target_before <= core_request_data.address[8:0] - 9'd1;
+      stage_double <= core_double;
+      stage_target <= core_address;
+      stage_target_before <= core_address - 9'd1;
     end else if (stage_hit) begin
       stage_armed <= 1'b0;
     end
@@ -215,7 +240,7 @@ module lane
     end else begin
       stash_we <= stash_wr_en_q && !in_reset;
       stash_hit <= stash_armed && stash_wr_en_q && !in_reset && stash_addr_q == stash_target
-                   && !(core_request && core_request_data.memory == INJ_STASH);
+                   && !(core_request && core_memory == INJ_STASH);
     end
 
   always_ff @(posedge core_clk or posedge core_side_rst)
@@ -223,10 +248,10 @@ module lane
       stash_armed <= 1'b0;
       stash_double <= 1'b0;
       stash_target <= '0;
-    end else if (core_request && core_request_data.memory == INJ_STASH) begin
+    end else if (core_request && core_memory == INJ_STASH) begin
       stash_armed <= 1'b1;
-      stash_double <= core_request_data.double_bit;
-      stash_target <= core_request_data.address[4:0];
+      stash_double <= core_double;
+      stash_target <= core_address[4:0];
     end else if (stash_hit) begin
       stash_armed <= 1'b0;
     end
@@ -240,10 +265,46 @@ module lane
   always_ff @(posedge engine_clk)
     if (stash_rd) stash_read <= stash_ram[{4'd0, stash_read_addr}];
 
-  // command crossing, behind a slice at the lane's edge
+  // lookup answers, registered at the lane's edge and held for each stash slot until its OPEN leaves
+  logic       answer_here;
+  logic       answer_slot_q;
+  app_check_t answer_check_q;
+  logic [1:0] answer_held;
+  app_check_t answer_kept [2];
+  logic       open_leaves;
+  logic       open_slot;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) answer_here <= 1'b0;
+    else answer_here <= answer_valid && answer_lane == 3'(LANE);
+
+  always_ff @(posedge core_clk) begin
+    answer_slot_q <= answer_slot;
+    answer_check_q <= answer_check;
+  end
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) answer_held <= '0;
+    else
+      for (int s = 0; s < 2; s++)
+        if (answer_here && answer_slot_q == s[0]) answer_held[s] <= 1'b1;
+        else if (open_leaves && open_slot == s[0]) answer_held[s] <= 1'b0;
+
+  always_ff @(posedge core_clk)
+    for (int s = 0; s < 2; s++)
+      if (answer_here && answer_slot_q == s[0]) answer_kept[s] <= answer_check_q;
+
+  // command crossing, behind a slice at the lane's edge. An OPEN waits in the slice until the answer
+  // for its stash slot is held, and the commands behind it wait too
   logic                    command_valid;
+  logic                    command_go;
   logic                    command_taken;
   logic [COMMAND_BITS-1:0] command;
+  logic [1:0]              command_type;
+  extent_desc_t            command_desc;
+  logic                    command_slot;
+  logic [9:0]              command_pointer;
+  extent_desc_t            joined_desc;
   logic                    command_ready;
   logic                    engine_cmd_valid;
   logic                    engine_cmd_ready;
@@ -259,11 +320,20 @@ module lane
     .out_valid(command_valid), .out_ready(command_taken), .out_data(command)
   );
 
-  assign command_taken = command_ready && !command_blocked;
+  assign {command_type, command_desc, command_slot, command_pointer} = command;
+  assign open_slot = command_desc.stash_slot;
+  assign command_go = !command_blocked && (command_type != CMD_OPEN || answer_held[open_slot]);
+  assign command_taken = command_ready && command_go;
+  assign open_leaves = command_valid && command_taken && command_type == CMD_OPEN;
+
+  always_comb begin
+    joined_desc = command_desc;
+    joined_desc.app_check = answer_kept[open_slot];
+  end
 
   cdc_handshake #(.WIDTH(COMMAND_BITS)) u_command (
-    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && !command_blocked),
-    .src_ready(command_ready), .src_data(command),
+    .src_clk(core_clk), .src_rst(core_side_rst), .src_valid(command_valid && command_go),
+    .src_ready(command_ready), .src_data({command_type, joined_desc, command_slot, command_pointer}),
     .dst_clk(engine_clk), .dst_rst(engine_side_rst), .dst_valid(engine_cmd_valid),
     .dst_ready(engine_cmd_ready), .dst_data(engine_cmd)
   );
@@ -277,11 +347,12 @@ module lane
 
   always_ff @(posedge engine_clk or posedge engine_side_rst)
     if (engine_side_rst) window_inject <= 1'b0;
-    else window_inject <= engine_request && engine_request_data.memory == INJ_WINDOW;
+    else window_inject <= engine_request && engine_memory == INJ_WINDOW;
 
+  (* keep *)
   always_ff @(posedge engine_clk) begin
-    window_double <= engine_request_data.double_bit;
-    window_address <= engine_request_data.address[10:0];
+    window_double <= engine_double;
+    window_address <= engine_address;
   end
 
   // engine and checker
@@ -341,10 +412,10 @@ module lane
       lane_armed <= 1'b0;
       lane_double <= 1'b0;
       lane_target <= '0;
-    end else if (engine_request && engine_request_data.memory == INJ_LANE) begin
+    end else if (engine_request && engine_memory == INJ_LANE) begin
       lane_armed <= 1'b1;
-      lane_double <= engine_request_data.double_bit;
-      lane_target <= engine_request_data.address[8:0];
+      lane_double <= engine_double;
+      lane_target <= engine_address[8:0];
     end else if (lane_hit) begin
       lane_armed <= 1'b0;
     end
