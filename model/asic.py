@@ -14,7 +14,7 @@ from .frames import (
     rx_link_words, rx_open, rx_resync, words_stream,
 )
 from .lz import decompress_extent
-from .stimulus import Extent, Resync, Stray, Sync, read_stimulus
+from .stimulus import Extent, Resync, Stray, Sync, TableWrite, read_stimulus
 
 
 @dataclass
@@ -45,7 +45,8 @@ class Asic:
     # DATA frames of open extents go round robin, each on a data credit unless
     # it is marked nocredit. Nothing is sent from a RESYNC until the next
     # announce, and a sync item holds later items until every earlier extent
-    # has ended or been abandoned and no new epoch is pending.
+    # has ended or been abandoned and no new epoch is pending. A table write
+    # goes over QSPI, so the link sees nothing of it.
     def __init__(self, stimulus):
         self.items = list(stimulus.items)
         self.index = 0
@@ -117,6 +118,8 @@ class Asic:
             elif isinstance(item, Resync):
                 self.index += 1
                 return self._resync()
+            elif isinstance(item, TableWrite):
+                self.index += 1
             elif isinstance(item, Stray):
                 self.index += 1
                 return Sent(self._numbered(rx_data(item.tag, item.words, False), False))

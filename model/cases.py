@@ -2,7 +2,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from .constants import MAX_DATA_WORDS, MIN_MATCH, SECTOR_BYTES, WINDOW_BYTES
+from .constants import EXTENT_SLOTS, MAX_DATA_WORDS, MIN_MATCH, SECTOR_BYTES, WINDOW_BYTES
 from .data import Random, extent_data, phrase_data, seed_of
 from .expected import expect
 from .frames import open_payload, split_data
@@ -10,9 +10,10 @@ from .lz import (
     Token, compress, decompress, decompress_extent, encode_tokens, length_field, parse_tokens,
     raw_token,
 )
+from .apptag import entry_word
 from .pi import good_field, protection_field, reference_tag
 from .stimulus import (
-    GENERATED, Extent, Frame, Injection, Resync, Stimulus, Stray, Sync, write_expected,
+    GENERATED, Extent, Frame, Injection, Resync, Stimulus, Stray, Sync, TableWrite, write_expected,
     write_stimulus,
 )
 
@@ -39,7 +40,7 @@ class Builder:
         return self.tag
 
     def extent(self, sectors, stream, data=None, stored=False, tag=None, start_lba=None,
-               fields=None, frame_words=MAX_DATA_WORDS, application_tag=None):
+               fields=None, frame_words=MAX_DATA_WORDS, application_tag=None, volume=None):
         random = self.random
         tag = self.new_tag() if tag is None else tag
         if start_lba is None:
@@ -52,7 +53,9 @@ class Builder:
         if fields is None:
             fields = [good_field(data[index * SECTOR_BYTES:(index + 1) * SECTOR_BYTES], start_lba,
                                  index, application_tag) for index in range(sectors)]
-        payload = open_payload(start_lba, sectors, len(stream), stored, random.below(0x10000), fields)
+        if volume is None:
+            volume = random.below(0x10000)
+        payload = open_payload(start_lba, sectors, len(stream), stored, volume, fields)
         frames = [Frame("open", payload)]
         chunks = split_data(stream, frame_words)
         for index, words in enumerate(chunks):
@@ -71,6 +74,26 @@ class Builder:
 
     def sync(self):
         self.items.append(Sync())
+
+    def table(self, volume, tag, mask, injection=None):
+        self.items.append(TableWrite(volume, entry_word(tag, mask), injection))
+
+    def tagged(self, volume, tags, ratio=2, stored=False, errors=None):
+        # one sector for every stored application tag, errors XORed into the named fields
+        sectors = len(tags)
+        if stored:
+            data = self.random.bytes(sectors * SECTOR_BYTES)
+        elif ratio is None:
+            data = repeated_phrase(self.random, sectors)
+        else:
+            data = extent_data(self.random, sectors, ratio)
+        start_lba = self.random.below(2**40)
+        errors = errors or {}
+        fields = [good_field(data[index * SECTOR_BYTES:(index + 1) * SECTOR_BYTES], start_lba, index, tag)
+                  ^ errors.get(index, 0) for index, tag in enumerate(tags)]
+        stream = data if stored else compress(data)
+        return self.extent(sectors, stream, data, stored=stored, start_lba=start_lba, fields=fields,
+                           volume=volume)
 
     def stimulus(self):
         return Stimulus(self.name, self.long, self.items)
@@ -434,6 +457,137 @@ def window_double(builder):
 def window_single(builder):
     extent = builder.extent(4, window_read_tokens(builder.random, 4))
     extent.injections.append(Injection(800, SECTOR_BYTES, 0b01))
+
+
+# application-tag check
+
+def repeated_phrase(random, sectors):
+    # a 48-byte phrase repeated, a few frames of stream for a sector, so that bursts of OPENs stay small
+    phrase = random.bytes(48)
+    return (phrase * (sectors * SECTOR_BYTES // 48 + 1))[:sectors * SECTOR_BYTES]
+
+
+GUARD_ERROR = 1 << 48
+REFERENCE_ERROR = 1
+
+
+@case("apptag_masked_unmasked")
+def apptag_masked_unmasked(builder):
+    # two volumes with complementary masks, every tag bit flipped once, and
+    # eight extents so that two of them wait in the second stash slot of a lane
+    expected = 0x5A3C
+    builder.table(0x11, expected, 0x0FF0)
+    builder.table(0x12, expected, 0xF00F)
+    one_bit = [expected ^ (1 << bit) for bit in range(16)]
+    builder.tagged(0x11, one_bit, ratio=None)
+    builder.tagged(0x12, one_bit, ratio=None)
+    pattern = [expected, expected ^ 0x0010, expected ^ 0x8001, expected ^ 0x0801]
+    for index in range(6):
+        builder.tagged(0x11 if index % 2 == 0 else 0x12, pattern, ratio=2 if index < 2 else None)
+
+
+@case("apptag_mask_zero")
+def apptag_mask_zero(builder):
+    random = builder.random
+    builder.table(0x20, 0x1234, 0x0000)
+    builder.table(0x21, 0x0000, 0x0000)
+    builder.tagged(0x20, [random.below(0x10000) for _ in range(4)])
+    builder.tagged(0x21, [0xFFFF, 0x1234, 0x0000, 0xA5A5])
+    builder.tagged(0x22, [random.below(0x10000) for _ in range(2)])
+    builder.tagged(0x20, [0xEDCB, 0x1234, 0x0000], errors={1: GUARD_ERROR, 2: REFERENCE_ERROR})
+
+
+@case("apptag_exact")
+def apptag_exact(builder):
+    builder.table(0x30, 0xBEEF, 0xFFFF)
+    builder.tagged(0x30, [0xBEEF] * 16, ratio=4)
+    builder.tagged(0x30, [0xBEEF, 0xBEEF, 0xBEEE, 0xBEEF], errors={1: REFERENCE_ERROR})
+    builder.tagged(0x30, [0xBEEF ^ 0x8000], errors={0: GUARD_ERROR})
+    builder.tagged(0x30, [0xBEEF, 0xBEEF], stored=True)
+
+
+@case("apptag_escape")
+def apptag_escape(builder):
+    builder.table(0x40, 0x1234, 0xFFFF)
+    builder.table(0x41, 0xFFFF, 0xFFFF)
+    builder.table(0x42, 0xFFFF, 0x00FF)
+    builder.tagged(0x40, [0xFFFF, 0x1234])
+    builder.tagged(0x41, [0xFFFF, 0x7FFF, 0xFFFE, 0x0000])
+    builder.tagged(0x42, [0x12FF, 0xFF00])
+    data = extent_data(builder.random, 1, 2)
+    escape = protection_field(0xFFFF, 0xFFFF, 0xFFFF_FFFF)
+    builder.extent(1, compress(data), data, fields=[escape], volume=0x40)
+
+
+@case("apptag_unchecked")
+def apptag_unchecked(builder):
+    # 256 and 511 would reach entries 0 and 255 if the volume number were cut to eight bits
+    builder.table(0x00, 0x0001, 0xFFFF)
+    builder.table(0xFF, 0x0001, 0xFFFF)
+    builder.tagged(0xFF, [0x0002, 0x0001])
+    builder.tagged(0x00, [0x0002])
+    for volume in (0x100, 0x1FF, 0x12C, 0xFFFF):
+        builder.tagged(volume, [0x0002, 0xFFFF])
+
+
+@case("apptag_table_parity")
+def apptag_table_parity(builder):
+    # each sector carries the tag as the flip leaves it stored, so only the parity check fails it
+    builder.table(0x52, 0x00C3, 0xFFFF)
+    builder.table(0x50, 0x1357, 0xFFFF, "single")
+    builder.table(0x51, 0x2468, 0xFFFF, "double")
+    builder.tagged(0x50, [0x1356, 0x1356])
+    builder.tagged(0x51, [0x2569])
+    builder.tagged(0x52, [0x00C3, 0x00C2])
+    builder.tagged(0x50, [0x1356])
+    builder.sync()
+    builder.table(0x50, 0x1357, 0xFFFF)
+    builder.tagged(0x50, [0x1357, 0x1356])
+
+
+@case("apptag_table_write")
+def apptag_table_write(builder):
+    # the first extent decodes for long after the entry changes, and keeps the answer of its OPEN
+    builder.table(0x60, 0x1111, 0xFFFF)
+    builder.tagged(0x60, [0x1111] * 16, ratio=4)
+    builder.table(0x60, 0x2222, 0xFFFF)
+    builder.tagged(0x60, [0x2222, 0x1111])
+    builder.tagged(0x61, [0x3333])
+
+
+BURST_VOLUMES = [0x80, 0x180, 0x81, 0x80, 0x82, 0x1FF, 0x80, 0x81, 0x180, 0x80, 0x82, 0x80]
+
+
+def burst_tables(builder):
+    # every sector carries 0x0081, so volume 0x80 fails it and every other volume passes it
+    builder.table(0x80, 0x00F0, 0xFFFF)
+    builder.table(0x81, 0x0081, 0xFFFF)
+    builder.table(0x82, 0x0000, 0x0000)
+
+
+def burst_group(builder, rotation):
+    for index in range(EXTENT_SLOTS):
+        volume = BURST_VOLUMES[(index + rotation) % len(BURST_VOLUMES)]
+        builder.tagged(volume, [0x0081], ratio=None)
+
+
+@case("apptag_epoch_lookup")
+def apptag_epoch_lookup(builder):
+    burst_tables(builder)
+    for index in range(8):
+        builder.tagged(BURST_VOLUMES[index], [0x0081], ratio=None)
+    builder.items[-1].frames[0].resync = True
+    builder.sync()
+    burst_group(builder, 1)
+
+
+@case("apptag_burst")
+def apptag_burst(builder):
+    burst_tables(builder)
+    for group in range(6):
+        if group:
+            builder.sync()
+        burst_group(builder, group)
 
 
 # rate runs

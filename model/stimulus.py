@@ -67,6 +67,13 @@ class Resync:
 
 
 @dataclass
+class TableWrite:
+    volume: int
+    word: int
+    injection: str = None
+
+
+@dataclass
 class Stimulus:
     name: str
     long: bool
@@ -97,9 +104,17 @@ class ExtentRecord:
 
 
 @dataclass
+class Counts:
+    mismatches: int
+    unchecked: int
+    table_errors: int
+
+
+@dataclass
 class Expected:
     name: str
     extents: list
+    counts: Counts = None
 
 
 # writing
@@ -137,6 +152,10 @@ def write_stimulus(stimulus):
             lines.append("sync")
         elif isinstance(item, Resync):
             lines.append("resync")
+        elif isinstance(item, TableWrite):
+            if item.injection:
+                lines.append(f"table_inject {item.injection}")
+            lines.append(f"table {item.volume:02x} {item.word:08x}")
         else:
             raise TypeError(item)
     lines.append("finish")
@@ -153,6 +172,9 @@ def write_expected(expected):
             lines.append(f"sector {sector.index} {sector.status:02x} {sector.field:016x} "
                          f"{sector.guard:04x} {sector.crc:08x}")
         lines.append(f"extent_end {extent.status:02x} {extent.detail:02x} {extent.delivered}")
+    if expected.counts is not None:
+        counts = expected.counts
+        lines.append(f"counters {counts.mismatches} {counts.unchecked} {counts.table_errors}")
     lines.append("finish")
     return "\n".join(lines) + "\n"
 
@@ -185,6 +207,8 @@ STIMULUS_LINES = {
     "done": r"done",
     "sync": r"sync",
     "stray": rf"stray {hexes(4)} {DEC}",
+    "table_inject": r"table_inject (single|double)",
+    "table": rf"table {hexes(2)} {hexes(8)}",
     "finish": r"finish",
 }
 
@@ -193,6 +217,7 @@ EXPECTED_LINES = {
     "extent": rf"extent {hexes(4)} (exact|prefix|absent)",
     "sector": rf"sector {DEC} {hexes(2)} {hexes(16)} {hexes(4)} {hexes(8)}",
     "extent_end": rf"extent_end {hexes(2)} {hexes(2)} {DEC}",
+    "counters": rf"counters {DEC} {DEC} {DEC}",
     "finish": r"finish",
 }
 
@@ -271,6 +296,13 @@ def read_stimulus(text, label="stimulus"):
             stimulus.items.append(Stray(int(groups[0], 16), _words(reader, int(groups[1]))))
         elif kind == "extent":
             stimulus.items.append(_read_extent(reader, int(groups[0], 16)))
+        elif kind == "table_inject":
+            kind, table_groups = reader.next()
+            if kind != "table":
+                reader.fail("table_inject must stand directly before a table line")
+            stimulus.items.append(TableWrite(int(table_groups[0], 16), int(table_groups[1], 16), groups[0]))
+        elif kind == "table":
+            stimulus.items.append(TableWrite(int(groups[0], 16), int(groups[1], 16)))
         else:
             reader.fail(f"{kind} outside an extent block")
 
@@ -341,7 +373,7 @@ def read_expected(text, label="expected"):
         reader.fail("file does not start with a case line")
     expected = Expected(groups[0], [])
     kind, groups = reader.next()
-    while kind != "finish":
+    while kind not in ("finish", "counters"):
         if kind != "extent":
             reader.fail(f"{kind} outside an extent block")
         extent = ExtentRecord(int(groups[0], 16), groups[1])
@@ -362,5 +394,10 @@ def read_expected(text, label="expected"):
         if extent.delivered != len(extent.sectors):
             reader.fail("delivered count differs from the number of sector records")
         kind, groups = reader.next()
+    if kind == "counters":
+        expected.counts = Counts(*(int(value) for value in groups))
+        kind, groups = reader.next()
+        if kind != "finish":
+            reader.fail("counters must be the last line before finish")
     reader.rest()
     return expected
