@@ -19,6 +19,7 @@ module asic
   localparam int ITEM_STRAY = 1;
   localparam int ITEM_SYNC = 2;
   localparam int ITEM_RESYNC = 3;
+  localparam int ITEM_TABLE = 4;
 
   // stimulus store
   logic [63:0] word_store [MAX_WORDS];
@@ -44,6 +45,7 @@ module asic
   int          item_frame [MAX_ITEMS];
   int          item_frames [MAX_ITEMS];
   int          item_block [MAX_ITEMS];
+  // table items: the entry in item_tag, the volume in item_frame, the injection (0 none, 1 single, 2 double) in item_frames
   int          items_used = 0;
 
   int          block_item [MAX_BLOCKS];
@@ -80,6 +82,8 @@ module asic
       K_DONE:     return tokens == 1;
       K_SYNC:     return tokens == 1;
       K_STRAY:    return tokens == 3 && is_hex(token[1], 4) && is_decimal(token[2]);
+      K_TABLE:    return tokens == 3 && is_hex(token[1], 2) && is_hex(token[2], 8);
+      K_TABLE_INJECT: return tokens == 2 && (token[1] == "single" || token[1] == "double");
       K_FINISH:   return tokens == 1;
       default:    return 0;
     endcase
@@ -331,6 +335,20 @@ module asic
           end
         end
         K_EXTENT: read_extent(int'(hex_value(token[1])));
+        K_TABLE: begin
+          item = new_item(ITEM_TABLE, int'(hex_value(token[2])));
+          item_frame[item] = int'(hex_value(token[1]));
+        end
+        K_TABLE_INJECT: begin
+          count = token[1] == "single" ? 1 : 2;
+          expect_line(kind);
+          if (!load_failed && kind != K_TABLE) reader_fail("table_inject must stand directly before a table line");
+          if (!load_failed) begin
+            item = new_item(ITEM_TABLE, int'(hex_value(token[2])));
+            item_frame[item] = int'(hex_value(token[1]));
+            item_frames[item] = count;
+          end
+        end
         default: reader_fail($sformatf("%s outside an extent block", token[0]));
       endcase
     end
@@ -354,6 +372,13 @@ module asic
   function automatic void add_to_order(input int item);
     order[order_length] = item;
     order_length++;
+  endfunction
+
+  // volume number of an extent item, from OPEN word 1
+  function automatic int volume_of(input int item);
+    logic [63:0] descriptor;
+    descriptor = word_store[frame_first[item_frame[item]] + 1];
+    return int'(descriptor[63:48]);
   endfunction
 
   function automatic int item_of_tag(input int tag, input int first);
@@ -390,6 +415,16 @@ module asic
   int          opened_blocks = 0;
   int          abandoned_blocks = 0;
   int          announces = 0;
+
+  // table writes go over QSPI, so the testbench makes them and the ASIC waits at the item
+  int          table_request = -1;
+  bit          table_done [MAX_ITEMS];
+
+  // a scenario may stop the ASIC at each sync until it grants a permit; -1 lets every sync pass
+  int          sync_permits = -1;
+  bit          at_gate = 0;
+  int          gates_passed = 0;
+  realtime     gate_time = 0;
 
   // scenario controls
   bit          hold = 0;
@@ -440,7 +475,7 @@ module asic
 
   function automatic bit finished();
     return position == order_length && open_count == 0 && !waiting && !resync_next && !fault_resync && !restart_ack_due
-           && !blind;
+           && !blind && table_request < 0;
   endfunction
 
   function automatic void describe();
@@ -640,7 +675,25 @@ module asic
       case (item_kind[item])
         ITEM_SYNC:
           if (open_count != 0 || epoch_pending) blocked = 1;
-          else position++;
+          else if (sync_permits == 0) begin
+            at_gate = 1;
+            blocked = 1;
+          end else begin
+            position++;
+            if (sync_permits > 0) begin
+              sync_permits--;
+              gates_passed++;
+              gate_time = $realtime;
+            end
+            at_gate = 0;
+          end
+
+        ITEM_TABLE:
+          if (table_done[item]) position++;
+          else begin
+            if (table_request < 0) table_request = item;
+            blocked = 1;
+          end
 
         ITEM_RESYNC: begin
           position++;

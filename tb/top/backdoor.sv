@@ -94,6 +94,8 @@ module backdoor
   end
 
   logic [63:0] forced_word;
+  int          stale_volume = 0;
+  int          requests_at_stale = -1;
 
   initial begin : force_stale
     logic [63:0] words [4];
@@ -105,7 +107,8 @@ module backdoor
     @(negedge tb_top.dut.core_rst);
     words[0] = {RX_OPEN, 8'd0, stale_epoch, 12'd3, 16'hfffd, 16'd0};
     words[1] = 64'h0000_0000_0000_2000;
-    words[2] = {16'd0, 7'd0, 1'b1, 3'd0, 5'd1, 32'd4096};
+    words[2] = {16'(stale_volume), 7'd0, 1'b1, 3'd0, 5'd1, 32'd4096};
+    requests_at_stale = lookup_requests;
     words[3] = 64'h0000_ffff_0000_2000;
     accepted_before = accepted_frames;
     stale_before = stale_frames;
@@ -131,6 +134,9 @@ module backdoor
     release tb_top.dut.ff_parity_error;
     repeat (20) @(posedge tb_top.dut.core_clk);
     if (accepted_frames != accepted_before) error("the old-epoch frame in the first cycle after the core reset was accepted");
+    if (lookup_requests != requests_at_stale)
+      error($sformatf("the old-epoch OPEN in the first cycle after the core reset made %0d lookup requests",
+                      lookup_requests - requests_at_stale));
     if (stale_frames - stale_before != 1)
       error($sformatf("the old-epoch frame in the first cycle after the core reset was counted as %0d stale frames",
                       stale_frames - stale_before));
@@ -215,6 +221,117 @@ module backdoor
              busy > 0 ? bytes * 1.0 / busy : 0.0);
   endtask
 
+  // lookup port: every request is answered once, oldest first, with the entry of its volume
+  int          lookup_requests = 0;
+  int          lookup_answers = 0;
+  int          answer_states [4] = '{0, 0, 0, 0};
+  int          waiting_place [$];
+  int          waiting_volume [$];
+  realtime     waiting_time [$];
+  realtime     request_times [$];
+  realtime     pair_request [$];
+  realtime     pair_answer [$];
+  realtime     answer_delay_most = 0;
+  realtime     pll_b_lost_time = -1.0e30;
+  realtime     pll_b_locked_time = -1.0e30;
+  bit          trace_lookups = 0;
+
+  always @(negedge tb_top.dut.pll_b_lock) pll_b_lost_time = $realtime;
+  always @(posedge tb_top.dut.pll_b_lock) pll_b_locked_time = $realtime;
+
+  // register block resets, for the phase of each lookup
+  realtime     reg_reset_start [$];
+  realtime     reg_reset_end [$];
+
+  always @(posedge tb_top.dut.u_reg_block.block_rst) reg_reset_start.push_back($realtime);
+  always @(negedge tb_top.dut.u_reg_block.block_rst) reg_reset_end.push_back($realtime);
+
+  function automatic void check_answer(input int place, input logic [33:0] check);
+    int volume;
+    int expected_state;
+    logic [35:0] stored;
+    bit unlocked;
+    lookup_answers++;
+    answer_states[check[33:32]]++;
+    if (waiting_place.size() == 0) begin
+      error($sformatf("lookup answer for lane %0d slot %0d with no request waiting", place / 2, place % 2));
+      return;
+    end
+    if (place != waiting_place[0]) begin
+      error($sformatf("lookup answer for lane %0d slot %0d where the oldest request is for lane %0d slot %0d", place / 2,
+                      place % 2, waiting_place[0] / 2, waiting_place[0] % 2));
+      return;
+    end
+    volume = waiting_volume[0];
+    if ($realtime - waiting_time[0] > answer_delay_most) answer_delay_most = $realtime - waiting_time[0];
+    pair_request.push_back(waiting_time[0]);
+    pair_answer.push_back($realtime);
+    unlocked = !tb_top.dut.pll_b_lock || pll_b_lost_time > waiting_time[0] || pll_b_locked_time > waiting_time[0];
+    void'(waiting_place.pop_front());
+    void'(waiting_volume.pop_front());
+    void'(waiting_time.pop_front());
+    if (trace_lookups || tb_top.u_asic.trace)
+      $display("tb: trace %0.3f us lookup answer lane %0d slot %0d volume %0d state %0d mask %h tag %h", $realtime / 1000.0,
+               place / 2, place % 2, volume, check[33:32], check[31:16], check[15:0]);
+    if (check[33:32] == 2'd2 && unlocked) return;
+    if (volume > 255) begin
+      if (check[33:32] != 2'd0) error($sformatf("volume %0d answered with state %0d, not unchecked", volume, check[33:32]));
+      return;
+    end
+    stored = tb_top.table_stored[volume];
+    expected_state = tb_top.parity_good(stored) ? 1 : 2;
+    if (check[33:32] != 2'(expected_state))
+      error($sformatf("volume %0d answered with state %0d, expected %0d", volume, check[33:32], expected_state));
+    else if (expected_state == 1 && check[31:0] != stored[31:0])
+      error($sformatf("volume %0d answered with mask %h tag %h, the entry holds %h", volume, check[31:16], check[15:0],
+                      stored[31:0]));
+  endfunction
+
+  // an answer in the cycle of a request belongs to an earlier one; a core reset clears what waits
+  always @(posedge tb_top.dut.core_clk) begin : lookup_port
+    logic [33:0] check;
+    if (tb_top.dut.core_rst) begin
+      waiting_place.delete();
+      waiting_volume.delete();
+      waiting_time.delete();
+    end else begin
+      if (tb_top.dut.answer_valid) begin
+        check = tb_top.dut.answer_check;
+        check_answer(2 * int'(tb_top.dut.answer_lane) + int'(tb_top.dut.answer_slot), check);
+      end
+      if (tb_top.dut.lookup_valid) begin
+        lookup_requests++;
+        request_times.push_back($realtime);
+        waiting_place.push_back(2 * int'(tb_top.dut.lookup_lane) + int'(tb_top.dut.lookup_slot));
+        waiting_volume.push_back(int'(tb_top.dut.lookup_volume));
+        waiting_time.push_back($realtime);
+        if (trace_lookups || tb_top.u_asic.trace)
+          $display("tb: trace %0.3f us lookup request lane %0d slot %0d volume %0d", $realtime / 1000.0,
+                   tb_top.dut.lookup_lane, tb_top.dut.lookup_slot, tb_top.dut.lookup_volume);
+      end
+    end
+  end
+
+  // first lookup request at or after a time
+  task automatic wait_lookup_after(input realtime from, output realtime found);
+    found = -1.0;
+    while (found < 0.0) begin
+      if ($realtime - from > 20000.0) begin
+        error("no lookup request within 20 us");
+        found = $realtime;
+        return;
+      end
+      @(posedge tb_top.dut.core_clk);
+      #0.01;
+      if (request_times.size() != 0 && request_times[request_times.size() - 1] >= from)
+        foreach (request_times[i])
+          if (request_times[i] >= from) begin
+            found = request_times[i];
+            break;
+          end
+    end
+  endtask
+
   // end of case
   function automatic void final_check();
     if (tb_top.dut.u_sector_buffer.u_arbiter.free_map != '1)
@@ -228,6 +345,10 @@ module backdoor
         error($sformatf("both corrections were in sector %0d, not in sector %0d", lane_correction_sector, aimed_sector));
     end
     if (tb_top.case_name == "decode_error_mid_sector") check_queued_behind_error();
+    $display("tb: %0d lookup requests, %0d answers (%0d unchecked, %0d checked, %0d table error), longest wait %0.1f ns",
+             lookup_requests, lookup_answers, answer_states[0], answer_states[1], answer_states[2], answer_delay_most);
+    if (waiting_place.size() != 0)
+      error($sformatf("%0d lookup requests still wait for their answer at the end", waiting_place.size()));
   endfunction
 
   function automatic void check_queued_behind_error();

@@ -13,6 +13,9 @@ module qspi_master
   logic       drive_enable = 1'b0;
   bit         busy = 0;
   int         accesses = 0;
+  // a scenario sets the gap to zero to start a command in the first cycle after a reset
+  real        end_gap = 80.0;
+  realtime    last_start = 0;
 
   assign io = drive_enable ? drive : 4'bzzzz;
 
@@ -38,6 +41,7 @@ module qspi_master
     result = '0;
 
     cs_n = 1'b0;
+    last_start = $realtime;
     drive_enable = 1'b1;
     drive = nibbles[55:52];
     #(half_period);
@@ -52,7 +56,7 @@ module qspi_master
     end
     cs_n = 1'b1;
     drive_enable = 1'b0;
-    #(2.0 * half_period);
+    #(end_gap);
     accesses++;
     busy = 0;
   endtask

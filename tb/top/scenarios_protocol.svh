@@ -230,6 +230,8 @@
   // disturbances run under Verilator only, and no Icarus target runs these scenarios
 `ifdef VERILATOR
   // old frame at the frame FIFO port
+  int          forced_open_volume = 0;
+
   task automatic force_old_open(input logic [7:0] old_epoch, input logic [15:0] tag);
     logic [63:0] words [4];
     int position;
@@ -376,6 +378,8 @@
     control(0);
   endtask
 `else
+  int          forced_open_volume = 0;
+
   task automatic force_old_open(input logic [7:0] old_epoch, input logic [15:0] tag);
     error("forcing the frame FIFO port needs Verilator");
   endtask

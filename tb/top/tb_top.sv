@@ -121,7 +121,7 @@ module tb_top;
       CORE_BUFFER_UNCORRECTABLE: return "buffer_uncorrectable";
       CORE_FRAME_PARITY:         return "frame_parity";
       CORE_LOG_LOST:             return "log_lost";
-      default:                   return "unknown";
+      default:                   return apptag_counter_name(index);
     endcase
   endfunction
 
@@ -172,6 +172,7 @@ module tb_top;
     $display("tb: register int_status %h", value);
     qspi.read_register(ADDR_LOG_STATUS, value);
     $display("tb: register log_status %h", value);
+    read_apptag_counters();
   endtask
 
   // traffic
@@ -402,11 +403,13 @@ module tb_top;
 
   `include "scenarios_protocol.svh"
   `include "scenarios_faults.svh"
+  `include "scenarios_apptag.svh"
 
   // scenarios pick their traffic from the short cases
   function automatic bit scenario_setup(input string name);
     if (protocol_setup(name)) return 1;
     if (faults_setup(name)) return 1;
+    if (apptag_setup(name)) return 1;
     if (name == "drift_reset_mid_frame") begin
       counters_comparable = 0;
       traffic = "queued_sixteen";
@@ -451,6 +454,7 @@ module tb_top;
     else if (name == "reg_reset_mid_traffic") reg_reset_mid_traffic();
     else if (name == "clock_stop_relock") clock_stop_relock();
     else if (fault_scenario(name)) faults_run(name);
+    else if (apptag_scenario(name)) apptag_run(name);
     else protocol_run(name);
   endtask
 
@@ -515,6 +519,7 @@ module tb_top;
     if (case_name == "decode_error_mid_sector") decode_error_mid_sector();
     protocol_load(case_name);
     faults_load(case_name);
+    apptag_load(case_name);
     // a sync between copies makes the next copy wait for the announce after a disruption
     for (int copy = 0; copy < repeat_count && traffic != ""; copy++) begin
       if (copy > 0) u_asic.add_sync();
@@ -592,11 +597,13 @@ module tb_top;
       error($sformatf("%0d extent ends counted, %0d seen", core_count[CORE_EXTENT_END], monitor.extent_end_frames));
     if (core_count[CORE_EXTENT_ERROR] != monitor.error_ends)
       error($sformatf("%0d extent errors counted, %0d seen", core_count[CORE_EXTENT_ERROR], monitor.error_ends));
+    apptag_compare_counters();
   endtask
 
   task automatic scenario_end_checks();
     protocol_end_checks();
     faults_end_checks();
+    apptag_end_checks();
     if (case_name == "single_bits_lane_and_buffer") begin
       if (core_count[CORE_LANE_CORRECTED] != 1) error($sformatf("%0d lane FIFO corrections counted", core_count[CORE_LANE_CORRECTED]));
       if (core_count[CORE_BUFFER_CORRECTED] != 1) error($sformatf("%0d buffer corrections counted", core_count[CORE_BUFFER_CORRECTED]));

@@ -4,7 +4,8 @@ BUILD ?= build
 TB_DIR := tb/top
 TB_SV := $(TB_DIR)/asic.sv $(TB_DIR)/tx_monitor.sv $(TB_DIR)/qspi_master.sv $(TB_DIR)/tb_top.sv
 TB_BACKDOOR_SV := $(TB_DIR)/backdoor.sv
-TB_INCLUDES := $(TB_DIR)/reader.svh
+TB_INCLUDES := $(TB_DIR)/reader.svh $(TB_DIR)/scenarios_protocol.svh $(TB_DIR)/scenarios_faults.svh \
+  $(TB_DIR)/scenarios_apptag.svh
 TB_DEFAULT_RTL := rtl/pi_pkg.sv rtl/reg_pkg.sv $(wildcard rtl/lib/*.sv) \
   $(filter-out rtl/pi_pkg.sv rtl/reg_pkg.sv rtl/top.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/*.v) rtl/top.sv
 TB_RTL := $(if $(strip $(RTL_SV)),$(RTL_SV),$(TB_DEFAULT_RTL))
@@ -21,7 +22,9 @@ TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_an
   two_epochs_one_announce lane_reset_end_word all_lanes_partial boundary_race \
   frame_lane_skew framing_loss ecc_stage_single ecc_stage_double ecc_stash_single ecc_stash_double \
   ecc_lane_single ecc_lane_double ecc_buffer_single ecc_buffer_double ecc_slot_single ecc_slot_double \
-  ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection
+  ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection \
+  apptag_reg_reset_phases apptag_reset_burst apptag_reg_reset_first_access apptag_core_reset_first_access \
+  apptag_engine_reset_first_access apptag_rx_reset_first_access
 TB_ICARUS_CASE := ratio_2to1
 TB_NETLIST_CASE := ratio_2to1
 TB_NETLIST := $(BUILD)/synth/top_netlist.v

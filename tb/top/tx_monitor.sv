@@ -35,6 +35,13 @@ module tx_monitor
   logic [31:0] sector_crc [MAX_SECTORS_LISTED];
   int          sectors_used = 0;
 
+  // counts that the reference model gives for a case with a volume table, summed over the files loaded
+  bit          counts_given = 0;
+  int          counts_missing = 0;
+  int          expected_mismatches = 0;
+  int          expected_unchecked = 0;
+  int          expected_table_errors = 0;
+
   `include "reader.svh"
 
   function automatic bit shape(input int kind);
@@ -44,6 +51,7 @@ module tx_monitor
       K_SECTOR:     return tokens == 6 && is_decimal(token[1]) && is_hex(token[2], 2) && is_hex(token[3], 16)
                            && is_hex(token[4], 4) && is_hex(token[5], 8);
       K_EXTENT_END: return tokens == 4 && is_hex(token[1], 2) && is_hex(token[2], 2) && is_decimal(token[3]);
+      K_COUNTERS:   return tokens == 4 && is_decimal(token[1]) && is_decimal(token[2]) && is_decimal(token[3]);
       K_FINISH:     return tokens == 1;
       default:      return 0;
     endcase
@@ -61,7 +69,7 @@ module tx_monitor
     if (!load_failed && token[1] != name) reader_fail($sformatf("case line names %s", token[1]));
     if (!load_failed) expect_line(kind);
 
-    while (!load_failed && kind != K_FINISH) begin
+    while (!load_failed && kind != K_FINISH && kind != K_COUNTERS) begin
       if (kind != K_EXTENT) begin
         reader_fail($sformatf("%s outside an extent block", token[0]));
         break;
@@ -113,6 +121,16 @@ module tx_monitor
         break;
       end
       expect_line(kind);
+    end
+    if (!load_failed && kind == K_COUNTERS) begin
+      counts_given = 1;
+      expected_mismatches += decimal_value(token[1]);
+      expected_unchecked += decimal_value(token[2]);
+      expected_table_errors += decimal_value(token[3]);
+      expect_line(kind);
+      if (!load_failed && kind != K_FINISH) reader_fail("counters must be the last line before finish");
+    end else if (!load_failed) begin
+      counts_missing++;
     end
     close_case_file();
   endtask
@@ -170,6 +188,8 @@ module tx_monitor
   bit          window_link_errors [MAX_WINDOWS];
   bit          window_detail_epoch [MAX_WINDOWS];
   bit          window_detail_lane [MAX_WINDOWS];
+  // a sector may carry status bit 3 that the model does not give, never the reverse
+  bit          window_apptag_fail [MAX_WINDOWS];
   int          windows = 0;
 
   function automatic int open_window(input bit abandon_all, input bit link_errors,
@@ -184,7 +204,14 @@ module tx_monitor
     window_link_errors[w] = link_errors;
     window_detail_epoch[w] = detail_epoch;
     window_detail_lane[w] = detail_lane;
+    window_apptag_fail[w] = 0;
     return w;
+  endfunction
+
+  function automatic bit apptag_fail_allowed(input int block);
+    for (int w = 0; w < windows; w++)
+      if (window_apptag_fail[w] && in_window(block, w)) return 1;
+    return 0;
   endfunction
 
   // the disruption is over; the window closes at the next announce, or now
@@ -221,6 +248,8 @@ module tx_monitor
   int          frames = 0;
   int          sector_frames = 0;
   int          failed_sectors = 0;
+  int          apptag_sectors = 0;
+  int          apptag_extra_failures = 0;
   int          extent_end_frames = 0;
   int          error_ends = 0;
   int          credit_frames = 0;
@@ -282,6 +311,7 @@ module tx_monitor
     sector_bytes += SECTOR_BYTES;
     sector_frames++;
     if (frame_word[SECTOR_WORDS + 2][7:0] != 0) failed_sectors++;
+    if (frame_word[SECTOR_WORDS + 2][3]) apptag_sectors++;
     if (header[15:4] != 0) error($sformatf("SECTOR of %s with type field %h", tag_text(tag), header[15:0]));
     if (block < 0) begin
       error($sformatf("SECTOR %0d of %s, which has no open extent", index, tag_text(tag)));
@@ -311,8 +341,14 @@ module tx_monitor
       error($sformatf("SECTOR %0d of %s data crc %h, expected %h", index, tag_text(tag), crc, sector_crc[listed]));
     if (frame_word[SECTOR_WORDS + 1] != sector_field[listed])
       error($sformatf("SECTOR %0d of %s field %h, expected %h", index, tag_text(tag), frame_word[SECTOR_WORDS + 1], sector_field[listed]));
-    if (frame_word[SECTOR_WORDS + 2] != status_word)
-      error($sformatf("SECTOR %0d of %s status word %h, expected %h", index, tag_text(tag), frame_word[SECTOR_WORDS + 2], status_word));
+    if (frame_word[SECTOR_WORDS + 2] != status_word) begin
+      if (frame_word[SECTOR_WORDS + 2] == (status_word | 64'h8) && apptag_fail_allowed(block)) begin
+        apptag_extra_failures++;
+        $display("tb: SECTOR %0d of %s failed with status bit 3 in a disruption window", index, tag_text(tag));
+      end else begin
+        error($sformatf("SECTOR %0d of %s status word %h, expected %h", index, tag_text(tag), frame_word[SECTOR_WORDS + 2], status_word));
+      end
+    end
     block_received[block]++;
     block_sent[block][index] = 1'b1;
   endfunction
