@@ -97,13 +97,22 @@ def candidates(files):
     return found
 
 
-def draw(count, seed, need_constraint):
+def draw(count, seed, need_constraint, only_files=None, match=None, check=None):
     rows = read_table()
     tracked = subprocess.run(["git", "ls-files", "rtl", "constraints"], cwd=ROOT, capture_output=True,
                              text=True, check=True).stdout.split()
     files = sorted(path for path in tracked if kind_of(path))
+    if only_files:
+        unknown = set(only_files) - set(files)
+        if unknown:
+            raise SystemExit(f"not a tracked RTL or constraint file: {', '.join(sorted(unknown))}")
+        files = sorted(only_files)
     generator = random.Random(seed)
     pool = candidates(files)
+    if match:
+        pool = [entry for entry in pool if re.search(match, entry[2])]
+    if len(pool) < count:
+        raise SystemExit(f"only {len(pool)} lines to draw from, {count} asked for")
     taken = {(row["file"], row["original"].strip()) for row in rows}
     picked = []
     if need_constraint:
@@ -119,7 +128,7 @@ def draw(count, seed, need_constraint):
         operator = generator.choice(operators)
         mutated = mutate(line, operator)
         new_lines.append("\t".join([f"F{next_id}", path, str(occurrence), operator, line.strip(),
-                                    mutated.strip(), check_for(path)]))
+                                    mutated.strip(), check or check_for(path)]))
         next_id += 1
     header = "" if TABLE.exists() else "# planted faults, drawn by scripts/faults.py draw; rows are only ever added\n" + "\t".join(COLUMNS) + "\n"
     with open(TABLE, "a") as handle:
@@ -202,12 +211,15 @@ def main():
     draw_parser.add_argument("--count", type=int, default=4)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--constraint", action="store_true")
+    draw_parser.add_argument("--file", action="append", help="draw only from this file, may be given again")
+    draw_parser.add_argument("--match", help="draw only lines that match this regular expression")
+    draw_parser.add_argument("--check", help="make target that must catch the rows drawn, instead of the one of the path")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build")
     run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.constraint)
+        draw(args.count, args.seed, args.constraint, args.file, args.match, args.check)
         return 0
     return run((ROOT / args.build).resolve(), args.jobs)
 

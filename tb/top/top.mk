@@ -25,6 +25,8 @@ TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_an
   ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection \
   apptag_reg_reset_phases apptag_reset_burst apptag_reg_reset_first_access apptag_core_reset_first_access \
   apptag_engine_reset_first_access apptag_rx_reset_first_access
+TB_APPTAG := apptag_masked_unmasked apptag_escape apptag_unchecked apptag_table_parity apptag_burst \
+  apptag_reg_reset_phases
 TB_ICARUS_CASE := ratio_2to1
 TB_NETLIST_CASE := ratio_2to1
 TB_NETLIST := $(BUILD)/synth/top_netlist.v
@@ -40,7 +42,7 @@ TB_VERILATOR := verilator --binary --timing --unroll-count 1 -MAKEFLAGS OPT_FAST
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -I$(TB_DIR)
 TB_ICARUS := iverilog -g2012 -s tb_top -I$(TB_DIR)
 
-.PHONY: sim sim-icarus sim-4state sim-long sim-netlist sim-netlist-rams netlist-checks coverage
+.PHONY: sim sim-apptag sim-icarus sim-4state sim-long sim-netlist sim-netlist-rams netlist-checks coverage
 
 # verilator, every short case and every testbench scenario
 $(BUILD)/sim/obj/Vtb_top: $(TB_RTL) $(TB_PRIMS) $(TB_SV) $(TB_BACKDOOR_SV) $(TB_INCLUDES)
@@ -56,6 +58,15 @@ sim: $(BUILD)/sim/obj/Vtb_top
 	  > $(BUILD)/sim/verdicts.txt || true
 	sort $(BUILD)/sim/verdicts.txt
 	sh $(TB_DIR)/summary.sh $(BUILD)/sim/verdicts.txt $(TB_SHORT) $(TB_SCENARIOS)
+
+# the application-tag cases alone, the check of the planted faults in the compare and the lookup port
+sim-apptag: $(BUILD)/sim/obj/Vtb_top
+	rm -rf $(BUILD)/sim/apptag && mkdir -p $(BUILD)/sim/apptag
+	printf '%s\n' $(TB_APPTAG) | xargs -P $(TB_JOBS) -I{} \
+	  sh $(TB_DIR)/run_case.sh $(BUILD)/sim/apptag $(TB_CASE_LIMIT) {} $(BUILD)/sim/obj/Vtb_top \
+	  > $(BUILD)/sim/apptag/verdicts.txt || true
+	sort $(BUILD)/sim/apptag/verdicts.txt
+	sh $(TB_DIR)/summary.sh $(BUILD)/sim/apptag/verdicts.txt $(TB_APPTAG)
 
 # long cases, with their output rates
 sim-long: $(BUILD)/sim/obj/Vtb_top
