@@ -246,30 +246,52 @@ module backdoor
   always @(posedge tb_top.dut.u_reg_block.block_rst) reg_reset_start.push_back($realtime);
   always @(negedge tb_top.dut.u_reg_block.block_rst) reg_reset_end.push_back($realtime);
 
+  // a lane reset may clear the waiting requests of its own lane, so an answer may pass over those
+  realtime     lane_reset_time [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) lane_reset_time[lane] = -1.0e30;
+
+  always @(posedge tb_top.dut.core_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb_top.dut.lane_in_reset[lane]) lane_reset_time[lane] = $realtime;
+
+  function automatic bit cleared_by_lane_reset(input int index);
+    return lane_reset_time[waiting_place[index] / 2] >= waiting_time[index];
+  endfunction
+
+  function automatic void drop_waiting(input int index);
+    waiting_place.delete(index);
+    waiting_volume.delete(index);
+    waiting_time.delete(index);
+  endfunction
+
   function automatic void check_answer(input int place, input logic [33:0] check);
     int volume;
+    int index;
     int expected_state;
     logic [35:0] stored;
     bit unlocked;
     lookup_answers++;
     answer_states[check[33:32]]++;
-    if (waiting_place.size() == 0) begin
-      error($sformatf("lookup answer for lane %0d slot %0d with no request waiting", place / 2, place % 2));
+    index = 0;
+    while (index < waiting_place.size() && waiting_place[index] != place && cleared_by_lane_reset(index)) index++;
+    if (index == waiting_place.size()) begin
+      error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
       return;
     end
-    if (place != waiting_place[0]) begin
+    if (waiting_place[index] != place) begin
       error($sformatf("lookup answer for lane %0d slot %0d where the oldest request is for lane %0d slot %0d", place / 2,
-                      place % 2, waiting_place[0] / 2, waiting_place[0] % 2));
+                      place % 2, waiting_place[index] / 2, waiting_place[index] % 2));
       return;
     end
+    for (int i = 0; i < index; i++) drop_waiting(0);
     volume = waiting_volume[0];
     if ($realtime - waiting_time[0] > answer_delay_most) answer_delay_most = $realtime - waiting_time[0];
     pair_request.push_back(waiting_time[0]);
     pair_answer.push_back($realtime);
     unlocked = !tb_top.dut.pll_b_lock || pll_b_lost_time > waiting_time[0] || pll_b_locked_time > waiting_time[0];
-    void'(waiting_place.pop_front());
-    void'(waiting_volume.pop_front());
-    void'(waiting_time.pop_front());
+    drop_waiting(0);
     if (trace_lookups || tb_top.u_asic.trace)
       $display("tb: trace %0.3f us lookup answer lane %0d slot %0d volume %0d state %0d mask %h tag %h", $realtime / 1000.0,
                place / 2, place % 2, volume, check[33:32], check[31:16], check[15:0]);
@@ -347,8 +369,11 @@ module backdoor
     if (tb_top.case_name == "decode_error_mid_sector") check_queued_behind_error();
     $display("tb: %0d lookup requests, %0d answers (%0d unchecked, %0d checked, %0d table error), longest wait %0.1f ns",
              lookup_requests, lookup_answers, answer_states[0], answer_states[1], answer_states[2], answer_delay_most);
+    for (int i = waiting_place.size() - 1; i >= 0; i--)
+      if (cleared_by_lane_reset(i)) drop_waiting(i);
     if (waiting_place.size() != 0)
-      error($sformatf("%0d lookup requests still wait for their answer at the end", waiting_place.size()));
+      error($sformatf("%0d lookup requests still wait for their answer at the end, the oldest for volume %0d from %0.3f us",
+                      waiting_place.size(), waiting_volume[0], waiting_time[0] / 1000.0));
   endfunction
 
   function automatic void check_queued_behind_error();
