@@ -590,6 +590,99 @@ def apptag_burst(builder):
         burst_group(builder, group)
 
 
+# traffic of the scenarios made from the lookup model's counterexamples; volume 3 keeps a zero entry,
+# volume 9 compares every bit, volume 10 the low byte, and 300 has no entry
+
+TAG_9 = 0x9009
+TAG_10 = 0x00A0
+
+
+def counterexample_tables(builder):
+    builder.table(0x03, 0x0000, 0x0000)
+    builder.table(0x09, TAG_9, 0xFFFF)
+    builder.table(0x0A, TAG_10, 0x00FF)
+
+
+def wrong_first(volume, sectors):
+    expected = TAG_9 if volume == 0x09 else TAG_10
+    return [expected ^ 0x0001] + [expected] * (sectors - 1)
+
+
+@case("apptag_cycle")
+def apptag_cycle(builder):
+    # sector 1 fails under any mask, sector 2 differs only in the high byte, outside the mask of volume 10
+    counterexample_tables(builder)
+    expected = {0x09: TAG_9, 0x0A: TAG_10, 0x03: 0x5555, 300: 0x5555}
+    for group in range(16):
+        builder.sync()
+        for volume in (0x09, 0x0A, 0x03, 300):
+            tag = expected[volume]
+            high = 0x0000 if volume == 0x09 else 0x3C00
+            builder.tagged(volume, [tag, tag ^ 0x0010, tag ^ high, tag], ratio=None)
+
+
+@case("apptag_alternate")
+def apptag_alternate(builder):
+    counterexample_tables(builder)
+    for group in range(5):
+        builder.sync()
+        for index in range(EXTENT_SLOTS):
+            builder.tagged(0x03 if index % 2 == 0 else 0x09, [TAG_9 ^ 0x0100], ratio=None)
+
+
+@case("apptag_pairs")
+def apptag_pairs(builder):
+    counterexample_tables(builder)
+    for pair in range(6):
+        builder.sync()
+        builder.tagged(0x03, [0x1234], ratio=None)
+        builder.sync()
+        builder.tagged(0x09, wrong_first(0x09, 2), ratio=None)
+
+
+@case("apptag_queue")
+def apptag_queue(builder):
+    counterexample_tables(builder)
+    builder.sync()
+    for index in range(EXTENT_SLOTS - 1):
+        builder.tagged(0x03 if index % 2 == 0 else 0x09, [TAG_9 ^ 0x0002], ratio=None)
+    builder.tagged(0x0A, wrong_first(0x0A, 2), ratio=None)
+    builder.sync()
+    for lane in range(6):
+        builder.tagged(0x0A, wrong_first(0x0A, 2), ratio=None)
+
+
+@case("apptag_long_open")
+def apptag_long_open(builder):
+    counterexample_tables(builder)
+    for run in range(2):
+        builder.sync()
+        builder.tagged(300, [0x0300 + index for index in range(16)], ratio=None)
+        builder.sync()
+        builder.tagged(0x09, wrong_first(0x09, 2), ratio=None)
+
+
+@case("apptag_idle_open")
+def apptag_idle_open(builder):
+    counterexample_tables(builder)
+    for attempt in range(4):
+        builder.sync()
+        builder.tagged(0x09, wrong_first(0x09, 2), ratio=None)
+
+
+@case("apptag_crc_lookup")
+def apptag_crc_lookup(builder):
+    # the DATA frame goes without a credit, right behind its OPEN, and arrives with a CRC error
+    counterexample_tables(builder)
+    for attempt in range(3):
+        builder.sync()
+        extent = builder.tagged(0x09, wrong_first(0x09, 2), ratio=None)
+        extent.data_frames[0].nocredit = True
+        extent.data_frames[0].flips.append((3, 9))
+        builder.sync()
+        builder.tagged(0x09, wrong_first(0x09, 1), ratio=None)
+
+
 # rate runs
 
 RATE_EXTENTS = 24

@@ -285,3 +285,28 @@ def test_reader_rejects_a_bad_counters_line(old, new):
     assert old in COUNTED_EXPECTED
     with pytest.raises(FormatError):
         read_expected(COUNTED_EXPECTED.replace(old, new, 1))
+
+
+# traffic of the counterexample cases
+
+def test_cycle_fails_sector_1_of_the_configured_volumes_only():
+    stimulus, expected = load("apptag_cycle")
+    for extent, record in zip(stimulus.extents, expected.extents):
+        failing = [FAIL if index == 1 and extent.descriptor["volume"] in (9, 10) else 0 for index in range(4)]
+        assert [sector.status for sector in record.sectors] == failing
+
+
+@pytest.mark.parametrize("name", ["apptag_alternate", "apptag_pairs", "apptag_queue", "apptag_long_open",
+                                  "apptag_idle_open", "apptag_crc_lookup"])
+def test_only_volumes_9_and_10_fail(name):
+    stimulus, expected = load(name)
+    for extent, record in zip(stimulus.extents, expected.extents):
+        failed = [sector.status & FAIL for sector in record.sectors]
+        if not failed:
+            assert record.mode == "prefix" and extent.data_frames[0].flips
+        elif extent.descriptor["volume"] in (9, 10) and name != "apptag_alternate":
+            assert failed[0] == FAIL and not any(failed[1:])
+        elif extent.descriptor["volume"] == 9:
+            assert all(failed)
+        else:
+            assert not any(failed)
