@@ -309,6 +309,81 @@ module backdoor
                       stored[31:0]));
   endfunction
 
+  // requests that the port still holds, as far as the record of requests and resets tells
+  function automatic int waiting_now();
+    int count;
+    count = 0;
+    foreach (waiting_place[i]) if (!cleared_by_lane_reset(i)) count++;
+    return count;
+  endfunction
+
+  // median round trip of the lookups that no register reset met, or the value given while there are none
+  function automatic real undisturbed_round_trip(input real otherwise);
+    real trips [$];
+    bit met;
+    foreach (pair_request[i]) begin
+      met = 0;
+      foreach (reg_reset_start[r]) if (reg_reset_start[r] < pair_answer[i] + 20.0 && reg_reset_start[r] > pair_request[i] - 200.0) met = 1;
+      if (!met) trips.push_back(pair_answer[i] - pair_request[i]);
+    end
+    if (trips.size() == 0) return otherwise;
+    trips.sort();
+    return trips[trips.size() / 2];
+  endfunction
+
+  // lookup_waiting: the port never holds more requests than there are extent slots
+  always @(posedge tb_top.dut.core_clk)
+    if (!tb_top.dut.core_rst && waiting_now() > EXTENT_SLOTS)
+      error($sformatf("%0d lookup requests wait, more than the %0d extent slots", waiting_now(), EXTENT_SLOTS));
+
+  // lookup_hold: an OPEN reaches its engine only with an answer of its lane, and a lane reset empties the lane's
+  // answers; the counts cannot tell the slot apart
+  int          engine_opens [LANES];
+  int          lane_answers [LANES];
+  realtime     last_answer_time = 0;
+  int          engine_command_lane [$];
+  int          engine_command_type [$];
+  realtime     engine_command_time [$];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      engine_opens[lane] = 0;
+      lane_answers[lane] = 0;
+    end
+
+  always @(posedge tb_top.dut.core_clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb_top.dut.core_rst || tb_top.dut.lane_in_reset[lane]) lane_answers[lane] = engine_opens[lane];
+    if (!tb_top.dut.core_rst && tb_top.dut.answer_valid) begin
+      last_answer_time = $realtime;
+      if (!tb_top.dut.lane_in_reset[tb_top.dut.answer_lane]) lane_answers[tb_top.dut.answer_lane]++;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    always @(posedge tb_top.dut.engine_clk)
+      if (tb_top.dut.g_lane[lane].u_lane.engine_cmd_valid && tb_top.dut.g_lane[lane].u_lane.engine_cmd_ready) begin
+        engine_command_lane.push_back(lane);
+        engine_command_type.push_back(int'(tb_top.dut.g_lane[lane].u_lane.engine_cmd_type));
+        engine_command_time.push_back($realtime);
+        if (tb_top.dut.g_lane[lane].u_lane.engine_cmd_type == CMD_OPEN) begin
+          engine_opens[lane]++;
+          if (engine_opens[lane] > lane_answers[lane])
+            error($sformatf("an OPEN reached the engine of lane %0d with no answer of that lane left for it", lane));
+        end
+      end
+  end
+
+  // the first engine command of a lane after a time is an OPEN, and no ABORT came before it
+  function automatic bit engine_open_before_abort(input int lane, input realtime from);
+    foreach (engine_command_lane[i])
+      if (engine_command_lane[i] == lane && engine_command_time[i] >= from) begin
+        if (engine_command_type[i] == CMD_OPEN) return 1;
+        if (engine_command_type[i] == CMD_ABORT) return 0;
+      end
+    return 1;
+  endfunction
+
   // an answer in the cycle of a request belongs to an earlier one; a core reset clears what waits
   always @(posedge tb_top.dut.core_clk) begin : lookup_port
     logic [33:0] check;

@@ -274,89 +274,284 @@
     u_asic.sync_permits = 1;
   endtask
 
-  // phases of the lookups against each register block reset: in flight at its start, inside it, and in the
-  // cycles after it while core_clk still sees it
-  int          phase_count [3] = '{0, 0, 0};
+  // scenarios
+  function automatic bit apptag_scenario(input string name);
+    return name == "apptag_reset_burst" || name == "apptag_core_reset_lookup" || name == "apptag_reg_reset_phases"
+           || name == "apptag_first_open" || name == "apptag_engine_reset_queue" || name == "apptag_reset_answer_waiting"
+           || name == "apptag_epoch_mid_lookup" || name == "apptag_reg_reset_first_access"
+           || name == "apptag_core_reset_first_access" || name == "apptag_engine_reset_first_access"
+           || name == "apptag_rx_reset_first_access";
+  endfunction
+
+  int          gates_expected = 0;
+
+  function automatic bit apptag_setup(input string name);
+    if (!apptag_scenario(name)) return 0;
+    counters_comparable = 0;
+    timeout_us = 5000;
+    case (1)
+      name == "apptag_reset_burst": begin traffic = "apptag_alternate"; gates_expected = 5; end
+      name == "apptag_core_reset_lookup": begin traffic = "apptag_pairs"; gates_expected = 12; timeout_us = 8000; end
+      name == "apptag_reg_reset_phases": begin traffic = "apptag_cycle"; gates_expected = 16; timeout_us = 8000; end
+      name == "apptag_first_open": begin traffic = "apptag_idle_open"; gates_expected = 4; end
+      name == "apptag_engine_reset_queue": begin traffic = "apptag_queue"; gates_expected = 2; end
+      name == "apptag_reset_answer_waiting": begin traffic = "apptag_long_open"; gates_expected = 4; end
+      name == "apptag_epoch_mid_lookup": begin traffic = "apptag_crc_lookup"; gates_expected = 6; end
+      default: begin traffic = "apptag_burst"; gates_expected = 5; end
+    endcase
+    return 1;
+  endfunction
+
+  // the ASIC stops at every sync, and the timing of the traffic is kept free of random idle words
+  task automatic apptag_load(input string name);
+    if (!apptag_scenario(name)) return;
+    u_asic.sync_permits = 0;
+    u_asic.extra_idle_max = 0;
+  endtask
+
+  task automatic free_gates();
+    while (u_asic.gates_passed < gates_expected) free_gate();
+  endtask
+
+  // waiting lookups at the edge of a reset, from the record of requests
+  int          waiting_at_edge = -1;
+
+`ifndef NETLIST
+  task automatic note_waiting();
+    waiting_at_edge = probe.waiting_now();
+    $display("tb: %0d lookups wait at the reset", waiting_at_edge);
+  endtask
+`endif
+
+  // the round trip of a lookup that no reset met, from the record of requests
+  real         round_trip = 250.0;
+
+  // L2: a burst of twelve OPENs alternating volumes 3 and 9 meets a REG_RESET, a core reset and a loss of PLL B lock,
+  // each while at least four lookups wait; the aborted bursts are sent again by the next group
+  task automatic reset_burst();
+`ifndef NETLIST
+    int w;
+    realtime first;
+    fork
+      aimed_reset(CONTROL_REG_RESET, -700.0);
+      begin
+        wait_edge(CONTROL_REG_RESET, first);
+        note_waiting();
+        if (waiting_at_edge < 4) error($sformatf("the REG_RESET met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
+      end
+    join
+
+    w = monitor.open_window(1, 1, 1, 1);
+    wait (u_asic.at_gate);
+    u_asic.sync_permits = 1;
+    probe.wait_lookup_after($realtime, first);
+    wait (probe.waiting_now() >= 4 || $realtime - first > 3000.0);
+    note_waiting();
+    if (waiting_at_edge < 4) error($sformatf("the core reset met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
+    force dut.soft_core = 1'b1;
+    #1000;
+    release dut.soft_core;
+    control(0);
+    monitor.end_window(w, 1);
+    free_gate();
+
+    w = monitor.open_window(0, 0, 0, 1);
+    wait (u_asic.at_gate);
+    u_asic.sync_permits = 1;
+    probe.wait_lookup_after($realtime, first);
+    wait (probe.waiting_now() >= 4 || $realtime - first > 3000.0);
+    note_waiting();
+    if (waiting_at_edge < 4) error($sformatf("the loss of PLL B lock met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
+    drop_pll_lock(1, 10000.0);
+    #3000;
+    monitor.end_window(w, 0);
+    free_gates();
+`else
+    error("apptag_reset_burst needs the backdoor");
+`endif
+  endtask
+
+  // L2: a core reset swept over the round trip of the one lookup of an idle image; the volume 9 extent after the
+  // announce takes the same lane and slot and must get its own answer
+  task automatic core_reset_lookup();
+`ifndef NETLIST
+    real fractions [6] = '{0.05, 0.25, 0.45, 0.65, 0.85, 1.05};
+    realtime first;
+    int w;
+    foreach (fractions[i]) begin
+      w = monitor.open_window(1, 1, 1, 1);
+      wait (u_asic.at_gate);
+      u_asic.sync_permits = 1;
+      probe.wait_lookup_after($realtime, first);
+      if (fractions[i] * round_trip > $realtime - first) #(fractions[i] * round_trip - ($realtime - first));
+      force dut.soft_core = 1'b1;
+      $display("tb: core reset %0.1f ns after the request, %0.2f of the round trip", $realtime - first,
+               ($realtime - first) / round_trip);
+      #1000;
+      release dut.soft_core;
+      control(0);
+      monitor.end_window(w, 1);
+      free_gate();
+      round_trip = probe.undisturbed_round_trip(round_trip);
+    end
+`else
+    error("apptag_core_reset_lookup needs the backdoor");
+`endif
+  endtask
+
+  // L1: REG_RESET against each phase of a lookup, then against the first core_clk cycle after it ends
+  int          first_cycle_hits = 0;
+
+  task automatic reg_reset_phases();
+`ifndef NETLIST
+    real fractions [5] = '{-0.1, 0.1, 0.45, 0.8, 1.1};
+    real reset_length;
+    real miss;
+    free_gate();
+    foreach (fractions[i]) begin
+      aimed_reset(CONTROL_REG_RESET, -fractions[i] * round_trip);
+      round_trip = probe.undisturbed_round_trip(round_trip);
+    end
+    reset_length = probe.reg_reset_end[0] - probe.reg_reset_start[0];
+    for (int attempt = 0; attempt < 9 && first_cycle_hits == 0; attempt++) begin
+      aimed_reset(CONTROL_REG_RESET, reset_length + 3.0);
+      miss = aim_first_lookup[aimed - 1] - probe.reg_reset_end[probe.reg_reset_end.size() - 1];
+      $display("tb: first request %0.1f ns after the register reset ended", miss);
+      if (miss >= 0.0 && miss < 6.7) first_cycle_hits++;
+      else reset_length = reset_length - (miss - 3.0);
+    end
+    if (first_cycle_hits == 0) error("no OPEN reached the lookup port in the first core_clk cycle after a register reset");
+    free_gates();
+`else
+    error("apptag_reg_reset_phases needs the backdoor");
+`endif
+  endtask
+
+  // phases of the lookups against each register block reset, as fractions of an undisturbed round trip
+  int          phase_count [5] = '{0, 0, 0, 0, 0};
 
   task automatic lookup_phases();
 `ifndef NETLIST
     realtime start;
     realtime stop;
+    real x;
     foreach (probe.reg_reset_start[r]) begin
       start = probe.reg_reset_start[r];
       stop = r < probe.reg_reset_end.size() ? probe.reg_reset_end[r] : 1.0e30;
       foreach (probe.pair_request[i]) begin
-        if (probe.pair_request[i] < start && probe.pair_answer[i] > start) phase_count[0]++;
-        else if (probe.pair_request[i] >= start && probe.pair_request[i] < stop) phase_count[1]++;
-        else if (probe.pair_request[i] >= stop && probe.pair_request[i] < stop + 100.0) phase_count[2]++;
+        x = (start - probe.pair_request[i]) / round_trip;
+        if (probe.pair_answer[i] > start) begin
+          if (probe.pair_request[i] >= stop && probe.pair_request[i] - stop < 6.7) phase_count[4]++;
+          else if (x > -(stop - start) / round_trip && x < 0.15) phase_count[0]++;
+          else if (x >= 0.3 && x < 0.6) phase_count[1]++;
+          else if (x >= 0.65 && x < 1.0) phase_count[2]++;
+        end else if (start - probe.pair_answer[i] < 50.0) begin
+          phase_count[3]++;
+        end
       end
     end
-    $display("tb: lookups against the register block resets: %0d in flight at the start, %0d inside, %0d in the 100 ns after",
-             phase_count[0], phase_count[1], phase_count[2]);
-    if (phase_count[0] == 0) error("no lookup was in flight when a register block reset started");
-    if (phase_count[1] == 0) error("no lookup request came inside a register block reset");
-    if (phase_count[2] == 0) error("no lookup request came within 100 ns after a register block reset");
+    $display("tb: lookups against the register resets, round trip %0.1f ns: %0d starting, %0d reading, %0d answering, %0d just answered, %0d in the first cycle after",
+             round_trip, phase_count[0], phase_count[1], phase_count[2], phase_count[3], phase_count[4]);
+    if (phase_count[0] == 0) error("no register reset met a lookup before its request crossed");
+    if (phase_count[1] == 0) error("no register reset met a lookup while its entry was read");
+    if (phase_count[2] == 0) error("no register reset met a lookup while its answer crossed");
+    if (phase_count[3] == 0) error("no register reset came just after an answer");
+    if (phase_count[4] == 0) error("no lookup request came in the first cycle after a register reset");
 `else
     error("the lookup phases need the backdoor");
 `endif
   endtask
 
-  // scenarios
-  int          apptag_table_errors_seen = 0;
-
-  function automatic bit apptag_scenario(input string name);
-    return name == "apptag_reg_reset_phases" || name == "apptag_reset_burst" || name == "apptag_reg_reset_first_access"
-           || name == "apptag_core_reset_first_access" || name == "apptag_engine_reset_first_access"
-           || name == "apptag_rx_reset_first_access";
-  endfunction
-
-  function automatic bit apptag_setup(input string name);
-    if (!apptag_scenario(name)) return 0;
-    traffic = "apptag_burst";
-    timeout_us = 5000;
-    counters_comparable = 0;
-    return 1;
-  endfunction
-
-  task automatic apptag_load(input string name);
-    if (apptag_scenario(name)) u_asic.sync_permits = 0;
+  // L1: the one lookup of an idle lane is delayed by a REG_RESET; the OPEN must wait for it
+  task automatic first_open();
+`ifndef NETLIST
+    real fractions [4] = '{0.0, 0.3, 0.6, 0.9};
+    foreach (fractions[i]) aimed_reset(CONTROL_REG_RESET, -fractions[i] * round_trip);
+`else
+    error("apptag_first_open needs the backdoor");
+`endif
   endtask
 
-  // register block reset against every phase of a lookup, nothing may fail
-  task automatic reg_reset_phases();
-    real offsets [5] = '{-600.0, -250.0, -100.0, -30.0, 30.0};
-    foreach (offsets[i]) aimed_reset(CONTROL_REG_RESET, offsets[i]);
-  endtask
-
-  task automatic reset_burst();
+  // L6: eleven OPENs wait at the port when the engine reset comes, the twelfth waits in the frame FIFO
+  task automatic engine_reset_queue();
+`ifndef NETLIST
     int w;
     realtime first;
-    aimed_reset(CONTROL_REG_RESET, -300.0);
-
-    w = monitor.open_window(1, 1, 1, 1);
-    aimed_reset(CONTROL_CORE_RESET, -300.0);
-    monitor.end_window(w, 1);
-
-    // PLL B is unlocked while lookups are in flight; its answers are table errors, which may only add failures
-    wait (u_asic.at_gate);
     w = monitor.open_window(0, 0, 0, 1);
-    monitor.window_apptag_fail[w] = 1;
+    wait (u_asic.at_gate);
     u_asic.sync_permits = 1;
-`ifndef NETLIST
     probe.wait_lookup_after($realtime, first);
-    #150;
-`endif
-    drop_pll_lock(1, 2000.0);
+    wait (probe.waiting_now() >= 6 || $realtime - first > 3000.0);
+    note_waiting();
+    if (waiting_at_edge < 6) error($sformatf("the engine reset met %0d waiting lookups, at least 6 wanted", waiting_at_edge));
+    force dut.soft_engine = 1'b1;
+    control(0);
+    release dut.soft_engine;
+    control(0);
     #3000;
     monitor.end_window(w, 0);
-    free_gate();
-    free_gate();
+    free_gates();
+`else
+    error("apptag_engine_reset_queue needs the backdoor");
+`endif
   endtask
 
+  // L6: the answer of a 16-sector OPEN is registered while its fields arrive, and a lane reset comes before
+  // the OPEN command leaves; the next OPEN of the slot must not find that answer
+  task automatic reset_answer_waiting();
+`ifndef NETLIST
+    int w;
+    int commands;
+    for (int run = 0; run < 2; run++) begin
+      w = monitor.open_window(0, 0, 0, 1);
+      wait (u_asic.at_gate);
+      commands = probe.engine_opens[0];
+      u_asic.sync_permits = 1;
+      wait (probe.lookup_answers != 0 && probe.last_answer_time > u_asic.gate_time);
+      if (run == 0) force dut.soft_engine = 1'b1;
+      else dut.u_pll_b.lock_drop = 1'b1;
+      $display("tb: %s %0.1f ns after the answer, OPEN commands at lane 0 %0d before and %0d now",
+               run == 0 ? "engine reset" : "PLL B lock loss", $realtime - probe.last_answer_time, commands, probe.engine_opens[0]);
+      #2000;
+      if (probe.engine_opens[0] != commands) error("the OPEN command left before the reset that was to meet its answer");
+      if (run == 0) begin
+        release dut.soft_engine;
+        control(0);
+      end else begin
+        dut.u_pll_b.lock_drop = 1'b0;
+      end
+      #3000;
+      monitor.end_window(w, 0);
+      free_gate();
+    end
+`else
+    error("apptag_reset_answer_waiting needs the backdoor");
+`endif
+  endtask
+
+  // an OPEN of volume 9 whose lookup a REG_RESET holds, and a DATA frame with a CRC error right behind it
+  int          epoch_blocks [$];
+
+  task automatic epoch_mid_lookup();
+`ifndef NETLIST
+    int announces;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      announces = monitor.announce_count;
+      aimed_reset(CONTROL_REG_RESET, -0.1 * round_trip);
+      wait_announce(announces);
+      free_gate();
+    end
+`else
+    error("apptag_epoch_mid_lookup needs the backdoor");
+`endif
+  endtask
+
+  // the first cycle after each reset, with lookups in flight
   task automatic reg_reset_first_access();
 `ifndef NETLIST
     logic [31:0] value;
     realtime released;
+    free_gate();
     fork
       aimed_reset(CONTROL_REG_RESET, -200.0);
       begin
@@ -373,7 +568,7 @@
     if (qspi.last_start - released >= 20.0) error("the table read did not start in the first cycle after the register reset");
     qspi.read_register(TB_ADDR_TABLE_STATUS, value);
     if (value != 0) error($sformatf("TABLE_STATUS reads %h after the register reset", value));
-    for (int g = 0; g < 4; g++) free_gate();
+    free_gates();
 `else
     error("apptag_reg_reset_first_access needs the backdoor");
 `endif
@@ -383,6 +578,7 @@
   task automatic core_reset_first_access();
 `ifndef NETLIST
     int w;
+    free_gate();
     w = monitor.open_window(1, 1, 1, 1);
     probe.stale_volume = 16'h80;
     probe.stale_epoch = u_asic.epoch;
@@ -390,18 +586,17 @@
     aimed_reset(CONTROL_CORE_RESET, -200.0);
     monitor.end_window(w, 1);
     wait (!probe.stale_frame_armed);
-    for (int g = 0; g < 4; g++) free_gate();
+    free_gates();
 `else
     error("apptag_core_reset_first_access needs the backdoor");
 `endif
   endtask
 
-  // OPENs wait at their command slices for answers while the lanes go into reset; the first lane command after
-  // the reset and every extent after it must carry its own answer
   task automatic engine_reset_lookup();
 `ifndef NETLIST
     int w;
     int cycles;
+    free_gate();
     w = monitor.open_window(0, 0, 0, 1);
     fork
       aimed_reset(CONTROL_ENGINE_RESET, -200.0);
@@ -411,7 +606,7 @@
     monitor.end_window(w, 0);
     $display("tb: first lane command %0d core_clk cycles after the engine reset ended", cycles);
     if (cycles < 0) error("no lane command within 2000 cycles of the end of the engine reset");
-    for (int g = 0; g < 4; g++) free_gate();
+    free_gates();
 `else
     error("apptag_engine_reset_first_access needs the backdoor");
 `endif
@@ -422,6 +617,7 @@
     int w;
     int requests;
     logic [7:0] old_epoch;
+    free_gate();
     old_epoch = u_asic.epoch;
     w = monitor.open_window(0, 0, 1, 0);
     forced_open_volume = 16'h80;
@@ -437,32 +633,79 @@
       end
     join
     monitor.end_window(w, 1);
-    for (int g = 0; g < 4; g++) free_gate();
+    free_gates();
 `else
     error("apptag_rx_reset_first_access needs the backdoor");
 `endif
   endtask
 
   task automatic apptag_run(input string name);
-    if (name == "apptag_reg_reset_phases") reg_reset_phases();
-    else if (name == "apptag_reset_burst") reset_burst();
+    if (name == "apptag_reset_burst") reset_burst();
+    else if (name == "apptag_core_reset_lookup") core_reset_lookup();
+    else if (name == "apptag_reg_reset_phases") reg_reset_phases();
+    else if (name == "apptag_first_open") first_open();
+    else if (name == "apptag_engine_reset_queue") engine_reset_queue();
+    else if (name == "apptag_reset_answer_waiting") reset_answer_waiting();
+    else if (name == "apptag_epoch_mid_lookup") epoch_mid_lookup();
     else if (name == "apptag_reg_reset_first_access") reg_reset_first_access();
     else if (name == "apptag_core_reset_first_access") core_reset_first_access();
     else if (name == "apptag_engine_reset_first_access") engine_reset_lookup();
     else if (name == "apptag_rx_reset_first_access") rx_reset_lookup();
   endtask
 
+  // extents of one volume that must have ended with a given status
+  task automatic expect_ends(input int volume, input int first_block, input int count, input logic [7:0] status,
+                             input logic [7:0] detail);
+    for (int b = first_block; b < first_block + count && b < monitor.blocks_used; b++) begin
+      if (volume >= 0 && u_asic.volume_of(u_asic.block_item[b]) != volume) continue;
+      if (!monitor.block_ended[b] || monitor.block_end_status[b] != status || monitor.block_end_detail[b] != detail)
+        error($sformatf("extent %04h ended %0d with status %0d detail %0d, expected status %0d detail %0d", monitor.block_tag[b],
+                        monitor.block_ended[b], monitor.block_end_status[b], monitor.block_end_detail[b], status, detail));
+    end
+  endtask
+
   task automatic apptag_end_checks();
     if (!apptag_scenario(case_name)) return;
-    if (u_asic.gates_passed != 5) error($sformatf("%0d of the 5 gated bursts were released", u_asic.gates_passed));
+    if (u_asic.gates_passed != gates_expected)
+      error($sformatf("%0d of the %0d gated groups were released", u_asic.gates_passed, gates_expected));
 `ifndef NETLIST
-    if (case_name == "apptag_reg_reset_phases" || case_name == "apptag_reg_reset_first_access") begin
-      if (probe.answer_states[2] != 0) error($sformatf("%0d lookups answered with a table error around a register reset",
-                                                       probe.answer_states[2]));
+    if (case_name == "apptag_reg_reset_phases" || case_name == "apptag_reg_reset_first_access"
+        || case_name == "apptag_first_open" || case_name == "apptag_epoch_mid_lookup") begin
+      if (probe.answer_states[2] != 0)
+        error($sformatf("%0d lookups answered TABLE_ERROR around a register reset", probe.answer_states[2]));
     end
-    if (case_name == "apptag_reg_reset_phases") lookup_phases();
-    if (case_name == "apptag_reset_burst")
-      $display("tb: %0d sectors failed with status bit 3 beyond the model in the PLL B window, %0d table errors answered",
-               monitor.apptag_extra_failures, probe.answer_states[2]);
+    if (case_name == "apptag_reg_reset_phases") begin
+      lookup_phases();
+      read_log();
+      if (log_table_errors != 0) error($sformatf("%0d table-error log entries after the register resets", log_table_errors));
+    end
+    if (case_name == "apptag_reg_reset_phases" || case_name == "apptag_first_open" || case_name == "apptag_reg_reset_first_access")
+      for (int b = 0; b < monitor.blocks_used; b++)
+        if (monitor.block_ended[b] && monitor.block_end_status[b] != END_OK)
+          error($sformatf("extent %04h ended with status %0d around a register reset", monitor.block_tag[b],
+                          monitor.block_end_status[b]));
+    if (case_name == "apptag_engine_reset_queue") expect_ends(-1, 0, EXTENT_SLOTS - 1, END_ABORT, DET_LANE_RESET);
+    if (case_name == "apptag_epoch_mid_lookup") begin
+      for (int b = 0; b < monitor.blocks_used; b += 2) expect_ends(-1, b, 1, END_ABORT, DET_EPOCH);
+      check_open_before_abort();
+    end
 `endif
   endtask
+
+`ifndef NETLIST
+  // every ABORT that reached an engine came after the OPEN of the extent that it ended
+  task automatic check_open_before_abort();
+    int checked;
+    checked = 0;
+    for (int b = 0; b < monitor.blocks_used; b += 2) begin
+      if (probe.lane_of_block[b] < 0) begin
+        error($sformatf("no OPEN command of extent %04h was seen", monitor.block_tag[b]));
+        continue;
+      end
+      if (!probe.engine_open_before_abort(probe.lane_of_block[b], probe.lane_open_time[b]))
+        error($sformatf("the ABORT of extent %04h reached lane %0d ahead of its OPEN", monitor.block_tag[b], probe.lane_of_block[b]));
+      checked++;
+    end
+    $display("tb: %0d extents cut by the CRC error reached their lane with the OPEN ahead of the ABORT", checked);
+  endtask
+`endif

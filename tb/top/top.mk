@@ -23,10 +23,11 @@ TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_an
   frame_lane_skew framing_loss ecc_stage_single ecc_stage_double ecc_stash_single ecc_stash_double \
   ecc_lane_single ecc_lane_double ecc_buffer_single ecc_buffer_double ecc_slot_single ecc_slot_double \
   ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection \
-  apptag_reg_reset_phases apptag_reset_burst apptag_reg_reset_first_access apptag_core_reset_first_access \
+  apptag_reset_burst apptag_core_reset_lookup apptag_reg_reset_phases apptag_first_open apptag_engine_reset_queue \
+  apptag_reset_answer_waiting apptag_epoch_mid_lookup apptag_reg_reset_first_access apptag_core_reset_first_access \
   apptag_engine_reset_first_access apptag_rx_reset_first_access
 TB_APPTAG := apptag_masked_unmasked apptag_escape apptag_unchecked apptag_table_parity apptag_burst \
-  apptag_reg_reset_phases
+  apptag_reset_burst apptag_reg_reset_phases
 TB_ICARUS_CASE := ratio_2to1
 TB_NETLIST_CASE := ratio_2to1
 TB_NETLIST := $(BUILD)/synth/top_netlist.v

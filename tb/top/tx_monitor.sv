@@ -143,6 +143,8 @@ module tx_monitor
   logic [7:0]  block_epoch [MAX_BLOCKS];
   realtime     block_open_time [MAX_BLOCKS];
   realtime     block_end_time [MAX_BLOCKS];
+  logic [7:0]  block_end_status [MAX_BLOCKS];
+  logic [7:0]  block_end_detail [MAX_BLOCKS];
   int          block_received [MAX_BLOCKS];
   logic [15:0] block_sent [MAX_BLOCKS];
 
@@ -379,6 +381,8 @@ module tx_monitor
     end
     block_ended[block] = 1;
     block_end_time[block] = $realtime;
+    block_end_status[block] = status;
+    block_end_detail[block] = detail;
     if (header[51:44] != block_epoch[block])
       error($sformatf("EXTENT_END of %s in epoch %0d, opened in %0d", tag_text(tag), header[51:44], block_epoch[block]));
     if (delivered != block_received[block])
