@@ -83,6 +83,26 @@
   int          single_place = -1;
   app_check_t  single_check;
 
+  int          unchecked_events = 0;
+  int          table_error_events = 0;
+  int          lane_dropped = 0;
+
+  always @(posedge core_clk) begin
+    if (ev_unchecked_open) unchecked_events++;
+    if (ev_table_error) table_error_events++;
+  end
+
+  // a lane reset removes the lane's requests from the port, and answers on their way to it are dropped by the lane
+  function automatic void drop_lane(input int lane);
+    for (int i = waiting_place.size() - 1; i >= 0; i--)
+      if (waiting_place[i] / 2 == lane) begin
+        place_busy[waiting_place[i]] = 0;
+        waiting_place.delete(i);
+        waiting_volume.delete(i);
+        lane_dropped++;
+      end
+  endfunction
+
   always @(posedge core_clk) begin
     int place;
     if (core_rst) begin
@@ -91,12 +111,14 @@
       for (int p = 0; p < PLACES; p++) place_busy[p] = 0;
       lookup_valid <= 1'b0;
     end else begin
-      if (answer_valid) begin
+      if (answer_valid && !lane_in_reset[answer_lane]) begin
         if (2 * int'(answer_lane) + int'(answer_slot) == single_place) single_check = answer_check;
         take_answer(2 * int'(answer_lane) + int'(answer_slot), answer_check);
       end
+      for (int lane = 0; lane < LANES; lane++) if (lane_in_reset[lane]) drop_lane(lane);
       lookup_valid <= 1'b0;
       place = free_place();
+      if (place >= 0 && lane_in_reset[place / 2]) place = -1;
       if (single_volume >= 0 && place >= 0) begin
         lookup_valid <= 1'b1;
         lookup_lane <= 3'(place / 2);
@@ -137,7 +159,10 @@
     single_check = '0;
     single_volume = volume;
     wait (single_volume < 0);
-    wait_lookups_done();
+    for (int i = 0; i < 2000 && place_busy[single_place]; i++) @(posedge core_clk);
+    #1;
+    checks++;
+    if (place_busy[single_place]) fail($sformatf("no answer to a lookup of volume %0d", volume));
     check = single_check;
     single_place = -1;
   endtask
@@ -274,12 +299,14 @@
     table_write(9, table_word(9, 1));
   endtask
 
-  // log pops during a continuous stream of lookups: every entry is read once and intact
+  // log_pop_lookups: log pops during a continuous stream of lookups and table reads, every entry read once and intact
   task automatic log_under_lookups();
     logic [35:0] entry;
+    logic [31:0] value;
     bit valid;
     int popped;
     int answers_before;
+    int table_reads;
 
     // table words that look like log entries, so that one read in place of an entry would pass unnoticed
     // in a check of its form alone
@@ -296,7 +323,14 @@
     answers_before = answers_seen;
     lookup_rate = 100;
     popped = 0;
+    table_reads = 0;
     while (popped < 400) begin
+      if ($urandom % 3 == 0) begin
+        read_register(TABLE_BASE + 16'(table_reads % 64), value);
+        checks++;
+        if (value !== (LOG_PATTERN ^ 32'(table_reads % 64))) fail($sformatf("table entry %0d under lookups read %h", table_reads % 64, value));
+        table_reads++;
+      end
       pop_entry(entry, valid);
       if (!valid) continue;
       checks++;
@@ -311,9 +345,72 @@
     expect_register(ADDR_LOG_STATUS, 32'h0, "log empty after the pops under lookups");
     checks++;
     if (log_lost != 0) fail($sformatf("%0d log entries refused at the crossing under lookups", log_lost));
-    $display("log under lookups: %0d entries popped, %0d lookups answered meanwhile, %0d answer errors", popped,
-             answers_seen - answers_before, answer_errors);
+    $display("log_pop_lookups: %0d entries popped, %0d table reads, %0d lookups answered meanwhile, %0d answer errors", popped,
+             table_reads, answers_seen - answers_before, answer_errors);
     checks++;
     if (answers_seen - answers_before < 4000) fail("too few lookups to cover the log pops");
     for (int v = 0; v < 64; v++) table_write(v, table_word(v, 1));
+  endtask
+
+  // lane reset, loss of PLL B lock and the counting events of the port
+  task automatic lookup_counts();
+    int unchecked_before;
+    int errors_before;
+    int answers_before;
+    int dropped_before;
+    app_check_t check;
+
+    // a lane reset under a stream of lookups drops the lane's requests, and no answer of them comes later
+    lookup_volumes.delete();
+    for (int v = 0; v < 8; v++) lookup_volumes.push_back(v);
+    lookup_volumes.push_back(1000);
+    dropped_before = lane_dropped;
+    lookup_rate = 100;
+    #3000;
+    @(posedge core_clk);
+    lane_in_reset[2] <= 1'b1;
+    repeat (8) @(posedge core_clk);
+    lane_in_reset[2] <= 1'b0;
+    #3000;
+    lookup_rate = 0;
+    lookup_volumes.delete();
+    wait_lookups_done();
+    checks++;
+    if (lane_dropped == dropped_before) fail("the lane reset met no waiting request of its lane");
+    $display("lane reset: %0d requests of lane 2 dropped, %0d answer errors", lane_dropped - dropped_before, answer_errors);
+
+    // every waiting request is answered TABLE_ERROR at once while PLL B is unlocked, and the register side resets
+    lookup_volumes.push_back(5);
+    lookup_volumes.push_back(6);
+    errors_before = table_error_answers;
+    lookup_rate = 100;
+    #2000;
+    pll_unlocked_seen = 1;
+    pll_b_lock = 1'b0;
+    reg_hold = 1'b1;
+    #1500;
+    checks++;
+    if (table_error_answers == errors_before) fail("no TABLE_ERROR answer while PLL B was unlocked");
+    pll_b_lock = 1'b1;
+    reg_hold = 1'b0;
+    lookup_rate = 0;
+    lookup_volumes.delete();
+    wait_lookups_done();
+    #3000;
+    pll_unlocked_seen = 0;
+    lookup_once(5, check);
+    checks++;
+    if (check.state != APP_CHECKED) fail($sformatf("lookup after the PLL B relock answered %0d", check.state));
+    $display("PLL B unlocked: %0d TABLE_ERROR answers", table_error_answers - errors_before);
+
+    // one counting event for every UNCHECKED and every TABLE_ERROR answer
+    $display("port events: %0d unchecked for %0d answers, %0d table errors for %0d answers", unchecked_events,
+             unchecked_answers, table_error_events, table_error_answers);
+    checks++;
+    if (unchecked_events != unchecked_answers) fail($sformatf("%0d unchecked events for %0d UNCHECKED answers", unchecked_events, unchecked_answers));
+    checks++;
+    if (table_error_events != table_error_answers)
+      fail($sformatf("%0d table-error events for %0d TABLE_ERROR answers", table_error_events, table_error_answers));
+    checks++;
+    if (answer_errors != 0) fail($sformatf("%0d lookup answers were wrong", answer_errors));
   endtask

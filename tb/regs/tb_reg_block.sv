@@ -76,6 +76,17 @@ module tb_reg_block;
   logic        irq_n;
   logic        fault;
   logic        lane_in_reset [LANES];
+  logic        pll_b_lock = 1'b1;
+  logic        lookup_valid = 1'b0;
+  logic [15:0] lookup_volume = '0;
+  logic [2:0]  lookup_lane = '0;
+  logic        lookup_slot = 1'b0;
+  logic        answer_valid;
+  logic [2:0]  answer_lane;
+  logic        answer_slot;
+  app_check_t  answer_check;
+  logic        ev_unchecked_open;
+  logic        ev_table_error;
 
   initial
     for (int l = 0; l < LANES; l++) lane_in_reset[l] = 1'b0;
@@ -95,9 +106,10 @@ module tb_reg_block;
     .core_clk(core_clk), .core_rst(core_rst),
     .log_valid(log_valid), .log_entry(log_entry), .log_ready(log_ready), .ev_log_lost(ev_log_lost),
     .locked(locked), .clock_present(clock_present), .epoch(epoch), .announced_epoch(announced_epoch),
-    .number_rst(hard_reset), .lookup_valid(1'b0), .lookup_volume(16'h0000), .lookup_lane(3'd0), .lookup_slot(1'b0),
-    .lane_in_reset(lane_in_reset), .pll_b_lock(1'b1),
-    .answer_valid(), .answer_lane(), .answer_slot(), .answer_check(), .ev_unchecked_open(), .ev_table_error(),
+    .number_rst(hard_reset), .lookup_valid(lookup_valid), .lookup_volume(lookup_volume), .lookup_lane(lookup_lane),
+    .lookup_slot(lookup_slot), .lane_in_reset(lane_in_reset), .pll_b_lock(pll_b_lock),
+    .answer_valid(answer_valid), .answer_lane(answer_lane), .answer_slot(answer_slot), .answer_check(answer_check),
+    .ev_unchecked_open(ev_unchecked_open), .ev_table_error(ev_table_error),
     .irq_n(irq_n), .fault(fault)
   );
 
@@ -128,11 +140,14 @@ module tb_reg_block;
   logic [CORE_COUNTERS-1:0] core_vector;
   longint core_total [CORE_COUNTERS];
 
-  assign core_vector = core_events | (CORE_COUNTERS'(ev_log_lost) << CORE_LOG_LOST);
+  assign core_vector = core_events | (CORE_COUNTERS'(ev_log_lost) << CORE_LOG_LOST)
+                       | (CORE_COUNTERS'(ev_unchecked_open) << CORE_UNCHECKED_OPEN)
+                       | (CORE_COUNTERS'(ev_table_error) << CORE_TABLE_ERROR);
 
   always @(posedge core_clk)
     for (int i = 0; i < CORE_COUNTERS; i++)
-      core_events[i] <= i != CORE_LOG_LOST && core_rate != 0 && ($urandom % 100) < core_rate;
+      core_events[i] <= i != CORE_LOG_LOST && i != CORE_UNCHECKED_OPEN && i != CORE_TABLE_ERROR && core_rate != 0
+                        && ($urandom % 100) < core_rate;
 
   event_counters #(.N(CORE_COUNTERS), .ALERT_MASK(CORE_ALERT_MASK)) u_core_counters (
     .clk(core_clk), .rst(core_rst), .events(core_vector),
@@ -475,6 +490,8 @@ module tb_reg_block;
       fail($sformatf("reset kind %0d at %0.1f ns: foreign request delivered", kind, offset));
     inject_outcome[kind][deliveries(request) == 1]++;
   endtask
+
+  `include "table_checks.svh"
 
   // test sequence
   logic [31:0] value;
@@ -1034,6 +1051,11 @@ module tb_reg_block;
       checks++;
       if (entry !== log_accepted[position + i]) fail($sformatf("log entry %0d after reg reset read %h, expected %h", i, entry, log_accepted[position + i]));
     end
+
+    // volume table and lookups
+    table_checks();
+    log_under_lookups();
+    lookup_counts();
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS");
