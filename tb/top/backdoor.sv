@@ -331,6 +331,12 @@ module backdoor
     return trips[trips.size() / 2];
   endfunction
 
+  task automatic wait_waiting(input int count, input real limit);
+    realtime start;
+    start = $realtime;
+    while (waiting_now() < count && $realtime - start < limit) @(posedge tb_top.dut.core_clk);
+  endtask
+
   // lookup_waiting: the port never holds more requests than there are extent slots
   always @(posedge tb_top.dut.core_clk)
     if (!tb_top.dut.core_rst && waiting_now() > EXTENT_SLOTS)

@@ -91,7 +91,6 @@
     for (int i = 0; i < 3; i++) begin
       qspi.read_register(ADDR_CORE_COUNTERS + 16'(TB_APP_TAG_MISMATCHES + i), value);
       apptag_count[i] = value;
-      $display("tb: counter core %-20s %0d", apptag_counter_name(TB_APP_TAG_MISMATCHES + i), value);
     end
     qspi.read_register(TB_ADDR_TABLE_STATUS, value);
     $display("tb: register table_status %h", value);
@@ -228,7 +227,7 @@
     realtime permit_time;
     realtime edge_time;
     realtime first;
-    wait (u_asic.at_gate);
+    wait_gate();
     #1000;
     permit_delay = write_latency + offset - open_latency;
     write_delay = 0.0;
@@ -269,8 +268,13 @@
     end
   endtask
 
+  // the ASIC stands at a gate and the last permit has been used
+  task automatic wait_gate();
+    wait (u_asic.at_gate && u_asic.sync_permits == 0);
+  endtask
+
   task automatic free_gate();
-    wait (u_asic.at_gate);
+    wait_gate();
     u_asic.sync_permits = 1;
   endtask
 
@@ -342,10 +346,10 @@
     join
 
     w = monitor.open_window(1, 1, 1, 1);
-    wait (u_asic.at_gate);
+    wait_gate();
     u_asic.sync_permits = 1;
     probe.wait_lookup_after($realtime, first);
-    wait (probe.waiting_now() >= 4 || $realtime - first > 3000.0);
+    probe.wait_waiting(4, 3000.0);
     note_waiting();
     if (waiting_at_edge < 4) error($sformatf("the core reset met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
     force dut.soft_core = 1'b1;
@@ -356,10 +360,10 @@
     free_gate();
 
     w = monitor.open_window(0, 0, 0, 1);
-    wait (u_asic.at_gate);
+    wait_gate();
     u_asic.sync_permits = 1;
     probe.wait_lookup_after($realtime, first);
-    wait (probe.waiting_now() >= 4 || $realtime - first > 3000.0);
+    probe.wait_waiting(4, 3000.0);
     note_waiting();
     if (waiting_at_edge < 4) error($sformatf("the loss of PLL B lock met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
     drop_pll_lock(1, 10000.0);
@@ -380,7 +384,7 @@
     int w;
     foreach (fractions[i]) begin
       w = monitor.open_window(1, 1, 1, 1);
-      wait (u_asic.at_gate);
+      wait_gate();
       u_asic.sync_permits = 1;
       probe.wait_lookup_after($realtime, first);
       if (fractions[i] * round_trip > $realtime - first) #(fractions[i] * round_trip - ($realtime - first));
@@ -478,10 +482,10 @@
     int w;
     realtime first;
     w = monitor.open_window(0, 0, 0, 1);
-    wait (u_asic.at_gate);
+    wait_gate();
     u_asic.sync_permits = 1;
     probe.wait_lookup_after($realtime, first);
-    wait (probe.waiting_now() >= 6 || $realtime - first > 3000.0);
+    probe.wait_waiting(6, 3000.0);
     note_waiting();
     if (waiting_at_edge < 6) error($sformatf("the engine reset met %0d waiting lookups, at least 6 wanted", waiting_at_edge));
     force dut.soft_engine = 1'b1;
@@ -504,10 +508,10 @@
     int commands;
     for (int run = 0; run < 2; run++) begin
       w = monitor.open_window(0, 0, 0, 1);
-      wait (u_asic.at_gate);
+      wait_gate();
       commands = probe.engine_opens[0];
       u_asic.sync_permits = 1;
-      wait (probe.lookup_answers != 0 && probe.last_answer_time > u_asic.gate_time);
+      while (!(probe.lookup_answers != 0 && probe.last_answer_time > u_asic.gate_time)) @(posedge dut.core_clk);
       if (run == 0) force dut.soft_engine = 1'b1;
       else dut.u_pll_b.lock_drop = 1'b1;
       $display("tb: %s %0.1f ns after the answer, OPEN commands at lane 0 %0d before and %0d now",
