@@ -229,6 +229,10 @@
     realtime first;
     wait_gate();
     #1000;
+    // the slave samples SCK with reg_clk, so the write starts at a fixed phase of it
+`ifndef NETLIST
+    @(posedge dut.reg_clk);
+`endif
     permit_delay = write_latency + offset - open_latency;
     write_delay = 0.0;
     if (permit_delay < 0.0) begin
@@ -417,7 +421,7 @@
       round_trip = probe.undisturbed_round_trip(round_trip);
     end
     reset_length = probe.reg_reset_end[0] - probe.reg_reset_start[0];
-    for (int attempt = 0; attempt < 9 && first_cycle_hits == 0; attempt++) begin
+    for (int attempt = 0; attempt < 10 && first_cycle_hits == 0; attempt++) begin
       aimed_reset(CONTROL_REG_RESET, reset_length + 3.0);
       miss = aim_first_lookup[aimed - 1] - probe.reg_reset_end[probe.reg_reset_end.size() - 1];
       $display("tb: first request %0.1f ns after the register reset ended", miss);

@@ -641,6 +641,12 @@ module tx_monitor
     end
   endfunction
 
+  function automatic void describe_unsettled();
+    for (int b = 0; b < blocks_used; b++)
+      if (block_used[b] && (!block_opened[b] || (!block_ended[b] && !block_abandoned[b])))
+        $display("tb: extent %s (block %0d) opened %0d, no EXTENT_END", tag_text(block_tag[b]), b, block_opened[b]);
+  endfunction
+
   function automatic bit all_settled();
     for (int b = 0; b < blocks_used; b++)
       if (block_used[b] && (!block_opened[b] || (!block_ended[b] && !block_abandoned[b]))) return 0;
