@@ -287,6 +287,8 @@ module backdoor
     end
     for (int i = 0; i < index; i++) drop_waiting(0);
     volume = waiting_volume[0];
+    last_answer_volume = volume;
+    last_answer_place = place;
     if ($realtime - waiting_time[0] > answer_delay_most) answer_delay_most = $realtime - waiting_time[0];
     pair_request.push_back(waiting_time[0]);
     pair_answer.push_back($realtime);
@@ -347,6 +349,8 @@ module backdoor
   int          engine_opens [LANES];
   int          lane_answers [LANES];
   realtime     last_answer_time = 0;
+  int          last_answer_volume = -1;
+  int          last_answer_place = -1;
   int          engine_command_lane [$];
   int          engine_command_type [$];
   realtime     engine_command_time [$];

@@ -292,6 +292,12 @@
   endfunction
 
   int          gates_expected = 0;
+  string       apptag_step = "";
+
+  function automatic void step(input string text);
+    apptag_step = text;
+    $display("tb: step %s at %0.3f us", text, $realtime / 1000.0);
+  endfunction
 
   function automatic bit apptag_setup(input string name);
     if (!apptag_scenario(name)) return 0;
@@ -352,6 +358,7 @@
     w = monitor.open_window(1, 1, 1, 1);
     wait_gate();
     u_asic.sync_permits = 1;
+    step("core reset burst");
     probe.wait_lookup_after($realtime, first);
     probe.wait_waiting(4, 3000.0);
     note_waiting();
@@ -366,14 +373,19 @@
     w = monitor.open_window(0, 0, 0, 1);
     wait_gate();
     u_asic.sync_permits = 1;
+    step("PLL B burst");
     probe.wait_lookup_after($realtime, first);
+    step("PLL B burst first lookup");
     probe.wait_waiting(4, 3000.0);
     note_waiting();
     if (waiting_at_edge < 4) error($sformatf("the loss of PLL B lock met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
+    step("PLL B lock lost");
     drop_pll_lock(1, 10000.0);
+    step("PLL B locked again");
     #3000;
     monitor.end_window(w, 0);
     free_gates();
+    step("done");
 `else
     error("apptag_reset_burst needs the backdoor");
 `endif
@@ -421,7 +433,7 @@
       round_trip = probe.undisturbed_round_trip(round_trip);
     end
     reset_length = probe.reg_reset_end[0] - probe.reg_reset_start[0];
-    for (int attempt = 0; attempt < 10 && first_cycle_hits == 0; attempt++) begin
+    for (int attempt = 0; first_cycle_hits == 0 && u_asic.gates_passed < gates_expected; attempt++) begin
       aimed_reset(CONTROL_REG_RESET, reset_length + 3.0);
       miss = aim_first_lookup[aimed - 1] - probe.reg_reset_end[probe.reg_reset_end.size() - 1];
       $display("tb: first request %0.1f ns after the register reset ended", miss);
@@ -492,13 +504,16 @@
     probe.wait_waiting(6, 3000.0);
     note_waiting();
     if (waiting_at_edge < 6) error($sformatf("the engine reset met %0d waiting lookups, at least 6 wanted", waiting_at_edge));
+    step("engine reset set");
     force dut.soft_engine = 1'b1;
     control(0);
     release dut.soft_engine;
     control(0);
+    step("engine reset cleared");
     #3000;
     monitor.end_window(w, 0);
     free_gates();
+    step("done");
 `else
     error("apptag_engine_reset_queue needs the backdoor");
 `endif
@@ -515,11 +530,13 @@
       wait_gate();
       commands = probe.engine_opens[0];
       u_asic.sync_permits = 1;
-      while (!(probe.lookup_answers != 0 && probe.last_answer_time > u_asic.gate_time)) @(posedge dut.core_clk);
+      while (!(probe.last_answer_volume == 300 && probe.last_answer_time > u_asic.gate_time)) @(posedge dut.core_clk);
       if (run == 0) force dut.soft_engine = 1'b1;
       else dut.u_pll_b.lock_drop = 1'b1;
-      $display("tb: %s %0.1f ns after the answer, OPEN commands at lane 0 %0d before and %0d now",
-               run == 0 ? "engine reset" : "PLL B lock loss", $realtime - probe.last_answer_time, commands, probe.engine_opens[0]);
+      $display("tb: %s %0.1f ns after the answer to lane %0d slot %0d, %0.1f ns after the gate, OPEN commands at lane 0 %0d before and %0d now",
+               run == 0 ? "engine reset" : "PLL B lock loss", $realtime - probe.last_answer_time, probe.last_answer_place / 2,
+               probe.last_answer_place % 2, $realtime - u_asic.gate_time, commands, probe.engine_opens[0]);
+      if (probe.last_answer_place != 0) error("the 16-sector OPEN was not placed on lane 0 slot 0");
       #2000;
       if (probe.engine_opens[0] != commands) error("the OPEN command left before the reset that was to meet its answer");
       if (run == 0) begin

@@ -627,7 +627,8 @@ module tb_top;
     #(timeout_us * 1000.0 - 1000.0);
     u_asic.describe();
     monitor.describe_unsettled();
-    $display("tb: scenario done %0d, %0d gates passed, at a gate %0d", scenario_done, u_asic.gates_passed, u_asic.at_gate);
+    $display("tb: scenario done %0d, step %s, %0d gates passed, at a gate %0d", scenario_done, apptag_step, u_asic.gates_passed,
+             u_asic.at_gate);
     error($sformatf("watchdog at %0.0f us: %0d announces, %0d sectors, item %0d of %0d, %0d open", timeout_us,
                     monitor.announce_count, monitor.sector_frames, u_asic.position, u_asic.order_length, u_asic.open_count));
     fork
