@@ -94,6 +94,8 @@ module backdoor
   end
 
   logic [63:0] forced_word;
+  int          stale_volume = 0;
+  int          requests_at_stale = -1;
 
   initial begin : force_stale
     logic [63:0] words [4];
@@ -105,7 +107,8 @@ module backdoor
     @(negedge tb_top.dut.core_rst);
     words[0] = {RX_OPEN, 8'd0, stale_epoch, 12'd3, 16'hfffd, 16'd0};
     words[1] = 64'h0000_0000_0000_2000;
-    words[2] = {16'd0, 7'd0, 1'b1, 3'd0, 5'd1, 32'd4096};
+    words[2] = {16'(stale_volume), 7'd0, 1'b1, 3'd0, 5'd1, 32'd4096};
+    requests_at_stale = lookup_requests;
     words[3] = 64'h0000_ffff_0000_2000;
     accepted_before = accepted_frames;
     stale_before = stale_frames;
@@ -131,6 +134,9 @@ module backdoor
     release tb_top.dut.ff_parity_error;
     repeat (20) @(posedge tb_top.dut.core_clk);
     if (accepted_frames != accepted_before) error("the old-epoch frame in the first cycle after the core reset was accepted");
+    if (lookup_requests != requests_at_stale)
+      error($sformatf("the old-epoch OPEN in the first cycle after the core reset made %0d lookup requests",
+                      lookup_requests - requests_at_stale));
     if (stale_frames - stale_before != 1)
       error($sformatf("the old-epoch frame in the first cycle after the core reset was counted as %0d stale frames",
                       stale_frames - stale_before));
@@ -215,6 +221,224 @@ module backdoor
              busy > 0 ? bytes * 1.0 / busy : 0.0);
   endtask
 
+  // lookup port: every request is answered once, oldest first, with the entry of its volume
+  int          lookup_requests = 0;
+  int          lookup_answers = 0;
+  int          answer_states [4] = '{0, 0, 0, 0};
+  int          waiting_place [$];
+  int          waiting_volume [$];
+  realtime     waiting_time [$];
+  realtime     request_times [$];
+  realtime     pair_request [$];
+  realtime     pair_answer [$];
+  realtime     answer_delay_most = 0;
+  realtime     pll_b_lost_time = -1.0e30;
+  realtime     pll_b_locked_time = -1.0e30;
+  bit          trace_lookups = 0;
+
+  always @(negedge tb_top.dut.pll_b_lock) pll_b_lost_time = $realtime;
+  always @(posedge tb_top.dut.pll_b_lock) pll_b_locked_time = $realtime;
+
+  // register block resets, for the phase of each lookup
+  realtime     reg_reset_start [$];
+  realtime     reg_reset_end [$];
+
+  always @(posedge tb_top.dut.u_reg_block.block_rst) reg_reset_start.push_back($realtime);
+  always @(negedge tb_top.dut.u_reg_block.block_rst) reg_reset_end.push_back($realtime);
+
+  // a lane reset may clear the waiting requests of its own lane, so an answer may pass over those
+  realtime     lane_reset_time [LANES];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) lane_reset_time[lane] = -1.0e30;
+
+  always @(posedge tb_top.dut.core_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb_top.dut.lane_in_reset[lane]) lane_reset_time[lane] = $realtime;
+
+  function automatic bit cleared_by_lane_reset(input int index);
+    return lane_reset_time[waiting_place[index] / 2] >= waiting_time[index];
+  endfunction
+
+  function automatic void drop_waiting(input int index);
+    waiting_place.delete(index);
+    waiting_volume.delete(index);
+    waiting_time.delete(index);
+  endfunction
+
+  function automatic void check_answer(input int place, input logic [33:0] check);
+    int volume;
+    int index;
+    int expected_state;
+    logic [35:0] stored;
+    bit unlocked;
+    lookup_answers++;
+    answer_states[check[33:32]]++;
+    index = 0;
+    while (index < waiting_place.size() && waiting_place[index] != place && cleared_by_lane_reset(index)) index++;
+    if (index == waiting_place.size()) begin
+      error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
+      return;
+    end
+    if (waiting_place[index] != place) begin
+      error($sformatf("lookup answer for lane %0d slot %0d where the oldest request is for lane %0d slot %0d", place / 2,
+                      place % 2, waiting_place[index] / 2, waiting_place[index] % 2));
+      return;
+    end
+    for (int i = 0; i < index; i++) drop_waiting(0);
+    volume = waiting_volume[0];
+    last_answer_volume = volume;
+    last_answer_place = place;
+    if ($realtime - waiting_time[0] > answer_delay_most) answer_delay_most = $realtime - waiting_time[0];
+    pair_request.push_back(waiting_time[0]);
+    pair_answer.push_back($realtime);
+    unlocked = !tb_top.dut.pll_b_lock || pll_b_lost_time > waiting_time[0] || pll_b_locked_time > waiting_time[0];
+    drop_waiting(0);
+    if (trace_lookups || tb_top.u_asic.trace)
+      $display("tb: trace %0.3f us lookup answer lane %0d slot %0d volume %0d state %0d mask %h tag %h", $realtime / 1000.0,
+               place / 2, place % 2, volume, check[33:32], check[31:16], check[15:0]);
+    if (check[33:32] == 2'd2 && unlocked) return;
+    if (volume > 255) begin
+      if (check[33:32] != 2'd0) error($sformatf("volume %0d answered with state %0d, not unchecked", volume, check[33:32]));
+      return;
+    end
+    stored = tb_top.table_stored[volume];
+    expected_state = tb_top.parity_good(stored) ? 1 : 2;
+    if (check[33:32] != 2'(expected_state))
+      error($sformatf("volume %0d answered with state %0d, expected %0d", volume, check[33:32], expected_state));
+    else if (expected_state == 1 && check[31:0] != stored[31:0])
+      error($sformatf("volume %0d answered with mask %h tag %h, the entry holds %h", volume, check[31:16], check[15:0],
+                      stored[31:0]));
+  endfunction
+
+  // requests that the port still holds, as far as the record of requests and resets tells
+  function automatic int waiting_now();
+    int count;
+    count = 0;
+    foreach (waiting_place[i]) if (!cleared_by_lane_reset(i)) count++;
+    return count;
+  endfunction
+
+  // median round trip of the lookups that no register reset met, or the value given while there are none
+  function automatic real undisturbed_round_trip(input real otherwise);
+    real trips [$];
+    bit met;
+    foreach (pair_request[i]) begin
+      met = 0;
+      foreach (reg_reset_start[r]) if (reg_reset_start[r] < pair_answer[i] + 20.0 && reg_reset_start[r] > pair_request[i] - 200.0) met = 1;
+      if (!met) trips.push_back(pair_answer[i] - pair_request[i]);
+    end
+    if (trips.size() == 0) return otherwise;
+    trips.sort();
+    return trips[trips.size() / 2];
+  endfunction
+
+  task automatic wait_waiting(input int count, input real limit);
+    realtime start;
+    start = $realtime;
+    while (waiting_now() < count && $realtime - start < limit) @(posedge tb_top.dut.core_clk);
+  endtask
+
+  // lookup_waiting: the port never holds more requests than there are extent slots
+  always @(posedge tb_top.dut.core_clk)
+    if (!tb_top.dut.core_rst && waiting_now() > EXTENT_SLOTS)
+      error($sformatf("%0d lookup requests wait, more than the %0d extent slots", waiting_now(), EXTENT_SLOTS));
+
+  // lookup_hold: an OPEN reaches its engine only with an answer of its lane, and a lane reset empties the lane's
+  // answers; the counts cannot tell the slot apart
+  int          engine_opens [LANES];
+  int          lane_answers [LANES];
+  realtime     last_answer_time = 0;
+  int          last_answer_volume = -1;
+  int          last_answer_place = -1;
+  int          engine_command_lane [$];
+  int          engine_command_type [$];
+  realtime     engine_command_time [$];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      engine_opens[lane] = 0;
+      lane_answers[lane] = 0;
+    end
+
+  always @(posedge tb_top.dut.core_clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (tb_top.dut.core_rst || tb_top.dut.lane_in_reset[lane]) lane_answers[lane] = engine_opens[lane];
+    if (!tb_top.dut.core_rst && tb_top.dut.answer_valid) begin
+      last_answer_time = $realtime;
+      if (!tb_top.dut.lane_in_reset[tb_top.dut.answer_lane]) lane_answers[tb_top.dut.answer_lane]++;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    always @(posedge tb_top.dut.engine_clk)
+      if (tb_top.dut.g_lane[lane].u_lane.engine_cmd_valid && tb_top.dut.g_lane[lane].u_lane.engine_cmd_ready) begin
+        engine_command_lane.push_back(lane);
+        engine_command_type.push_back(int'(tb_top.dut.g_lane[lane].u_lane.engine_cmd_type));
+        engine_command_time.push_back($realtime);
+        if (tb_top.dut.g_lane[lane].u_lane.engine_cmd_type == CMD_OPEN) begin
+          engine_opens[lane]++;
+          if (engine_opens[lane] > lane_answers[lane])
+            error($sformatf("an OPEN reached the engine of lane %0d with no answer of that lane left for it", lane));
+        end
+      end
+  end
+
+  // the first engine command of a lane after a time is an OPEN, and no ABORT came before it
+  function automatic bit engine_open_before_abort(input int lane, input realtime from);
+    foreach (engine_command_lane[i])
+      if (engine_command_lane[i] == lane && engine_command_time[i] >= from) begin
+        if (engine_command_type[i] == CMD_OPEN) return 1;
+        if (engine_command_type[i] == CMD_ABORT) return 0;
+      end
+    return 1;
+  endfunction
+
+  // an answer in the cycle of a request belongs to an earlier one; a core reset clears what waits
+  always @(posedge tb_top.dut.core_clk) begin : lookup_port
+    logic [33:0] check;
+    if (tb_top.dut.core_rst) begin
+      waiting_place.delete();
+      waiting_volume.delete();
+      waiting_time.delete();
+    end else begin
+      if (tb_top.dut.answer_valid) begin
+        check = tb_top.dut.answer_check;
+        check_answer(2 * int'(tb_top.dut.answer_lane) + int'(tb_top.dut.answer_slot), check);
+      end
+      if (tb_top.dut.lookup_valid) begin
+        lookup_requests++;
+        request_times.push_back($realtime);
+        waiting_place.push_back(2 * int'(tb_top.dut.lookup_lane) + int'(tb_top.dut.lookup_slot));
+        waiting_volume.push_back(int'(tb_top.dut.lookup_volume));
+        waiting_time.push_back($realtime);
+        if (trace_lookups || tb_top.u_asic.trace)
+          $display("tb: trace %0.3f us lookup request lane %0d slot %0d volume %0d", $realtime / 1000.0,
+                   tb_top.dut.lookup_lane, tb_top.dut.lookup_slot, tb_top.dut.lookup_volume);
+      end
+    end
+  end
+
+  // first lookup request at or after a time
+  task automatic wait_lookup_after(input realtime from, output realtime found);
+    found = -1.0;
+    while (found < 0.0) begin
+      if ($realtime - from > 20000.0) begin
+        error("no lookup request within 20 us");
+        found = $realtime;
+        return;
+      end
+      @(posedge tb_top.dut.core_clk);
+      #0.01;
+      if (request_times.size() != 0 && request_times[request_times.size() - 1] >= from)
+        foreach (request_times[i])
+          if (request_times[i] >= from) begin
+            found = request_times[i];
+            break;
+          end
+    end
+  endtask
+
   // end of case
   function automatic void final_check();
     if (tb_top.dut.u_sector_buffer.u_arbiter.free_map != '1)
@@ -228,6 +452,13 @@ module backdoor
         error($sformatf("both corrections were in sector %0d, not in sector %0d", lane_correction_sector, aimed_sector));
     end
     if (tb_top.case_name == "decode_error_mid_sector") check_queued_behind_error();
+    $display("tb: %0d lookup requests, %0d answers (%0d unchecked, %0d checked, %0d table error), longest wait %0.1f ns",
+             lookup_requests, lookup_answers, answer_states[0], answer_states[1], answer_states[2], answer_delay_most);
+    for (int i = waiting_place.size() - 1; i >= 0; i--)
+      if (cleared_by_lane_reset(i)) drop_waiting(i);
+    if (waiting_place.size() != 0)
+      error($sformatf("%0d lookup requests still wait for their answer at the end, the oldest for volume %0d from %0.3f us",
+                      waiting_place.size(), waiting_volume[0], waiting_time[0] / 1000.0));
   endfunction
 
   function automatic void check_queued_behind_error();
