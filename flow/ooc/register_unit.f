@@ -8,5 +8,6 @@ rtl/lib/async_fifo.sv
 rtl/lib/injection_crossing.sv
 rtl/event_counters.sv
 rtl/qspi_slave.sv
+rtl/lookup_port.sv
 rtl/reg_block.sv
 flow/ooc/register_unit.sv

@@ -1,5 +1,5 @@
 module register_unit
-  import pi_pkg::LANES, pi_pkg::inject_t;
+  import pi_pkg::LANES, pi_pkg::inject_t, pi_pkg::app_check_t;
   import reg_pkg::*;
 (
   input  logic        reg_clk,
@@ -22,7 +22,7 @@ module register_unit
   output logic        soft_reset_core,
 
   // core_clk side
-  input  logic [CORE_COUNTERS-2:0] core_events,
+  input  logic [CORE_COUNTERS-4:0] core_events,
   input  logic        log_valid,
   input  logic [35:0] log_entry,
   output logic        log_ready,
@@ -30,6 +30,19 @@ module register_unit
   input  logic        clock_present,
   input  logic [7:0]  epoch,
   input  logic [7:0]  announced_epoch,
+
+  // volume lookup
+  input  logic        number_rst,
+  input  logic        lookup_valid,
+  input  logic [15:0] lookup_volume,
+  input  logic [2:0]  lookup_lane,
+  input  logic        lookup_slot,
+  input  logic        lane_in_reset [LANES],
+  input  logic        pll_b_lock,
+  output logic        answer_valid,
+  output logic [2:0]  answer_lane,
+  output logic        answer_slot,
+  output app_check_t  answer_check,
 
   // engine_clk side
   input  logic [LANES-1:0][LANE_COUNTERS-1:0] lane_events,
@@ -88,10 +101,14 @@ module register_unit
   logic [32*CORE_COUNTERS-1:0] core_snapshot;
   logic        core_alert;
   logic        ev_log_lost;
+  logic        ev_unchecked_open;
+  logic        ev_table_error;
 
+  // the application-tag mismatch is the top bit of core_events, as in the image
   event_counters #(.N(CORE_COUNTERS), .ALERT_MASK(CORE_ALERT_MASK)) u_core_counters (
     .clk(core_clk), .rst(core_rst),
-    .events({ev_log_lost, core_events}),
+    .events({ev_table_error, ev_unchecked_open, core_events[CORE_COUNTERS-4], ev_log_lost,
+             core_events[CORE_COUNTERS-5:0]}),
     .reg_clk, .reg_rst,
     .request_valid(core_request_valid), .request_ready(core_request_ready),
     .request_copy(core_request_copy), .request_clear(core_request_clear),
@@ -110,6 +127,8 @@ module register_unit
     .lane_snapshot, .lane_alert,
     .core_clk, .core_rst, .log_valid, .log_entry, .log_ready, .ev_log_lost,
     .locked, .clock_present, .epoch, .announced_epoch,
+    .number_rst, .lookup_valid, .lookup_volume, .lookup_lane, .lookup_slot, .lane_in_reset, .pll_b_lock,
+    .answer_valid, .answer_lane, .answer_slot, .answer_check, .ev_unchecked_open, .ev_table_error,
     .irq_n, .fault
   );
 
