@@ -277,9 +277,11 @@
     wait (u_asic.at_gate && u_asic.sync_permits == 0);
   endtask
 
+  // returns once the ASIC has passed the gate
   task automatic free_gate();
     wait_gate();
     u_asic.sync_permits = 1;
+    wait (u_asic.sync_permits == 0);
   endtask
 
   // scenarios
@@ -521,6 +523,8 @@
 
   // L6: the answer of a 16-sector OPEN is registered while its fields arrive, and a lane reset comes before
   // the OPEN command leaves; the next OPEN of the slot must not find that answer
+  string       run_name [2] = '{"engine reset", "PLL B lock loss"};
+
   task automatic reset_answer_waiting();
 `ifndef NETLIST
     int w;
@@ -534,7 +538,7 @@
       if (run == 0) force dut.soft_engine = 1'b1;
       else dut.u_pll_b.lock_drop = 1'b1;
       $display("tb: %s %0.1f ns after the answer to lane %0d slot %0d, %0.1f ns after the gate, OPEN commands at lane 0 %0d before and %0d now",
-               run == 0 ? "engine reset" : "PLL B lock loss", $realtime - probe.last_answer_time, probe.last_answer_place / 2,
+               run_name[run], $realtime - probe.last_answer_time, probe.last_answer_place / 2,
                probe.last_answer_place % 2, $realtime - u_asic.gate_time, commands, probe.engine_opens[0]);
       if (probe.last_answer_place != 0) error("the 16-sector OPEN was not placed on lane 0 slot 0");
       #2000;
