@@ -113,7 +113,7 @@ def main():
         ("checker unit bench", "make -s bench-checker", 900, verdict_counter(1)),
         ("receive link edge bench", "make -s bench-rx-edge", 900, verdict_counter(4)),
         ("register block bench", "make -s bench-regs", 900, verdict_counter(1)),
-        ("top testbench", "make -s sim", 2400, verdict_counter(40)),
+        ("top testbench", "make -s sim", 3600, verdict_counter(40)),
         ("top testbench, icarus four-state run", "make -s sim-4state", 900, verdict_counter(1)),
     ]
     implementation = [

@@ -61,6 +61,20 @@ Release 1.0 is commit 4280e51. Its RTL and floorplan are those of a9526be, and t
 
 Two earlier attempts are in the same record: one stopped because rumur was missing, and one passed everything but the bitstream, whose target placed and routed all four seeds again and ran out of time (fixed in 4280e51).
 
+## Release 1.1, application-tag check (in progress)
+
+The commits after release 1.0 add the application-tag check of the specification's section Application-tag check: a per-volume table of expected tag and mask in the upper half of the register block's log EBR, a lookup port with numbered requests between the dispatcher, the register block and the lanes, the hold of each OPEN at its lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT. They also remove three structures of release 1.0 (known issues 17, 19 and 20 below): each lane now has its own reset join, its own kept copy of the injection request registers, and every counter set registers its events at its input. The RTL at the commit that carries this README is therefore not the RTL of release 1.0, and it is **not closed**. Release 1.0 is built from 4280e51.
+
+| Item | State | Figure | Run |
+|---|---|---|---|
+| Out-of-context baselines of release 1.0 | recorded before any change | realigner 944 LUT sites, 550 flip-flops; dispatcher 3,106 and 4,055; register unit 5,653 and 5,177, 1 EBR | runs/2026-12-22-22-release-1.0-baselines.md |
+| Specification, interface, clock plan, review rows L1 to L6 | written | L6 is the lane-reset rule that the protocol model found | doc/design_review.rst |
+| Murphi model of the volume lookup | `make model` passes with three new runs and nine removed rules each caught | 21,851,648 states in the largest run | doc/protocol_models.rst, on the spec commits |
+| Full-size place and route | **not met** on any seed | core_clk 115.54, 126.04, 128.19 and 121.04 MHz against 150, through the lookup port's queue logic (ten or eleven LUT levels) | runs/2026-12-22-26-apptag-first-pnr.md, RTL of ee118b4 |
+| Out of context after the change | realigner within its tenth; register unit **over** its tenth | register unit 3,615 LUT4 (ceiling 3,470), 6,249 LUT sites (6,218), 5,767 flip-flops (5,694) | runs/2026-12-22-26-apptag-first-pnr.md |
+
+The full-length rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of release 1.1 have not been run.
+
 ## Status
 
 Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. "Release run" is the release 1.0 run above.
@@ -104,7 +118,13 @@ Each item names its reason. Figures come from the runs named in the status table
 14. A counter copy or clear cut off by a reset of its set's domain is carried out once or not at all, so software repeats it. An ECC injection request to a busy crossing is refused (ECC_INJECT.REFUSED) and not queued.
 15. The dispatcher bench cases of review rows S25 and S26 are narrow. `batch_ends` fails on the dispatcher before the fix in only 3 of its 12 position pairs, those in which the second tag sits after the first and is not the last entry. It covers only a full batch of four, early ends from the lane side, notices exactly one cycle apart and no CREDIT taken during the removals. `reset_header` fails before the fix only when the reset is first seen in the header cycle, its credit check does not tell the two versions apart, and it resets only lane 0 with the next frame to lane 1; no case sends a DATA header to a lane that is itself in reset. Both cases read internal dispatcher signals. With four lane cycles each way, outside the two that the specification allows, `basic`, `batch_ends` and `reset_header` fail. The dispatcher bench takes 718 s, 643 s of it under Icarus, and runs outside CI.
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
-17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 5.47 ns against 6.17 ns on seed 1 of the release run (6.00 ns in run 18). The flops of the synchronizers are kept apart, but this LUT is not.
+17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 5.47 ns against 6.17 ns on seed 1 of the release run (6.00 ns in run 18). The flops of the synchronizers are kept apart, but this LUT is not. The application-tag change gives each lane its own join (item 21), not yet placed at full size with a closed design.
 18. The static placer's strict legalisation never ended on seed 2 in runs 18 and 19 and in a clean-checkout repeat of run 18. The cause was in the floorplan: nextpnr adds a head and a tail cell to each carry chain when it packs it, those cells had no region, and the dispatcher's six chains were split across the edge of its region, which left the legaliser without a site for them (run record 24). Every cell of a chain now takes its chain's region, and all four seeds finished in the release run. `scripts/pnr.py` still stops a seed after 3,000 s and reports it as not met, because nothing else bounds the legaliser; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts. With the region around the core reset flop of run 13, every seed stalled in the same way, and that was not investigated further.
-19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
-20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
+19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20. The application-tag change keeps one copy a lane with the fields that it uses, not yet placed at full size with a closed design.
+20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies. The application-tag change registers every event at the counter set's input and delays the copy and clear by the same cycle, so the rule of the interface document holds; it is not yet placed at full size with a closed design.
+21. The application-tag change is not closed at full size. Its first place and route (run 26, RTL of ee118b4) failed core_clk on every seed at 115.54 to 128.19 MHz, through the lookup port's waiting-request logic (ten or eleven LUT levels), with smaller misses in the dispatcher's batch enables, the lane command slice behind the hold, and the lanes' answer registers, which yosys merged into one set. The closure work that registers the port's decisions and keeps six answer registers is not part of this commit.
+22. The register unit of the requirements' table (register block, lookup port, every counter set with its crossings, injection crossings) is over the tenth that the change may add: 3,615 LUT4 against a ceiling of 3,470, 6,249 LUT sites against 6,218 and 5,767 flip-flops against 5,694 (run 26, RTL of ee118b4). The three new counters with their snapshots take about 195 flip-flops, the two handshakes of the lookup port 142 and the registers at the counter inputs that item 20 asked for 81. The realigner is within its tenth (945 LUT sites, 585 flip-flops).
+23. Seven application-tag top-level cases fail and are listed in tests/known_failures.txt: `apptag_cycle`, `apptag_reset_burst`, `apptag_engine_reset_queue`, `apptag_reg_reset_first_access`, `apptag_core_reset_first_access` and `apptag_rx_reset_first_access` end at their watchdog after every step of the scenario has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault has not been found.
+24. No planted-fault rows have been drawn yet in the realigner's application-tag compare or in the lookup port. The full-length rate runs with every volume configured, line coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
+25. Weaknesses of the lookup port that are known and not tested: a reset lane's waiting requests leave the port's queue one every two cycles when they reach its head, where the protocol model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; the drop of a reset lane's requests is correct only because the port and the dispatcher see the lane reset through the same one-register delay; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock, which meet lanes already in reset, are neither counted nor logged. The Murphi model has no time, assumes fewer numbered requests than request numbers while a transfer crosses, and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A; `apptag_core_reset_lookup` cannot tell a kept request counter from a cleared one, and only the model shows that rule. Each lane now leaves engine reset one engine_clk cycle after the rest of the domain, because its reset join takes the engine reset from a flop of its own.
+26. The out-of-context flows accept an SDC port name that matches nothing: nextpnr then times that clock at its 12 MHz default without an error. `flow/ooc/baseline.sh` checks each clock's constraint and fails; `flow/ooc/reg_block.sh` and the lane part of `flow/ooc/dispatcher.sh` do not, and `flow/ooc/reg_block.sh` still builds the core counter set with 23 counters. The register unit's wrapper takes the frame parity event as an input, so the unit may count one LUT less than it takes in the image.
