@@ -70,7 +70,7 @@ The commits after release 1.0 add the application-tag check of the specification
 | Out-of-context baselines of release 1.0 | recorded before any change | realigner 944 LUT sites, 550 flip-flops; dispatcher 3,106 and 4,055; register unit 5,653 and 5,177, 1 EBR | runs/2026-12-22-22-release-1.0-baselines.md |
 | Specification, interface, clock plan, review rows L1 to L6 | written | L6 is the lane-reset rule that the protocol model found | doc/design_review.rst |
 | Murphi model of the volume lookup | `make model` passes with three new runs and nine removed rules each caught | 21,851,648 states in the largest run | doc/protocol_models.rst, on the spec commits |
-| Full-size place and route | **not met** on any seed | core_clk 115.54, 126.04, 128.19 and 121.04 MHz against 150, through the lookup port's queue logic (ten or eleven LUT levels) | runs/2026-12-22-26-apptag-first-pnr.md, RTL of ee118b4 |
+| Full-size place and route | **not met** on any seed | core_clk 115.54, 126.04, 128.19 and 121.04 MHz against 150, through the lookup port's queue logic (ten or eleven LUT levels); with that logic registered, 147.30, 154.32, 155.40 and 153.28 MHz, seed 1 missing through the dispatcher | runs/2026-12-22-26-apptag-first-pnr.md (RTL of ee118b4), runs/2026-12-22-27-lookup-port-registered.md (not part of this commit) |
 | Out of context after the change | realigner within its tenth; register unit **over** its tenth | register unit 3,615 LUT4 (ceiling 3,470), 6,249 LUT sites (6,218), 5,767 flip-flops (5,694) | runs/2026-12-22-26-apptag-first-pnr.md |
 
 The full-length rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of release 1.1 have not been run.
@@ -122,7 +122,7 @@ Each item names its reason. Figures come from the runs named in the status table
 18. The static placer's strict legalisation never ended on seed 2 in runs 18 and 19 and in a clean-checkout repeat of run 18. The cause was in the floorplan: nextpnr adds a head and a tail cell to each carry chain when it packs it, those cells had no region, and the dispatcher's six chains were split across the edge of its region, which left the legaliser without a site for them (run record 24). Every cell of a chain now takes its chain's region, and all four seeds finished in the release run. `scripts/pnr.py` still stops a seed after 3,000 s and reports it as not met, because nothing else bounds the legaliser; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts. With the region around the core reset flop of run 13, every seed stalled in the same way, and that was not investigated further.
 19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20. The application-tag change keeps one copy a lane with the fields that it uses, not yet placed at full size with a closed design.
 20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies. The application-tag change registers every event at the counter set's input and delays the copy and clear by the same cycle, so the rule of the interface document holds; it is not yet placed at full size with a closed design.
-21. The application-tag change is not closed at full size. Its first place and route (run 26, RTL of ee118b4) failed core_clk on every seed at 115.54 to 128.19 MHz, through the lookup port's waiting-request logic (ten or eleven LUT levels), with smaller misses in the dispatcher's batch enables, the lane command slice behind the hold, and the lanes' answer registers, which yosys merged into one set. The closure work that registers the port's decisions and keeps six answer registers is not part of this commit.
+21. The application-tag change is not closed at full size. Its first place and route (run 26, RTL of ee118b4) failed core_clk on every seed at 115.54 to 128.19 MHz, through the lookup port's waiting-request logic (ten or eleven LUT levels), with smaller misses in the dispatcher's batch enables, the lane command slice behind the hold, and the lanes' answer registers, which yosys merged into one set. Registering the port's decisions and keeping six answer registers (run 27, commits 3d672e2 and 4023fbe, not part of this commit) met core_clk on seeds 2 to 4 at 153.28 to 155.40 MHz and missed on seed 1 at 147.30 MHz, through the dispatcher's allocation and batch logic; those commits have not yet run the application-tag cases.
 22. The register unit of the requirements' table (register block, lookup port, every counter set with its crossings, injection crossings) is over the tenth that the change may add: 3,615 LUT4 against a ceiling of 3,470, 6,249 LUT sites against 6,218 and 5,767 flip-flops against 5,694 (run 26, RTL of ee118b4). The three new counters with their snapshots take about 195 flip-flops, the two handshakes of the lookup port 142 and the registers at the counter inputs that item 20 asked for 81. The realigner is within its tenth (945 LUT sites, 585 flip-flops).
 23. Seven application-tag top-level cases fail and are listed in tests/known_failures.txt: `apptag_cycle`, `apptag_reset_burst`, `apptag_engine_reset_queue`, `apptag_reg_reset_first_access`, `apptag_core_reset_first_access` and `apptag_rx_reset_first_access` end at their watchdog after every step of the scenario has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault has not been found.
 24. No planted-fault rows have been drawn yet in the realigner's application-tag compare or in the lookup port. The full-length rate runs with every volume configured, line coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
