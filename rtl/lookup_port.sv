@@ -70,11 +70,9 @@ module lookup_port
   logic [3:0]  send;
   logic [15:0] volumes [NUMBERS];
   logic [3:0]  places [NUMBERS];
-  logic        waiting;
   logic        pop;
   logic        sent;
-
-  assign waiting = oldest != next;
+  logic        send_behind;
 
   always_ff @(posedge core_clk)
     if (pushed) begin
@@ -82,20 +80,26 @@ module lookup_port
       places[next] <= pushed_place;
     end
 
+  // a request that leaves before it is sent leaves send behind oldest for one cycle, and the cycle
+  // after the pop brings send up to oldest
   always_ff @(posedge core_clk or posedge number_rst)
     if (number_rst) begin
       next <= '0;
       oldest <= '0;
       send <= '0;
+      send_behind <= 1'b0;
     end else if (core_rst) begin
       oldest <= next;
       send <= next;
+      send_behind <= 1'b0;
     end else begin
       if (pushed) next <= next + 4'd1;
       if (pop) oldest <= oldest + 4'd1;
+      send_behind <= pop && !sent && send == oldest;
       // a reset of the register side may have cut off any request that has no answer yet
       if (reg_reset_seen) send <= oldest + 4'(pop);
-      else if (sent || (pop && send == oldest)) send <= send + 4'd1;
+      else if (send_behind) send <= oldest;
+      else if (sent) send <= send + 4'd1;
     end
 
   // lanes in reset
@@ -124,97 +128,123 @@ module lookup_port
     for (int l = 0; l < LANES; l++)
       if (lane_reset[l]) mark[l] <= next + 4'(pushed);
 
-  // oldest request
-  // the head registers are loaded from the oldest entry every cycle and are valid when no pop or
-  // first push changed the oldest entry in the cycle before
-  logic       head_fresh;
+  // view of the oldest request and the answer, registered every cycle
+  // a decision is taken only from a view that no pop or answer release of the last two cycles has
+  // made stale, so every step takes at least three cycles
+  logic       waiting;
   logic [3:0] head_place;
   logic       head_dropped;
+  logic       reply_seen;
+  logic       reply_oldest;
+  logic       reply_valid;
+  logic       reply_ready;
+  reply_t     reply;
 
   always_ff @(posedge core_clk) begin
+    waiting <= oldest != next;
     head_place <= places[oldest];
     head_dropped <= dropping[places[oldest][3:1]];
+    reply_oldest <= oldest != next && reply.number == oldest;
   end
 
   always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) head_fresh <= 1'b0;
-    else head_fresh <= !pop && !(pushed && !waiting);
+    if (core_rst) reply_seen <= 1'b0;
+    else reply_seen <= reply_valid && !reply_ready;
 
-  // answers from the register side, and the table error answered at once while PLL B is unlocked
-  logic   reply_valid;
-  logic   reply_ready;
-  reply_t reply;
-  logic   locked;
-  logic   unlocked;
-  logic   reply_oldest;
-  logic   log_free;
-  logic   head_ready;
-  logic   drop_head;
-  logic   take_reply;
-  logic   take_unlocked;
+  // decisions, one step at a time, each acted on in the cycle after it is taken
+  // the table error is answered at once only while PLL B is unlocked
+  logic       locked;
+  logic       unlocked;
+  logic       settled;
+  logic       stepped;
+  logic       log_free;
+  logic       head_live;
+  logic       reply_error;
+  logic       take_reply;
+  logic       take_unlocked;
+  logic       drop_head;
+  logic       release_reply;
+  logic       head_drop;
+  logic [1:0] answer_state;
 
   cdc_sync #(.RESET_VALUE(1'b1)) u_lock_sync (.clk(core_clk), .rst(core_rst), .d(pll_b_lock), .q(locked));
 
   assign unlocked = !locked;
-  assign reply_oldest = waiting && reply.number == oldest;
+  assign pop = answer_valid || head_drop;
+  assign settled = !pop && !reply_ready && !stepped;
   assign log_free = !error_valid || error_taken;
-  assign head_ready = head_fresh && waiting;
-  assign drop_head = head_ready && head_dropped;
-  assign take_reply = head_ready && !head_dropped && reply_valid && reply_oldest
-                      && (reply.check.state != APP_TABLE_ERROR || log_free);
-  assign take_unlocked = head_ready && !head_dropped && !reply_valid && unlocked && log_free;
-  assign pop = drop_head || take_reply || take_unlocked;
-  assign reply_ready = reply_valid && (!reply_oldest || take_reply || drop_head);
-
-  // broadcast to the lanes. The lane and slot come from the head registers, which still hold the
-  // popped entry in the cycle after the pop, and the tag and mask from the crossing's register,
-  // which holds them until the next answer crosses
-  logic [1:0] answer_state;
+  assign head_live = settled && waiting && !head_dropped;
+  assign reply_error = reply.check.state == APP_TABLE_ERROR;
+  assign take_reply = head_live && reply_seen && reply_oldest && (!reply_error || log_free);
+  assign take_unlocked = head_live && !reply_seen && unlocked && log_free;
+  assign drop_head = settled && waiting && head_dropped;
+  assign release_reply = settled && reply_seen && (!reply_oldest || head_dropped || !reply_error || log_free);
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
+      stepped <= 1'b0;
       answer_valid <= 1'b0;
+      head_drop <= 1'b0;
+      reply_ready <= 1'b0;
       ev_unchecked_open <= 1'b0;
       ev_table_error <= 1'b0;
+      error_valid <= 1'b0;
     end else begin
+      stepped <= pop || reply_ready;
       answer_valid <= take_reply || take_unlocked;
+      head_drop <= drop_head;
+      reply_ready <= release_reply;
       ev_unchecked_open <= take_reply && reply.check.state == APP_UNCHECKED;
-      ev_table_error <= (take_reply && reply.check.state == APP_TABLE_ERROR) || take_unlocked;
+      ev_table_error <= (take_reply && reply_error) || take_unlocked;
+      if ((take_reply && reply_error) || take_unlocked) error_valid <= 1'b1;
+      else if (error_taken) error_valid <= 1'b0;
     end
 
   always_ff @(posedge core_clk)
     answer_state <= take_unlocked ? APP_TABLE_ERROR : reply.check.state;
 
+  // broadcast to the lanes. The lane and slot come from the head registers, which still hold the
+  // popped entry in the cycle of the pop, and the tag and mask from the crossing's register, which
+  // holds them until the next answer crosses
   assign {answer_lane, answer_slot} = head_place;
 
   assign answer_check = {answer_state, reply.check.mask, reply.check.tag};
 
   // table error log entry, held until the core log path takes it
-  logic [3:0] read_number;
-
-  assign read_number = reply_valid || unlocked ? oldest : send;
-
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst) error_valid <= 1'b0;
-    else if ((take_reply && reply.check.state == APP_TABLE_ERROR) || take_unlocked) error_valid <= 1'b1;
-    else if (error_taken) error_valid <= 1'b0;
-
   always_ff @(posedge core_clk)
     if (log_free) begin
-      error_volume <= volumes[read_number];
+      error_volume <= volumes[oldest];
       error_place <= head_place;
     end
 
   // request crossing
+  // send is read again only two cycles after it last moved other than by a send, and the crossing
+  // is busy for a whole round trip after a send
   logic     send_valid;
   logic     request_ready;
+  logic     send_waiting;
+  logic     send_moved;
+  logic     send_settling;
   request_t request;
 
   reset_sync u_reg_reset (.clk(core_clk), .rst_in(reg_rst), .rst_out(reg_reset_seen));
 
-  assign send_valid = send != next && !reg_reset_seen && !reply_valid && !unlocked;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      send_moved <= 1'b1;
+      send_settling <= 1'b1;
+    end else begin
+      send_moved <= pop || reg_reset_seen;
+      send_settling <= send_moved;
+    end
+
+  always_ff @(posedge core_clk)
+    send_waiting <= send != next;
+
+  assign send_valid = send_waiting && !send_moved && !send_settling && !pop && !reg_reset_seen
+                      && !reply_valid && !unlocked;
   assign sent = send_valid && request_ready;
-  assign request = {send, volumes[read_number][15:8] != '0, volumes[read_number][7:0]};
+  assign request = {send, volumes[send][15:8] != '0, volumes[send][7:0]};
 
   logic     taken_valid;
   logic     taken_ready;
