@@ -278,6 +278,9 @@ module lane
     if (core_side_rst) answer_here <= 1'b0;
     else answer_here <= answer_valid && answer_lane == 3'(LANE);
 
+  // kept in every lane, because yosys would otherwise merge the six copies into one that the
+  // other lanes reach across the die
+  (* keep *)
   always_ff @(posedge core_clk) begin
     answer_slot_q <= answer_slot;
     answer_check_q <= answer_check;
@@ -322,7 +325,17 @@ module lane
 
   assign {command_type, command_desc, command_slot, command_pointer} = command;
   assign open_slot = command_desc.stash_slot;
-  assign command_go = !command_blocked && (command_type != CMD_OPEN || answer_held[open_slot]);
+  // the answer check is registered, so a command leaves a cycle after it reaches the slice output
+  // and the slice enables stay off the answer registers. The slice output and a held answer change
+  // only when a command leaves or the lane is reset, so the registered check is never stale
+  logic command_answered;
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) command_answered <= 1'b0;
+    else command_answered <= command_valid && !command_taken
+                             && (command_type != CMD_OPEN || answer_held[open_slot]);
+
+  assign command_go = !command_blocked && command_answered;
   assign command_taken = command_ready && command_go;
   assign open_leaves = command_valid && command_taken && command_type == CMD_OPEN;
 
