@@ -319,14 +319,21 @@ module backdoor
     return count;
   endfunction
 
-  // median round trip of the lookups that no register reset met, or the value given while there are none
+  // a lookup that found no other request waiting, so that its round trip holds no queueing
+  function automatic bit alone(input int index);
+    foreach (pair_request[j])
+      if (j != index && pair_request[j] < pair_request[index] && pair_answer[j] > pair_request[index]) return 0;
+    return 1;
+  endfunction
+
+  // median round trip of the lookups that waited alone and that no register reset met
   function automatic real undisturbed_round_trip(input real otherwise);
     real trips [$];
     bit met;
     foreach (pair_request[i]) begin
       met = 0;
       foreach (reg_reset_start[r]) if (reg_reset_start[r] < pair_answer[i] + 20.0 && reg_reset_start[r] > pair_request[i] - 200.0) met = 1;
-      if (!met) trips.push_back(pair_answer[i] - pair_request[i]);
+      if (!met && alone(i)) trips.push_back(pair_answer[i] - pair_request[i]);
     end
     if (trips.size() == 0) return otherwise;
     trips.sort();

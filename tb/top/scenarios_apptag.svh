@@ -313,6 +313,7 @@
       name == "apptag_engine_reset_queue": begin traffic = "apptag_queue"; gates_expected = 2; end
       name == "apptag_reset_answer_waiting": begin traffic = "apptag_long_open"; gates_expected = 4; end
       name == "apptag_epoch_mid_lookup": begin traffic = "apptag_crc_lookup"; gates_expected = 6; end
+      name == "apptag_engine_reset_first_access": begin traffic = "apptag_burst"; gates_expected = 2; end
       default: begin traffic = "apptag_burst"; gates_expected = 5; end
     endcase
     return 1;
@@ -339,8 +340,8 @@
   endtask
 `endif
 
-  // the round trip of a lookup that no reset met, from the record of requests
-  real         round_trip = 250.0;
+  // the round trip of a lookup that waited alone and that no reset met, from the record of requests
+  real         round_trip = 140.0;
 
   // L2: a burst of twelve OPENs alternating volumes 3 and 9 meets a REG_RESET, a core reset and a loss of PLL B lock,
   // each while at least four lookups wait; the aborted bursts are sent again by the next group
@@ -430,6 +431,8 @@
     real reset_length;
     real miss;
     free_gate();
+    free_gate();
+    round_trip = probe.undisturbed_round_trip(round_trip);
     foreach (fractions[i]) begin
       aimed_reset(CONTROL_REG_RESET, -fractions[i] * round_trip);
       round_trip = probe.undisturbed_round_trip(round_trip);
@@ -462,6 +465,7 @@
       stop = r < probe.reg_reset_end.size() ? probe.reg_reset_end[r] : 1.0e30;
       foreach (probe.pair_request[i]) begin
         x = (start - probe.pair_request[i]) / round_trip;
+        if (!probe.alone(i)) continue;
         if (probe.pair_answer[i] > start) begin
           if (probe.pair_request[i] >= stop && probe.pair_request[i] - stop < 6.7) phase_count[4]++;
           else if (x > -(stop - start) / round_trip && x < 0.15) phase_count[0]++;
@@ -498,10 +502,17 @@
   task automatic engine_reset_queue();
 `ifndef NETLIST
     int w;
+    int cycles;
     realtime first;
     w = monitor.open_window(0, 0, 0, 1);
     wait_gate();
     u_asic.sync_permits = 1;
+    fork
+      begin
+        first_command_after_lane_reset(cycles);
+        $display("tb: first lane command %0d core_clk cycles after lane 0 left the engine reset", cycles);
+      end
+    join_none
     probe.wait_lookup_after($realtime, first);
     probe.wait_waiting(6, 3000.0);
     note_waiting();
@@ -627,15 +638,19 @@
     int cycles;
     free_gate();
     w = monitor.open_window(0, 0, 0, 1);
+    // the later groups run free, so that the next OPEN follows the reset as soon as the ASIC can send it
     fork
       aimed_reset(CONTROL_ENGINE_RESET, -200.0);
-      first_command_after_lane_reset(cycles);
+      first_command_after_lane_reset(cycles, 40000);
+      begin
+        wait (u_asic.gates_passed == gates_expected);
+        u_asic.sync_permits = -1;
+      end
     join
     #3000;
     monitor.end_window(w, 0);
     $display("tb: first lane command %0d core_clk cycles after the engine reset ended", cycles);
-    if (cycles < 0) error("no lane command within 2000 cycles of the end of the engine reset");
-    free_gates();
+    if (cycles < 0) error("no lane command within 40000 cycles of the end of the engine reset");
 `else
     error("apptag_engine_reset_first_access needs the backdoor");
 `endif

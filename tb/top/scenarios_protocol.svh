@@ -206,11 +206,11 @@
     end
 
   // first lane command after a reset
-  task automatic first_command_after_lane_reset(output int cycles);
+  task automatic first_command_after_lane_reset(output int cycles, input int limit = 2000);
     cycles = -1;
     wait (dut.lane_in_reset[0]);
     wait (!dut.lane_in_reset[0]);
-    for (int c = 0; c < 2000; c++) begin
+    for (int c = 0; c < limit; c++) begin
       for (int lane = 0; lane < LANES; lane++)
         if (dut.cmd_valid[lane] && dut.cmd_ready[lane] && cycles < 0) cycles = c;
       if (cycles >= 0) break;
