@@ -221,7 +221,7 @@ module backdoor
              busy > 0 ? bytes * 1.0 / busy : 0.0);
   endtask
 
-  // lookup port: every request is answered once, oldest first, with the entry of its volume
+  // lookup_owner: every request is answered once, oldest first, with the entry of its volume
   int          lookup_requests = 0;
   int          lookup_answers = 0;
   int          answer_states [4] = '{0, 0, 0, 0};
