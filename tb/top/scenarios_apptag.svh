@@ -343,6 +343,8 @@
   // the round trip of a lookup that waited alone and that no reset met, from the record of requests
   real         round_trip = 140.0;
 
+  realtime     pll_lost_at = 0;
+
   // L2: a burst of twelve OPENs alternating volumes 3 and 9 meets a REG_RESET, a core reset and a loss of PLL B lock,
   // each while at least four lookups wait; the aborted bursts are sent again by the next group
   task automatic reset_burst();
@@ -383,6 +385,7 @@
     note_waiting();
     if (waiting_at_edge < 4) error($sformatf("the loss of PLL B lock met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
     step("PLL B lock lost");
+    pll_lost_at = $realtime;
     drop_pll_lock(1, 10000.0);
     step("PLL B locked again");
     #3000;
@@ -729,6 +732,12 @@
           error($sformatf("extent %04h ended with status %0d around a register reset", monitor.block_tag[b],
                           monitor.block_end_status[b]));
     if (case_name == "apptag_engine_reset_queue") expect_ends(-1, 0, EXTENT_SLOTS - 1, END_ABORT, DET_LANE_RESET);
+
+    // the fourth burst: every extent that had not ended when PLL B lost its lock ends with ABORT
+    if (case_name == "apptag_reset_burst")
+      for (int b = 3 * EXTENT_SLOTS; b < 4 * EXTENT_SLOTS; b++)
+        if (!monitor.block_ended[b] || monitor.block_end_time[b] > pll_lost_at)
+          expect_ends(-1, b, 1, END_ABORT, DET_LANE_RESET);
     if (case_name == "apptag_epoch_mid_lookup") begin
       for (int b = 0; b < monitor.blocks_used; b += 2) expect_ends(-1, b, 1, END_ABORT, DET_EPOCH);
       check_open_before_abort();

@@ -528,6 +528,9 @@ module tb_top;
     if (u_asic.loaded_long) begin
       rate_run = 1;
       timeout_us = 20000;
+    end else if (!known && 600.0 + 5.0 * monitor.sectors_used > timeout_us) begin
+      // a short case of many sectors gets 5 us a sector after the 600 us of link training and table writes
+      timeout_us = 600.0 + 5.0 * monitor.sectors_used;
     end
     if (rate_run) u_asic.extra_idle_max = 0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
