@@ -152,6 +152,20 @@ def apply(copy, row):
     return False
 
 
+CHECK_LIMIT = 3600
+
+
+def run_check(copy, check, log):
+    # a check that runs past its limit has not judged the copy, so it counts as failed
+    with open(log, "w") as handle:
+        try:
+            return subprocess.run(["make", "-s", check, "BUILD=" + str(copy / "build")], cwd=copy, stdout=handle,
+                                  stderr=subprocess.STDOUT, timeout=CHECK_LIMIT).returncode
+        except subprocess.TimeoutExpired:
+            handle.write(f"\nstopped after {CHECK_LIMIT} s\n")
+            return None
+
+
 def run_one(row, build):
     copy = build / "faults" / row["id"]
     if row.get("control"):
@@ -167,20 +181,18 @@ def run_one(row, build):
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, target)
     if row.get("control"):
-        log = copy / "check.log"
-        with open(log, "w") as handle:
-            proc = subprocess.run(["make", "-s", row["check"], "BUILD=" + str(copy / "build")], cwd=copy,
-                                  stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-        if proc.returncode != 0:
+        code = run_check(copy, row["check"], copy / "check.log")
+        if code is None:
+            return row, "FAIL", f"{row['check']} ran past {CHECK_LIMIT} s on the unchanged copy"
+        if code != 0:
             return row, "FAIL", f"{row['check']} fails on the unchanged copy, so no fault can be judged"
         return row, "PASS", f"{row['check']} passes on the unchanged copy"
     if not apply(copy, row):
         return row, "FAIL", "original line not found"
-    log = copy / "check.log"
-    with open(log, "w") as handle:
-        proc = subprocess.run(["make", "-s", row["check"], "BUILD=" + str(copy / "build")], cwd=copy,
-                              stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-    if proc.returncode == 0:
+    code = run_check(copy, row["check"], copy / "check.log")
+    if code is None:
+        return row, "FAIL", f"{row['check']} ran past {CHECK_LIMIT} s on the faulty copy"
+    if code == 0:
         return row, "FAIL", f"{row['check']} passed on the faulty copy"
     return row, "PASS", f"{row['check']} caught it"
 
