@@ -61,6 +61,17 @@ Release 1.0 is commit 4280e51. Its RTL and floorplan are those of a9526be, and t
 
 Two earlier attempts are in the same record: one stopped because rumur was missing, and one passed everything but the bitstream, whose target placed and routed all four seeds again and ran out of time (fixed in 4280e51).
 
+## Release 1.1, application-tag check (in progress, not in this commit)
+
+The application-tag change of the plan is specified, model-checked, written and tested on development commits that are not part of this commit, and the RTL at this commit is that of release 1.0. Those commits add the volume table in the upper half of the register block's log EBR, the lookup port with numbered requests, the hold at each lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT, with the specification, interface, clock plan, review rows L1 to L6, a Murphi model of the lookup (`make model` passes, nine removed rules caught), the reference model and the application-tag top-level and register-bench cases. They also give each lane its own reset join and injection registers and register every counter event at its set (known issues 17, 19 and 20).
+
+| Item | State | Figure | Run |
+|---|---|---|---|
+| Out-of-context baselines of release 1.0 | recorded before any change | realigner 944 LUT sites, 550 flip-flops; dispatcher 3,106 and 4,055; register unit 5,653 and 5,177, 1 EBR | runs/2026-12-22-22-release-1.0-baselines.md |
+| Full-size place and route of the change | **not met** | core_clk 115.54 to 128.19 MHz through the lookup port's queue logic; with that logic registered 147.30, 154.32, 155.40 and 153.28 MHz, seed 1 missing through the dispatcher's allocation path | runs/2026-12-22-26-apptag-first-pnr.md, runs/2026-12-22-27-lookup-port-registered.md |
+| Out of context after the change | realigner within its tenth; register unit **over** it | register unit 3,615 LUT4 (ceiling 3,470), 6,249 LUT sites (6,218), 5,767 flip-flops (5,694) | runs/2026-12-22-26-apptag-first-pnr.md |
+| CI of the merged change | **failed**, so the change was not merged | `198 passed, 6 failed`: of 29 application-tag top-level cases 26 passed, and `apptag_reg_reset_phases` (no register reset met a lookup while its answer crossed), `apptag_cycle` and `apptag_engine_reset_first_access` failed; the Icarus build of the testbench failed with elaboration errors in the backdoor's new lookup probes | CI 13 on the merged development commit c565db9 |
+
 ## Status
 
 Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. "Release run" is the release 1.0 run above.
@@ -108,3 +119,7 @@ Each item names its reason. Figures come from the runs named in the status table
 18. The static placer's strict legalisation never ended on seed 2 in runs 18 and 19 and in a clean-checkout repeat of run 18. The cause was in the floorplan: nextpnr adds a head and a tail cell to each carry chain when it packs it, those cells had no region, and the dispatcher's six chains were split across the edge of its region, which left the legaliser without a site for them (run record 24). Every cell of a chain now takes its chain's region, and all four seeds finished in the release run. `scripts/pnr.py` still stops a seed after 3,000 s and reports it as not met, because nothing else bounds the legaliser; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts. With the region around the core reset flop of run 13, every seed stalled in the same way, and that was not investigated further.
 19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
 20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
+21. Release 1.1, the application-tag check, is not part of this commit and is not closed. Its first place and route failed core_clk on every seed (run 26), and with the lookup port's decisions registered seed 1 still misses at 147.30 MHz through the dispatcher's allocation and batch logic (run 27). Its register unit is over the tenth that the change may add, by 145 LUT4, 31 LUT sites and 73 flip-flops (run 26): the three new counters with their snapshots take about 195 flip-flops, the lookup port's two handshakes 142, and the registers at the counter inputs 81.
+22. On the merged development commit, CI 13 failed. Three application-tag top-level cases fail: `apptag_reg_reset_phases` finds no register reset that met a lookup while its answer crossed, `apptag_cycle` ends at its watchdog after every step has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault is not known. The testbench no longer builds under Icarus, because of its new lookup probes. No planted-fault rows have been drawn in the compare or the lookup port, and the rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
+23. Known weaknesses of the change's lookup port, from its review and its protocol model: a reset lane's waiting requests leave the port's queue one every two cycles, where the model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock are neither counted nor logged. The model has no time and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A.
+24. The out-of-context flows accept an SDC port name that matches nothing, and nextpnr then times that clock at its 12 MHz default without an error. `flow/ooc/baseline.sh` checks each clock's constraint and fails on it, while `flow/ooc/reg_block.sh` and the lane part of `flow/ooc/dispatcher.sh` do not. The register unit's wrapper takes the frame parity event as an input, so the unit may count one LUT less than it takes in the image.
