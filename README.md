@@ -74,7 +74,7 @@ The application-tag change of the plan is specified, model-checked, written and 
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. "Release run" is the release 1.0 run above.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. The commits after 1407c40 change this README and run records only. "Release run" is the release 1.0 run above.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
