@@ -120,6 +120,6 @@ Each item names its reason. Figures come from the runs named in the status table
 19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
 20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
 21. Release 1.1, the application-tag check, is not part of this commit and is not closed. Its first place and route failed core_clk on every seed (run 26), and with the lookup port's decisions registered seed 1 still misses at 147.30 MHz through the dispatcher's allocation and batch logic (run 27). Its register unit is over the tenth that the change may add, by 145 LUT4, 31 LUT sites and 73 flip-flops (run 26): the three new counters with their snapshots take about 195 flip-flops, the lookup port's two handshakes 142, and the registers at the counter inputs 81.
-22. On the merged development commit, CI 13 failed. Three application-tag top-level cases fail: `apptag_reg_reset_phases` finds no register reset that met a lookup while its answer crossed, `apptag_cycle` ends at its watchdog after every step has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault is not known. On a later state of the tests (0d3d48e, not run in CI), 96 of 97 top-level cases passed; `apptag_engine_reset_first_access` still hangs because an extent that the dispatcher ended itself, about 75 ns after its lane left engine reset, never got its EXTENT_END on the link, which may be an RTL fault not specific to the change. That state also adds fault rows F5 to F9 in the compare and the lookup port, each caught. The change's protocol-model document says that extents cut by a soft core reset end with ABORT, where its reset table, and the RTL, lose them; which is right is not settled. The testbench no longer builds under Icarus, because of its new lookup probes. No planted-fault rows have been drawn in the compare or the lookup port, and the rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
+22. On the merged development commit, CI 13 failed. Three application-tag top-level cases fail: `apptag_reg_reset_phases` finds no register reset that met a lookup while its answer crossed, `apptag_cycle` ends at its watchdog after every step has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault is not known. On a later state of the tests (0d3d48e, not run in CI), 96 of 97 top-level cases passed; `apptag_engine_reset_first_access` still hangs because an extent that the dispatcher ended itself, about 75 ns after its lane left engine reset, never got its EXTENT_END on the link, which may be an RTL fault not specific to the change. That state also adds fault rows F5 to F9 in the compare and the lookup port, each caught. The change's protocol-model document says that extents cut by a soft core reset end with ABORT, where its reset table, and the RTL, lose them; which is right is not settled. The testbench no longer builds under Icarus, because of its new lookup probes. The merged commit of CI 13 had no planted-fault rows in the compare or the lookup port, and the rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
 23. Known weaknesses of the change's lookup port, from its review and its protocol model: a reset lane's waiting requests leave the port's queue one every two cycles, where the model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock are neither counted nor logged. The model has no time and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A.
 24. The out-of-context flows accept an SDC port name that matches nothing, and nextpnr then times that clock at its 12 MHz default without an error. `flow/ooc/baseline.sh` checks each clock's constraint and fails on it, while `flow/ooc/reg_block.sh` and the lane part of `flow/ooc/dispatcher.sh` do not. The register unit's wrapper takes the frame parity event as an input, so the unit may count one LUT less than it takes in the image.

@@ -9,4 +9,4 @@ FAIL top testbench: apptag_reg_reset_phases no register reset met a lookup while
 FAIL top testbench, icarus four-state run: icarus build, see build/icarus/build.log
 ```
 
-The other 26 application-tag cases and every case of release 1.0 passed, as did lint, the Python tests, the unit benches, synthesis and pack, the netlist checks and the four planted faults. `apptag_reg_reset_phases` had passed in a run of an earlier state of the same tests, and the Icarus build fails because the backdoor's new lookup probes loop over queues of another module, which Icarus 13 does not elaborate (24 errors in `tb/top/backdoor.sv` and `tb/top/scenarios_apptag.svh`). Neither could be fixed and checked in the time left, so the change was not merged, and the commit that carries this record keeps the RTL of release 1.0.
+The other 26 application-tag cases and every case of release 1.0 passed, as did lint, the Python tests, the unit benches, synthesis and pack, the netlist checks and the four planted faults. `apptag_reg_reset_phases` had passed in a run of an earlier state of the same tests, and the Icarus build fails because the backdoor's new lookup probes loop over queues of another module, which Icarus 13 does not accept: five syntax errors in `tb/top/scenarios_apptag.svh`, and once that task was kept from Icarus in a trial, 24 elaboration errors in `tb/top/backdoor.sv`. Neither could be fixed and checked in the time left, so the change was not merged, and the commit that carries this record keeps the RTL of release 1.0.
