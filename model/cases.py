@@ -688,17 +688,36 @@ def apptag_crc_lookup(builder):
 RATE_EXTENTS = 24
 
 
+def every_volume(builder):
+    # every table entry written, so that every OPEN of the run takes a lookup; the tags differ from
+    # the entries in masked-out bits only
+    entries = []
+    for volume in range(256):
+        tag = builder.random.below(0x10000)
+        mask = 1 + builder.random.below(0xFFFF)
+        builder.table(volume, tag, mask)
+        entries.append((tag, mask))
+
+    def options():
+        volume = builder.random.below(256)
+        tag, mask = entries[volume]
+        return {"volume": volume, "application_tag": tag ^ (builder.random.below(0x10000) & ~mask & 0xFFFF)}
+    return options
+
+
 @case("rate_stored", long=True)
 def rate_stored(builder):
+    checked = every_volume(builder)
     for _ in range(RATE_EXTENTS):
-        builder.stored(16)
+        builder.stored(16, **checked())
 
 
 def register_rate(ratio):
     @case(f"rate_{ratio}to1", long=True)
     def rate_case(builder):
+        checked = every_volume(builder)
         for _ in range(RATE_EXTENTS):
-            builder.compressed(16, ratio)
+            builder.compressed(16, ratio, **checked())
 
 
 for _ratio in (2, 3, 4):
@@ -707,14 +726,16 @@ for _ratio in (2, 3, 4):
 
 @case("rate_tokens6", long=True)
 def rate_tokens6(builder):
+    checked = every_volume(builder)
     for _ in range(RATE_EXTENTS):
-        builder.extent(16, six_byte_tokens(builder.random, 16))
+        builder.extent(16, six_byte_tokens(builder.random, 16), **checked())
 
 
 @case("rate_tokens_mix", long=True)
 def rate_tokens_mix(builder):
+    checked = every_volume(builder)
     for _ in range(RATE_EXTENTS):
-        builder.extent(16, mixed_tokens(builder.random, 16))
+        builder.extent(16, mixed_tokens(builder.random, 16), **checked())
 
 
 # output
