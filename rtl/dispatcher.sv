@@ -1184,6 +1184,8 @@ module dispatcher
   logic [BATCH-1:0] remove_shift;
   logic [BATCH-1:0] same_hit;
   logic [BATCH-1:0] next_hit;
+  logic [BATCH-1:0] batch_merge;
+  logic [BATCH-1:0] batch_load;
 
   // an end notice is seen a cycle after it arrives, so the offer and a grant decided before it are
   // masked in that cycle too. A CREDIT enters the slice only while its output is empty, so the last
@@ -1319,10 +1321,47 @@ module dispatcher
       for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && (remove_shift[i] ? next_hit[i] : same_hit[i]);
     end
 
+  // the batch tags are compared with the notice a cycle early, against the notice input and each tag in
+  // halves, and the result follows the tag through its shift or load. Compared after notice_tag_q, the
+  // compare and the shift select took eight LUT levels.
+  logic [BATCH-1:0] tag_low_hit;
+  logic [BATCH-1:0] tag_high_hit;
+  logic             load_low_hit;
+  logic             load_high_hit;
+  logic [BATCH-1:0] tag_moved;
+  logic [BATCH-1:0] tag_loaded;
+  logic [BATCH-1:0] batch_tag_equal;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      tag_low_hit <= '1;
+      tag_high_hit <= '1;
+      load_low_hit <= 1'b1;
+      load_high_hit <= 1'b1;
+      tag_moved <= '0;
+      tag_loaded <= '0;
+    end else begin
+      for (int i = 0; i < BATCH; i++) begin
+        tag_low_hit[i] <= batch_tag[i][7:0] == end_notice_tag[7:0];
+        tag_high_hit[i] <= batch_tag[i][15:8] == end_notice_tag[15:8];
+        tag_moved[i] <= remove_shift[i];
+        tag_loaded[i] <= !batch_merge[i] && batch_load[i];
+      end
+      load_low_hit <= g3_tag[7:0] == end_notice_tag[7:0];
+      load_high_hit <= g3_tag[15:8] == end_notice_tag[15:8];
+    end
+
+  // the same choice as the batch_tag update
+  always_comb
+    for (int i = 0; i < BATCH; i++)
+      if (tag_moved[i]) batch_tag_equal[i] = tag_low_hit[(i + 1) % BATCH] && tag_high_hit[(i + 1) % BATCH];
+      else if (tag_loaded[i]) batch_tag_equal[i] = load_low_hit && load_high_hit;
+      else batch_tag_equal[i] = tag_low_hit[i] && tag_high_hit[i];
+
   always_comb
     for (int i = 0; i < BATCH; i++) begin
-      same_hit[i] = batch_valid[i] && batch_tag[i] == notice_tag_q;
-      next_hit[i] = i < BATCH - 1 && batch_valid[(i + 1) % BATCH] && batch_tag[(i + 1) % BATCH] == notice_tag_q;
+      same_hit[i] = batch_valid[i] && batch_tag_equal[i];
+      next_hit[i] = i < BATCH - 1 && batch_valid[(i + 1) % BATCH] && batch_tag_equal[(i + 1) % BATCH];
     end
 
   always_comb begin
@@ -1341,9 +1380,6 @@ module dispatcher
   end
 
   // a removal never meets a take or a grant, because both are held off by the notice before it
-  logic [BATCH-1:0] batch_merge;
-  logic [BATCH-1:0] batch_load;
-
   always_comb
     for (int i = 0; i < BATCH; i++) begin
       batch_merge[i] = g3_fire && g3_merge_set[i] && !credit_taken;

@@ -100,6 +100,14 @@ module tb_dispatcher;
     n_resync <= n_resync + int'(ev_resync);
   end
 
+  // early removal compare against the direct one
+  always @(posedge core_clk)
+    if (!core_rst)
+      for (int i = 0; i < 4; i++)
+        if (dut.batch_tag_equal[i] != (dut.batch_tag[i] == dut.notice_tag_q))
+          fail($sformatf("batch position %0d tag compare %0d, tag %0d, notice tag %0d", i, dut.batch_tag_equal[i],
+                         dut.batch_tag[i], dut.notice_tag_q));
+
   // frame fifo: words become visible a whole frame at a time, like committed frames
   logic [64:0] fifo [$];
   int fifo_gap = 0;
