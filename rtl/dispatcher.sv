@@ -1321,42 +1321,36 @@ module dispatcher
       for (int i = 0; i < BATCH; i++) remove_match[i] <= notice_q && (remove_shift[i] ? next_hit[i] : same_hit[i]);
     end
 
-  // the batch tags are compared with the notice a cycle early, against the notice input and each tag in
-  // halves, and the result follows the tag through its shift or load. Compared after notice_tag_q, the
-  // compare and the shift select took eight LUT levels.
-  logic [BATCH-1:0] tag_low_hit;
-  logic [BATCH-1:0] tag_high_hit;
-  logic             load_low_hit;
-  logic             load_high_hit;
+  // the batch tags are compared with the notice input a cycle early, and each result follows its tag
+  // through the batch's shift or load. Compared after notice_tag_q, the compare and the shift select took
+  // eight LUT levels.
+  logic [BATCH-1:0] tag_hit;
+  logic             load_hit;
   logic [BATCH-1:0] tag_moved;
   logic [BATCH-1:0] tag_loaded;
   logic [BATCH-1:0] batch_tag_equal;
 
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      tag_low_hit <= '1;
-      tag_high_hit <= '1;
-      load_low_hit <= 1'b1;
-      load_high_hit <= 1'b1;
+      tag_hit <= '1;
+      load_hit <= 1'b1;
       tag_moved <= '0;
       tag_loaded <= '0;
     end else begin
       for (int i = 0; i < BATCH; i++) begin
-        tag_low_hit[i] <= batch_tag[i][7:0] == end_notice_tag[7:0];
-        tag_high_hit[i] <= batch_tag[i][15:8] == end_notice_tag[15:8];
+        tag_hit[i] <= batch_tag[i] == end_notice_tag;
         tag_moved[i] <= remove_shift[i];
         tag_loaded[i] <= !batch_merge[i] && batch_load[i];
       end
-      load_low_hit <= g3_tag[7:0] == end_notice_tag[7:0];
-      load_high_hit <= g3_tag[15:8] == end_notice_tag[15:8];
+      load_hit <= g3_tag == end_notice_tag;
     end
 
   // the same choice as the batch_tag update
   always_comb
     for (int i = 0; i < BATCH; i++)
-      if (tag_moved[i]) batch_tag_equal[i] = tag_low_hit[(i + 1) % BATCH] && tag_high_hit[(i + 1) % BATCH];
-      else if (tag_loaded[i]) batch_tag_equal[i] = load_low_hit && load_high_hit;
-      else batch_tag_equal[i] = tag_low_hit[i] && tag_high_hit[i];
+      if (tag_moved[i]) batch_tag_equal[i] = tag_hit[(i + 1) % BATCH];
+      else if (tag_loaded[i]) batch_tag_equal[i] = load_hit;
+      else batch_tag_equal[i] = tag_hit[i];
 
   always_comb
     for (int i = 0; i < BATCH; i++) begin
