@@ -49,14 +49,16 @@ module event_counters #(
   // counters and snapshot, without reset so that counts survive a reset of clk
   // snapshot is read in reg_clk without a synchronizer, and changes only while request_ready is low
   logic [31:0] count [N];
-  logic [N-1:0] near_full;
+  logic [32:0] incremented [N];
 
-  // near_full is a cycle late, but a count cannot pass 0xffff_fffe within that cycle
+  // the carry out of the increment marks a full count, so the stop needs no compare of its own
+  always_comb
+    for (int i = 0; i < N; i++) incremented[i] = {1'b0, count[i]} + 33'd1;
+
   always_ff @(posedge clk)
     for (int i = 0; i < N; i++) begin
       if (clear_now) count[i] <= {31'd0, counted[i]};
-      else if (counted[i] && !(near_full[i] && count[i][0])) count[i] <= count[i] + 1'b1;
-      near_full[i] <= !clear_now && &count[i][31:1];
+      else if (counted[i] && !incremented[i][32]) count[i] <= incremented[i][31:0];
 
       if (copy_now) snapshot[32 * i +: 32] <= count[i];
       else if (clear_now) snapshot[32 * i +: 32] <= '0;
