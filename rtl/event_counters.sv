@@ -1,6 +1,7 @@
 module event_counters #(
   parameter int N = 1,
-  parameter logic [N-1:0] ALERT_MASK = '0
+  parameter logic [N-1:0] ALERT_MASK = '0,
+  parameter bit SAME_CLOCK = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -19,13 +20,34 @@ module event_counters #(
   // request from reg_clk
   logic       command_valid;
   logic [1:0] command;
+  logic       copy_now;
+  logic       clear_now;
 
-  cdc_handshake #(.WIDTH(2)) u_request (
-    .src_clk(reg_clk), .src_rst(reg_rst),
-    .src_valid(request_valid), .src_ready(request_ready), .src_data({request_clear, request_copy}),
-    .dst_clk(clk), .dst_rst(rst),
-    .dst_valid(command_valid), .dst_ready(1'b1), .dst_data(command)
-  );
+  if (SAME_CLOCK) begin : g_local_request
+    // clk is reg_clk, so the request is registered once and the set stays busy until the
+    // snapshot is loaded
+    /* verilator lint_off SYNCASYNCNET */
+    logic request_rst;
+    /* verilator lint_on SYNCASYNCNET */
+
+    assign request_rst = reg_rst || rst;
+
+    always_ff @(posedge reg_clk or posedge request_rst)
+      if (request_rst) command_valid <= 1'b0;
+      else command_valid <= request_valid && request_ready;
+
+    always_ff @(posedge reg_clk)
+      if (request_valid && request_ready) command <= {request_clear, request_copy};
+
+    assign request_ready = !command_valid && !copy_now && !clear_now;
+  end else begin : g_request_crossing
+    cdc_handshake #(.WIDTH(2)) u_request (
+      .src_clk(reg_clk), .src_rst(reg_rst),
+      .src_valid(request_valid), .src_ready(request_ready), .src_data({request_clear, request_copy}),
+      .dst_clk(clk), .dst_rst(rst),
+      .dst_valid(command_valid), .dst_ready(1'b1), .dst_data(command)
+    );
+  end
 
   logic copy;
   logic clear;
@@ -37,8 +59,6 @@ module event_counters #(
   // counter enables. Copy and clear are delayed by the same cycle, so an event that arrives with
   // them still goes to the new period
   logic [N-1:0] counted;
-  logic         copy_now;
-  logic         clear_now;
 
   always_ff @(posedge clk) begin
     counted <= events;
@@ -49,37 +69,52 @@ module event_counters #(
   // counters and snapshot, without reset so that counts survive a reset of clk
   // snapshot is read in reg_clk without a synchronizer, and changes only while request_ready is low
   logic [31:0] count [N];
-  logic [32:0] incremented [N];
+  logic [31:0] upper_next [N];
+  logic [N-1:0] near_full;
+  logic [N-1:0] stop;
 
-  // the carry out of the increment marks a full count, so the stop needs no compare of its own
+  // bits 31:1 step when bit 0 is set, and the carry out of their increment is the compare for the
+  // stop. near_full is a cycle late, but a count cannot pass 0xffff_fffe within that cycle
   always_comb
-    for (int i = 0; i < N; i++) incremented[i] = {1'b0, count[i]} + 33'd1;
+    for (int i = 0; i < N; i++) begin
+      upper_next[i] = {1'b0, count[i][31:1]} + 32'd1;
+      stop[i] = near_full[i] && count[i][0];
+    end
 
   always_ff @(posedge clk)
     for (int i = 0; i < N; i++) begin
-      if (clear_now) count[i] <= {31'd0, counted[i]};
-      else if (counted[i] && !incremented[i][32]) count[i] <= incremented[i][31:0];
+      near_full[i] <= !clear_now && upper_next[i][31];
+
+      if (clear_now) count[i][0] <= counted[i];
+      else if (counted[i] && !stop[i]) count[i][0] <= !count[i][0];
+
+      if (clear_now) count[i][31:1] <= '0;
+      else if (counted[i] && count[i][0] && !stop[i]) count[i][31:1] <= upper_next[i][30:0];
 
       if (copy_now) snapshot[32 * i +: 32] <= count[i];
       else if (clear_now) snapshot[32 * i +: 32] <= '0;
     end
 
   // alert to reg_clk
-  logic alert_pending;
-  logic alert_ready;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic alert_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  if (ALERT_MASK != '0) begin : g_alert
+    logic alert_pending;
+    logic alert_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic alert_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) alert_pending <= 1'b0;
-    else alert_pending <= (alert_pending && !alert_ready) || |(counted & ALERT_MASK);
+    always_ff @(posedge clk or posedge rst)
+      if (rst) alert_pending <= 1'b0;
+      else alert_pending <= (alert_pending && !alert_ready) || |(counted & ALERT_MASK);
 
-  cdc_handshake #(.WIDTH(1)) u_alert (
-    .src_clk(clk), .src_rst(rst),
-    .src_valid(alert_pending), .src_ready(alert_ready), .src_data(1'b1),
-    .dst_clk(reg_clk), .dst_rst(reg_rst),
-    .dst_valid(alert), .dst_ready(1'b1), .dst_data(alert_data)
-  );
+    cdc_handshake #(.WIDTH(1)) u_alert (
+      .src_clk(clk), .src_rst(rst),
+      .src_valid(alert_pending), .src_ready(alert_ready), .src_data(1'b1),
+      .dst_clk(reg_clk), .dst_rst(reg_rst),
+      .dst_valid(alert), .dst_ready(1'b1), .dst_data(alert_data)
+    );
+  end else begin : g_no_alert
+    assign alert = 1'b0;
+  end
 
 endmodule

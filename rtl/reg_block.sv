@@ -350,7 +350,7 @@ module reg_block
     local_events[LOCAL_COMMAND_UNKNOWN] = command_unknown;
   end
 
-  event_counters #(.N(LOCAL_COUNTERS)) u_local_counters (
+  event_counters #(.N(LOCAL_COUNTERS), .SAME_CLOCK(1'b1)) u_local_counters (
     .clk(clk), .rst(block_rst),
     .events(local_events),
     .reg_clk(clk), .reg_rst(block_rst),
