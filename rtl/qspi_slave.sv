@@ -59,11 +59,15 @@ module qspi_slave
   logic        active;
   logic        reading;
   logic [4:0]  clocks;
-  logic [27:0] shift;
-  logic [31:0] outgoing;
+  logic [31:0] shift;
   logic [7:0]  command;
+  logic [2:0]  nibble;
 
   assign command = {shift[3:0], io_sync};
+  assign nibble = 3'(clocks - DATA_START);
+
+  // the shift register holds the write data from the last clock of a write until the next command
+  assign write_data = shift;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -71,9 +75,7 @@ module qspi_slave
       reading <= 1'b0;
       clocks <= '0;
       shift <= '0;
-      outgoing <= '0;
       address <= '0;
-      write_data <= '0;
       write_valid <= 1'b0;
       read_valid <= 1'b0;
       read_done <= 1'b0;
@@ -97,7 +99,7 @@ module qspi_slave
         clocks <= '0;
       end else if (active && rise) begin
         clocks <= clocks + 1'b1;
-        shift <= {shift[23:0], io_sync};
+        shift <= {shift[27:0], io_sync};
 
         if (clocks == 1) begin
           reading <= command == QSPI_READ;
@@ -113,20 +115,15 @@ module qspi_slave
         end
 
         if (!reading && clocks == WRITE_END) begin
-          write_data <= {shift[27:0], io_sync};
           write_valid <= 1'b1;
           active <= 1'b0;
         end
 
-        // data out changes after the rising edge, so the master samples it at the next one
-        if (reading && clocks == DATA_START) begin
-          outgoing <= read_data;
-          io_out <= read_data[31:28];
+        // data out changes after the rising edge, so the master samples it at the next one.
+        // read_data holds its word from the address to the end of the command
+        if (reading && clocks >= DATA_START && clocks < READ_END) begin
+          io_out <= read_data[4 * (7 - nibble) +: 4];
           io_oe <= '1;
-        end
-        if (reading && clocks > DATA_START && clocks < READ_END) begin
-          outgoing <= outgoing << 4;
-          io_out <= outgoing[27:24];
         end
         if (reading && clocks == READ_END) begin
           io_oe <= '0;
