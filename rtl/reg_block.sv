@@ -128,7 +128,8 @@ module reg_block
     if (core_rst) link_seen_down <= 1'b0;
     else link_seen_down <= !link_sample_ready && (link_seen_down || !locked);
 
-  cdc_handshake #(.WIDTH(19)) u_link (
+  // the link registers below take the sample straight from the crossing's source register
+  cdc_handshake #(.WIDTH(19), .DESTINATION_REGISTER(1'b0)) u_link (
     .src_clk(core_clk), .src_rst(core_rst),
     .src_valid(1'b1), .src_ready(link_sample_ready),
     .src_data({link_seen_down || !locked, locked, clock_present, epoch, announced_epoch}),

@@ -1,5 +1,6 @@
 module cdc_handshake #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit DESTINATION_REGISTER = 1'b1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -86,7 +87,13 @@ module cdc_handshake #(
 
   assign dst_valid = owed;
 
-  always_ff @(posedge dst_clk)
-    if (capture) dst_data <= held;
+  // without the destination register, dst_data is held itself, which is stable only while dst_valid
+  // is high, so the destination must use it only then
+  if (DESTINATION_REGISTER) begin : g_destination_register
+    always_ff @(posedge dst_clk)
+      if (capture) dst_data <= held;
+  end else begin : g_held_data
+    assign dst_data = held;
+  end
 
 endmodule
