@@ -41,7 +41,8 @@ module event_counters #(
 
     assign request_ready = !command_valid && !copy_now && !clear_now;
   end else begin : g_request_crossing
-    cdc_handshake #(.WIDTH(2)) u_request (
+    // the command is used only with command_valid, so it is read from the crossing's source register
+    cdc_handshake #(.WIDTH(2), .DESTINATION_REGISTER(1'b0)) u_request (
       .src_clk(reg_clk), .src_rst(reg_rst),
       .src_valid(request_valid), .src_ready(request_ready), .src_data({request_clear, request_copy}),
       .dst_clk(clk), .dst_rst(rst),

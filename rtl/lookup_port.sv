@@ -253,7 +253,9 @@ module lookup_port
   logic     answer_sent;
   reply_t   answer_sent_data;
 
-  cdc_handshake #(.WIDTH($bits(request_t))) u_request (
+  // the register side uses the request only while taken_valid is high, so it reads the crossing's
+  // source register
+  cdc_handshake #(.WIDTH($bits(request_t)), .DESTINATION_REGISTER(1'b0)) u_request (
     .src_clk(core_clk), .src_rst(core_rst),
     .src_valid(send_valid),
     .src_ready(request_ready), .src_data(request),
