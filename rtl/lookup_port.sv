@@ -196,7 +196,9 @@ module lookup_port
       reply_ready <= release_reply;
       ev_unchecked_open <= take_reply && reply.check.state == APP_UNCHECKED;
       ev_table_error <= (take_reply && reply_error) || take_unlocked;
-      if ((take_reply && reply_error) || take_unlocked) error_valid <= 1'b1;
+      // the log entry is raised from the counter pulse, a cycle after the decision, which the three
+      // cycles of a step leave room for. The entry is loaded in that cycle, before the pop moves oldest
+      if (ev_table_error) error_valid <= 1'b1;
       else if (error_taken) error_valid <= 1'b0;
     end
 
