@@ -196,7 +196,9 @@ module lookup_port
       reply_ready <= release_reply;
       ev_unchecked_open <= take_reply && reply.check.state == APP_UNCHECKED;
       ev_table_error <= (take_reply && reply_error) || take_unlocked;
-      if ((take_reply && reply_error) || take_unlocked) error_valid <= 1'b1;
+      // the log entry is raised from the counter pulse, a cycle after the decision, which the three
+      // cycles of a step leave room for. The entry is loaded in that cycle, before the pop moves oldest
+      if (ev_table_error) error_valid <= 1'b1;
       else if (error_taken) error_valid <= 1'b0;
     end
 
@@ -253,7 +255,9 @@ module lookup_port
   logic     answer_sent;
   reply_t   answer_sent_data;
 
-  cdc_handshake #(.WIDTH($bits(request_t))) u_request (
+  // the register side uses the request only while taken_valid is high, so it reads the crossing's
+  // source register
+  cdc_handshake #(.WIDTH($bits(request_t)), .DESTINATION_REGISTER(1'b0)) u_request (
     .src_clk(core_clk), .src_rst(core_rst),
     .src_valid(send_valid),
     .src_ready(request_ready), .src_data(request),
