@@ -73,6 +73,12 @@ module backdoor
           default: ;
         endcase
 
+  // lookup requests and the last answer, declared ahead of their first use for icarus
+  int          lookup_requests = 0;
+  realtime     last_answer_time = 0;
+  int          last_answer_volume = -1;
+  int          last_answer_place = -1;
+
   // a frame of the old epoch at the frame FIFO port in the first cycle after a core reset
   bit          stale_frame_armed = 0;
   logic [7:0]  stale_epoch = '0;
@@ -222,7 +228,6 @@ module backdoor
   endtask
 
   // lookup_owner: every request is answered once, oldest first, with the entry of its volume
-  int          lookup_requests = 0;
   int          lookup_answers = 0;
   int          answer_states [4] = '{0, 0, 0, 0};
   int          waiting_place [$];
@@ -326,17 +331,25 @@ module backdoor
     return 1;
   endfunction
 
-  // median round trip of the lookups that waited alone and that no register reset met
+  // median round trip of the lookups that waited alone and that no register reset met. the list is static,
+  // because icarus crashes on the size of a queue declared in an automatic function
+  real         trips [$];
+
   function automatic real undisturbed_round_trip(input real otherwise);
-    real trips [$];
     bit met;
+    int place;
+    trips.delete();
     foreach (pair_request[i]) begin
       met = 0;
       foreach (reg_reset_start[r]) if (reg_reset_start[r] < pair_answer[i] + 20.0 && reg_reset_start[r] > pair_request[i] - 200.0) met = 1;
-      if (!met && alone(i)) trips.push_back(pair_answer[i] - pair_request[i]);
+      if (met || !alone(i)) continue;
+
+      // kept in order by insertion, because icarus has no sort method
+      place = 0;
+      while (place < trips.size() && trips[place] <= pair_answer[i] - pair_request[i]) place++;
+      trips.insert(place, pair_answer[i] - pair_request[i]);
     end
     if (trips.size() == 0) return otherwise;
-    trips.sort();
     return trips[trips.size() / 2];
   endfunction
 
@@ -355,9 +368,6 @@ module backdoor
   // answers; the counts cannot tell the slot apart
   int          engine_opens [LANES];
   int          lane_answers [LANES];
-  realtime     last_answer_time = 0;
-  int          last_answer_volume = -1;
-  int          last_answer_place = -1;
   int          engine_command_lane [$];
   int          engine_command_type [$];
   realtime     engine_command_time [$];

@@ -177,25 +177,47 @@
   task automatic check_table_log_entries();
     int volume;
     bit found;
+    logic [31:0] entry;
+    // each entry is copied, because icarus takes no part-select of a queue element
     foreach (log_table_entry[i]) begin
-      volume = int'(log_table_entry[i][23:8]);
-      if (log_table_entry[i][31:24] != 0) error($sformatf("table-error log entry %h has a status", log_table_entry[i]));
+      entry = log_table_entry[i];
+      volume = int'(entry[23:8]);
+      if (entry[31:24] != 0) error($sformatf("table-error log entry %h has a status", entry));
       if (volume > 255 || !table_injected[volume])
-        error($sformatf("table-error log entry %h names volume %0d, whose entry was never written bad", log_table_entry[i],
-                        volume));
-      if (log_table_entry[i][7:0] > 8'd11) error($sformatf("table-error log entry %h names no lane and slot", log_table_entry[i]));
+        error($sformatf("table-error log entry %h names volume %0d, whose entry was never written bad", entry, volume));
+      if (entry[7:0] > 8'd11) error($sformatf("table-error log entry %h names no lane and slot", entry));
 `ifndef NETLIST
       found = 0;
       for (int b = 0; b < monitor.blocks_used; b++)
         if (monitor.block_used[b] && u_asic.volume_of(u_asic.block_item[b]) == volume
-            && probe.lane_of_block[b] == int'(log_table_entry[i][7:1]))
+            && probe.lane_of_block[b] == int'(entry[7:1]))
           found = 1;
       if (!found)
-        error($sformatf("table-error log entry %h: no extent of volume %0d ran on lane %0d", log_table_entry[i], volume,
-                        log_table_entry[i][7:1]));
+        error($sformatf("table-error log entry %h: no extent of volume %0d ran on lane %0d", entry, volume, entry[7:1]));
 `endif
     end
   endtask
+
+  // forced soft resets. icarus refuses a force on a variable that a port drives, so under icarus the
+  // scenarios that need them fail at the force
+`ifdef VERILATOR
+  task automatic force_soft_reset(input int what);
+    if (what == CONTROL_CORE_RESET) force dut.soft_core = 1'b1;
+    else force dut.soft_engine = 1'b1;
+  endtask
+
+  task automatic release_soft_reset(input int what);
+    if (what == CONTROL_CORE_RESET) release dut.soft_core;
+    else release dut.soft_engine;
+  endtask
+`else
+  task automatic force_soft_reset(input int what);
+    error("forcing a soft reset needs Verilator");
+  endtask
+
+  task automatic release_soft_reset(input int what);
+  endtask
+`endif
 
   // aimed resets
   // a CONTROL write takes effect about 1.1 us after it starts, and a burst's first lookup request follows its
@@ -368,9 +390,9 @@
     probe.wait_waiting(4, 3000.0);
     note_waiting();
     if (waiting_at_edge < 4) error($sformatf("the core reset met %0d waiting lookups, at least 4 wanted", waiting_at_edge));
-    force dut.soft_core = 1'b1;
+    force_soft_reset(CONTROL_CORE_RESET);
     #1000;
-    release dut.soft_core;
+    release_soft_reset(CONTROL_CORE_RESET);
     control(0);
     monitor.end_window(w, 1);
     free_gate();
@@ -410,11 +432,11 @@
       u_asic.sync_permits = 1;
       probe.wait_lookup_after($realtime, first);
       if (fractions[i] * round_trip > $realtime - first) #(fractions[i] * round_trip - ($realtime - first));
-      force dut.soft_core = 1'b1;
+      force_soft_reset(CONTROL_CORE_RESET);
       $display("tb: core reset %0.1f ns after the request, %0.2f of the round trip", $realtime - first,
                ($realtime - first) / round_trip);
       #1000;
-      release dut.soft_core;
+      release_soft_reset(CONTROL_CORE_RESET);
       control(0);
       monitor.end_window(w, 1);
       free_gate();
@@ -463,10 +485,11 @@
     realtime start;
     realtime stop;
     real x;
-    foreach (probe.reg_reset_start[r]) begin
+    // icarus takes no foreach over a queue of another module
+    for (int r = 0; r < probe.reg_reset_start.size(); r++) begin
       start = probe.reg_reset_start[r];
       stop = r < probe.reg_reset_end.size() ? probe.reg_reset_end[r] : 1.0e30;
-      foreach (probe.pair_request[i]) begin
+      for (int i = 0; i < probe.pair_request.size(); i++) begin
         x = (start - probe.pair_request[i]) / round_trip;
         if (!probe.alone(i)) continue;
         if (probe.pair_answer[i] > start) begin
@@ -521,9 +544,9 @@
     note_waiting();
     if (waiting_at_edge < 6) error($sformatf("the engine reset met %0d waiting lookups, at least 6 wanted", waiting_at_edge));
     step("engine reset set");
-    force dut.soft_engine = 1'b1;
+    force_soft_reset(CONTROL_ENGINE_RESET);
     control(0);
-    release dut.soft_engine;
+    release_soft_reset(CONTROL_ENGINE_RESET);
     control(0);
     step("engine reset cleared");
     #3000;
@@ -549,7 +572,7 @@
       commands = probe.engine_opens[0];
       u_asic.sync_permits = 1;
       while (!(probe.last_answer_volume == 300 && probe.last_answer_time > u_asic.gate_time)) @(posedge dut.core_clk);
-      if (run == 0) force dut.soft_engine = 1'b1;
+      if (run == 0) force_soft_reset(CONTROL_ENGINE_RESET);
       else dut.u_pll_b.lock_drop = 1'b1;
       $display("tb: %s %0.1f ns after the answer to lane %0d slot %0d, %0.1f ns after the gate, OPEN commands at lane 0 %0d before and %0d now",
                run_name[run], $realtime - probe.last_answer_time, probe.last_answer_place / 2,
@@ -558,7 +581,7 @@
       #2000;
       if (probe.engine_opens[0] != commands) error("the OPEN command left before the reset that was to meet its answer");
       if (run == 0) begin
-        release dut.soft_engine;
+        release_soft_reset(CONTROL_ENGINE_RESET);
         control(0);
       end else begin
         dut.u_pll_b.lock_drop = 1'b0;
