@@ -300,9 +300,18 @@ module buffer_arbiter
   // delays a take, because no take follows another in the next cycle. The
   // lane must have shown in reset in the two cycles before the last, so a
   // take can come up to two cycles after the arbiter sees it leave reset.
+  // A request is also taken for a lane that has been out of reset for two
+  // cycles. An OPEN taken while the lanes are in reset is ended from the
+  // table, and its request can arrive after the lane has left its reset. The
+  // dispatcher sends that lane no OPEN until all its lost extents have ended,
+  // so no word of the lane can end the same extent.
+  logic [LANES-1:0] reset_settled;
+
+  assign reset_settled = reset_steady | ~(in_reset | reset_seen);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) abort_held <= 1'b0;
-    else abort_held <= abort_end_valid && !take_abort && |(abort_end_select & reset_steady);
+    else abort_held <= abort_end_valid && !take_abort && |(abort_end_select & reset_settled);
 
   logic        pop_control;
   logic        pop_abort;
