@@ -94,9 +94,13 @@ module backdoor
       $display("tb: trace %0.3f us dispatcher accepted %0d stale %0d unknown %0d violation %0d resync %0d new epoch %0d",
                $realtime / 1000.0, tb_top.dut.ev_frame_accepted, tb_top.dut.ev_stale_frame, tb_top.dut.ev_unknown_tag,
                tb_top.dut.ev_protocol_violation, tb_top.dut.ev_resync, tb_top.dut.ev_new_epoch);
+    // the buffer's input slice can hold a request that the write arbiter never takes, so both steps are traced
     if (tb_top.u_asic.trace && tb_top.dut.abort_end_valid && tb_top.dut.abort_end_ready)
-      $display("tb: trace %0.3f us abort end of %04h on lane %0d, first %0d", $realtime / 1000.0, tb_top.dut.abort_end_tag,
-               tb_top.dut.abort_end_lane, tb_top.dut.abort_end_first);
+      $display("tb: trace %0.3f us abort end of %04h on lane %0d, first %0d, into the buffer", $realtime / 1000.0,
+               tb_top.dut.abort_end_tag, tb_top.dut.abort_end_lane, tb_top.dut.abort_end_first);
+    if (tb_top.u_asic.trace && tb_top.dut.u_sector_buffer.abort_valid && tb_top.dut.u_sector_buffer.abort_ready)
+      $display("tb: trace %0.3f us abort end of %04h on lane %0d taken by the write arbiter", $realtime / 1000.0,
+               tb_top.dut.u_sector_buffer.abort_tag, tb_top.dut.u_sector_buffer.abort_lane);
   end
 
   logic [63:0] forced_word;
@@ -280,7 +284,9 @@ module backdoor
     lookup_answers++;
     answer_states[check[33:32]]++;
     index = 0;
-    while (index < waiting_place.size() && waiting_place[index] != place && cleared_by_lane_reset(index)) index++;
+    // the port drops every request of a lane made before its reset ended, so a cleared request is passed over
+    // even when it names the lane and slot of the answer
+    while (index < waiting_place.size() && cleared_by_lane_reset(index)) index++;
     if (index == waiting_place.size()) begin
       error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
       return;
