@@ -73,6 +73,12 @@ module backdoor
           default: ;
         endcase
 
+  // lookup requests and the last answer, declared ahead of their first use for icarus
+  int          lookup_requests = 0;
+  realtime     last_answer_time = 0;
+  int          last_answer_volume = -1;
+  int          last_answer_place = -1;
+
   // a frame of the old epoch at the frame FIFO port in the first cycle after a core reset
   bit          stale_frame_armed = 0;
   logic [7:0]  stale_epoch = '0;
@@ -88,9 +94,13 @@ module backdoor
       $display("tb: trace %0.3f us dispatcher accepted %0d stale %0d unknown %0d violation %0d resync %0d new epoch %0d",
                $realtime / 1000.0, tb_top.dut.ev_frame_accepted, tb_top.dut.ev_stale_frame, tb_top.dut.ev_unknown_tag,
                tb_top.dut.ev_protocol_violation, tb_top.dut.ev_resync, tb_top.dut.ev_new_epoch);
+    // the buffer's input slice can hold a request that the write arbiter never takes, so both steps are traced
     if (tb_top.u_asic.trace && tb_top.dut.abort_end_valid && tb_top.dut.abort_end_ready)
-      $display("tb: trace %0.3f us abort end of %04h on lane %0d, first %0d", $realtime / 1000.0, tb_top.dut.abort_end_tag,
-               tb_top.dut.abort_end_lane, tb_top.dut.abort_end_first);
+      $display("tb: trace %0.3f us abort end of %04h on lane %0d, first %0d, into the buffer", $realtime / 1000.0,
+               tb_top.dut.abort_end_tag, tb_top.dut.abort_end_lane, tb_top.dut.abort_end_first);
+    if (tb_top.u_asic.trace && tb_top.dut.u_sector_buffer.abort_valid && tb_top.dut.u_sector_buffer.abort_ready)
+      $display("tb: trace %0.3f us abort end of %04h on lane %0d taken by the write arbiter", $realtime / 1000.0,
+               tb_top.dut.u_sector_buffer.abort_tag, tb_top.dut.u_sector_buffer.abort_lane);
   end
 
   logic [63:0] forced_word;
@@ -222,7 +232,6 @@ module backdoor
   endtask
 
   // lookup_owner: every request is answered once, oldest first, with the entry of its volume
-  int          lookup_requests = 0;
   int          lookup_answers = 0;
   int          answer_states [4] = '{0, 0, 0, 0};
   int          waiting_place [$];
@@ -275,7 +284,9 @@ module backdoor
     lookup_answers++;
     answer_states[check[33:32]]++;
     index = 0;
-    while (index < waiting_place.size() && waiting_place[index] != place && cleared_by_lane_reset(index)) index++;
+    // the port drops every request of a lane made before its reset ended, so a cleared request is passed over
+    // even when it names the lane and slot of the answer
+    while (index < waiting_place.size() && cleared_by_lane_reset(index)) index++;
     if (index == waiting_place.size()) begin
       error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
       return;
@@ -326,17 +337,25 @@ module backdoor
     return 1;
   endfunction
 
-  // median round trip of the lookups that waited alone and that no register reset met
+  // median round trip of the lookups that waited alone and that no register reset met. the list is static,
+  // because icarus crashes on the size of a queue declared in an automatic function
+  real         trips [$];
+
   function automatic real undisturbed_round_trip(input real otherwise);
-    real trips [$];
     bit met;
+    int place;
+    trips.delete();
     foreach (pair_request[i]) begin
       met = 0;
       foreach (reg_reset_start[r]) if (reg_reset_start[r] < pair_answer[i] + 20.0 && reg_reset_start[r] > pair_request[i] - 200.0) met = 1;
-      if (!met && alone(i)) trips.push_back(pair_answer[i] - pair_request[i]);
+      if (met || !alone(i)) continue;
+
+      // kept in order by insertion, because icarus has no sort method
+      place = 0;
+      while (place < trips.size() && trips[place] <= pair_answer[i] - pair_request[i]) place++;
+      trips.insert(place, pair_answer[i] - pair_request[i]);
     end
     if (trips.size() == 0) return otherwise;
-    trips.sort();
     return trips[trips.size() / 2];
   endfunction
 
@@ -355,9 +374,6 @@ module backdoor
   // answers; the counts cannot tell the slot apart
   int          engine_opens [LANES];
   int          lane_answers [LANES];
-  realtime     last_answer_time = 0;
-  int          last_answer_volume = -1;
-  int          last_answer_place = -1;
   int          engine_command_lane [$];
   int          engine_command_type [$];
   realtime     engine_command_time [$];
