@@ -284,9 +284,11 @@ module backdoor
     lookup_answers++;
     answer_states[check[33:32]]++;
     index = 0;
-    // the port drops every request of a lane made before its reset ended, so a cleared request is passed over
-    // even when it names the lane and slot of the answer
-    while (index < waiting_place.size() && cleared_by_lane_reset(index)) index++;
+    // a request that a lane reset cleared can still be answered while its lane is in reset, at once at a loss of
+    // PLL B lock. once the lane has left its reset, an answer of the same lane and slot belongs to a later request
+    while (index < waiting_place.size() && cleared_by_lane_reset(index)
+           && !(waiting_place[index] == place && tb_top.dut.lane_in_reset[place / 2]))
+      index++;
     if (index == waiting_place.size()) begin
       error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
       return;
