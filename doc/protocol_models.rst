@@ -93,7 +93,7 @@ engine reset        Every lane enters its reset on its own and in any order, and
                     take an OPEN. The lanes leave their resets one by one once all have entered.
 lane reset          Part of the two events above. The lane's extents end, its slice and answer registers are
                     emptied, and its waiting requests leave the port.
-core reset          Every extent ends and the slices, answer registers and waiting list are cleared. The request
+core reset          Every extent is lost and the slices, answer registers and waiting list are cleared. The request
                     crossing keeps or loses its transfer, and the answer crossing keeps its own.
 new epoch           Every lane with an extent gets an ABORT, and no OPEN is taken until every slot is free.
 ==================  ==========================================================================================
@@ -206,8 +206,8 @@ Case name                         What it does
 ``two_epochs_one_announce``       A CRC error and then a loss of lock start two epochs while SECTOR frames hold an announce in the ready queue. Exactly one announce must leave, with the second epoch.
 ``lane_reset_end_word``           An ``engine_clk`` reset in the cycle that the write arbiter takes a lane's END word. The extent must end with exactly one EXTENT_END.
 ``all_lanes_partial``             The transmit link is stalled until the ready queue holds ten sectors and all six lanes hold a partial slot. Every lane must finish its sector once the link runs again, and the buffer must drain.
-``apptag_reset_burst``            Volume 3 keeps a zero entry and volume 9 compares every bit. A burst of 12 one-sector OPENs alternates the two volumes, and every volume 9 extent carries a wrong application tag. The burst runs three times, with a REG_RESET, a core soft reset and a PLL B lock loss of 10 µs, each while at least four lookups wait. After the REG_RESET every extent must end OK, and after the other two every extent in flight must end with ABORT and the ASIC model sends the burst again. In every burst that is not aborted each volume 9 sector, and no volume 3 sector, must carry status bit 3.
-``apptag_core_reset_lookup``      An OPEN to volume 3 on an idle image, and a core soft reset while its answer crosses, swept over the round trip. After the announce the ASIC model opens a volume 9 extent with a wrong tag in sector 0, which takes the same lane and slot. The first extent must end with ABORT, and sector 0 of the second, and only it, must carry status bit 3.
+``apptag_reset_burst``            Volume 3 keeps a zero entry and volume 9 compares every bit. A burst of 12 one-sector OPENs alternates the two volumes, and every volume 9 extent carries a wrong application tag. The burst runs three times, with a REG_RESET, a core soft reset and a PLL B lock loss of 10 µs, each while at least four lookups wait. After the REG_RESET every extent must end OK. The extents in flight at the core reset get no EXTENT_END and are abandoned at the announce of the new epoch, every extent that has not ended when PLL B loses its lock must end with ABORT, and the ASIC model sends each cut burst again. In every burst that is not aborted each volume 9 sector, and no volume 3 sector, must carry status bit 3.
+``apptag_core_reset_lookup``      An OPEN to volume 3 on an idle image, and a core soft reset while its answer crosses, swept over the round trip. After the announce the ASIC model opens a volume 9 extent with a wrong tag in sector 0, which takes the same lane and slot. The first extent gets no EXTENT_END and is abandoned at the announce, and sector 0 of the second, and only it, must carry status bit 3.
 ``apptag_reg_reset_phases``       Volumes 9 and 10 are configured, 10 with mask 0x00FF, and volumes 3 and 300 are not. Four-sector extents cycle over the four volumes, with sector 1 carrying a wrong tag and sector 2 a tag that differs only outside the mask. REG_RESET takes effect before an OPEN's request crosses, while its entry is read, while its answer crosses and just after the answer is registered, and one OPEN arrives in the first ``core_clk`` cycle after the reset ends. Every extent must end OK, sector 1 of every volume 9 or 10 extent and no other sector must carry status bit 3, and no log entry of type 5 may appear.
 ``apptag_first_open``             An OPEN to volume 9 on an idle lane, with a wrong tag in sector 0, whose lookup a REG_RESET delays. Sector 0 must carry status bit 3, and no OPEN command may enter a lane command crossing without the answer of its slot.
 ``apptag_engine_reset_queue``     The ASIC model sends eleven one-sector OPENs back to back to volumes 3 and 9, so that their lookups wait at the port, and ENGINE_RESET is set while at least six of them wait and cleared one command later. A twelfth OPEN, to volume 10 with a wrong tag in sector 0, waits in the frame FIFO during the reset and is taken as the lanes leave it, and the ASIC model reopens every lane to volume 10 once the EXTENT_END records return. Every extent of the burst must end with ABORT, and sector 0 of every volume 10 extent, and only it, must carry status bit 3.

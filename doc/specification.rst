@@ -232,7 +232,7 @@ The delivered count of an EXTENT_END is the number of the extent's sectors that 
 
 Each lane FIFO word carries the stash slot of its extent in three copies beside the word type, decided by majority at the read side. The write arbiter keeps its own extent table, the tag and epoch of the extent in each stash slot of each lane, written from every OPEN command that a lane takes. An uncorrectable END word therefore still ends its extent and frees its slots, even when no good STATUS word of the extent came before it. The arbiter takes the tag and epoch from its table and queues the record with end status ECC, detail 14, and the sectors that entered the ready queue. The OPEN command is in the table long before the first word of its extent, which has to cross to ``engine_clk`` and back.
 
-A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request only while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs.
+A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs. It also takes one for a lane that it has seen out of reset for two cycles. An OPEN that the dispatcher took while the lanes were in reset, and that never reached its lane, is ended from the table, and that request can arrive after the lane has left its reset. The dispatcher sends the lane no OPEN until every extent lost in the reset has ended, so no END word of the lane can end the same extent. Only the first cycle of a reset and the first cycle after it refuse a request, and a refused request waits.
 
 Application-tag check
 ---------------------
@@ -262,7 +262,7 @@ An answer is a ``pi_pkg::app_check_t``, a packed struct of ``state`` [33:32], ``
 =====  ============  ===========================================================  =========================================
 State  Name          Answer for                                                   Sector status bit 3
 =====  ============  ===========================================================  =========================================
-0      UNCHECKED     a volume number above 255, with tag and mask zero            never set
+0      UNCHECKED     a volume number above 255; tag and mask are not used         never set
 1      CHECKED       an entry read with good parity, with its tag and mask        set when ((stored tag ^ tag) & mask) != 0
 2      TABLE_ERROR   an entry that failed its parity, or any volume while PLL B   set on every sector
                      is unlocked
