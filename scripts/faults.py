@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "faults.tsv"
+RETIRED = ROOT / "tests" / "faults_retired.tsv"
 COLUMNS = ["id", "file", "occurrence", "operator", "original", "mutated", "check"]
 
 # fixed operator list: name, pattern, replacement, file kinds
@@ -136,6 +137,29 @@ def draw(count, seed, need_constraint, only_files=None, match=None, check=None):
     print("\n".join(new_lines))
 
 
+def read_retired():
+    # id, then the reason in words; a row is retired only when the code that it mutated was rewritten
+    retired = {}
+    if not RETIRED.exists():
+        return retired
+    for number, text in enumerate(RETIRED.read_text().splitlines(), 1):
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split("\t")
+        if len(fields) != 2 or not fields[1].strip():
+            raise SystemExit(f"{RETIRED}:{number}: expected an id and a reason")
+        retired[fields[0]] = fields[1]
+    return retired
+
+
+def check_retired(row, reason):
+    # a retired row whose line is still in the file would hide a fault, so it fails
+    lines = (ROOT / row["file"]).read_text().splitlines()
+    if any(line.strip() == row["original"] for line in lines):
+        return row, "FAIL", "retired, but its original line is still in the file"
+    return row, "RETIRED", reason
+
+
 def apply(copy, row):
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
@@ -205,14 +229,27 @@ def run(build, jobs):
     if not any(row["file"].startswith("constraints/") for row in rows):
         print("FAIL faults: no fault in constraints or flow settings")
         return 1
+    retired = read_retired()
+    unknown = set(retired) - {row["id"] for row in rows}
+    if unknown:
+        print(f"FAIL faults: retired ids not in the table: {', '.join(sorted(unknown))}")
+        return 1
+    live = [row for row in rows if row["id"] not in retired]
+    for row in rows:
+        if row["id"] in retired:
+            row, status, reason = check_retired(row, retired[row["id"]])
+            print(f"{status} {row['id']} {row['file']} {row['operator']}: {reason}", flush=True)
+            if status != "RETIRED":
+                return 1
     controls = [{"id": "control-" + check, "file": "-", "operator": "none", "check": check, "control": True}
-                for check in sorted({row["check"] for row in rows})]
+                for check in sorted({row["check"] for row in live})]
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, status, reason in pool.map(lambda row: run_one(row, build), controls + rows):
+        for row, status, reason in pool.map(lambda row: run_one(row, build), controls + live):
             print(f"{status} {row['id']} {row['file']} {row['operator']}: {reason}", flush=True)
             failed += status != "PASS"
-    print(f"faults: {failed} of {len(rows)} not caught" if failed else f"faults: all {len(rows)} caught")
+    tail = f", {len(retired)} retired" if retired else ""
+    print(f"faults: {failed} of {len(live)} not caught{tail}" if failed else f"faults: all {len(live)} caught{tail}")
     return 1 if failed else 0
 
 
