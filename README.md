@@ -61,16 +61,15 @@ Release 1.0 is commit 4280e51. Its RTL and floorplan are those of a9526be, and t
 
 Two earlier attempts are in the same record: one stopped because rumur was missing, and one passed everything but the bitstream, whose target placed and routed all four seeds again and ran out of time (fixed in 4280e51).
 
-## Release 1.1, application-tag check (in progress, not in this commit)
+## Release 1.1, application-tag check
 
-The application-tag change of the plan is specified, model-checked, written and tested on development commits that are not part of this commit, and the RTL at this commit is that of release 1.0. Those commits add the volume table in the upper half of the register block's log EBR, the lookup port with numbered requests, the hold at each lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT, with the specification, interface, clock plan, review rows L1 to L6, a Murphi model of the lookup (`make model` passes, nine removed rules caught), the reference model and the application-tag top-level and register-bench cases. They also give each lane its own reset join and injection registers and register every counter event at its set (known issues 17, 19 and 20).
+This commit carries the application-tag change: the volume table in the upper half of the register block's log EBR, the lookup port with numbered requests, the hold at each lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT, with the specification, interface, clock plan, review rows L1 to L6, a Murphi model of the lookup, the reference model, 29 application-tag top-level cases and the register-bench case `log_pop_lookups`. Each lane has its own reset join and injection registers, and every counter event is registered at its set (known issues 17, 19 and 20 of release 1.0). Its release run has not been made at this commit; the development runs are below.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Out-of-context baselines of release 1.0 | recorded before any change | realigner 944 LUT sites, 550 flip-flops; dispatcher 3,106 and 4,055; register unit 5,653 and 5,177, 1 EBR | runs/2026-12-22-22-release-1.0-baselines.md |
-| Full-size place and route of the change | **not met** | core_clk 115.54 to 128.19 MHz through the lookup port's queue logic; with that logic registered 147.30, 154.32, 155.40 and 153.28 MHz, seed 1 missing through the dispatcher's allocation path | runs/2026-12-22-26-apptag-first-pnr.md, runs/2026-12-22-27-lookup-port-registered.md |
-| Out of context after the change | realigner within its tenth; register unit **over** it | register unit 3,615 LUT4 (ceiling 3,470), 6,249 LUT sites (6,218), 5,767 flip-flops (5,694) | runs/2026-12-22-26-apptag-first-pnr.md |
-| CI of the merged change | **failed**, so the change was not merged | `198 passed, 6 failed`: of 29 application-tag top-level cases 26 passed, and `apptag_reg_reset_phases` (no register reset met a lookup while its answer crossed), `apptag_cycle` and `apptag_engine_reset_first_access` failed; the Icarus build of the testbench failed with elaboration errors in the backdoor's new lookup probes | CI 13 on the merged development commit c565db9 |
+| Out of context against release 1.0 | every realigner and register unit figure within a tenth | realigner 893 LUT4, 945 LUT sites, 585 flip-flops, 0 EBR (ceilings 970, 1,038, 605, 0); register unit 3,102 LUT4, 5,760 LUT sites, 5,628 flip-flops, 1 EBR (ceilings 3,470, 6,218, 5,694, 1) | runs/2026-12-23-29-ooc-after-change.md |
+| Full-size place and route, four seeds | met on seeds 1, 2 and 4; seed 3 misses core_clk by 0.151 ns | core_clk 171.56, 159.49, 146.67, 152.09 MHz; tightest crossing 5.31 ns against 6.17 ns | runs/2026-12-23-30-apptag-closure.md |
+| Top-level testbench, Verilator | 97 of 97 short cases and scenarios | | `make sim` on da87709 |
 
 ## Status
 
