@@ -198,9 +198,14 @@
     end
   endtask
 
-  // forced soft resets. icarus refuses a force on a variable that a port drives, so under icarus the
-  // scenarios that need them fail at the force
+  // forced soft resets. icarus refuses a force on a variable that a port drives, and the netlist has no
+  // such variable, so there the scenarios that need them fail at the force
 `ifdef VERILATOR
+`ifndef NETLIST
+`define TB_FORCED_SOFT_RESET
+`endif
+`endif
+`ifdef TB_FORCED_SOFT_RESET
   task automatic force_soft_reset(input int what);
     if (what == CONTROL_CORE_RESET) force dut.soft_core = 1'b1;
     else force dut.soft_engine = 1'b1;
@@ -212,7 +217,7 @@
   endtask
 `else
   task automatic force_soft_reset(input int what);
-    error("forcing a soft reset needs Verilator");
+    error("forcing a soft reset needs Verilator and the RTL");
   endtask
 
   task automatic release_soft_reset(input int what);
