@@ -114,11 +114,13 @@ Each item names its reason. Figures come from the runs named in the status table
 14. A counter copy or clear cut off by a reset of its set's domain is carried out once or not at all, so software repeats it. An ECC injection request to a busy crossing is refused (ECC_INJECT.REFUSED) and not queued.
 15. The dispatcher bench cases of review rows S25 and S26 are narrow. `batch_ends` fails on the dispatcher before the fix in only 3 of its 12 position pairs, those in which the second tag sits after the first and is not the last entry. It covers only a full batch of four, early ends from the lane side, notices exactly one cycle apart and no CREDIT taken during the removals. `reset_header` fails before the fix only when the reset is first seen in the header cycle, its credit check does not tell the two versions apart, and it resets only lane 0 with the next frame to lane 1; no case sends a DATA header to a lane that is itself in reset. Both cases read internal dispatcher signals. With four lane cycles each way, outside the two that the specification allows, `basic`, `batch_ends` and `reset_header` fail. The dispatcher bench takes 718 s, 643 s of it under Icarus, and runs outside CI.
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
-17. yosys maps the reset OR of every lane (`core_rst || engine_rst`) to one LUT, so one net reaches the reset synchronizers of all six lanes from wherever that LUT is placed. The engine_clk to core_clk crossing into lane 0's core reset synchronizer is then the tightest crossing, 5.47 ns against 6.17 ns on seed 1 of the release run (6.00 ns in run 18). The flops of the synchronizers are kept apart, but this LUT is not.
+17. Fixed in release 1.1. Each lane now joins its core and engine resets from a flop of its own, and the synthesized netlist has six LUTs driving the six lanes' `u_core_reset.rst_in`, where release 1.0 had one for all six (runs/2026-12-23-30-apptag-closure.md). The engine reset into a lane's core reset synchronizer is still the tightest crossing, 5.31 ns against 6.17 ns on seed 2 of run 30.
 18. The static placer's strict legalisation never ended on seed 2 in runs 18 and 19 and in a clean-checkout repeat of run 18. The cause was in the floorplan: nextpnr adds a head and a tail cell to each carry chain when it packs it, those cells had no region, and the dispatcher's six chains were split across the edge of its region, which left the legaliser without a site for them (run record 24). Every cell of a chain now takes its chain's region, and all four seeds finished in the release run. `scripts/pnr.py` still stops a seed after 3,000 s and reports it as not met, because nothing else bounds the legaliser; this was seen with a 60 s limit, where both seeds were stopped and the run printed `FAIL pnr`. A stopped seed was at first reported with the crossings of an earlier run's report left in its folder (seen with a copied report and a 5 s limit), so each seed's outputs are now removed before it starts. With the region around the core reset flop of run 13, every seed stalled in the same way, and that was not investigated further.
-19. yosys merges the six lanes' ECC injection request registers (`core_request_data`, `engine_request_data` and the window injection address taken from them) into one set, placed in one lane, which the other lanes reach across the die. It was the worst core_clk path on seed 3 of run 18 (lane 5 to lane 0, 5.23 ns of routing, 0.5 ns of slack). Loading each copy only for its own lane (run 20) put the crossing's valid on every copy's enable and missed on seed 3, and marking the copies `keep` (run 21) met on seed 1 at 153.6 MHz but missed on seed 3 by 4 ps through item 20.
-20. The event inputs of the counter sets reach the counters' enables through a LUT without a register at the counter end, so a counter set placed in a corner of the die is a long path from the dispatcher. It has 0.8 ns of slack or more in run 18 and missed by 3 and 4 ps on seed 3 of runs 20 and 21. A register there would move each count by a cycle against a clear in the same cycle, which the interface document specifies.
-21. Release 1.1, the application-tag check, is not part of this commit and is not closed. Its first place and route failed core_clk on every seed (run 26), and with the lookup port's decisions registered seed 1 still misses at 147.30 MHz through the dispatcher's allocation and batch logic (run 27). Its register unit is over the tenth that the change may add, by 145 LUT4, 31 LUT sites and 73 flip-flops (run 26): the three new counters with their snapshots take about 195 flip-flops, the lookup port's two handshakes 142, and the registers at the counter inputs 81.
-22. On the merged development commit, CI 13 failed. Three application-tag top-level cases fail: `apptag_reg_reset_phases` finds no register reset that met a lookup while its answer crossed, `apptag_cycle` ends at its watchdog after every step has run with no extent open, and `apptag_engine_reset_first_access` sees no lane command within 2,000 cycles of the end of the engine reset. Whether the testbench or the RTL is at fault is not known. On a later state of the tests (0d3d48e, not run in CI), 96 of 97 top-level cases passed; `apptag_engine_reset_first_access` still hangs because an extent that the dispatcher ended itself, about 75 ns after its lane left engine reset, never got its EXTENT_END on the link, which may be an RTL fault not specific to the change. That state also adds fault rows F5 to F9 in the compare and the lookup port, each caught. The change's protocol-model document says that extents cut by a soft core reset end with ABORT, where its reset table, and the RTL, lose them; which is right is not settled. The testbench no longer builds under Icarus, because of its new lookup probes. The merged commit of CI 13 had no planted-fault rows in the compare or the lookup port, and the rate runs with every volume configured, coverage, the netlist smoke test, the four-state run and the release run of the change have not been run.
-23. Known weaknesses of the change's lookup port, from its review and its protocol model: a reset lane's waiting requests leave the port's queue one every two cycles, where the model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock are neither counted nor logged. The model has no time and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A.
+19. Fixed in release 1.1. Each lane keeps its own copy of the ECC injection request fields and of the window injection address (`keep`), and the synthesized netlist names six copies of each.
+20. Fixed in release 1.1. Every counter event is registered at its counter set, and a copy or clear is delayed with it in the same cycle, so the interface document's rule for a count against a clear in the same cycle is unchanged.
+21. Release 1.1 timing: in run 30 the committed seed 1 and seeds 2 and 4 meet every clock, hold and crossing bound (core_clk 171.56, 159.49 and 152.09 MHz), and seed 3 misses core_clk by 0.151 ns at 146.67 MHz through lane 4's command hold, from the command crossing's reset synchronizer through the lane reset state, the acknowledge synchronizer and the answer slot compare into a clock enable, placed across 20 columns. Seed 4 has 0.09 ns of slack, and its longest lane boundary net, lane 0's stash write enable into the dispatcher, is 6.00 ns. The dispatcher still has logic of 7 LUT levels (`rtl/dispatcher.sv` near line 515, and the sequence and epoch compares near line 609 at 5 to 7 levels depending on synthesis), which does not fail but is where the next margin problem is likely to show. A first version of the credit batch change never finished strict legalisation on seed 1, so a small netlist change can still stall the committed seed, and only the 3,000 s limit of `scripts/pnr.py` bounds it.
+22. Release 1.1 tests: the 29 application-tag top-level cases pass, among the 97 short cases and scenarios. `apptag_engine_reset_first_access` found a fault of release 1.0: an OPEN that the dispatcher took while every lane was in engine reset, and ended from its table after the lane had left the reset, was never taken by the write arbiter, which took end requests only for a lane in reset, so its EXTENT_END was never sent. The arbiter now also takes an end request for a lane that it has seen out of reset for two cycles (specification, section Extent end). No check fails early when an end request waits untaken; that hang was found only by the 5,000 µs watchdog. A core soft reset loses the extents in flight, which the ASIC abandons at the announce, and `apptag_reset_burst` and `apptag_core_reset_lookup` accept that. The forced soft resets of four application-tag scenarios are built under Verilator only, because Icarus does not force a variable that a port drives. In `apptag_reg_reset_phases`, three of the five phases were met by exactly one lookup each, so its margin is thin, and `apptag_engine_reset_first_access` makes its first command 25 cycles after the engine reset ends, not in the first cycle. The testbench's lookup check matches a request cleared by a lane reset only while the lane is still in reset; it was not seen to fail on a broken lookup port after that change.
+23. Known weaknesses of the change's lookup port, from its review and its protocol model: a reset lane's waiting requests leave the port's queue one every two cycles, where the model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock are neither counted nor logged. The model has no time and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A. An UNCHECKED answer carries whatever the table read register last held in its tag and mask, which the realigner does not use.
 24. The out-of-context flows accept an SDC port name that matches nothing, and nextpnr then times that clock at its 12 MHz default without an error. `flow/ooc/baseline.sh` checks each clock's constraint and fails on it, while `flow/ooc/reg_block.sh` and the lane part of `flow/ooc/dispatcher.sh` do not. The register unit's wrapper takes the frame parity event as an input, so the unit may count one LUT less than it takes in the image.
+25. The register unit is within its tenth by 66 flip-flops, its closest figure (run record 29). Three of its crossings have no destination register (link status, counter commands, lookup request), because each destination uses the data only while the synchronized valid is high and the source holds it until the acknowledge; they are timed as crossings at full size. The QSPI slave's write data now changes during later commands, and every user gates it with its write valid. Out of context the unit's core_clk side reaches 196.04 MHz on seed 2, below the third above core_clk that the flow aims at. The counter stop now comes from the carry of the upper 31 bits' increment; the register bench's saturation check covers it but was not seen to fail on a broken stop.
+26. Planted faults F8 and F9 were drawn in lines of the lookup port that its registered decisions later removed. They stay in tests/faults.tsv and are retired in tests/faults_retired.tsv with their reason, and the check fails if a retired row's line is still in its file (seen with F7 retired, and with an id that is not in the table). F10 and F11 were drawn in the present lookup port in their place.
