@@ -123,4 +123,4 @@ Each item names its reason. Figures come from the runs named in the status table
 23. Known weaknesses of the change's lookup port, from its review and its protocol model: a reset lane's waiting requests leave the port's queue one every two cycles, where the model removes them at once; nothing in the port stops a 16th waiting request from overwriting the oldest, which only the 12 extent credits prevent; TABLE_ERRORS and UNCHECKED_OPENS count only answers that reach a lane, so the immediate table errors of a loss of PLL B lock are neither counted nor logged. The model has no time and leaves out table contents and writes, parity, BOUNDARY, the hard reset and PLL A. An UNCHECKED answer carries whatever the table read register last held in its tag and mask, which the realigner does not use.
 24. The out-of-context flows accept an SDC port name that matches nothing, and nextpnr then times that clock at its 12 MHz default without an error. `flow/ooc/baseline.sh` checks each clock's constraint and fails on it, while `flow/ooc/reg_block.sh` and the lane part of `flow/ooc/dispatcher.sh` do not. The register unit's wrapper takes the frame parity event as an input, so the unit may count one LUT less than it takes in the image.
 25. The register unit is within its tenth by 66 flip-flops, its closest figure (run record 29). Three of its crossings have no destination register (link status, counter commands, lookup request), because each destination uses the data only while the synchronized valid is high and the source holds it until the acknowledge; they are timed as crossings at full size. The QSPI slave's write data now changes during later commands, and every user gates it with its write valid. Out of context the unit's core_clk side reaches 196.04 MHz on seed 2, below the third above core_clk that the flow aims at. The counter stop now comes from the carry of the upper 31 bits' increment; the register bench's saturation check covers it but was not seen to fail on a broken stop.
-26. Planted faults F8 and F9 were drawn in lines of the lookup port that its registered decisions later removed. They stay in tests/faults.tsv and are retired in tests/faults_retired.tsv with their reason, and the check fails if a retired row's line is still in its file (seen with F7 retired, and with an id that is not in the table). F10 and F11 were drawn in the present lookup port in their place.
+26. Planted faults F8 and F9 were drawn in lines of the lookup port that its registered decisions later removed. They stay in tests/faults.tsv and are retired in tests/faults_retired.tsv with their reason, and the check fails if a retired row's line is still in its file (seen with F7 retired, and with an id that is not in the table). F10 and F11 were drawn in the present lookup port in their place. F10 is caught by the register bench. F11 is not, and is listed in tests/known_failures.txt: it sets the reset value of `send_behind`, which after a hard reset of the request numbers only moves `send` to `oldest` while both are zero, so it changes nothing that a check can see (CI 14 on 2ff9866: `bench-regs passed on the faulty copy`).
