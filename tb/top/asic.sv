@@ -767,7 +767,10 @@ module asic
   bit          frame_is_data = 0;
   int          frames_sent = 0;
   int          resyncs_sent = 0;
-  longint      frame_link_words = 0;
+  // link use of the OPEN and DATA frames, counted from the first of them, so that the RESYNC and
+  // the table writes ahead of the traffic stay out of the rate figures
+  int          extent_frames = 0;
+  longint      extent_link_words = 0;
   longint      payload_bytes = 0;
   realtime     first_frame_time = 0;
   realtime     last_frame_end = 0;
@@ -847,9 +850,12 @@ module asic
         frame_is_data = !frame_open[frame];
       end
     endcase
-    if (frames_sent == 0) first_frame_time = $realtime;
     frames_sent++;
-    frame_link_words += link_length;
+    if (pick_kind != PICK_RESYNC && pick_kind != PICK_ACK) begin
+      if (extent_frames == 0) first_frame_time = $realtime;
+      extent_frames++;
+      extent_link_words += link_length;
+    end
     if (frame_is_data) payload_bytes += 8 * frame_words_now;
     if (trace)
       $display("tb: trace %0.3f us asic sends %s tag %04h sequence %0d epoch %0d words %0d", $realtime / 1000.0,

@@ -480,8 +480,8 @@ module tb_top;
     rate = span > 0.0 ? monitor.sector_bytes * 1000.0 / span : 0.0;
     $display("tb: rate %s %0d sectors in %0.1f us, %0.1f MB/s", case_name, monitor.sector_frames, span / 1000.0, rate);
     link_span = u_asic.last_frame_end - u_asic.first_frame_time;
-    busy = link_span > 0.0 ? (u_asic.frame_link_words + MIN_IDLE_WORDS * u_asic.frames_sent) * 4000.0 / 600.0 / link_span : 0.0;
-    $display("tb: receive link %s busy %0.1f%% from the first to the last frame, payload %0.1f MB/s", case_name,
+    busy = link_span > 0.0 ? (u_asic.extent_link_words + MIN_IDLE_WORDS * u_asic.extent_frames) * 4000.0 / 600.0 / link_span : 0.0;
+    $display("tb: receive link %s busy %0.1f%% from the first OPEN to the last frame, payload %0.1f MB/s", case_name,
              100.0 * busy, link_span > 0.0 ? u_asic.payload_bytes * 1000.0 / link_span : 0.0);
 `ifndef NETLIST
     probe.report_engines();
