@@ -63,44 +63,55 @@ Two earlier attempts are in the same record: one stopped because rumur was missi
 
 ## Release 1.1, application-tag check
 
-This commit carries the application-tag change: the volume table in the upper half of the register block's log EBR, the lookup port with numbered requests, the hold at each lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT, with the specification, interface, clock plan, review rows L1 to L6, a Murphi model of the lookup, the reference model, 29 application-tag top-level cases and the register-bench case `log_pop_lookups`. Each lane has its own reset join and injection registers, and every counter event is registered at its set (known issues 17, 19 and 20 of release 1.0). Its release run has not been made at this commit; the development runs are below.
+Release 1.1 is commit 165576f. It adds the application-tag check: the volume table in the upper half of the register block's log EBR, the lookup port with numbered requests, the hold at each lane's command slice, the compare in the realigner with sector status bit 3, three core counters, log entry type 5 and the TABLE class of ECC_INJECT, with the specification, interface, clock plan, review rows L1 to L6, a Murphi model of the lookup, the reference model, 29 application-tag top-level cases and the register-bench case `log_pop_lookups`. Each lane has its own reset join and injection registers, and every counter event is registered at its set (known issues 17, 19 and 20). The write arbiter now also takes an end request for a lane that has left its reset, which a new case showed was needed (known issue 22). The image keeps 125 EBRs and every pin of the frozen plan.
 
-| Item | State | Figure | Run |
-|---|---|---|---|
-| Out of context against release 1.0 | every realigner and register unit figure within a tenth | realigner 893 LUT4, 945 LUT sites, 585 flip-flops, 0 EBR (ceilings 970, 1,038, 605, 0); register unit 3,102 LUT4, 5,760 LUT sites, 5,628 flip-flops, 1 EBR (ceilings 3,470, 6,218, 5,694, 1) | runs/2026-12-23-29-ooc-after-change.md |
-| Full-size place and route, four seeds | met on seeds 1, 2 and 4; seed 3 misses core_clk by 0.151 ns | core_clk 171.56, 159.49, 146.67, 152.09 MHz; tightest crossing 5.31 ns against 6.17 ns | runs/2026-12-23-30-apptag-closure.md |
-| Top-level testbench, Verilator | 97 of 97 short cases and scenarios | | `make sim` on da87709 |
+`make release` on a clean clone of 165576f with an empty build folder passed every target (runs/2026-12-23-31-release-1.1.md). Every figure in this table comes from that run, except the out-of-context sizes (run record 29, on the same RTL of those units) and the planted faults (CI 15). Two earlier attempts failed, on the netlist build of the testbench and on the busy figure of the stored rate runs, and are in the same record with their fixes.
+
+| Target | Result |
+|---|---|
+| Out of context against release 1.0 | every realigner and register unit figure within a tenth: realigner 893 LUT4, 945 LUT sites, 585 flip-flops, 0 EBR (ceilings 970, 1,038, 605, 0); register unit 3,102 LUT4, 5,760 LUT sites, 5,628 flip-flops, 1 EBR (ceilings 3,470, 6,218, 5,694, 1) |
+| Murphi models | 8 runs pass, largest 21,851,648 states (volume lookup); each of 16 removed rules is caught with its own error |
+| Lint and Python tests | pass; 342 tests |
+| Top-level testbench, Verilator | 97 of 97 short cases and scenarios, 29 of them application-tag cases |
+| Full-length rate runs, every volume configured | 7 of 7, every OPEN answered CHECKED: 1,125.6 MB/s on 2:1, 1,172.0 on 3:1, 1,170.4 on 4:1, 1,143.6 on 6-byte matches, 1,132.4 on the token mix; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow; a lookup waits at most 153.4 ns |
+| Line coverage of rtl/ | 98.3% (3,839 of 3,907 lines), target 90%; every one of the 97 cases passed in the coverage build; lowest sector_checker 88.2%, tx_link 89.2%, lookup_port 100% |
+| Icarus run and four-state run | ratio_2to1 passes under Icarus; no unknown control output after reset |
+| Synthesis | 46,769 LUT4, 3,567 CCU2C, 48,109 flip-flops, 125 DP16KD, no multipliers |
+| Netlist smoke test | ratio_2to1 passed on the synthesized netlist in 87 s |
+| Place and route, four seeds | committed seed 1 and seeds 2 and 4 meet every clock and hold, each clock checked at the specification's frequency; core_clk 171.56, 159.49, **146.67** and 152.09 MHz against 150 on seeds 1 to 4 (seed 3 misses by 0.151 ns, known issue 21); engine_clk 105.53 to 108.25 (90); rx_word_clk 214.27 to 224.06 (150); reg_clk 94.18 to 99.00 (50); every crossing within its bound on every seed, tightest 5.31 ns against 6.17 ns |
+| Planted faults | 8 of 9 live rows caught, among them F5 and F6 in the compare and F7 and F10 in the lookup port; F11 is a listed miss that no check can see, F8 and F9 are retired (known issue 26) |
+| Bitstream | 1,553,236 bytes from seed 1, not committed and not loaded into a device |
 
 ## Status
 
-Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "CI" (CI 12) means the run of `.ci/run` on a clean checkout of commit 1407c40 with an empty HOME, which printed `177 passed, 0 failed` in 20.6 minutes while other work shared the machine. The commits after 1407c40 change this README and run records only. "Release run" is the release 1.0 run above.
+Status at the commit that carries this README. The figures name the run they come from, and the run records are in runs/. "Release run" is the release 1.1 run above. "CI" (CI 15) means the run of `.ci/run` on a clean checkout of commit ae55587 with an empty HOME, which printed `210 passed, 1 failed` in 32.6 minutes, the one failure being the listed miss F11, and exited 0; the commits after ae55587 change this README and run records only.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, clock and reset plan, floorplan, review table | written | review findings R1 to R12 and S1 to S28 | |
+| Specification, interface, clock and reset plan, floorplan, review table | written | review findings R1 to R12, S1 to S28 and L1 to L6 | |
 | Pin and bank plan | frozen, checked against the Trellis database; the frozen check was seen to fail on a changed copy | 39 pins, banks 1, 2, 3 and 6 | runs/pins-frozen-check.md |
-| Reference model, cases, pin and document checks | 31 short and 7 long cases; the Python tests pass | 267 tests | release run, runs/2026-12-22-25-release-1.0.md |
-| Murphi models | `make model` passed in 388 s; each of seven removed rules is seen to fail with its own counterexample | 10,630,076 states in the largest run | release run, runs/2026-12-22-25-release-1.0.md; doc/protocol_models.rst |
+| Reference model, cases, pin and document checks | 48 short and 6 long cases; the Python tests pass | 342 tests | release run |
+| Murphi models | `make model` passed in 345 s; each of 16 removed rules is seen to fail with its own counterexample | 21,851,648 states in the largest run | release run; doc/protocol_models.rst |
 | Engine rate alone, out_ready high | met | 5.91 B a cycle on 2:1, 3.03 on 6-byte matches, 2.72 on the token mix, 7.98 on stored data, against 1.85 | engine unit bench in CI 8 and CI 9 |
-| Unit benches | engine: every group passes; realigner: 13 of 13 groups; crossing library, register block and receive edge bench (4 checks) pass in CI; the dispatcher bench (eight runs, with the cases `batch_ends` and `reset_header`) and the buffer bench (Verilator seeds 1 to 4, Icarus, 16 of 16 planted mutants caught) pass outside CI | dispatcher bench 718 s | CI; dispatcher bench on f41125e, buffer bench on the RTL of b4a5e66 |
-| Top-level testbench, Verilator | 70 of 70 short cases and scenarios pass | drifting forwarded clock 150 ppm fast with 40 ppm wander, PLL B 100 ppm off PLL A | CI |
-| Four-state run under Icarus | passes | | CI |
-| Whole-design synthesis and pack | fits | 58,588 of 83,640 LUT sites (70%; 46,246 LUT4 and 3,492 CCU2C), 45,739 flip-flops, 125 of 208 EBR, no multipliers | release run, runs/2026-12-22-25-release-1.0.md |
-| Full-size place and route, four seeds | **met** on all four seeds: every clock at the specification's frequency, hold and every crossing bound; `make pnr` prints `PASS pnr` | core_clk 160.59, 157.55, 163.40 and 152.67 MHz against 150; engine_clk 103.66 to 108.81 (90); rx_word_clk 189.07 to 201.45 (150); reg_clk 89.15 to 96.48 (50); no core_clk endpoint with negative slack in `scripts/timing_paths.py`; tightest crossing 5.47 ns against 6.17 ns (engine reset into lane 0's core reset synchronizer, seed 1) | release run, runs/2026-12-22-25-release-1.0.md |
-| Units out of context | see known issues for the misses | engine 138.2 to 146.3 MHz (120 aimed); lane with engine and realigner: engine_clk 125.4 to 134.5 (120), core_clk 189.1 to 195.9 (200); dispatcher 184.1 to 219.5 (220); buffer 226.7 to 243.5 (222); transmit link 254.8 to 268.7 (200); receive link core side 227 to 236, word side 199.2 to 215.3 (200); register block 115.5 to 115.7 (67) | engine, lane and dispatcher: flow/ooc on 28d84dd, runs/2026-12-22-18-final-commit.md; buffer and transmit link on the RTL of b4a5e66; receive link and register block from their earlier records, RTL unchanged since, runs/2026-12-21-rx-link-ooc.md |
-| Planted faults | F1 (constraints), F2 and F4 (receive alignment, caught by the receive edge bench) and F3 (write arbiter) | 4 of 4 caught | CI |
-| Full-length rate runs in Verilator | pass | 1,125.0 MB/s on 2:1, 1,143.7 on the 6-byte match stream, 1,132.4 on the token mix, 1,171.9 on 3:1, 1,171.7 on 4:1; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow; engines 2.05 to 2.12 B a cycle each on the compressed streams | release run, runs/2026-12-22-25-release-1.0.md, 7 of 7 long cases pass |
-| Line coverage of rtl/ | 97.8% (3,620 of 3,700 lines), target 90%; every one of the 70 cases passed in the coverage build | lowest sector_checker 88.0%, tx_link 89.2% | release run, runs/2026-12-22-25-release-1.0.md |
-| Netlist smoke test | ratio_2to1 passed on the synthesized netlist | 89 s run | release run, runs/2026-12-22-25-release-1.0.md |
-| Bitstream of a timing-clean image | `ecppack --compress` of seed 1 gives a 1,531,274-byte bitstream, not committed and not loaded into a device | | release run, runs/2026-12-22-25-release-1.0.md |
+| Unit benches | engine: every group passes; realigner: 13 of 13 groups; crossing library, register block and receive edge bench (4 checks) pass in CI; the dispatcher bench (eight runs, with the cases `batch_ends` and `reset_header` and the assertion on the early tag compare) and the buffer bench (Verilator seeds 1 to 4, Icarus, 16 of 16 planted mutants caught) pass outside CI | | CI; dispatcher bench on 0c39e33, buffer bench on the RTL of b4a5e66 |
+| Top-level testbench, Verilator | 97 of 97 short cases and scenarios pass | drifting forwarded clock 150 ppm fast with 40 ppm wander, PLL B 100 ppm off PLL A | release run and CI |
+| Four-state run under Icarus | passes | | release run and CI |
+| Whole-design synthesis and pack | fits | 59,351 of 83,640 LUT sites (71%; 46,769 LUT4 and 3,567 CCU2C), 48,109 flip-flops, 125 of 208 EBR, no multipliers | release run |
+| Full-size place and route, four seeds | **met** on the committed seed 1 and on seeds 2 and 4; seed 3 misses core_clk by 0.151 ns; `make pnr` prints `PASS pnr` | core_clk 171.56, 159.49, 146.67 and 152.09 MHz against 150; tightest crossing 5.31 ns against 6.17 ns (engine reset into lane 3's core reset synchronizer, seed 2) | release run |
+| Units out of context | see known issues for the misses | realigner 157.46 to 165.43 MHz (120); dispatcher 205.85 to 225.78 (220); register unit core_clk 196.04 to 217.82 (200), reg_clk 99.85 to 109.35 (67); engine 138.2 to 146.3 (120 aimed); lane with engine and realigner: engine_clk 125.4 to 134.5 (120), core_clk 189.1 to 195.9 (200); buffer 226.7 to 243.5 (222); transmit link 254.8 to 268.7 (200); receive link core side 227 to 236, word side 199.2 to 215.3 (200) | realigner, dispatcher and register unit: runs/2026-12-23-29-ooc-after-change.md; engine and lane: runs/2026-12-22-18-final-commit.md; buffer and transmit link on the RTL of b4a5e66; receive link from runs/2026-12-21-rx-link-ooc.md |
+| Planted faults | F1 (constraints), F2 and F4 (receive alignment), F3 (write arbiter), F5 and F6 (application-tag compare), F7 and F10 (lookup port) caught; F11 a listed miss; F8 and F9 retired | 8 of 9 live rows caught | CI |
+| Full-length rate runs in Verilator, every volume configured | pass | 1,125.6 MB/s on 2:1, 1,143.6 on the 6-byte match stream, 1,132.4 on the token mix, 1,172.0 on 3:1, 1,170.4 on 4:1; stored extents 590.2 MB/s with the receive link 100% busy, also with the core clock 200 ppm slow; engines 2.04 to 2.12 B a cycle each on the compressed streams | release run, 7 of 7 long cases pass |
+| Line coverage of rtl/ | 98.3% (3,839 of 3,907 lines), target 90%; every one of the 97 cases passed in the coverage build; lowest sector_checker 88.2%, tx_link 89.2%, lookup_port 100% | | release run |
+| Netlist smoke test | ratio_2to1 passed on the synthesized netlist | 87 s run | release run |
+| Bitstream of a timing-clean image | `ecppack --compress` of seed 1 gives a 1,553,236-byte bitstream, not committed and not loaded into a device | | release run |
 
 ## Known issues
 
 Each item names its reason. Figures come from the runs named in the status table.
 
-1. Timing is met on all four seeds in the release run, but the margins are small: core_clk reaches 160.59, 157.55, 163.40 and 152.67 MHz against 150 on seeds 1 to 4. Seed 4 has 0.12 ns of slack, on lane 3's staging read pointer, whose Gray decode (six LUTs and a carry chain) was placed in the middle column, away from the lane's region. The same path missed at 140.8 MHz on seed 4 when the lanes' reset synchronizers were held in their regions (run 19), which was not adopted. The carry chain change to the floorplan that let seed 2 finish moved seed 4 from 168.95 MHz (run 18) to 152.67. The tightest crossing is the engine_clk to core_clk reset into lane 0's core reset synchronizer, 5.47 ns against 6.17 ns on seed 1 (see item 17). The longest core_clk net across a lane boundary is 5.65 ns (lane 3 into the dispatcher, seed 4), against the 5.9 ns that a flop-to-flop wire has. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed. Two netlists that keep the lanes' injection registers apart (runs 20 and 21, item 19) gave 154.5 and 153.6 MHz on seed 1 and missed on seed 3, so they were not adopted.
+1. Timing margins are small. In the release 1.1 run core_clk reaches 171.56, 159.49, 146.67 and 152.09 MHz against 150 on seeds 1 to 4, so seed 3 misses (item 21) and seed 4 meets with 0.09 ns of slack. The tightest crossing is the engine_clk to core_clk reset into lane 3's core reset synchronizer, 5.31 ns against 6.17 ns on seed 2. The longest core_clk net across a lane boundary is 6.00 ns (lane 0's stash write enable into the dispatcher, seed 4), above the 5.9 ns that a flop-to-flop wire has. In release 1.0, seed 4 had 0.12 ns of slack on lane 3's staging read pointer, whose Gray decode (six LUTs and a carry chain) was placed in the middle column, away from the lane's region; the same path missed at 140.8 MHz when the lanes' reset synchronizers were held in their regions (run 19), which was not adopted. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed.
 2. Out of context, the lane's core side reaches 189.1 to 195.9 MHz against the aim of 200 MHz. Its only failing path is the lane FIFO block RAM's clock-to-output (4.26 ns) into the read register, which has more than 1 ns of slack at 150 MHz in the full device; the block RAM's own output register is not used, because the read side would need another stage. The dispatcher reaches 184.1 to 219.5 MHz against the 220 MHz that it was given, every seed below, through the descriptor load into the open decision, five LUT levels with 3.7 to 4.1 ns of routing. Some of its paths map to more LUT levels than their logic needs, because abc9's LUT model gives input A 141 ps and inputs C and D 379 ps and so trades a level for a fast pin, while nextpnr gives every input 0.18 ns and permutes them. Raising abc9's wire delay to 750 ps was tried and did not change the full-size result (run record 11), and the flow keeps the default.
-3. The units are larger than the estimates of the requirements: the whole design places 58,588 LUT sites (46,246 LUT4 and 3,492 CCU2C, release run) against the 48,000 estimated, the register block as the requirements' table counts it 5,653 out of context (runs/2026-12-22-22-release-1.0-baselines.md, 59 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (45,739 in all). The estimates are not targets, so nothing was trimmed.
+3. The units are larger than the estimates of the requirements: the whole design places 59,351 LUT sites (46,769 LUT4 and 3,567 CCU2C, release 1.1 run) against the 48,000 estimated, the register block as the requirements' table counts it 5,653 LUT sites out of context in release 1.0 and 5,760 in release 1.1 (run records 22 and 29; 62 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (48,109 in all with release 1.1). The estimates are not targets, so nothing was trimmed.
 4. A reset of the source side alone of a four-phase handshake loses a transfer that the destination has not yet captured (two or three destination cycles after acceptance). In this design that happens only at a loss of PLL B lock for the crossings from reg_clk to core_clk; a reset of the destination alone neither loses nor repeats a transfer.
 5. Weaknesses of the write arbiter and merger: an EXTENT_END record whose queue copy is also bad still gets no EXTENT_END; a ready-queue entry's slot number is used before its parity is checked; the arbiter's new extent table and the per-lane slot flops have no protection; the PI word of a slot-table entry cannot be aimed at by injection.
 6. Until an extent's BOUNDARY command arrives after an early end, the engine's reader still limits itself by the compressed length, so the queued extent's words would be lost if they were staged before that BOUNDARY. The credit round trip prevents it, and the `boundary_race` assertion checks the order at the top level (about 2 us of margin was seen), but it is not held by construction.
