@@ -110,7 +110,7 @@ Status at the commit that carries this README. The figures name the run they com
 Each item names its reason. Figures come from the runs named in the status table.
 
 1. Timing margins are small. In the release 1.1 run core_clk reaches 171.56, 159.49, 146.67 and 152.09 MHz against 150 on seeds 1 to 4, so seed 3 misses (item 21) and seed 4 meets with 0.09 ns of slack. The tightest crossing is the engine_clk to core_clk reset into lane 3's core reset synchronizer, 5.31 ns against 6.17 ns on seed 2. The longest core_clk net across a lane boundary is 6.00 ns (lane 0's stash write enable into the dispatcher, seed 4), above the 5.9 ns that a flop-to-flop wire has. In release 1.0, seed 4 had 0.12 ns of slack on lane 3's staging read pointer, whose Gray decode (six LUTs and a carry chain) was placed in the middle column, away from the lane's region; the same path missed at 140.8 MHz when the lanes' reset synchronizers were held in their regions (run 19), which was not adopted. A change that forms the staging and stash arming a cycle earlier was placed on one seed in run 13 and not landed.
-2. Out of context, the lane's core side reaches 189.1 to 195.9 MHz against the aim of 200 MHz. Its only failing path is the lane FIFO block RAM's clock-to-output (4.26 ns) into the read register, which has more than 1 ns of slack at 150 MHz in the full device; the block RAM's own output register is not used, because the read side would need another stage. The dispatcher reaches 184.1 to 219.5 MHz against the 220 MHz that it was given, every seed below, through the descriptor load into the open decision, five LUT levels with 3.7 to 4.1 ns of routing. Some of its paths map to more LUT levels than their logic needs, because abc9's LUT model gives input A 141 ps and inputs C and D 379 ps and so trades a level for a fast pin, while nextpnr gives every input 0.18 ns and permutes them. Raising abc9's wire delay to 750 ps was tried and did not change the full-size result (run record 11), and the flow keeps the default.
+2. Out of context, the lane's core side reaches 189.1 to 195.9 MHz against the aim of 200 MHz. Its only failing path is the lane FIFO block RAM's clock-to-output (4.26 ns) into the read register, which has more than 1 ns of slack at 150 MHz in the full device; the block RAM's own output register is not used, because the read side would need another stage. The dispatcher reached 184.1 to 219.5 MHz against the 220 MHz that it was given in release 1.0, every seed below, through the descriptor load into the open decision, five LUT levels with 3.7 to 4.1 ns of routing. In release 1.1 it reaches 205.85 to 225.78 MHz (run record 29), and the path that holds seed 4 below 220 MHz was not examined. Some of its paths map to more LUT levels than their logic needs, because abc9's LUT model gives input A 141 ps and inputs C and D 379 ps and so trades a level for a fast pin, while nextpnr gives every input 0.18 ns and permutes them. Raising abc9's wire delay to 750 ps was tried and did not change the full-size result (run record 11), and the flow keeps the default.
 3. The units are larger than the estimates of the requirements: the whole design places 59,351 LUT sites (46,769 LUT4 and 3,567 CCU2C, release 1.1 run) against the 48,000 estimated, the register block as the requirements' table counts it 5,653 LUT sites out of context in release 1.0 and 5,760 in release 1.1 (run records 22 and 29; 62 counters of 32 bits and their read multiplexer), the engine 5,557 against 4,200, the dispatcher about 3,100 against 2,000, the buffer 5,087. The boundary registers and the timing rework added about 8,000 flip-flops (48,109 in all with release 1.1). The estimates are not targets, so nothing was trimmed.
 4. A reset of the source side alone of a four-phase handshake loses a transfer that the destination has not yet captured (two or three destination cycles after acceptance). In this design that happens only at a loss of PLL B lock for the crossings from reg_clk to core_clk; a reset of the destination alone neither loses nor repeats a transfer.
 5. Weaknesses of the write arbiter and merger: an EXTENT_END record whose queue copy is also bad still gets no EXTENT_END; a ready-queue entry's slot number is used before its parity is checked; the arbiter's new extent table and the per-lane slot flops have no protection; the PI word of a slot-table entry cannot be aimed at by injection.
