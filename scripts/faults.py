@@ -65,14 +65,18 @@ def mutate(line, operator):
     return new if count else None
 
 
+def tab_lines(path):
+    # line number and tab-separated fields of every line that is neither blank nor a comment
+    if not path.exists():
+        return
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        if text and not text.startswith("#"):
+            yield number, text.split("\t")
+
+
 def read_table():
     rows = []
-    if not TABLE.exists():
-        return rows
-    for number, text in enumerate(TABLE.read_text().splitlines(), 1):
-        if not text or text.startswith("#"):
-            continue
-        fields = text.split("\t")
+    for number, fields in tab_lines(TABLE):
         if fields[0] == "id":
             continue
         if len(fields) != len(COLUMNS):
@@ -140,12 +144,7 @@ def draw(count, seed, need_constraint, only_files=None, match=None, check=None):
 def read_retired():
     # id, then the reason in words; a row is retired only when the code that it mutated was rewritten
     retired = {}
-    if not RETIRED.exists():
-        return retired
-    for number, text in enumerate(RETIRED.read_text().splitlines(), 1):
-        if not text or text.startswith("#"):
-            continue
-        fields = text.split("\t")
+    for number, fields in tab_lines(RETIRED):
         if len(fields) != 2 or not fields[1].strip():
             raise SystemExit(f"{RETIRED}:{number}: expected an id and a reason")
         retired[fields[0]] = fields[1]
