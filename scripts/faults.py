@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -177,19 +180,61 @@ def apply(copy, row):
 
 CHECK_LIMIT = 3600
 
+# checks that run the top testbench binary, which an unchanged copy may take from the main checkout
+TOP_CHECKS = {"sim", "sim-smoke", "sim-apptag"}
+TOP_BINARY = Path("sim") / "obj" / "Vtb_top"
+
+
+def run_logged(command, cwd, log, limit):
+    # the whole process group is stopped at the limit, so that no simulator outlives its check; the CPU time
+    # is that of the command and every process below it
+    with open(log, "w") as handle:
+        proc = subprocess.Popen(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                shell=isinstance(command, str), start_new_session=True)
+        expired = threading.Event()
+
+        def stop():
+            expired.set()
+            try:
+                os.killpg(proc.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+
+        timer = threading.Timer(limit, stop)
+        timer.start()
+        _, status, usage = os.wait4(proc.pid, 0)
+        timer.cancel()
+        proc.returncode = os.waitstatus_to_exitcode(status)
+        if expired.is_set():
+            handle.write(f"\nstopped after {limit} s\n")
+    return None if expired.is_set() else proc.returncode, usage.ru_utime + usage.ru_stime
+
 
 def run_check(copy, check, log):
     # a check that runs past its limit has not judged the copy, so it counts as failed
-    with open(log, "w") as handle:
-        try:
-            return subprocess.run(["make", "-s", check, "BUILD=" + str(copy / "build")], cwd=copy, stdout=handle,
-                                  stderr=subprocess.STDOUT, timeout=CHECK_LIMIT).returncode
-        except subprocess.TimeoutExpired:
-            handle.write(f"\nstopped after {CHECK_LIMIT} s\n")
-            return None
+    return run_logged(["make", "-s", check, "BUILD=" + str(copy / "build")], copy, log, CHECK_LIMIT)
 
 
-def run_one(row, build):
+def reusable(copy, binary):
+    # the top testbench binary of the main checkout serves a copy only if every project file that verilator
+    # read for it and every makefile that sets its options is byte-identical in the copy and older than it
+    record = binary.parent / "Vtb_top__verFiles.dat"
+    if not binary.is_file() or not record.is_file():
+        return False
+    names = ["Makefile", "tb/top/top.mk", "tb/top/compile.mk"]
+    names += re.findall(r'^S .* "([^"/][^"]*)"$', record.read_text(), re.MULTILINE)
+    built = binary.stat().st_mtime
+    for name in names:
+        source = ROOT / name
+        target = copy / name
+        if not source.is_file() or not target.is_file() or source.stat().st_mtime > built:
+            return False
+        if source.read_bytes() != target.read_bytes():
+            return False
+    return True
+
+
+def run_one(row, build, reuse=None):
     copy = build / "faults" / row["id"]
     if row.get("control"):
         copy = build / "faults" / ("control-" + row["check"])
@@ -204,15 +249,20 @@ def run_one(row, build):
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, target)
     if row.get("control"):
-        code = run_check(copy, row["check"], copy / "check.log")
+        shared = ""
+        if reuse and row["check"] in TOP_CHECKS and reusable(copy, reuse):
+            (copy / "build" / TOP_BINARY).parent.mkdir(parents=True)
+            shutil.copy2(reuse, copy / "build" / TOP_BINARY)
+            shared = ", with the top testbench binary of the main checkout"
+        code, row["cpu"] = run_check(copy, row["check"], copy / "check.log")
         if code is None:
             return row, "FAIL", f"{row['check']} ran past {CHECK_LIMIT} s on the unchanged copy"
         if code != 0:
             return row, "FAIL", f"{row['check']} fails on the unchanged copy, so no fault can be judged"
-        return row, "PASS", f"{row['check']} passes on the unchanged copy"
+        return row, "PASS", f"{row['check']} passes on the unchanged copy{shared}"
     if not apply(copy, row):
         return row, "FAIL", "original line not found"
-    code = run_check(copy, row["check"], copy / "check.log")
+    code, row["cpu"] = run_check(copy, row["check"], copy / "check.log")
     if code is None:
         return row, "FAIL", f"{row['check']} ran past {CHECK_LIMIT} s on the faulty copy"
     if code == 0:
@@ -220,36 +270,58 @@ def run_one(row, build):
     return row, "PASS", f"{row['check']} caught it"
 
 
-def run(build, jobs):
+def plan(build):
+    # the lines of the table checks, whether the rows can be run, and the controls and live rows
     rows = read_table()
     if len(rows) < 3:
-        print(f"FAIL faults: table has {len(rows)} rows, at least 3 are needed")
-        return 1
+        return [f"FAIL faults: table has {len(rows)} rows, at least 3 are needed"], False, []
     if not any(row["file"].startswith("constraints/") for row in rows):
-        print("FAIL faults: no fault in constraints or flow settings")
-        return 1
+        return ["FAIL faults: no fault in constraints or flow settings"], False, []
     retired = read_retired()
     unknown = set(retired) - {row["id"] for row in rows}
     if unknown:
-        print(f"FAIL faults: retired ids not in the table: {', '.join(sorted(unknown))}")
-        return 1
-    live = [row for row in rows if row["id"] not in retired]
+        return [f"FAIL faults: retired ids not in the table: {', '.join(sorted(unknown))}"], False, []
+    lines = []
     for row in rows:
         if row["id"] in retired:
             row, status, reason = check_retired(row, retired[row["id"]])
-            print(f"{status} {row['id']} {row['file']} {row['operator']}: {reason}", flush=True)
+            lines.append(f"{status} {row['id']} {row['file']} {row['operator']}: {reason}")
             if status != "RETIRED":
-                return 1
+                return lines, False, []
+    live = [row for row in rows if row["id"] not in retired]
     controls = [{"id": "control-" + check, "file": "-", "operator": "none", "check": check, "control": True}
                 for check in sorted({row["check"] for row in live})]
-    failed = 0
+    return lines, True, controls + live
+
+
+def verdict_line(row, status, reason):
+    return f"{status} {row['id']} {row['file']} {row['operator']}: {reason}"
+
+
+def summary(outcomes):
+    # the closing line and the exit status of a run whose rows gave these outcomes
+    failed = sum(status != "PASS" for _, status, _ in outcomes)
+    live = sum(not row.get("control") for row, _, _ in outcomes)
+    retired = len(read_retired())
+    tail = f", {retired} retired" if retired else ""
+    line = f"faults: {failed} of {live} not caught{tail}" if failed else f"faults: all {live} caught{tail}"
+    return line, 1 if failed else 0
+
+
+def run(build, jobs):
+    lines, ready, rows = plan(build)
+    for line in lines:
+        print(line, flush=True)
+    if not ready:
+        return 1
+    outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        for row, status, reason in pool.map(lambda row: run_one(row, build), controls + live):
-            print(f"{status} {row['id']} {row['file']} {row['operator']}: {reason}", flush=True)
-            failed += status != "PASS"
-    tail = f", {len(retired)} retired" if retired else ""
-    print(f"faults: {failed} of {len(live)} not caught{tail}" if failed else f"faults: all {len(live)} caught{tail}")
-    return 1 if failed else 0
+        for outcome in pool.map(lambda row: run_one(row, build), rows):
+            print(verdict_line(*outcome), flush=True)
+            outcomes.append(outcome)
+    line, status = summary(outcomes)
+    print(line)
+    return status
 
 
 def main():

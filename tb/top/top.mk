@@ -38,12 +38,14 @@ TB_CASE_LIMIT ?= 900
 TB_LONG_LIMIT ?= 7200
 TB_ICARUS_LIMIT ?= 3600
 
-# the package functions loop over every bit, and unrolling them multiplies the C++ by twenty
+# the package functions loop over every bit, and unrolling them multiplies the C++ by twenty. the make that
+# verilator runs also reads compile.mk, which leaves the code that runs once at time zero unoptimized
 TB_VERILATOR := verilator --binary --timing --unroll-count 1 -MAKEFLAGS OPT_FAST=-O2 \
+  -MAKEFLAGS "-f $(abspath $(TB_DIR)/compile.mk)" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module tb_top -I$(TB_DIR)
 TB_ICARUS := iverilog -g2012 -s tb_top -I$(TB_DIR)
 
-.PHONY: sim sim-apptag sim-icarus sim-4state sim-long sim-netlist sim-netlist-rams netlist-checks coverage
+.PHONY: sim sim-list sim-case sim-apptag sim-icarus sim-4state sim-long sim-netlist sim-netlist-rams netlist-checks coverage
 
 # verilator, every short case and every testbench scenario
 $(BUILD)/sim/obj/Vtb_top: $(TB_RTL) $(TB_PRIMS) $(TB_SV) $(TB_BACKDOOR_SV) $(TB_INCLUDES)
@@ -59,6 +61,13 @@ sim: $(BUILD)/sim/obj/Vtb_top
 	  > $(BUILD)/sim/verdicts.txt || true
 	sort $(BUILD)/sim/verdicts.txt
 	sh $(TB_DIR)/summary.sh $(BUILD)/sim/verdicts.txt $(TB_SHORT) $(TB_SCENARIOS)
+
+# the same cases one at a time, for scripts/ci.py, which schedules them among its other steps
+sim-list:
+	@printf '%s\n' $(TB_SHORT) $(TB_SCENARIOS)
+
+sim-case:
+	@sh $(TB_DIR)/run_case.sh $(BUILD)/sim/logs $(TB_CASE_LIMIT) $(CASE) $(BUILD)/sim/obj/Vtb_top
 
 # the application-tag cases alone, the check of the planted faults in the compare and the lookup port
 sim-apptag: $(BUILD)/sim/obj/Vtb_top
