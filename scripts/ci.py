@@ -106,6 +106,7 @@ class Task:
         self.priority = priority
         self.start = None
         self.end = None
+        self.cpu = 0.0
 
 
 class Scheduler:
@@ -121,6 +122,11 @@ class Scheduler:
         self.tasks.append(task)
         return task
 
+    def record(self, path, origin):
+        lines = [f"{task.start - origin:7.1f} {task.end - origin:7.1f} {task.cpu:7.1f} {task.slots:2d}  {task.name}"
+                 for task in sorted(self.tasks, key=lambda task: task.start) if task.end is not None]
+        path.write_text("start s, end s, CPU s, slots, task\n" + "".join(line + "\n" for line in lines))
+
     def run(self):
         changed = threading.Condition()
         pending = list(self.tasks)
@@ -128,7 +134,7 @@ class Scheduler:
 
         def work(task):
             try:
-                task.action()
+                task.cpu = task.action() or 0.0
             except Exception as error:
                 self.results.append((task.name, False))
                 say(f"FAIL {task.name} stopped by {type(error).__name__}: {error}")
@@ -177,9 +183,11 @@ def top_testbench(scheduler, make, build, log_dir, results):
         if code != 0:
             state["text"] = log.read_text(errors="replace") + f"\nFAIL sim build, {reason}\n"
         say(f"{name} built in {elapsed:.0f} s, {cpu:.0f} s CPU" if code == 0 else f"{name} build failed, {reason}")
+        return cpu
 
     def case_step(case):
         line = f"FAIL {case} not run, the top testbench did not build"
+        cpu = 0.0
         if state["built"]:
             log = logs / (case + ".verdict")
             code, reason, _, cpu = execute(make + ["sim-case", "CASE=" + case], 1200, log)
@@ -187,6 +195,7 @@ def top_testbench(scheduler, make, build, log_dir, results):
             match = re.search(rf"^(PASS|FAIL) {re.escape(case)}( .*)?$", log.read_text(errors="replace"), re.MULTILINE)
             line = match.group(0) if match else f"FAIL {case} no verdict, {reason or 'exit 0'}"
         state["verdicts"].append(line)
+        return cpu
 
     def summary_step():
         verdicts = build / "sim" / "verdicts.txt"
@@ -223,6 +232,7 @@ def planted_faults(scheduler, build, log_dir, results, top):
             outcomes[row["id"]] = faults.run_one(row, build, reuse)
         except Exception as error:
             outcomes[row["id"]] = (row, "FAIL", f"stopped by {type(error).__name__}: {error}")
+        return row.get("cpu", 0.0)
 
     def summary_step():
         outcome_list = [outcomes[row["id"]] for row in rows]
@@ -275,6 +285,7 @@ def main():
             code, reason, elapsed, cpu = execute(command, timeout, log)
             judge(name, results, code, reason, elapsed, cpu, log.read_text(errors="replace") if log.exists() else "",
                   counter)
+            return cpu
         return scheduler.add(name, action, slots, after, priority) if wanted(name) else None
 
     # long serial steps first, and the top testbench cases last, where they fill the cores that the others leave
@@ -293,6 +304,7 @@ def main():
     step("checker unit bench", "bench-checker", 900, verdict_counter(1), slots=2)
     step("receive link edge bench", "bench-rx-edge", 900, verdict_counter(4), slots=2)
     scheduler.run()
+    scheduler.record(log_dir / "schedule.txt", start)
 
     passed = sum(1 for _, ok in results if ok is True)
     known = [ok[1] for _, ok in results if isinstance(ok, tuple) and ok[1] in KNOWN]
