@@ -171,6 +171,17 @@ def top_testbench(scheduler, make, build, log_dir, results):
     logs = build / "sim" / "logs"
     listing = subprocess.run(make + ["sim-list"], cwd=ROOT, capture_output=True, text=True)
     cases = listing.stdout.split() if listing.returncode == 0 else []
+    # the longest cases of the last run in this build folder start first, and cases that it lacks ahead of them
+    last = {}
+    if (log_dir / "schedule.txt").exists():
+        for line in (log_dir / "schedule.txt").read_text().splitlines()[1:]:
+            fields = line.split(None, 4)
+            if len(fields) == 5 and fields[4].startswith(name + ": "):
+                try:
+                    last[fields[4][len(name) + 2:]] = float(fields[1]) - float(fields[0])
+                except ValueError:
+                    pass
+    cases.sort(key=lambda case: -last.get(case, float("inf")))
     state = {"built": False, "cpu": 0.0, "verdicts": [], "text": ""}
 
     def build_step():
@@ -202,7 +213,8 @@ def top_testbench(scheduler, make, build, log_dir, results):
         verdicts.write_text("".join(line + "\n" for line in state["verdicts"]))
         log = log_dir / log_name(name + " summary")
         code, reason, _, _ = execute(["sh", "tb/top/summary.sh", str(verdicts)] + cases, 300, log)
-        text = state["text"] + "".join(line + "\n" for line in sorted(state["verdicts"])) + log.read_text(errors="replace")
+        text = state["text"] + "".join(line + "\n" for line in sorted(state["verdicts"]))
+        text += log.read_text(errors="replace")
         (log_dir / log_name(name)).write_text(text)
         judge(name, results, code, reason, span([build_task] + case_tasks), state["cpu"], text, verdict_counter(40))
 
@@ -250,7 +262,8 @@ def planted_faults(scheduler, build, log_dir, results, top):
     for row in rows if ready else []:
         slots, priority = FAULT_SLOTS.get(row["check"], (2, 80))
         after = [top[0]] if top and row.get("control") and row["check"] in faults.TOP_CHECKS else []
-        row_tasks.append(scheduler.add(f"{name}: {row['id']}", functools.partial(row_step, row), slots, after, priority))
+        action = functools.partial(row_step, row)
+        row_tasks.append(scheduler.add(f"{name}: {row['id']}", action, slots, after, priority))
     scheduler.add(name, summary_step, slots=0, after=row_tasks, priority=1000)
 
 

@@ -62,9 +62,10 @@ sim: $(BUILD)/sim/obj/Vtb_top
 	sort $(BUILD)/sim/verdicts.txt
 	sh $(TB_DIR)/summary.sh $(BUILD)/sim/verdicts.txt $(TB_SHORT) $(TB_SCENARIOS)
 
-# the same cases one at a time, for scripts/ci.py, which schedules them among its other steps
+# the same cases one at a time, for scripts/ci.py, which schedules them among its other steps. most of the
+# longest cases are scenarios, so they are listed first
 sim-list:
-	@printf '%s\n' $(TB_SHORT) $(TB_SCENARIOS)
+	@printf '%s\n' $(TB_SCENARIOS) $(TB_SHORT)
 
 sim-case:
 	@sh $(TB_DIR)/run_case.sh $(BUILD)/sim/logs $(TB_CASE_LIMIT) $(CASE) $(BUILD)/sim/obj/Vtb_top

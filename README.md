@@ -19,7 +19,7 @@ The test command is
 
     make ci
 
-It runs `scripts/ci.py`, which lints the RTL with Verilator, runs the Python tests (reference model, pin plan, documents), the crossing-library bench, the engine and realigner unit benches, the receive-link edge bench, the register-block bench, the self-checking top-level testbench on every short case and scenario under Verilator and the four-state run under Icarus, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr for the device, checks the synthesis log and the cell models of the netlist, and runs the planted-fault check. The steps form one dependency graph, scheduled over every core of the machine (`scripts/ci.py --jobs` sets another count). Each task holds a number of cores and tasks start in order of priority as cores free up: the Verilator build of the top-level testbench first, then synthesis, the register-block bench and its planted-fault copies, which are the longest serial runs, then the other planted-fault copies, the four-state run and the short benches. The top-level cases run one task each, after the build and behind everything else, so that they fill the cores that the other steps leave. The control copy of a planted-fault check that runs the top-level testbench uses the binary of the main checkout when every file that Verilator read for it and the makefiles that set its options are byte-identical in the copy and older than the binary, and the check itself still runs in the copy. Every faulty copy builds its own. The make that Verilator runs for the top-level testbench also reads tb/top/compile.mk, which compiles the files that hold only code run once at time zero, among them the case loader, without optimization, because gcc spends eight minutes at -O2 on that single function. Each step reports its wall-clock and CPU time, `build/ci/schedule.txt` lists every task with its start, end and CPU time, and the run ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+It runs `scripts/ci.py`, which lints the RTL with Verilator, runs the Python tests (reference model, pin plan, documents), the crossing-library bench, the engine and realigner unit benches, the receive-link edge bench, the register-block bench, the self-checking top-level testbench on every short case and scenario under Verilator and the four-state run under Icarus, synthesizes the whole design with `synth_ecp5` and packs it with nextpnr for the device, checks the synthesis log and the cell models of the netlist, and runs the planted-fault check. The steps form one dependency graph, scheduled over every core of the machine (`scripts/ci.py --jobs` sets another count). Each task holds a number of cores and tasks start in order of priority as cores free up: the Verilator build of the top-level testbench first, then synthesis, the register-block bench and its planted-fault copies, which are the longest serial runs, then the other planted-fault copies, the four-state run and the short benches. The top-level cases run one task each, after the build and behind everything else, so that they fill the cores that the other steps leave. They start longest first by the times of the last run in the same build folder (`build/ci/schedule.txt`), or scenarios first in a new build folder. The control copy of a planted-fault check that runs the top-level testbench uses the binary of the main checkout when every file that Verilator read for it and the makefiles that set its options are byte-identical in the copy and older than the binary, and the check itself still runs in the copy. Every faulty copy builds its own. The make that Verilator runs for the top-level testbench also reads tb/top/compile.mk, which compiles the files that hold only code run once at time zero, among them the case loader, without optimization, because gcc spends eight minutes at -O2 on that single function. Each step reports its wall-clock and CPU time, `build/ci/schedule.txt` lists every task with its start, end and CPU time, and the run ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
 
 Tools: yosys with `read_slang`, nextpnr-ecp5, ecppack, the Trellis database, Verilator 5, Icarus Verilog 13, Python 3.11 with pytest, and rumur for `make model`.
 
