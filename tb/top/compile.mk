@@ -8,6 +8,11 @@ TB_ONCE_OBJS := $(patsubst %.cpp,%.o,$(shell for file in $(addsuffix .cpp,$(VM_C
   test $$functions -gt 0 && test $$functions -eq $$(grep -c '^void [A-Za-z0-9_]*___eval_initial__' $$file) \
   && echo $$file; done))
 
+# a verilator whose output no longer matches the pattern would quietly bring back the eight-minute build
+ifeq ($(strip $(TB_ONCE_OBJS)),)
+$(error compile.mk found no file of run-once initial code among $(VM_CLASSES_FAST))
+endif
+
 $(TB_ONCE_OBJS): override OPT_FAST = $(OPT_SLOW)
 $(TB_ONCE_OBJS): VK_PCH_I_FAST = $(VK_PCH_I_SLOW)
 $(TB_ONCE_OBJS): $(VK_PCH_H).slow.gch

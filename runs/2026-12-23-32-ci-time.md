@@ -63,3 +63,5 @@ In run 2 the longest case, `apptag_core_reset_lookup` (165 s), was the last one 
 ## Not checked
 
 The coverage and netlist builds of the testbench (`make coverage`, `make sim-netlist`) also read `tb/top/compile.mk` now, and neither was run. `make sim` and `make sim-apptag` keep their own build rule and case loop, and CI no longer calls `make sim`. The slots given to each task are estimates, so the machine is oversubscribed at times (a build at -j8 holds 6 slots, and a sim-apptag copy runs seven cases on 4 slots) and under-filled at others.
+
+The selection in `tb/top/compile.mk` rests on the shape of Verilator's generated C++, and a Verilator whose output no longer matches it would select nothing and quietly bring back the eight-minute build. The file now stops the build with an error when it selects no file. That was seen with a copy whose pattern named a function that does not exist: `make -f Vtb_top.mk -f compile_bad.mk Vtb_top` stopped with `compile.mk found no file of run-once initial code among Vtb_top_vm_classes_0 Vtb_top_tb_top__1 ...`, and the unchanged file built tb_top in 107 s at -j 4.
