@@ -73,12 +73,48 @@ runs it with the link testbenches.
 Netlist simulation
 ------------------
 
-``make sim-netlist`` runs the case ``ratio_2to1`` on the netlist that
-``make synth`` writes. The testbench is built with ``NETLIST`` defined, so it
-reaches no RTL names. The logic cells take the simulation models of the
+``make sim-netlist`` runs six cases of the top-level testbench on the netlist
+that ``make synth`` writes. The testbench is built with ``NETLIST`` defined, so
+it reaches no RTL names. The logic cells take the simulation models of the
 installed yosys (``common_sim.vh`` and ``ccu2c_sim.vh`` in its ``ecp5`` folder,
 and ``simcells.v`` for the tristate buffers), and the clock and I/O primitives
 take the models of ``tb/prims``.
+
+Each case is checked exactly as in the RTL run, by the same transmit monitor
+against the same expected file of the reference model, and with the same
+register and counter checks at the end. Synthesis keeps the instance names of
+the two PLLs, so the netlist run sets the same clock offsets as the RTL run
+and the engine and register clocks slide against the core clock there too.
+
+=======================  ===================================================================
+Case                     Coverage
+=======================  ===================================================================
+``ratio_2to1``           compressed extents of four sectors and one sector
+``ratio_stored``         stored extents of one and two sectors
+``decode_1``             a reserved distance bit (a malformed token) ends the extent with
+                         DECODE status and detail 1 after one sector, and a good extent follows
+``apptag_escape``        three volume table entries written and read back over QSPI, six
+                         sectors failed with status bit 3, the three counters and the error log
+``lanes_twelve``         fourteen one-sector extents in a row, spread over all six lanes and
+                         both stash slots of each
+``core_reset_sequence``  a core soft reset written to CONTROL over QSPI in mid-traffic, the
+                         transmit sequence across it, and every extent opened after the
+                         announce ending as expected
+=======================  ===================================================================
+
+The cases run three at a time from one binary. Each prints its verdict line
+and its wall-clock time, and the target ends with the count of cases passed.
+It fails if any case fails, times out or gives no verdict. The every-case
+assertions that read RTL names (those marked (b) in the testbench
+documentation) and the lookup checks of ``backdoor.sv`` are not built, so the
+netlist run checks only what the pins and the registers show.
+
+The scenarios that reach the image only through its pins, the ASIC model and
+QSPI also build with ``NETLIST`` defined. Among them are
+``drift_reset_mid_frame``, ``core_reset_sequence``,
+``engine_reset_mid_traffic``, ``end_before_report``, ``hard_reset_reannounce``,
+``hard_reset_open``, ``pll_a_lock_loss``, ``clock_stop_relock`` and
+``tx_frame_lost``. Only ``core_reset_sequence`` is run on the netlist.
 
 The ``ecp5/cells_sim.v`` of yosys 0.69 declares DP16KD as an empty blackbox.
 Verilator holds the outputs of such a module at zero, so every block RAM of the

@@ -12,7 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # each target, its time limit in seconds and the lines that carry its figures; a target whose figure lines
-# are missing from its log has not shown its result and fails
+# are missing from its log has not shown its result and fails. The netlist count must read N of N, so that
+# a case that failed without failing make still fails the release.
 STEPS = {
     "lint": (900, []),
     "test": (900, [r"^\d+ passed"]),
@@ -23,7 +24,8 @@ STEPS = {
     "sim-icarus": (4500, [r"^PASS "]),
     "sim-4state": (1800, [r"^PASS "]),
     "synth": (2400, []),
-    "sim-netlist": (7200, [r"^PASS netlist checks", r"^PASS ratio_2to1", r"on the netlist: \d+ s"]),
+    "sim-netlist": (7200, [r"^PASS netlist checks", r"^(PASS|FAIL) \w+( |$)", r" on the netlist: \d+ s",
+                           r"^netlist cases: \d+ s", r"^(\d+) of \1 cases passed"]),
     "pnr": (4500, [r"^seed \d+: ", r"^\s+\w+\s+[\d.]+ MHz against", r"^PASS pnr"]),
     "bitstream": (900, []),
 }

@@ -405,15 +405,11 @@
 
   // pll lock loss
   task automatic drop_pll_lock(input bit pll_b, input real duration);
-`ifndef NETLIST
     if (pll_b) dut.u_pll_b.lock_drop = 1'b1;
     else dut.u_pll_a.lock_drop = 1'b1;
     #(duration);
     if (pll_b) dut.u_pll_b.lock_drop = 1'b0;
     else dut.u_pll_a.lock_drop = 1'b0;
-`else
-    error("a PLL lock loss needs the PLL models by name, which the netlist run renames");
-`endif
   endtask
 
   task automatic clear_counters();

@@ -505,8 +505,8 @@ module tb_top;
     if (!known) traffic = case_name;
     void'($value$plusargs("core_ppm=%f", core_ppm));
     void'($value$plusargs("engine_ppm=%f", engine_ppm));
-`ifndef NETLIST
-    // after the models have set their own default at time zero
+    // after the models have set their own default at time zero. synthesis keeps the instance names of the
+    // two PLLs, so the netlist run slides its clocks as the RTL run does
     fork
       begin
         #1;
@@ -514,7 +514,6 @@ module tb_top;
         dut.u_pll_b.ppm_offset = core_ppm + engine_ppm;
       end
     join_none
-`endif
 
     if (case_name == "decode_error_mid_sector") decode_error_mid_sector();
     protocol_load(case_name);

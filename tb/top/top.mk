@@ -29,7 +29,9 @@ TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_an
 TB_APPTAG := apptag_masked_unmasked apptag_escape apptag_unchecked apptag_table_parity apptag_burst \
   apptag_reset_burst apptag_reg_reset_phases
 TB_ICARUS_CASE := ratio_2to1
-TB_NETLIST_CASE := ratio_2to1
+# a stored extent, a malformed token, an application-tag mismatch with its table written over QSPI, a stream of
+# one-sector extents on every lane and a core soft reset through CONTROL in mid-traffic
+TB_NETLIST_CASES := ratio_2to1 ratio_stored decode_1 apptag_escape lanes_twelve core_reset_sequence
 TB_NETLIST := $(BUILD)/synth/top_netlist.v
 
 TB_JOBS ?= 8
@@ -37,6 +39,8 @@ TB_BUILD_JOBS ?= 8
 TB_CASE_LIMIT ?= 900
 TB_LONG_LIMIT ?= 7200
 TB_ICARUS_LIMIT ?= 3600
+TB_NETLIST_LIMIT ?= 3600
+TB_NETLIST_JOBS ?= 3
 
 # the package functions loop over every bit, and unrolling them multiplies the C++ by twenty
 TB_VERILATOR := verilator --binary --timing --unroll-count 1 -MAKEFLAGS OPT_FAST=-O2 \
@@ -133,15 +137,25 @@ netlist-checks: synth sim-netlist-rams
 	share=$$(yosys-config --datdir) && $(PYTHON) scripts/check_netlist_models.py -I $$share/ecp5 $(TB_NETLIST) $(TB_NETLIST_MODELS)
 	@echo "PASS netlist checks"
 
-sim-netlist: netlist-checks
+$(BUILD)/sim-netlist/obj/Vtb_top: $(TB_NETLIST) $(TB_PRIMS) flow/netlist/DP16KD.v $(TB_SV) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/sim-netlist
 	share=$$(yosys-config --datdir) \
 	  && $(TB_VERILATOR) -DNETLIST -I$$share/ecp5 -j $(TB_BUILD_JOBS) -Mdir $(BUILD)/sim-netlist/obj -o Vtb_top \
 	  $(TB_PACKAGES) $(TB_NETLIST_MODELS) $(TB_NETLIST) $(TB_SV) > $(BUILD)/sim-netlist/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/sim-netlist/build.log; echo "FAIL netlist build, see $(BUILD)/sim-netlist/build.log"; exit 1; }
+
+# the binary is made by a second make, because the netlist that it reads exists only once netlist-checks has run
+sim-netlist: netlist-checks
+	$(MAKE) -s $(BUILD)/sim-netlist/obj/Vtb_top
+	rm -rf $(BUILD)/sim-netlist/logs && mkdir -p $(BUILD)/sim-netlist/logs
 	start=$$(date +%s); \
-	  sh $(TB_DIR)/run_case.sh $(BUILD)/sim-netlist $(TB_LONG_LIMIT) $(TB_NETLIST_CASE) $(BUILD)/sim-netlist/obj/Vtb_top; \
-	  verdict=$$?; echo "$(TB_NETLIST_CASE) on the netlist: $$(($$(date +%s) - start)) s of wall-clock time"; exit $$verdict
+	  printf '%s\n' $(TB_NETLIST_CASES) | xargs -P $(TB_NETLIST_JOBS) -I{} sh -c 'start=$$(date +%s); \
+	  sh $(TB_DIR)/run_case.sh $(BUILD)/sim-netlist/logs $(TB_NETLIST_LIMIT) {} $(BUILD)/sim-netlist/obj/Vtb_top; \
+	  echo "{} on the netlist: $$(($$(date +%s) - start)) s of wall-clock time"' > $(BUILD)/sim-netlist/verdicts.txt; \
+	  echo "netlist cases: $$(($$(date +%s) - start)) s of wall-clock time, $(TB_NETLIST_JOBS) at a time"
+	grep -E '^(PASS|FAIL) ' $(BUILD)/sim-netlist/verdicts.txt | sort
+	grep -E ' on the netlist: ' $(BUILD)/sim-netlist/verdicts.txt | sort
+	sh $(TB_DIR)/summary.sh $(BUILD)/sim-netlist/verdicts.txt $(TB_NETLIST_CASES)
 
 # line coverage of rtl/ over the short cases and the scenarios
 coverage: $(TB_RTL) $(TB_PRIMS) $(TB_SV) $(TB_BACKDOOR_SV) $(TB_INCLUDES)
