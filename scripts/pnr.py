@@ -110,28 +110,96 @@ def unit_of(cell):
     return cell.split(".")[0]
 
 
-# longest routed net from one unit into another in the same clock, for the floorplan
-def boundaries(report):
+# yosys names a flop after a net that it drives, so the dispatcher's flop of a lane input carries the
+# lane's name; a flop of the middle units goes by its source file, as in the floorplan, and the answer
+# relays, which the floorplan holds in the dispatcher's region, go with the dispatcher
+MIDDLE_FILES = {"rtl/dispatcher.sv": "u_dispatcher", "rtl/buffer_arbiter.sv": "u_sector_buffer",
+                "rtl/buffer_merger.sv": "u_sector_buffer", "rtl/sector_buffer.sv": "u_sector_buffer",
+                "rtl/buffer_bank.sv": "u_sector_buffer", "rtl/buffer_secded_decode.sv": "u_sector_buffer"}
+BOUNDARY_NET = 5.9
+
+
+def boundaries(sdf, routed):
+    """Longest core_clk wire between a lane and the dispatcher or the buffer, for each pair of units.
+
+    A LUT belongs to the unit of the core_clk flops that it feeds, through any number of LUTs, and a
+    LUT that feeds flops of both sides belongs to neither. A wire crosses when its driver and its load
+    belong to a lane and a middle unit. It is flop to flop when a flop drives it; a LUT may take it at
+    the far end, as a register slice's ready and enable logic does. Wire delays are the routed
+    interconnect delays of the SDF, maximum corner."""
+    module = next(iter(routed["modules"].values()))
+    cells = module["cells"]
+    core_bits = set()
+    for name, net in module["netnames"].items():
+        if "core_clk" in name:
+            core_bits.update(bit for bit in net["bits"] if isinstance(bit, int))
+    loads = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "input" and port not in ("CLK", "WCK"):
+                for bit in cell["connections"].get(port, []):
+                    if isinstance(bit, int):
+                        loads.setdefault(bit, []).append(name)
+
+    def flop_unit(name):
+        cell = cells[name]
+        if not any(bit in core_bits for bit in cell["connections"].get("CLK", [])):
+            return None
+        source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+        if name.startswith("g_lane[") and "answer" in name and source == "rtl/top.sv":
+            return "u_dispatcher"
+        return MIDDLE_FILES.get(source, unit_of(name))
+
+    forward = {}
+
+    def unit(name):
+        cell = cells.get(name)
+        if cell is None:
+            return None
+        if cell["type"] == "TRELLIS_FF":
+            return flop_unit(name)
+        if cell["type"] != "TRELLIS_COMB":
+            return None
+        if name in forward:
+            return forward[name]
+        forward[name] = None
+        found = set()
+        for port, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    for load in loads.get(bit, []) if isinstance(bit, int) else []:
+                        found.add(unit(load))
+        found.discard(None)
+        forward[name] = found.pop() if len(found) == 1 else None
+        return forward[name]
+
     worst = {}
-    for net in report.get("detailed_net_timings", []):
-        source = net.get("event", "")
-        if "core_clk" not in source:
-            continue
-        # packed cells take the name of one of their parts, so the net name tells the source better
-        a = unit_of(net["net"]) if "." in net["net"] else unit_of(net.get("driver", ""))
-        for endpoint in net.get("endpoints", []):
-            if "core_clk" not in endpoint.get("event", ""):
+    with open(sdf) as handle:
+        for line in handle:
+            if not line.lstrip().startswith("(INTERCONNECT"):
                 continue
-            b = unit_of(endpoint["cell"])
-            lanes = [unit for unit in (a, b) if re.fullmatch(r"lane\d", unit)]
-            middle = [unit for unit in (a, b) if unit in ("u_dispatcher", "u_sector_buffer")]
+            parts = line.split()
+            source = parts[1].replace("\\", "").rsplit("/", 1)[0]
+            sink = parts[2].replace("\\", "").rsplit("/", 1)[0]
+            a = unit(source)
+            b = unit(sink) if a is not None else None
+            if a is None or b is None or a == b:
+                continue
+            lanes = [name for name in (a, b) if re.fullmatch(r"lane\d", name)]
+            middle = [name for name in (a, b) if name in ("u_dispatcher", "u_sector_buffer")]
             if len(lanes) != 1 or len(middle) != 1:
                 continue
-            delay = max(endpoint["delay"])
-            key = (a, b)
-            if key not in worst or delay > worst[key][0]:
-                worst[key] = (delay, net["net"])
-    return sorted((a, b, delay, net) for (a, b), (delay, net) in worst.items())
+            delay = float(parts[3].strip("()").split(":")[2]) / 1000.0
+            row = worst.setdefault((a, b), {"delay": 0.0, "wire": "", "into_logic": 0, "from_logic": 0,
+                                            "from_logic_wire": ""})
+            if cells[source]["type"] != "TRELLIS_FF":
+                row["from_logic"] += 1
+                row["from_logic_wire"] = f"{source} -> {sink}"
+            elif cells[sink]["type"] != "TRELLIS_FF":
+                row["into_logic"] += 1
+            if delay > row["delay"]:
+                row["delay"], row["wire"] = delay, f"{source} -> {sink}"
+    return sorted((a, b, row) for (a, b), row in worst.items())
 
 
 def write_png(path, width, height, pixels):
@@ -215,11 +283,15 @@ def main():
         # nextpnr passes a clock against the constraint that it derives through the PLLs and dividers, so
         # each constraint is also held against the specification's frequency
         target_faults = clock_errors(text)
-        met = code == 0 and clocks_met and hold == 0 and cross_met and not target_faults
+        routed_path = out / "routed.json"
+        bounds = []
+        if (out / "routed.sdf").exists() and routed_path.exists():
+            bounds = boundaries(out / "routed.sdf", json.loads(routed_path.read_text()))
+        bounds_met = bool(bounds) and all(row["delay"] <= BOUNDARY_NET and row["from_logic"] == 0 for _, _, row in bounds)
+        met = code == 0 and clocks_met and hold == 0 and cross_met and bounds_met and not target_faults
         met_any |= met
-        bounds = boundaries(json.loads(report_path.read_text())) if report_path.exists() else []
         summary.append({"seed": seed, "exit": code, "fmax": fmax, "hold_violations": hold,
-                        "utilisation": utilisation, "crossings": cross, "boundaries": bounds,
+                        "utilisation": utilisation, "crossings": cross, "boundaries": bounds, "boundaries_met": bounds_met,
                         "clock_target_faults": target_faults, "met": met})
         print(f"seed {seed}: exit {code}, {'met' if met else 'NOT met'}, hold violations {hold}")
         for fault in target_faults:
@@ -233,8 +305,13 @@ def main():
         if paths.exists():
             for line in paths.read_text().splitlines()[:3]:
                 print(f"  paths: {line}")
-        for a, b, delay, net in bounds:
-            print(f"  boundary {a} -> {b}: longest core_clk net {delay:.2f} ns ({net})")
+        for a, b, row in bounds:
+            verdict = "ok" if row["delay"] <= BOUNDARY_NET and row["from_logic"] == 0 else "OVER"
+            print(f"  boundary {a} -> {b}: longest core_clk wire {row['delay']:.2f} ns against {BOUNDARY_NET} ns, "
+                  f"{row['into_logic']} wires into logic, {row['from_logic']} from logic, {verdict} ({row['wire']})"
+                  + (f"; from logic: {row['from_logic_wire']}" if row["from_logic"] else ""))
+        if not bounds:
+            print("  boundary: no SDF or routed netlist, not checked")
         if (out / "routed.json").exists() and seed == args.seeds[0]:
             placement_picture(out / "routed.json", build / f"placement_seed{seed}.png")
 
