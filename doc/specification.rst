@@ -186,6 +186,8 @@ A grant is chosen from the state of its lane as registered a cycle earlier. That
 
 The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an accepted OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch and counts accepted frames modulo 256.
 
+The epoch and sequence compares of a header are taken a cycle before the word moves to the decision stage, so that no compare lies in the decision's cone. Each result equals the compare at the move, for these reasons. The decision stage loads the first stage in every cycle without a hold, so a word moves in the cycle after it enters unless the parser holds. A word that moves in the cycle after it enters takes the compares made as it entered. In that cycle the epoch register cannot move, because an epoch change holds the parser, and a header decided in that cycle can step the expected sequence number, so the word is compared with the expected number and with the number after it, and the step picks one. A word that waits through a hold takes the compares made in the last cycle of the hold, when neither the epoch register nor the sequence number moves. An acknowledging RESYNC clears ``restart_wait`` in a cycle without a hold, but it starts one, and the words behind it are compared again at the refresh before any of them is decided. The dispatcher bench checks every decided word against the compares taken at the move.
+
 A DATA frame for a tag that is not open in the current epoch is dropped and counted. This is normal after an early end, because the ASIC may still have frames of that extent in flight.
 
 These events start a new epoch:
@@ -290,7 +292,9 @@ The dispatcher makes one request for every OPEN command that it will send to a l
 
 The port numbers each request with a 4-bit count, modulo 16, and keeps it in a list of waiting requests, oldest first. The list holds at most 12 requests, one for each extent slot. The port sends the oldest request not yet sent, with its number and volume, through a four-phase handshake to ``reg_clk``, as soon as the crossing is free. The register side reads the entry through the EBR's read port and returns the number and the answer through a second handshake. The core side takes an answer only if its number is that of the oldest waiting request, removes that request and broadcasts the answer with the request's lane and slot. An answer with any other number is dropped. A request leaves the list only with its answer or through one of the resets below. A lookup takes about 0.2 µs from its request to the answer register.
 
-The answer passes a register at the port and one at each lane. Each lane's command slice has an answer register for each stash slot, which takes the answers of its lane and slot. An OPEN command at the slice waits until the register of its slot holds an answer, and enters the lane command crossing with the answer joined to its descriptor, which empties the register. Commands to one lane stay in order, so an ABORT or BOUNDARY behind a waiting OPEN waits too, and an OPEN that has not left at a new epoch still reaches its lane ahead of the ABORT. The OPEN of a lane's queued extent has its answer long before the running extent ends, so the hold costs no rate. Only the first extent of an idle lane starts about 0.2 µs later.
+The answer passes a register at the port, a register of each lane's own in the middle column and one at each lane. Each lane's command slice has an answer register for each stash slot, which takes the answers of its lane and slot. An OPEN command at the slice waits until the register of its slot holds an answer, and enters the lane command crossing with the answer joined to its descriptor, which empties the register.
+
+The register is emptied a cycle after its OPEN leaves, from a flop of the lane, so that the crossing's ready does not reach the register's enable. The hold check reads the register as it would be without that cycle, because it masks a register whose OPEN left in the cycle before. An answer taken in the cycle in which the OPEN leaves is kept, as before. The next OPEN of the same slot is taken only after the extent of the slot has ended and a new lookup has been answered, which is far later than that cycle, so the delay changes no hold decision. Commands to one lane stay in order, so an ABORT or BOUNDARY behind a waiting OPEN waits too, and an OPEN that has not left at a new epoch still reaches its lane ahead of the ABORT. The OPEN of a lane's queued extent has its answer long before the running extent ends, so the hold costs no rate. Only the first extent of an idle lane starts about 0.2 µs later.
 
 A lookup and a QSPI write of the same entry are ordered as the interface document gives in section Requests that meet.
 
@@ -316,9 +320,10 @@ PLL B lock lost            ``reg_clk`` and ``engine_clk`` stop. While the port s
                            TABLE_ERROR at once.
 lane reset                 The port removes the lane's waiting requests, and the lane's answer registers are emptied and stay
                            empty while the lane is in reset. A late answer to a removed request is dropped by its number. The
-                           answer path from the port to an answer register is two registers, shorter than the six cycles that
-                           a lane reset lasts at least, so an answer on its way when the reset starts arrives while the lane is
-                           in reset. The lane's extents end with ABORT.
+                           answer path from the port to an answer register is three registers. The port sees a lane reset two
+                           cycles after the lane, so an answer that it gives before it sees the reset reaches the lane at most
+                           five cycles after the reset starts, within the six cycles that a lane reset lasts at least. The
+                           lane's extents end with ABORT.
 ``core_clk``               The waiting list and every answer register are cleared with the rest of ``core_clk``, and every
                            lane is reset. The request number counter keeps its value through a soft reset, as the epoch register
                            does, so an answer that the crossing delivers after the reset carries a number that is not waiting,

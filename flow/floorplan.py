@@ -1,4 +1,5 @@
 # region constraints, run by nextpnr-ecp5 --pre-place before placement
+import re
 
 # columns: lanes 0 to 2 left, lanes 3 to 5 right, dispatcher and buffer in the middle
 LEFT = (2, 45)
@@ -44,11 +45,19 @@ def source_file(cell):
     return ""
 
 
+# each lane's answer relay (rtl/top.sv) sits in the middle, between the register block and the lane.
+# Its valid flop can take the name of the lane's answer register that it feeds
+def answer_relay(cell_name, cell):
+    return cell_name.startswith("g_lane[") and "answer" in cell_name and source_file(cell) == "rtl/top.sv"
+
+
 regions = {}
 for cell_name, cell in ctx.cells:
     region = region_by_name(cell_name)
     if cell.type == "TRELLIS_FF":
         region = UNIT_FILES.get(source_file(cell), region)
+        if answer_relay(cell_name, cell):
+            region = "dispatcher"
     regions[cell_name] = region
 
 # a LUT and the flop it feeds are packed into one slice, so a pair whose halves belong to
@@ -95,6 +104,20 @@ for level in range(4):
         if len(sinks) == 1 and None not in sinks:
             regions[cell_name] = sinks.pop()
 
+# the flops of a lane's own logic (boundary registers, command and lane slices, answer registers,
+# FIFO pointers, crossings and synchronizers) are held in the lane's region. Left free, lane 4's
+# command hold was placed in lane 3's band, 20 columns from its crossing. A flop that yosys mapped
+# with an enable keeps only the techmap as its source, so a flop goes by its name unless its source
+# is the engine, the realigner or the top level
+ENGINE_SOURCES = ("rtl/lz_", "rtl/sector_checker.sv", "rtl/top.sv")
+
+
+def lane_glue(cell_name, cell):
+    if cell.type != "TRELLIS_FF" or ".u_engine." in cell_name or ".u_checker." in cell_name:
+        return False
+    return re.match(r"g_lane\[\d\]\.u_lane\.", cell_name) is not None and not source_file(cell).startswith(ENGINE_SOURCES)
+
+
 # the block RAMs are constrained and the logic of each lane follows its RAMs, because hard regions
 # for the lanes' logic left the router with more demand than the regions have wires. The
 # dispatcher has no RAM, so its logic is held together in the middle, where the placer spread it
@@ -103,7 +126,8 @@ constrained = {}
 for cell_name, region in regions.items():
     if region is None or cell_name in split:
         continue
-    if region == "dispatcher" or ctx.cells[cell_name].type == "DP16KD":
+    cell = ctx.cells[cell_name]
+    if region == "dispatcher" or cell.type == "DP16KD" or (region.startswith("lane") and lane_glue(cell_name, cell)):
         ctx.constrainCellToRegion(cell_name, region)
         placed[region] = placed.get(region, 0) + 1
         constrained[cell_name] = region

@@ -214,6 +214,7 @@ module dispatcher
   // epoch state, cleared by a hard reset only
   logic [7:0] active_epoch;
   logic [7:0] expected_seq;
+  logic [7:0] expected_after;
   logic       awaiting_announce;
   logic       restart_wait;
 
@@ -237,6 +238,7 @@ module dispatcher
     if (epoch_rst) begin
       active_epoch <= '0;
       expected_seq <= '0;
+      expected_after <= 8'd1;
       awaiting_announce <= 1'b0;
       restart_wait <= 1'b1;
       restart_active <= 1'b1;
@@ -252,9 +254,11 @@ module dispatcher
       end else if (apply_epoch && !awaiting_announce && !restart_wait) begin
         active_epoch <= active_epoch + 8'd1;
         expected_seq <= '0;
+        expected_after <= 8'd1;
         awaiting_announce <= 1'b1;
       end else if (seq_step) begin
         expected_seq <= expected_seq + 8'd1;
+        expected_after <= expected_after + 8'd1;
       end
     end
 
@@ -509,6 +513,18 @@ module dispatcher
   entry_set_t a_hit_fixed;
   logic       a_frame_match;
 
+  // epoch and sequence compares of the word in a, a cycle before it moves to b. A word that entered a
+  // in the cycle before takes the compares made as it entered, with the sequence step of that cycle
+  // picking the expected number or the one after. A word that waited in a through a hold takes the
+  // compares of a_word made in the last cycle of the hold, when the epoch state no longer moves
+  logic       a_moved;
+  logic       a_epoch_ok;
+  logic       a_seq_now;
+  logic       a_seq_after;
+  logic       a_seq_stepped;
+  logic       a_epoch_again;
+  logic       a_seq_again;
+
   always_comb
     for (int e = 0; e < ENTRIES; e++) a_hit_fixed[e] = a_fix[e] ? a_frame_match : a_hit_low[e] && a_hit_high[e];
 
@@ -528,6 +544,13 @@ module dispatcher
       a_hit_high <= '0;
       a_fix <= '0;
       a_frame_match <= 1'b0;
+      a_moved <= 1'b0;
+      a_epoch_ok <= 1'b0;
+      a_seq_now <= 1'b0;
+      a_seq_after <= 1'b0;
+      a_seq_stepped <= 1'b0;
+      a_epoch_again <= 1'b0;
+      a_seq_again <= 1'b0;
       remaining <= '0;
       remaining_zero <= 1'b1;
       remaining_one <= 1'b0;
@@ -545,7 +568,14 @@ module dispatcher
         a_descriptor_sectors <= frame_word[36:32] != 5'd0 && frame_word[36:32] <= 5'(MAX_SECTORS);
         a_length_low_zero <= frame_word[15:0] == 16'd0;
         a_frame_match <= frame_word[31:16] == frame_tag;
+        a_epoch_ok <= frame_word[51:44] == active_epoch && !restart_wait;
+        a_seq_now <= frame_word[59:52] == expected_seq;
+        a_seq_after <= frame_word[59:52] == expected_after;
+        a_seq_stepped <= seq_step;
       end
+      a_moved <= move;
+      a_epoch_again <= a_word[51:44] == active_epoch && !restart_wait;
+      a_seq_again <= a_word[59:52] == expected_seq;
       if (move)
         for (int e = 0; e < ENTRIES; e++) begin
           a_hit_low[e] <= frame_word[23:16] == tag[e][7:0];
@@ -614,8 +644,8 @@ module dispatcher
       b_resync_ok <= 1'b0;
     end else if (!hold) begin
       b_class <= a_class;
-      b_epoch_ok <= a_word[51:44] == active_epoch && !restart_wait;
-      b_seq_ok <= a_word[59:52] == expected_seq;
+      b_epoch_ok <= a_moved ? a_epoch_ok : a_epoch_again;
+      b_seq_ok <= a_moved ? (a_seq_stepped ? a_seq_after : a_seq_now) : a_seq_again;
       b_resync_ok <= a_word[0] || !restart_wait;
     end else if (refresh) begin
       b_epoch_ok <= b_word[51:44] == active_epoch && !restart_wait;

@@ -286,12 +286,39 @@ module lane
     answer_check_q <= answer_check;
   end
 
+  // an OPEN that leaves empties its slot's register a cycle later, from flops of the lane, so that
+  // the crossing's ready stays off the register's enable. The hold check reads the register as it
+  // would be without the delay, and an answer taken in the cycle of the leave is kept
+  logic       open_left;
+  logic       open_left_slot;
+  logic [1:0] answer_fresh;
+  logic [1:0] answer_clearing;
+  logic [1:0] answer_ready;
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      answer_clearing[s] = open_left && open_left_slot == s[0] && !answer_fresh[s];
+      answer_ready[s] = answer_held[s] && !answer_clearing[s];
+    end
+
+  always_ff @(posedge core_clk or posedge core_side_rst)
+    if (core_side_rst) begin
+      open_left <= 1'b0;
+      answer_fresh <= '0;
+    end else begin
+      open_left <= open_leaves;
+      for (int s = 0; s < 2; s++) answer_fresh[s] <= answer_here && answer_slot_q == s[0];
+    end
+
+  always_ff @(posedge core_clk)
+    open_left_slot <= open_slot;
+
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) answer_held <= '0;
     else
       for (int s = 0; s < 2; s++)
         if (answer_here && answer_slot_q == s[0]) answer_held[s] <= 1'b1;
-        else if (open_leaves && open_slot == s[0]) answer_held[s] <= 1'b0;
+        else if (answer_clearing[s]) answer_held[s] <= 1'b0;
 
   always_ff @(posedge core_clk)
     for (int s = 0; s < 2; s++)
@@ -333,7 +360,7 @@ module lane
   always_ff @(posedge core_clk or posedge core_side_rst)
     if (core_side_rst) command_answered <= 1'b0;
     else command_answered <= command_valid && !command_taken
-                             && (command_type != CMD_OPEN || answer_held[open_slot]);
+                             && (command_type != CMD_OPEN || answer_ready[open_slot]);
 
   assign command_go = !command_blocked && command_answered;
   assign command_taken = command_ready && command_go;

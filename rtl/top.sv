@@ -257,6 +257,25 @@ module top (
   logic ev_stash_uncorrectable   [LANES];
 
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
+    // the answers pass a register of each lane's own in the middle column, because the register block
+    // is placed freely and one wire from it to a far lane took a whole cycle
+    logic       answer_relay_valid;
+    logic [2:0] answer_relay_lane;
+    logic       answer_relay_slot;
+    app_check_t answer_relay_check;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) answer_relay_valid <= 1'b0;
+      else answer_relay_valid <= answer_valid;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      answer_relay_lane <= answer_lane;
+      answer_relay_slot <= answer_slot;
+      answer_relay_check <= answer_check;
+    end
+
     lane #(.LANE(lane_index)) u_lane (
       .core_clk, .core_rst, .engine_clk, .engine_rst,
       .stage_wr_en(stage_wr_en[lane_index]), .stage_wr_data(stage_wr_data[lane_index]),
@@ -267,7 +286,8 @@ module top (
       .cmd_valid(cmd_valid[lane_index]), .cmd_ready(cmd_ready[lane_index]),
       .cmd_type(cmd_type[lane_index]), .cmd_desc(cmd_desc[lane_index]),
       .cmd_slot(cmd_slot[lane_index]), .cmd_pointer(cmd_pointer[lane_index]),
-      .answer_valid, .answer_lane, .answer_slot, .answer_check,
+      .answer_valid(answer_relay_valid), .answer_lane(answer_relay_lane), .answer_slot(answer_relay_slot),
+      .answer_check(answer_relay_check),
       .lane_valid(lane_valid[lane_index]), .lane_data(lane_data[lane_index]),
       .lane_type(lane_type[lane_index]), .lane_slot(lane_slot[lane_index]), .lane_pop(lane_pop[lane_index]),
       .lane_in_reset(lane_in_reset[lane_index]),

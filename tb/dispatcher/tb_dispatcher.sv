@@ -108,6 +108,27 @@ module tb_dispatcher;
           fail($sformatf("batch position %0d tag compare %0d, tag %0d, notice tag %0d", i, dut.batch_tag_equal[i],
                          dut.batch_tag[i], dut.notice_tag_q));
 
+  // early epoch and sequence compares against the compares of the word as it enters b
+  logic direct_epoch_ok;
+  logic direct_seq_ok;
+
+  always @(posedge core_clk)
+    if (core_rst) begin
+      direct_epoch_ok <= 1'b0;
+      direct_seq_ok <= 1'b0;
+    end else begin
+      if (!dut.hold) begin
+        direct_epoch_ok <= dut.a_word[51:44] == dut.active_epoch && !dut.restart_wait;
+        direct_seq_ok <= dut.a_word[59:52] == dut.expected_seq;
+      end else if (dut.refresh) begin
+        direct_epoch_ok <= dut.b_word[51:44] == dut.active_epoch && !dut.restart_wait;
+        direct_seq_ok <= dut.b_word[59:52] == dut.expected_seq;
+      end
+      if (dut.b_live && (dut.b_epoch_ok != direct_epoch_ok || dut.b_seq_ok != direct_seq_ok))
+        fail($sformatf("word %h decided with epoch check %0d and sequence check %0d, direct compares %0d and %0d",
+                       dut.b_word, dut.b_epoch_ok, dut.b_seq_ok, direct_epoch_ok, direct_seq_ok));
+    end
+
   // frame fifo: words become visible a whole frame at a time, like committed frames
   logic [64:0] fifo [$];
   int fifo_gap = 0;
