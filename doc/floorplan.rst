@@ -45,4 +45,4 @@ Every ``core_clk`` signal between a lane and the dispatcher or the buffer leaves
 
 ``scripts/pnr.py`` checks every boundary on every seed. It gives each flop the unit of its source file or name, as the floorplan does, and each LUT the unit of the flops that it feeds, and reads the routed wire delays from the SDF. A wire between a lane and a middle unit must leave a flop and must be at most 5.9 ns long. It may end in a LUT of the other unit, as the ready and enable logic of a register slice does. A seed that breaks either rule is not met. The check prints the longest wire of each pair of units with the number of wires that end in logic.
 
-Until release 1.1 the check named each net by its own name, which yosys takes from a flop that the net leads to. The 6.00 ns "lane 0 stash write enable" of seed 4 in that run was in fact a net inside the dispatcher, the clock enable of lane 0's 69 write data flops, and no wire across a boundary was longer than 4.5 ns (full-size run record 34). Loading those registers in every cycle would remove the enable, but yosys then merges the six lanes' copies into one, so the enable stays.
+Until release 1.1 the check named each net by its own name, which yosys takes from a flop that the net leads to. The 6.00 ns "lane 0 stash write enable" of seed 4 in that run was in fact a net inside the dispatcher, the clock enable of lane 0's 69 write data flops, and no wire across a boundary was longer than 4.18 ns on seeds 3 and 4 (full-size run record 34). Loading those registers in every cycle would remove the enable, but yosys then merges the six lanes' copies into one, so the enable stays.

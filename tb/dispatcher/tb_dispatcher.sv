@@ -908,6 +908,7 @@ module tb_dispatcher;
     int base_epoch;
     int base_new;
     int base_event;
+    int base_stale;
     $display("%0d case %s", cycle, name);
     announce_mark = announces_seen;
     reset_tags();
@@ -915,7 +916,7 @@ module tb_dispatcher;
     base_new = n_new_epoch;
     case (kind)
       0: base_event = n_sequence;
-      1: base_event = n_resync;
+      1, 5: base_event = n_resync;
       2: base_event = n_beyond;
       3: base_event = n_violation;
       default: base_event = 0;
@@ -955,6 +956,19 @@ module tb_dispatcher;
         clocks(1);
         ev_crc_error = 1'b0;
       end
+      // two one-word DATA frames of unknown tags right behind the RESYNC, so that the second header
+      // waits in the first parser stage through the hold and is compared again with the new epoch
+      5: begin
+        wait (a_wait == 0);
+        @(negedge core_clk);
+        base_stale = n_stale;
+        push_word(header(3, 77, 201, 0, 0, 0), 0);
+        push_word(header(2, a_seq, a_epoch, 1, 120, 1), 0);
+        push_word(64'h0078_0000_0000_0000, 0);
+        push_word(header(2, (a_seq + 1) % 256, a_epoch, 1, 121, 1), 0);
+        push_word(64'h0079_0000_0000_0000, 0);
+        link_time(5);
+      end
       default: ;
     endcase
     clocks(4000);
@@ -963,6 +977,10 @@ module tb_dispatcher;
     case (kind)
       0: check_count("sequence errors", n_sequence - base_event, 1);
       1: check_count("resyncs", n_resync - base_event, 1);
+      5: begin
+        check_count("resyncs", n_resync - base_event, 1);
+        if (n_stale == base_stale) fail("no frame behind the RESYNC was counted stale");
+      end
       2: check_count("beyond credit", n_beyond - base_event, 1);
       3: check_count("protocol violations", n_violation - base_event, 1);
       default: ;
@@ -1486,6 +1504,7 @@ module tb_dispatcher;
     if (only == "all" || only == "stale") case_stale();
     if (only == "all" || only == "sequence") new_epoch_case("sequence gap", 0);
     if (only == "all" || only == "resync") new_epoch_case("RESYNC", 1);
+    if (only == "all" || only == "resync_behind") new_epoch_case("RESYNC with frames behind it", 5);
     if (only == "all" || only == "beyond") new_epoch_case("DATA beyond credit", 2);
     if (only == "all" || only == "malformed") new_epoch_case("malformed OPEN", 3);
     if (only == "all" || only == "crc") new_epoch_case("CRC error on the link", 4);
