@@ -108,6 +108,27 @@ module tb_dispatcher;
           fail($sformatf("batch position %0d tag compare %0d, tag %0d, notice tag %0d", i, dut.batch_tag_equal[i],
                          dut.batch_tag[i], dut.notice_tag_q));
 
+  // early epoch and sequence compares against the compares of the word as it enters b
+  logic direct_epoch_ok;
+  logic direct_seq_ok;
+
+  always @(posedge core_clk)
+    if (core_rst) begin
+      direct_epoch_ok <= 1'b0;
+      direct_seq_ok <= 1'b0;
+    end else begin
+      if (!dut.hold) begin
+        direct_epoch_ok <= dut.a_word[51:44] == dut.active_epoch && !dut.restart_wait;
+        direct_seq_ok <= dut.a_word[59:52] == dut.expected_seq;
+      end else if (dut.refresh) begin
+        direct_epoch_ok <= dut.b_word[51:44] == dut.active_epoch && !dut.restart_wait;
+        direct_seq_ok <= dut.b_word[59:52] == dut.expected_seq;
+      end
+      if (dut.b_live && (dut.b_epoch_ok != direct_epoch_ok || dut.b_seq_ok != direct_seq_ok))
+        fail($sformatf("word %h decided with epoch check %0d and sequence check %0d, direct compares %0d and %0d",
+                       dut.b_word, dut.b_epoch_ok, dut.b_seq_ok, direct_epoch_ok, direct_seq_ok));
+    end
+
   // frame fifo: words become visible a whole frame at a time, like committed frames
   logic [64:0] fifo [$];
   int fifo_gap = 0;
@@ -887,6 +908,7 @@ module tb_dispatcher;
     int base_epoch;
     int base_new;
     int base_event;
+    int base_stale;
     $display("%0d case %s", cycle, name);
     announce_mark = announces_seen;
     reset_tags();
@@ -894,7 +916,7 @@ module tb_dispatcher;
     base_new = n_new_epoch;
     case (kind)
       0: base_event = n_sequence;
-      1: base_event = n_resync;
+      1, 5: base_event = n_resync;
       2: base_event = n_beyond;
       3: base_event = n_violation;
       default: base_event = 0;
@@ -934,6 +956,19 @@ module tb_dispatcher;
         clocks(1);
         ev_crc_error = 1'b0;
       end
+      // two one-word DATA frames of unknown tags right behind the RESYNC, so that the second header
+      // waits in the first parser stage through the hold and is compared again with the new epoch
+      5: begin
+        wait (a_wait == 0);
+        @(negedge core_clk);
+        base_stale = n_stale;
+        push_word(header(3, 77, 201, 0, 0, 0), 0);
+        push_word(header(2, a_seq, a_epoch, 1, 120, 1), 0);
+        push_word(64'h0078_0000_0000_0000, 0);
+        push_word(header(2, (a_seq + 1) % 256, a_epoch, 1, 121, 1), 0);
+        push_word(64'h0079_0000_0000_0000, 0);
+        link_time(5);
+      end
       default: ;
     endcase
     clocks(4000);
@@ -942,6 +977,10 @@ module tb_dispatcher;
     case (kind)
       0: check_count("sequence errors", n_sequence - base_event, 1);
       1: check_count("resyncs", n_resync - base_event, 1);
+      5: begin
+        check_count("resyncs", n_resync - base_event, 1);
+        if (n_stale == base_stale) fail("no frame behind the RESYNC was counted stale");
+      end
       2: check_count("beyond credit", n_beyond - base_event, 1);
       3: check_count("protocol violations", n_violation - base_event, 1);
       default: ;
@@ -1465,6 +1504,7 @@ module tb_dispatcher;
     if (only == "all" || only == "stale") case_stale();
     if (only == "all" || only == "sequence") new_epoch_case("sequence gap", 0);
     if (only == "all" || only == "resync") new_epoch_case("RESYNC", 1);
+    if (only == "all" || only == "resync_behind") new_epoch_case("RESYNC with frames behind it", 5);
     if (only == "all" || only == "beyond") new_epoch_case("DATA beyond credit", 2);
     if (only == "all" || only == "malformed") new_epoch_case("malformed OPEN", 3);
     if (only == "all" || only == "crc") new_epoch_case("CRC error on the link", 4);
