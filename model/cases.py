@@ -2,7 +2,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from .constants import EXTENT_SLOTS, MAX_DATA_WORDS, MIN_MATCH, SECTOR_BYTES, WINDOW_BYTES
+from .constants import EXTENT_SLOTS, MAX_DATA_WORDS, MAX_SECTORS, MIN_MATCH, SECTOR_BYTES, WINDOW_BYTES
 from .data import Random, extent_data, phrase_data, seed_of
 from .expected import expect
 from .frames import open_payload, split_data
@@ -152,11 +152,11 @@ def six_byte_tokens(random, sectors):
     return check_tokens(tokens, size)
 
 
-def mixed_tokens(random, sectors):
+def mixed_tokens(random, sectors, lead=2000):
     # two tokens of (1 literal, 4-byte match) for every three of (1 literal, 9-byte match)
     size = sectors * SECTOR_BYTES
-    tokens = [Token(random.bytes(2000), random.between(65, 2000), 4)]
-    produced = 2004
+    tokens = [Token(random.bytes(lead), random.between(65, lead), 4)]
+    produced = lead + 4
     pattern = [4, 9, 9, 4, 9]
     index = 0
     while produced + 10 < size - 1:
@@ -683,6 +683,25 @@ def apptag_crc_lookup(builder):
         builder.tagged(0x09, wrong_first(0x09, 1), ratio=None)
 
 
+@case("small_extents")
+def small_extents(builder):
+    # One-sector extents, then sizes of one to six sectors. The ASIC opens twelve at once, so every lane
+    # holds a queued extent behind its running one. Volumes 0x70 and 0x71 are written, 0x72 keeps its
+    # empty entry and 0x1F0 is outside the table. Every fifth extent carries a wrong tag in its first
+    # sector, which only the full mask of volume 0x70 sees.
+    builder.table(0x70, 0x7070, 0xFFFF)
+    builder.table(0x71, 0x0071, 0x00FF)
+    expected = {0x70: 0x7070, 0x71: 0xA571, 0x72: 0x1234, 0x1F0: 0x4321}
+    volumes = list(expected)
+    for index in range(40):
+        sectors = 1 if index < 24 else builder.random.between(1, 6)
+        volume = volumes[index % len(volumes)]
+        tags = [expected[volume]] * sectors
+        if index % 5 == 4:
+            tags[0] ^= 0x0100
+        builder.tagged(volume, tags, ratio=2 if index % 8 == 1 else None)
+
+
 # rate runs
 
 RATE_EXTENTS = 24
@@ -736,6 +755,43 @@ def rate_tokens_mix(builder):
     checked = every_volume(builder)
     for _ in range(RATE_EXTENTS):
         builder.extent(16, mixed_tokens(builder.random, 16), **checked())
+
+
+# rate runs by extent size, each about as long as the 16-sector runs
+
+RATE_SECTORS = RATE_EXTENTS * MAX_SECTORS
+MIXED_LEAD = 125
+
+
+def rate_sizes(builder, sectors):
+    if sectors is not None:
+        return [sectors] * (RATE_SECTORS // sectors)
+    sizes = []
+    while sum(sizes) < RATE_SECTORS:
+        sizes.append(builder.random.between(1, MAX_SECTORS))
+    return sizes
+
+
+def register_sized_rate(stream, sectors):
+    size_name = "mixed_sizes" if sectors is None else f"s{sectors}"
+
+    @case(f"rate_{stream}_{size_name}", long=True)
+    def sized_rate_case(builder):
+        checked = every_volume(builder)
+        for extent_sectors in rate_sizes(builder, sectors):
+            if stream == "stored":
+                builder.stored(extent_sectors, **checked())
+            elif stream == "tokens_mix":
+                # a literal lead in proportion to the extent keeps the stream at 2:1 for every size
+                tokens = mixed_tokens(builder.random, extent_sectors, MIXED_LEAD * extent_sectors)
+                builder.extent(extent_sectors, tokens, **checked())
+            else:
+                builder.compressed(extent_sectors, int(stream[0]), **checked())
+
+
+for _stream in ("2to1", "4to1", "tokens_mix", "stored"):
+    for _sectors in (1, 2, 4, 8, None):
+        register_sized_rate(_stream, _sectors)
 
 
 # output

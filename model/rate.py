@@ -2,11 +2,16 @@ import argparse
 import sys
 from pathlib import Path
 
-from .constants import HISTORY_BYTES
+from .constants import HISTORY_BYTES, MIN_IDLE_WORDS, SECTOR_BYTES, SECTOR_WORDS
 from .lz import parse_tokens
 from .stimulus import read_stimulus
 
 WINDOW_LATENCY = 3
+
+# both links move one link word a 150 MHz cycle, 4 bytes on the receive link and 8 on the transmit link
+LINK_MHZ = 150
+SECTOR_SLOTS = SECTOR_WORDS + 4 + MIN_IDLE_WORDS
+SHORT_FRAME_SLOTS = 3 + MIN_IDLE_WORDS
 
 
 def words(length):
@@ -41,12 +46,57 @@ def body_rate(stream, queue=True):
     return produced, sum(token_cycles(token, queue) for token in tokens)
 
 
+def receive_slots(extent):
+    # a frame word takes two receive link words, and two idle words follow every frame
+    return sum(2 * (len(frame.words) + 2) + MIN_IDLE_WORDS for frame in extent.frames)
+
+
+def transmit_slots(extent):
+    # the SECTOR frames, the EXTENT_END and one single-entry CREDIT for every DATA frame
+    sectors = extent.descriptor["sectors"]
+    return sectors * SECTOR_SLOTS + SHORT_FRAME_SLOTS * (1 + len(extent.data_frames))
+
+
+def link_bounds(stimulus):
+    extents = stimulus.extents
+    output = sum(extent.descriptor["sectors"] * SECTOR_BYTES for extent in extents)
+    compressed = sum(extent.descriptor["compressed_bytes"] for extent in extents)
+    receive = sum(receive_slots(extent) for extent in extents)
+    transmit = sum(transmit_slots(extent) for extent in extents)
+    return {
+        "extents": len(extents),
+        "sectors": output // SECTOR_BYTES,
+        "ratio": output / compressed,
+        "data_frames": sum(len(extent.data_frames) for extent in extents) / len(extents),
+        "receive_slots": receive / len(extents),
+        "receive_bound": LINK_MHZ * output / receive,
+        "transmit_slots": transmit / len(extents),
+        "transmit_bound": LINK_MHZ * output / transmit,
+    }
+
+
+def print_links(paths):
+    print(f"{'case':<28} {'extents':>7} {'sectors':>7} {'ratio':>6} {'DATA':>5} {'rx words':>9} {'rx MB/s':>8} "
+          f"{'tx words':>9} {'tx MB/s':>8}")
+    for path in paths:
+        stimulus = read_stimulus(path.read_text(), str(path))
+        bounds = link_bounds(stimulus)
+        print(f"{stimulus.name:<28} {bounds['extents']:>7} {bounds['sectors']:>7} {bounds['ratio']:>6.3f} "
+              f"{bounds['data_frames']:>5.2f} {bounds['receive_slots']:>9.1f} {bounds['receive_bound']:>8.1f} "
+              f"{bounds['transmit_slots']:>9.1f} {bounds['transmit_bound']:>8.1f}")
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.rate")
     parser.add_argument("stimulus", type=Path, nargs="+")
     parser.add_argument("--no-queue", action="store_true", help="engine without a token queue")
     parser.add_argument("--minimum", type=float, help="fail when any body rate is below this")
+    parser.add_argument("--links", action="store_true",
+                        help="print the receive and transmit link bounds on the output rate instead")
     options = parser.parse_args(arguments)
+    if options.links:
+        print_links(options.stimulus)
+        return 0
     queue = not options.no_queue
     worst = None
     print(f"{'case':<20} {'extents':>7} {'bytes':>9} {'cycles':>9} {'B/cycle':>8} {'body':>8}")

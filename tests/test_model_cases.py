@@ -56,8 +56,9 @@ def test_index_lists_every_case():
 
 
 def test_sizes():
+    # the 27 rate runs of about 384 sectors each take most of it
     total = sum(path.stat().st_size for path in CASE_DIRECTORY.iterdir())
-    assert total < 20_000_000
+    assert total < 64_000_000
     for name in SHORT:
         assert (CASE_DIRECTORY / f"{name}.stim").stat().st_size < 100_000, name
 
@@ -87,12 +88,32 @@ def test_ratio_cases_compress_near_their_ratio(name, target):
         assert ratio == pytest.approx(target, rel=0.1)
 
 
-@pytest.mark.parametrize("name", ["ratio_stored", "rate_stored"])
+SIZED = ["s1", "s2", "s4", "s8", "mixed_sizes"]
+
+
+@pytest.mark.parametrize("name", ["ratio_stored", "rate_stored"] + [f"rate_stored_{size}" for size in SIZED])
 def test_stored_cases(name):
     stimulus, _ = load(name)
     for extent in stimulus.extents:
         assert extent.descriptor["stored"]
         assert extent.descriptor["compressed_bytes"] == extent.descriptor["sectors"] * SECTOR_BYTES
+
+
+@pytest.mark.parametrize("stream,target", [("2to1", 2), ("4to1", 4), ("tokens_mix", 1.94)])
+@pytest.mark.parametrize("size", SIZED)
+def test_sized_rate_cases(stream, target, size):
+    name = f"rate_{stream}_{size}"
+    stimulus, _ = load(name)
+    sizes = [extent.descriptor["sectors"] for extent in stimulus.extents]
+    assert sum(sizes) in range(384, 400)
+    if size == "mixed_sizes":
+        assert set(sizes) <= set(range(1, 17)) and len(set(sizes)) >= 12 and {1, 16} <= set(sizes)
+    else:
+        assert set(sizes) == {int(size[1:])}
+    output = sum(sizes) * SECTOR_BYTES
+    compressed = sum(extent.descriptor["compressed_bytes"] for extent in stimulus.extents)
+    assert output / compressed == pytest.approx(target, rel=0.05)
+    assert all(extent.descriptor["volume"] < 256 for extent in stimulus.extents)
 
 
 @pytest.mark.parametrize("detail", range(1, 10))

@@ -2,10 +2,10 @@ from pathlib import Path
 
 import pytest
 
-from model.cases import mixed_tokens, six_byte_tokens
+from model.cases import Builder, mixed_tokens, six_byte_tokens
 from model.data import Random
 from model.lz import Token, encode_tokens, parse_tokens
-from model.rate import body_rate, main, stream_rate, token_cycles
+from model.rate import body_rate, link_bounds, main, stream_rate, token_cycles
 
 
 def test_token_cycles():
@@ -54,3 +54,22 @@ def test_minimum_fails_below_the_bar(capsys):
     assert main([str(cases / "tokens6.stim"), "--minimum", "1.85"]) == 0
     assert main([str(cases / "tokens6.stim"), "--no-queue", "--minimum", "1.85"]) == 1
     assert "FAIL" in capsys.readouterr().out
+
+
+def test_link_bounds_of_one_stored_sector():
+    builder = Builder("links", False)
+    builder.stored(1)
+    bounds = link_bounds(builder.stimulus())
+    # OPEN 2 + 8 + 2, four full DATA frames of 262, SECTOR 518, EXTENT_END and four CREDITs of 5
+    assert bounds["receive_slots"] == 12 + 4 * 262
+    assert bounds["transmit_slots"] == 518 + 5 + 4 * 5
+    assert bounds["receive_bound"] == pytest.approx(4096 * 150 / 1060)
+    assert bounds["transmit_bound"] == pytest.approx(4096 * 150 / 543)
+
+
+def test_links_table_names_every_case(capsys):
+    cases = Path(__file__).resolve().parent / "cases"
+    assert main([str(cases / "rate_stored_s1.stim"), str(cases / "rate_2to1_s1.stim"), "--links"]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert [line.split()[0] for line in lines[1:]] == ["rate_stored_s1", "rate_2to1_s1"]
+    assert float(lines[1].split()[6]) == pytest.approx(579.6, abs=0.1)
