@@ -381,6 +381,17 @@ module asic
     return int'(descriptor[63:48]);
   endfunction
 
+  // the stored flag of OPEN word 1 on every extent item
+  function automatic bit all_stored();
+    logic [63:0] descriptor;
+    for (int i = 0; i < items_used; i++)
+      if (item_kind[i] == ITEM_EXTENT) begin
+        descriptor = word_store[frame_first[item_frame[i]] + 1];
+        if (!descriptor[40]) return 0;
+      end
+    return 1;
+  endfunction
+
   function automatic int item_of_tag(input int tag, input int first);
     for (int i = first; i < items_used; i++)
       if (item_kind[i] == ITEM_EXTENT && item_tag[i] == tag) return i;

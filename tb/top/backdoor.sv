@@ -66,6 +66,7 @@ module backdoor
             partial_words[lane] = 0;
           end
           LW_END: begin
+            if (tb_top.u_asic.trace) $display("tb: trace %0.3f us lane %0d end word taken", $realtime / 1000.0, lane);
             end_words[lane]++;
             if (partial_at_first_end[lane] < 0) partial_at_first_end[lane] = partial_words[lane];
             partial_words[lane] = 0;
@@ -212,6 +213,10 @@ module backdoor
       if (tb_top.dut.g_lane[lane].u_lane.u_engine.out_valid && tb_top.dut.g_lane[lane].u_lane.u_engine.out_ready)
         if (tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1) busy = 1;
         else if (tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd2) busy = 0;
+      if (tb_top.u_asic.trace && tb_top.dut.g_lane[lane].u_lane.u_engine.out_valid
+          && tb_top.dut.g_lane[lane].u_lane.u_engine.out_ready && tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind inside {2'd1, 2'd2})
+        $display("tb: trace %0.3f us engine %0d %s", $realtime / 1000.0, lane,
+                 tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1 ? "begins an extent" : "ends an extent");
     end
   end
 

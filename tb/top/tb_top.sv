@@ -431,8 +431,8 @@ module tb_top;
       traffic = "queued_sixteen";
     end else if (name == "decode_error_mid_sector") begin
       traffic = "";
-    end else if (name == "rate_stored_slow_core") begin
-      traffic = "rate_stored";
+    end else if (name == "rate_stored_slow_core" || name == "rate_stored_s1_slow_core") begin
+      traffic = name == "rate_stored_slow_core" ? "rate_stored" : "rate_stored_s1";
       core_ppm = -200.0;
       rate_run = 1;
       timeout_us = 20000;
@@ -476,18 +476,25 @@ module tb_top;
     real rate;
     real link_span;
     real busy;
+    real transmit_busy;
     span = monitor.last_sector_end - monitor.first_sector_start;
     rate = span > 0.0 ? monitor.sector_bytes * 1000.0 / span : 0.0;
-    $display("tb: rate %s %0d sectors in %0.1f us, %0.1f MB/s", case_name, monitor.sector_frames, span / 1000.0, rate);
+    $display("tb: rate %s %0d sectors of %0d extents in %0.1f us, %0.1f MB/s, compressed %0.3f to 1", case_name,
+             monitor.sector_frames, u_asic.opened_blocks, span / 1000.0, rate,
+             u_asic.payload_bytes > 0 ? monitor.sector_bytes * 1.0 / u_asic.payload_bytes : 0.0);
     link_span = u_asic.last_frame_end - u_asic.first_frame_time;
     busy = link_span > 0.0 ? (u_asic.extent_link_words + MIN_IDLE_WORDS * u_asic.extent_frames) * 4000.0 / 600.0 / link_span : 0.0;
     $display("tb: receive link %s busy %0.1f%% from the first OPEN to the last frame, payload %0.1f MB/s", case_name,
              100.0 * busy, link_span > 0.0 ? u_asic.payload_bytes * 1000.0 / link_span : 0.0);
+    transmit_busy = span > 0.0 ? monitor.rate_link_words * 1000.0 / 150.0 / span : 0.0;
+    $display("tb: transmit link %s busy %0.1f%% from the first SECTOR to the last, %0d SECTOR, %0d EXTENT_END, %0d CREDIT frames",
+             case_name, 100.0 * transmit_busy, monitor.rate_link_frames[TX_SECTOR], monitor.rate_link_frames[TX_EXTENT_END],
+             monitor.rate_link_frames[TX_CREDIT]);
 `ifndef NETLIST
     probe.report_engines();
 `endif
-    if (traffic == "rate_stored") begin
-      if (busy < 0.95) error($sformatf("stored extents kept the receive link busy only %0.1f%% of the time", 100.0 * busy));
+    if (u_asic.all_stored()) begin
+      if (busy < 0.99) error($sformatf("stored extents kept the receive link busy only %0.1f%% of the time", 100.0 * busy));
     end else if (rate < 1000.0) begin
       error($sformatf("output rate %0.1f MB/s is below 1000 MB/s", rate));
     end
@@ -532,7 +539,8 @@ module tb_top;
       // a short case of many sectors gets 5 us a sector after the 600 us of link training and table writes
       timeout_us = 600.0 + 5.0 * monitor.sectors_used;
     end
-    if (rate_run) u_asic.extra_idle_max = 0;
+    // a rate run sends frames back to back unless idle words are asked for, which shows the busy check fail
+    if (rate_run && !$test$plusargs("idle_extra")) u_asic.extra_idle_max = 0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if (!u_asic.load_failed && !monitor.load_failed) check_blocks();
     if (u_asic.load_failed || monitor.load_failed || errors != 0) verdict();

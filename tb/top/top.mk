@@ -14,7 +14,8 @@ TB_PACKAGES := rtl/pi_pkg.sv rtl/reg_pkg.sv
 
 TB_INDEX := tests/cases/index.txt
 TB_SHORT := $(shell awk '$$1 == "case" && $$3 == "short" {print $$2}' $(TB_INDEX))
-TB_LONG := $(shell awk '$$1 == "case" && $$3 == "long" {print $$2}' $(TB_INDEX)) rate_stored_slow_core
+TB_LONG := $(shell awk '$$1 == "case" && $$3 == "long" {print $$2}' $(TB_INDEX)) rate_stored_slow_core \
+  rate_stored_s1_slow_core
 TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_and_buffer tx_frame_lost \
   hard_reset_reannounce engine_reset_mid_traffic reg_reset_mid_traffic clock_stop_relock decode_error_mid_sector \
   hard_reset_open pll_a_lock_loss pll_b_lock_loss core_reset_sequence rx_reset_first_access \
@@ -75,7 +76,7 @@ sim-long: $(BUILD)/sim/obj/Vtb_top
 	printf '%s\n' $(TB_LONG) | xargs -P $(TB_JOBS) -I{} \
 	  sh $(TB_DIR)/run_case.sh $(BUILD)/sim-long $(TB_LONG_LIMIT) {} $(BUILD)/sim/obj/Vtb_top \
 	  > $(BUILD)/sim-long/verdicts.txt || true
-	for name in $(TB_LONG); do grep -h -E "^tb: (rate|engines|receive)" $(BUILD)/sim-long/$$name.log; done
+	for name in $(TB_LONG); do grep -h -E "^tb: (rate|engines|receive|transmit|[0-9]+ lookup)" $(BUILD)/sim-long/$$name.log; done
 	sort $(BUILD)/sim-long/verdicts.txt
 	sh $(TB_DIR)/summary.sh $(BUILD)/sim-long/verdicts.txt $(TB_LONG)
 

@@ -266,6 +266,13 @@ module tx_monitor
   realtime     last_sector_end = 0;
   longint      sector_bytes = 0;
 
+  // transmit link use from the first SECTOR frame, each frame with its two idle words, kept as they
+  // stood at the last SECTOR so that they cover the span of the output rate
+  longint      link_words = 0;
+  int          link_frames [5] = '{0, 0, 0, 0, 0};
+  longint      rate_link_words = 0;
+  int          rate_link_frames [5] = '{0, 0, 0, 0, 0};
+
   int          announce_count = 0;
   bit          announce_restart [MAX_ANNOUNCES];
   bit          announced_since_reset = 0;
@@ -310,6 +317,8 @@ module tx_monitor
     end
     if (sector_frames == 0) first_sector_start = frame_start;
     last_sector_end = $realtime;
+    rate_link_words = link_words;
+    rate_link_frames = link_frames;
     sector_bytes += SECTOR_BYTES;
     sector_frames++;
     if (frame_word[SECTOR_WORDS + 2][7:0] != 0) failed_sectors++;
@@ -524,6 +533,11 @@ module tx_monitor
     if (tb_top.u_asic.trace)
       $display("tb: trace %0.3f us monitor type %0d tag %04h sequence %0d epoch %0d words %0d first payload %h", $realtime / 1000.0,
                header[63:60], header[31:16], header[59:52], header[51:44], frame_length, frame_word[1]);
+
+    if (sector_frames != 0 || header[63:60] == TX_SECTOR) begin
+      link_words += frame_length + MIN_IDLE_WORDS;
+      if (header[63:60] <= TX_LINK_STATUS) link_frames[header[63:60]]++;
+    end
 
     case (header[63:60])
       TX_SECTOR: sector_record(header);
