@@ -42,8 +42,8 @@ class OpenExtent:
 class Asic:
     # The send policy that the testbench ASIC follows. Items open in file
     # order, each one when an extent credit is held and its tag is not open.
-    # DATA frames of open extents go round robin, each on a data credit unless
-    # it is marked nocredit. Nothing is sent from a RESYNC until the next
+    # Each granted DATA frame goes in the order in which its grant arrived, and
+    # frames marked nocredit, which need no grant, go round robin. Nothing is sent from a RESYNC until the next
     # announce, and a sync item holds later items until every earlier extent
     # has ended or been abandoned and no new epoch is pending. A table write
     # goes over QSPI, so the link sees nothing of it.
@@ -56,6 +56,7 @@ class Asic:
         self.extent_credits = 0
         self.open = {}
         self.rotation = deque()
+        self.grants = deque()
         self.epoch_pending = False
         self.resync_next = False
         self.opened = []
@@ -71,6 +72,7 @@ class Asic:
         for tag in list(self.open):
             self.abandoned.append(self.open.pop(tag).extent)
         self.rotation.clear()
+        self.grants.clear()
         self.epoch = epoch
         self.sequence = 0
         self.extent_credits = EXTENT_SLOTS
@@ -80,6 +82,7 @@ class Asic:
     def credit(self, tag, frames):
         if tag in self.open:
             self.open[tag].credit += frames
+            self.grants.extend([(tag, self.open[tag])] * frames)
 
     def extent_end(self, tag, status, detail):
         if tag in self.open:
@@ -136,6 +139,12 @@ class Asic:
             else:
                 break
 
+        while self.grants:
+            tag, state = self.grants.popleft()
+            if self.open.get(tag) is not state or state.credit <= 0 or state.next == len(state.extent.data_frames):
+                continue
+            return self._data(tag, state)
+
         for _ in range(len(self.rotation)):
             tag = self.rotation[0]
             self.rotation.rotate(-1)
@@ -146,12 +155,16 @@ class Asic:
             frame = frames[state.next]
             if state.credit <= 0 and not frame.nocredit:
                 continue
-            state.next += 1
-            state.credit -= 1
-            self.resync_next = frame.resync
-            words = self._numbered(rx_data(tag, frame.words, frame.last), frame.gap)
-            return Sent(words, frame.flips)
+            return self._data(tag, state)
         return None
+
+    def _data(self, tag, state):
+        frame = state.extent.data_frames[state.next]
+        state.next += 1
+        state.credit -= 1
+        self.resync_next = frame.resync
+        words = self._numbered(rx_data(tag, frame.words, frame.last), frame.gap)
+        return Sent(words, frame.flips)
 
 
 @dataclass

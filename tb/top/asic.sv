@@ -423,6 +423,10 @@ module asic
   int          rotation [EXTENT_SLOTS];
   int          rotation_length = 0;
 
+  // granted frames in the order in which their CREDIT entries arrived, one entry a frame
+  int          grant_slot [$];
+  int          grant_tag [$];
+
   int          opened_blocks = 0;
   int          abandoned_blocks = 0;
   int          announces = 0;
@@ -523,6 +527,8 @@ module asic
       end
     open_count = 0;
     rotation_length = 0;
+    grant_slot.delete();
+    grant_tag.delete();
   endfunction
 
   // events from the transmit monitor
@@ -569,7 +575,13 @@ module asic
   function automatic void credit(input int tag, input int frames);
     int slot;
     slot = slot_of_tag(tag);
-    if (slot >= 0) open_credit[slot] += frames;
+    if (slot >= 0) begin
+      open_credit[slot] += frames;
+      for (int i = 0; i < frames; i++) begin
+        grant_slot.push_back(slot);
+        grant_tag.push_back(tag);
+      end
+    end
   endfunction
 
   function automatic void extent_end(input int tag, input logic [7:0] status, input logic [7:0] detail);
@@ -747,6 +759,31 @@ module asic
             blocked = 1;
           end
       endcase
+    end
+
+    // A granted frame leaves in the order of its grant, so that a lane that the dispatcher grants first
+    // gets its data first. Frames sent without a credit and grants passed over go by the rotation below.
+    for (int i = 0; i < grant_slot.size(); i++) begin
+      slot = grant_slot[i];
+      if (!open_valid[slot] || open_tag[slot] != grant_tag[i] || open_credit[slot] <= 0
+          || open_next[slot] == item_frames[open_item[slot]]) begin
+        grant_slot.delete(i);
+        grant_tag.delete(i);
+        i--;
+        continue;
+      end
+      frame = item_frame[open_item[slot]] + open_next[slot];
+      if (frame_last[frame] && open_tag[slot] == withheld_tag) continue;
+      grant_slot.delete(i);
+      grant_tag.delete(i);
+      open_next[slot]++;
+      open_credit[slot]--;
+      resync_next = frame_resync[frame];
+      pick_kind = PICK_FRAME;
+      pick_frame = frame;
+      pick_tag = open_tag[slot];
+      pick_gap = frame_gap[frame];
+      return;
     end
 
     for (int turn = 0; turn < rotation_length; turn++) begin
