@@ -99,6 +99,18 @@ ASIC setup or hold requirement (a)                                 300
 margin on each side                                                233
 =================================================================  ========
 
+The ASIC's turnaround runs from the CRC word of a transmit record to the first receive link word of the frame that the record allows. The credit round trip of the specification (section Sizes and margins) allows 2 µs. The rates of the full-length runs rest on the testbench's ASIC, whose figures are below. It acts on a record at the idle word after the CRC word, 0.8 ns into that word, and starts the frame at its next receive word boundary. It sends an OPEN first whenever it holds an extent credit, then one DATA frame for each grant in the order in which the grants arrived, with exactly two idle words after every frame.
+
+================================  ==============================  ===========================
+Record                            Frame that it allows            Turnaround
+================================  ==============================  ===========================
+CREDIT                            DATA of the granted extent      7.5 to 14.2 ns (a)
+EXTENT_END                        OPEN of the next extent         7.5 to 14.2 ns (a)
+LINK_STATUS with announce flag    OPEN                            7.5 to 14.2 ns (a)
+================================  ==============================  ===========================
+
+A frame that the ASIC is sending when the record arrives finishes first, so a CREDIT that arrives during a full DATA frame waits up to 262 receive link words (1.75 µs).
+
 Output records
 --------------
 

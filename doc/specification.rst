@@ -415,11 +415,77 @@ PLL B lock lost       ``engine_clk`` and ``reg_clk`` stop and both are reset, wi
 Sizes and margins
 -----------------
 
-The transmit link moves 16 lanes at 600 Mb/s, 1,200 MB/s raw, which is one 64-bit word a ``core_clk`` cycle. A SECTOR frame takes 518 word slots (header, 512 data words, PI word, status word, CRC word and two idle words), so sectors leave at 1,200 × 512 / 518 = 1,186 MB/s. With one-sector extents at 2:1 each sector also costs an EXTENT_END frame of 5 slots and at most two single-entry CREDIT frames of 5 slots each, giving 1,200 × 512 / 533 = 1,153 MB/s, 15% above the 1,000 MB/s required.
+The transmit link moves 16 lanes at 600 Mb/s, 1,200 MB/s raw, which is one 64-bit word a ``core_clk`` cycle. A SECTOR frame takes 518 word slots (header, 512 data words, PI word, status word, CRC word and two idle words), so sectors leave at 1,200 × 512 / 518 = 1,186 MB/s. Each extent also costs an EXTENT_END and its CREDIT frames, which the section Rates by extent size below counts for every size.
 
 Six engines at 90 MHz must average 1,000 / (6 × 90) = 1.85 output bytes a cycle each. An engine spends at most one cycle on a token header and one cycle on each started 8 bytes of literal or match. The worst 2:1 token mix under that rule is two tokens of one literal and a 4-byte match for every three of one literal and a 9-byte match, which gives 2.22 B a cycle.
 
-The receive link moves 8 lanes at 600 Mb/s, 600 MB/s raw, one 32-bit word a ``rx_word_clk`` cycle. A full DATA frame takes 262 link words (header, 256 payload link words, CRC, two idle words) for 1,024 bytes, so payload arrives at 586 MB/s. At 2:1 the output needs 500 MB/s of payload plus OPEN frames, which cost at most 12 link words for each 2 KB of payload of a one-sector extent, so the link needs at most 512 MB/s, and its margin is 13%. Stored extents at the line rate give each engine 586 / 6 = 98 MB/s, 1.09 B a cycle, against the 8 bytes a cycle of the literal path.
+The receive link moves 8 lanes at 600 Mb/s, 600 MB/s raw, one 32-bit word a ``rx_word_clk`` cycle. A full DATA frame takes 262 link words (header, 256 payload link words, CRC, two idle words) for 1,024 bytes, so payload arrives at 586 MB/s. At 2:1 the output needs 500 MB/s of payload plus the OPEN frames and the partly filled DATA frames of each extent, which the section Rates by extent size counts. Stored extents at the line rate give each engine 586 / 6 = 98 MB/s, 1.09 B a cycle, against the 8 bytes a cycle of the literal path.
+
+Rates by extent size
+~~~~~~~~~~~~~~~~~~~~
+
+An extent of S sectors and C compressed bytes, sent in F DATA frames, takes 2S + 10 receive link words for its OPEN (header, two descriptor words, S protection fields and the CRC word, two link words each, and two idle words) and 2⌈C/8⌉ + 6F for its DATA frames. On the transmit link it takes 518 slots a sector, 5 for its EXTENT_END and k + 4 for each CREDIT frame of k entries. Each link bounds the output rate at 4,096 S bytes over the extent's link words, at 150 million link words a second.
+
+The table gives both bounds for the full-length rate cases, whose every extent goes to a configured volume. The ratio is that of the compressed stream, before framing. The transmit bound counts one single-entry CREDIT frame for each DATA frame. ``python3 -m model.rate --links`` prints these figures for any case file.
+
+==================  ===============  ======  ===========  =============  =========  =============  =========
+Stream              Sectors          Ratio   DATA frames  Receive words  Receive    Transmit       Transmit
+                    an extent                an extent    an extent      bound      slots          bound
+                                                                         (MB/s)     an extent      (MB/s)
+==================  ===============  ======  ===========  =============  =========  =============  =========
+2:1                 1                1.918   2.77         563.5          1,090      536.9          1,144
+2:1                 2                1.927   4.84         1,106.8        1,110      1,065.2        1,154
+2:1                 4                1.919   8.98         2,206.9        1,114      2,121.9        1,158
+2:1                 8                1.925   17.06        4,384.7        1,121      4,234.3        1,161
+2:1                 16               1.930   33.83        8,735.0        1,125      8,462.2        1,162
+2:1                 1 to 16          1.926   17.16        4,372.4        1,121      4,224.2        1,161
+4:1                 1                4.129   1.33         268.8          2,286      529.6          1,160
+4:1                 2                4.034   2.44         537.3          2,287      1,053.2        1,167
+4:1                 4                3.979   4.58         1,075.7        2,285      2,099.9        1,170
+4:1                 8                3.968   8.60         2,143.2        2,293      4,192.0        1,173
+4:1                 16               4.071   16.21        4,164.2        2,361      8,374.0        1,174
+4:1                 1 to 16          3.974   9.04         2,281.0        2,299      4,470.5        1,173
+token mix           1                1.935   3.00         560.0          1,097      538.0          1,142
+token mix           2                1.938   5.00         1,102.0        1,115      1,066.0        1,153
+token mix           4                1.938   9.00         2,186.0        1,124      2,122.0        1,158
+token mix           8                1.940   17.00        4,352.0        1,129      4,234.0        1,161
+token mix           16               1.940   33.00        8,686.0        1,132      8,458.0        1,162
+token mix           1 to 16          1.940   15.49        3,943.6        1,129      3,835.5        1,161
+stored              1                1       4            1,060          580        543            1,132
+stored              2                1       8            2,110          582        1,081          1,137
+stored              4                1       16           4,210          584        2,157          1,139
+stored              8                1       32           8,410          584        4,309          1,141
+stored              16               1       64           16,810         585        8,613          1,141
+stored              1 to 16          1       33.39        8,775.2        584        4,496.1        1,141
+==================  ===============  ======  ===========  =============  =========  =============  =========
+
+The token mix of these cases opens each extent with 125 literal bytes a sector, so that it stays near 2:1 at every size. The short case ``tokens_mix`` and the 16-sector case keep a lead of 2,000 bytes, which makes a stream of 1.34:1 at one sector and 1.60:1 at two, with receive bounds of 772 and 930 MB/s.
+
+The transmit bound holds only while CREDIT frames are few. The dispatcher grants a lane's free staging space one frame every 18 cycles until the extent's last frame arrives, so an extent gets up to F + 3 grants, each in a CREDIT frame of its own while the merger takes every batch at once. A one-sector extent at 4:1 has 1.33 DATA frames and about 3.9 CREDIT frames. An EXTENT_END at the head of the ready queue also waits until no CREDIT is on its way (interface document, section Requests that meet), so the grant stream of an extent opened meanwhile holds it and the SECTOR frames behind it. At one sector that costs about 41 idle slots an extent, and a one-sector extent takes about 584 transmit slots, which bounds the output at 4,096 × 150 / 584 = 1,052 MB/s on every stream that the receive link does not bound lower.
+
+Each unit adds a fixed time to every extent, which overlaps with the running extent of its lane as long as the lane holds a queued extent with its data.
+
+================================  ==========================================  =====================================
+Step                              Fixed cost an extent                        Figure in a one-sector run at 4:1
+================================  ==========================================  =====================================
+OPEN frame at the dispatcher      S + 3 ``core_clk`` cycles, one frame word   behind any DATA frame in the frame
+                                  a cycle                                     FIFO
+lookup request to OPEN command    7 ``core_clk`` cycles                       47 ns
+lookup request to answer          about 21 ``core_clk`` cycles                130 to 160 ns, up to 1,253 ns when
+                                                                              12 OPENs arrive at once
+answer to engine begin            7 ``engine_clk`` cycles                     81 ns
+engine end to queued begin        2 ``engine_clk`` cycles                     22 ns
+engine end to END word taken      about 11 ``core_clk`` cycles                70 to 80 ns
+first grant on the link           up to one SECTOR frame                      518 slots
+EXTENT_END and CREDIT frames      5 slots each                                about 25 slots an extent at one
+                                                                              sector
+ASIC turnaround                   see the interface document, section Link    one to two receive link words in the
+                                  timing                                      testbench
+================================  ==========================================  =====================================
+
+An extent's credit returns only with its EXTENT_END, so a sector that waits in the buffer for the transmit link holds its extent credit. With one-sector extents and the transmit link as the bottleneck, about 9 of the 12 extent credits are held by sectors in the buffer, and only three lanes carry traffic.
+
+A queued extent gets grants only after the running extent's last frame has arrived, so an extent of a few frames has little time to fill its staging FIFO before it runs. The rates therefore assume that the ASIC sends each granted frame as soon as the link is free, in the order of the grants. With the frames of its open extents sent by turns instead, each lane got one frame every 10.7 µs at two sectors on the token mix, about the time in which its engine used one, and every extent started with an empty staging FIFO.
 
 The frame FIFO is filled at one frame word every two ``rx_word_clk`` cycles and drained at one frame word a ``core_clk`` cycle, twice the fill rate even with the two clocks 200 ppm apart.
 

@@ -164,3 +164,30 @@ Group              Stream                                           B a cycle
 ``tb/engine/run.sh`` runs an older bench of the engine outside CI. It reaches
 into RTL names to check that no window read meets a word that is not yet
 written.
+
+Rate runs
+---------
+
+``make sim-long`` runs the full-length rate cases on the top-level testbench,
+each about 384 sectors with every volume configured, and the stored cases
+``rate_stored_slow_core`` and ``rate_stored_s1_slow_core`` with the core clock
+200 ppm slow. The bars and the figures that each run reports are given in the
+Top-level testbench document, section Checks, and the bound of each case in the
+specification, section Sizes and margins.
+
+==============  =====================  =====================================================
+Stream          16 sectors             1, 2, 4 and 8 sectors, and 1 to 16 drawn uniformly
+==============  =====================  =====================================================
+2:1             ``rate_2to1``          ``rate_2to1_s1`` to ``rate_2to1_mixed_sizes``
+3:1             ``rate_3to1``
+4:1             ``rate_4to1``          ``rate_4to1_s1`` to ``rate_4to1_mixed_sizes``
+6-byte matches  ``rate_tokens6``
+token mix       ``rate_tokens_mix``    ``rate_tokens_mix_s1`` to ``rate_tokens_mix_mixed_sizes``
+stored          ``rate_stored``        ``rate_stored_s1`` to ``rate_stored_mixed_sizes``
+==============  =====================  =====================================================
+
+The short case ``small_extents`` checks the small-extent path in CI. It sends
+24 one-sector extents and then 16 extents of one to six sectors, and the ASIC
+opens twelve at once, so every lane holds a queued extent. Two volumes have
+table entries, one keeps its empty entry and one is above 255, and every fifth
+extent carries an application tag that only the full mask of volume 0x70 fails.
