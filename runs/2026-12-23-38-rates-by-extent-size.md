@@ -107,8 +107,8 @@ The stored bar was run once on a bad input: `rate_stored_s1` with `+idle_extra=2
 
 ## Short cases
 
-After the ASIC change 12 short cases were run, those whose schedule depends most on grants: `small_extents` (46.6 s of wall-clock time, 779 us simulated, 40 lookups), `lanes_twelve`, `queued_sixteen`, `beyond_credit`, `tag_reuse`, `apptag_crc_lookup`, `tx_frame_lost`, `resync`, `sequence_gap`, `crc_last_data`, `ratio_2to1` and `apptag_queue`. All passed. The Python tests passed (386) before the ASIC change, and the ASIC policy tests again after it.
+After the ASIC change 12 short cases were run, those whose schedule depends most on grants: `small_extents` (46.6 s of wall-clock time, 779 us simulated, 40 lookups), `lanes_twelve`, `queued_sixteen`, `beyond_credit`, `tag_reuse`, `apptag_crc_lookup`, `tx_frame_lost`, `resync`, `sequence_gap`, `crc_last_data`, `ratio_2to1` and `apptag_queue`. All passed. `make sim` on 8a67b7f then passed 98 of 98 short cases and scenarios in 21 minutes with four jobs, `small_extents` among them. The Python tests pass (386 tests on 8a67b7f).
 
 ## Not run
 
-`make sim` in full, `make ci`, coverage, the netlist and Icarus runs and the planted faults were not run after the ASIC change, so the other short cases and scenarios are unchecked with the new order. No RTL changed, so synthesis and place and route were not run. The proposed change of the EXTENT_END wait was not built and has no Murphi run. The testbench ASIC acts on a transmit record at the idle word after its CRC word, one transmit word later than an ASIC that checks the CRC as the word arrives, which was left as it is.
+`make ci`, coverage, the netlist and Icarus runs and the planted faults were not run after the ASIC change. No RTL changed, so synthesis and place and route were not run. The proposed change of the EXTENT_END wait was not built and has no Murphi run. The testbench ASIC acts on a transmit record at the idle word after its CRC word, one transmit word later than an ASIC that checks the CRC as the word arrives, which was left as it is.
