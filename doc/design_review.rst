@@ -286,3 +286,103 @@ The plan's application-tag check was reviewed against the requirements and the b
      - Found by the volume lookup model. A lane reset that clears only the lane's answer registers leaves its requests waiting at the port, so the lane's next OPENs bring the list above its 12 requests, and the old answer reaches the slot of a new OPEN. An answer left in a register across a lane reset is joined to the slot's next OPEN.
      - A lane reset removes the lane's waiting requests from the port, whose late answers are then dropped by their numbers, and empties the lane's answer registers and keeps them empty until it ends.
      - Murphi volume lookup model (runs ``port_cleared`` and ``answers_cleared``), top cases ``apptag_engine_reset_queue`` and ``apptag_reset_answer_waiting``
+
+Findings on the buffer control-state change
+-------------------------------------------
+
+The change that gives a code to the control state of the checked-sector buffer was reviewed against the specification in the same way. Its fixes are part of the document Buffer control-state change, specified and not yet built, which also gives the parts of the specification and the interface document that they amend. The change is not built, so none of the top-level cases in the last column exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The registered majority of the head entry has no code. Head entry slot 3 (sector A, lane 0), next entry slot 7 (sector B, lane 1): the register flips to 7 in the cycle before the pop, B leaves, slot 7 is returned while B's own entry still names it, B leaves again or mixed data leaves under its header, slot 3 leaks and A's EXTENT_END counts A as delivered.
+     - The head register is held in three copies. The header copy also carries the slot or record number under its parity, and the merger compares the slot read and the status word's tag, epoch and index with the copy. A sector that differs is not sent, neither slot is returned, and the delivered count check makes its EXTENT_END report the sectors sent with detail 16.
+     - top cases ``ecc_queue_head_single`` and ``ecc_queue_head_all``
+   * - B2
+     - high
+     - Uncoded pipeline state breaks every clause with one upset: a slot candidate that flips onto a queued slot, a slot return or word address register that frees or overwrites a slot in use, a merger register that changes a tag after the status word check, a reset level register that drops an END word for one cycle. The worst cases named in the change were not the worst.
+     - End-to-end checks at read-out and at the transmit link in place of copies of every stage: sector and record identity, delivered count, a guard recomputed over the data read out, output word parity and lap bit that invert the frame CRC, a one-hot operation code, the candidate checked against the voted free map and a two-sample reset filter. The word type, stash slot and word lane travel in three copies. The upsets that remain are listed, each with its reason.
+     - top cases ``ecc_lane_slot_all``, ``ecc_lane_count_all``, ``ecc_slot_candidate_forced``, ``ecc_lane_reset_glitch``, ``ecc_head_type_forced``, ``ecc_output_parity`` and ``ecc_opcode_forced``
+   * - B3
+     - high
+     - The flags of the extents that the arbiter has ended (rule 6) have no code. One upset marks extent X ended, an engine reset follows, the arbiter takes the dispatcher's end request as already done, and X never gets an EXTENT_END.
+     - The flags are held in three copies and can be injected (CONTROL group 14).
+     - top case ``ecc_lane_ended_single``
+   * - B4
+     - medium
+     - Outcome 4 stepped EXTENTS_ENDED at the queue write and again at read-out.
+     - EXTENTS_ENDED and EXTENT_ERRORS count an EXTENT_END once, when its payload leaves. The table of detected errors names the counters and log entries of every outcome.
+     - top case ``ecc_record_and_copy_double``
+   * - B5
+     - medium
+     - An announce record under outcomes 4 and 5 was not specified. An announce lost in outcome 5 kept the announce waiting flag set, so the next announce was dropped and the ASIC waited for it forever.
+     - An announce whose word and copy are bad leaves as an announce. A record that cannot be attributed clears the announce waiting flag, and the new epoch that it starts is announced normally.
+     - top cases ``ecc_announce_record_double`` and ``ecc_announce_record_lost``
+   * - B6
+     - medium
+     - Outcome 4 set bit 21, defined as sectors lost, for a four-sector extent that sent all four sectors (mask 0x000F, count 4).
+     - Bit 21 means that bits [47:32] and [20:16] were formed from the sectors sent, with detail 15 or 16.
+     - top cases ``ecc_record_and_copy_double`` and ``ecc_slot_and_queue_double``
+   * - B7
+     - medium
+     - A header copy or record identity parity error alone, an identity error in outcome 3, outcome 5 and a PI word error named no counter or log entry, and BUFFER_UNCORRECTABLE did not cover record words.
+     - BUFFER log sources 3 to 6 and wider definitions of BUFFER_CORRECTED and BUFFER_UNCORRECTABLE. Every detected error is counted.
+     - top cases ``ecc_copy_parity_alone``, ``ecc_identity_parity_alone`` and ``ecc_slot_pi_double``
+   * - B8
+     - medium
+     - A request fired only at a load of a new value, so it never fired on a word count cleared to zero again, a slot lane rewritten with the same lane or an extent table entry with a reused tag.
+     - A request fires at the event that its group names, whatever value it writes. The reload of a copy from the majority is never such an event.
+     - top case ``ecc_control_same_value``
+   * - B9
+     - medium
+     - The two copies of a lane's word count survived a lane reset, so an old difference failed the first sector of the next extent.
+     - Both copies and the difference are cleared while the arbiter sees the lane in reset.
+     - top case ``ecc_lane_count_reset``
+   * - B10
+     - medium
+     - The limit of three LUT levels was claimed for the majorities and not shown. A compare of two 11-bit copies takes three LUT4 levels alone, and queue empty over 12 voted bits takes all three.
+     - The word count compare is registered a cycle after each update, the queue available flag a cycle ahead, both with step-table rows, and a majority that needs more than two further levels is always registered first.
+     - out-of-context run of the buffer and ``make synth``
+   * - B11
+     - low
+     - SLOT with ADDRESS[5:4] equal to 1 and CONTROL group 1 entry *s* both flip the parity of sector *s*'s header copy, and two such requests in one cycle cancel. The older row that a request replaces one armed for the same memory contradicted the targets armed apart.
+     - Group 1 takes only the record entries 16 to 31, and the row now speaks of the same target.
+     - top case ``ecc_inject_refusals``
+   * - B12
+     - low
+     - DOUBLE on the top bit of a value named a bit that does not exist, the bit field of a parity group was both ignored and refused, and the widths of the pointers and record state entries were not given.
+     - Each entry's value is given in a table, DOUBLE on a top bit and a nonzero bit field in a parity group are refused.
+     - top case ``ecc_inject_refusals``
+   * - B13
+     - low
+     - The queue head row claimed latency only but did not say when the register loads, and read as one added cycle between queue frames. With that cycle a sector takes 518 merger cycles against 518 link slots, and the merger no longer stays ahead of the link.
+     - The entry copies are registered as read and their majority a cycle later, so the head shows three cycles after a pop, and the next pop comes at least four cycles after it. Frames follow one another as before and a sector takes 517 merger cycles.
+     - full-length rate runs, among them ``rate_2to1``
+   * - B14
+     - low
+     - The rule that a flipped copy lasts one cycle was false for a ready queue entry, which stays stored until the pop, and for a lane word count.
+     - The row gives the life of each kind of copy.
+     - top cases ``ecc_queue_entry_single`` and ``ecc_lane_count_single``
+   * - B15
+     - low
+     - A BUFFER log entry named a slot or a record in DETAIL, so slot *n* could not be told from record *n*.
+     - A record is named as 16 plus its number.
+     - top case ``ecc_record_and_copy_double``
+   * - B16
+     - low
+     - The cost was given as about 1,600 flip-flops and several hundred LUTs, while about 750 bits in three copies alone need about 1,500 flip-flops and as many LUT4.
+     - The change derives its cost from the state it codes. A first pass of part of it added 5,081 LUT4 and 2,241 flip-flops to the buffer out of context, so the estimate is now about 8,000 LUT4 and 3,200 flip-flops, to be measured on the built change.
+     - ``make synth`` and the out-of-context run of the buffer
+   * - B17
+     - high
+     - State that the change did not name: the CREDIT count since a record reached the head and the CREDIT on its way flags (a flip lets an EXTENT_END overtake a grant for its tag), the last announced epoch (an announce can leave without its flag and the ASIC waits), the transmit sequence number, the output FIFO, and the record reservation flags.
+     - Three copies for the CREDIT order, the last announced epoch, the record offer flags and the output FIFO pointers and counts, with injection in groups 12 and 15. Each output FIFO word carries parity and a lap bit. The transmit sequence number stays uncoded, because the ASIC sees a flipped number as a gap and starts a new epoch.
+     - top cases ``ecc_merger_state_single``, ``ecc_record_offer_single`` and ``ecc_output_parity``

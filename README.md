@@ -10,6 +10,7 @@ Production image of a protection-information regenerating decompressor for the L
 | doc/pins.rst | pin and bank plan, frozen |
 | doc/floorplan.rst | regions of the lanes and the middle column, boundary registers |
 | doc/design_review.rst | review findings, fixes and the test or run that covers each |
+| doc/buffer_control_change.rst | a reviewed change to the checked-sector buffer, not yet built: codes for its control state, read-out checks, outcomes, injection and status |
 | doc/protocol_models.rst | the Murphi models of the extent lifecycle and the sector path |
 | doc/verification.rst | primitive models and testbenches |
 
