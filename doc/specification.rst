@@ -232,7 +232,9 @@ The delivered count of an EXTENT_END is the number of the extent's sectors that 
 
 Each lane FIFO word carries the stash slot of its extent in three copies beside the word type, decided by majority at the read side. The write arbiter keeps its own extent table, the tag and epoch of the extent in each stash slot of each lane, written from every OPEN command that a lane takes. An uncorrectable END word therefore still ends its extent and frees its slots, even when no good STATUS word of the extent came before it. The arbiter takes the tag and epoch from its table and queues the record with end status ECC, detail 14, and the sectors that entered the ready queue. The OPEN command is in the table long before the first word of its extent, which has to cross to ``engine_clk`` and back.
 
-A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs. It also takes one for a lane that it has seen out of reset for two cycles. An OPEN that the dispatcher took while the lanes were in reset, and that never reached its lane, is ended from the table, and that request can arrive after the lane has left its reset. The dispatcher sends the lane no OPEN until every extent lost in the reset has ended, so no END word of the lane can end the same extent. Only the first cycle of a reset and the first cycle after it refuse a request, and a refused request waits.
+A lane reset reaches the write arbiter two cycles after the lane's own logic, through a register at the lane's output and one at the arbiter's input. Meanwhile the input slice of the arbiter may still hold words that the lane FIFO gave out before the reset, and the arbiter treats them as if the reset had come two cycles later. Every word whose lane the arbiter looks up after it has seen the reset is dropped at its update stage, three cycles after the look-up, so an END word either ends its extent with an end notice or is dropped, never both. An END word that is not dropped was looked up while the arbiter saw no reset, so the reset began at most four cycles before its update at the lane, and the dispatcher has the end notice at most eight cycles after the reset began. The dispatcher sees the same reset two cycles after it began and waits 16 more cycles before it asks the arbiter to end the extents that have no end notice (rule 6 of the protocol models). No extent is ended twice, and an END word that is dropped leaves its extent for that request, so none is lost. The slice is emptied while the arbiter sees the lane in reset and takes no word in the first cycle after, so no word from before a reset follows one from after it. The arbiter takes an end request while it sees the lane in reset or in the two cycles after, and the shortest lane reset, a soft reset held for one QSPI command of 1.1 µs, is far longer than the 20 cycles that this needs. It also takes one for a lane that it has seen out of reset for two cycles. An OPEN that the dispatcher took while the lanes were in reset, and that never reached its lane, is ended from the table, and that request can arrive after the lane has left its reset. The dispatcher sends the lane no OPEN until every extent lost in the reset has ended, so no END word of the lane can end the same extent. The arbiter refuses a request only in the first two cycles in which it sees the request's lane in reset, and a refused request waits.
+
+The arbiter holds an end request in the cycle after it shows, decides a control turn for it in the next cycle in which no turn is running, and takes it in the cycle after that decision. A refusal in the cycle in which a turn is decided spoils that turn. An announce can be given a turn only in a cycle in which no end request is held, which is the first cycle of a request or a refused cycle. A lane reset lasts at least six cycles, so at most one reset of the lane starts while a request waits. The longest wait comes from a reset that the arbiter first sees two cycles after the request shows, which spoils the turn decided in that cycle, with announce turns decided in the first cycle of the request and in the second refused cycle. The request is then taken in its eighth cycle, so an end request waits at most 7 cycles. No turn is decided or taken in a cycle in which no record is free, and the arbiter decides afresh after such a cycle, so the 7 cycles are counted from the request or from the last cycle without a free record. The wait for a record has no bound of its own, because records return only as the merger sends them.
 
 Application-tag check
 ---------------------
@@ -315,10 +317,13 @@ PLL B lock lost            ``reg_clk`` and ``engine_clk`` stop. While the port s
                            the lock return before any lane leaves its engine reset, so no OPEN taken after that gets
                            TABLE_ERROR at once.
 lane reset                 The port removes the lane's waiting requests, and the lane's answer registers are emptied and stay
-                           empty while the lane is in reset. A late answer to a removed request is dropped by its number. The
-                           answer path from the port to an answer register is two registers, shorter than the six cycles that
-                           a lane reset lasts at least, so an answer on its way when the reset starts arrives while the lane is
-                           in reset. The lane's extents end with ABORT.
+                           empty while the lane is in reset. The port registers the lane's reset flag, marks the lane in the
+                           next cycle and registers the mark into the view that its decisions read in the cycle after, so an
+                           answer to a removed request can leave the port at most three cycles after the flag rises, never
+                           later. A late answer to a removed request is dropped by its number. The answer path from the port
+                           to an answer register is two registers, shorter than the six cycles that a lane reset lasts at
+                           least, so an answer on its way when the reset starts arrives while the lane is in reset. The lane's
+                           extents end with ABORT.
 ``core_clk``               The waiting list and every answer register are cleared with the rest of ``core_clk``, and every
                            lane is reset. The request number counter keeps its value through a soft reset, as the epoch register
                            does, so an answer that the crossing delivers after the reset carries a number that is not waiting,

@@ -73,6 +73,25 @@ module backdoor
           default: ;
         endcase
 
+  // end_request_wait: the write arbiter takes an end request within the bound of the specification, counted
+  // from the request or from the last cycle in which no record was free
+  localparam int END_REQUEST_WAIT = 7;
+
+  int          end_request_cycles = 0;
+  int          end_request_most = 0;
+
+  always @(posedge tb_top.dut.core_clk)
+    if (tb_top.dut.core_rst || !tb_top.dut.u_sector_buffer.abort_valid || tb_top.dut.u_sector_buffer.abort_ready
+        || !tb_top.dut.u_sector_buffer.u_arbiter.record_available)
+      end_request_cycles = 0;
+    else begin
+      end_request_cycles++;
+      if (end_request_cycles > end_request_most) end_request_most = end_request_cycles;
+      if (end_request_cycles == END_REQUEST_WAIT + 1)
+        error($sformatf("end request of %04h on lane %0d not taken after %0d cycles with a free record",
+                        tb_top.dut.u_sector_buffer.abort_tag, tb_top.dut.u_sector_buffer.abort_lane, END_REQUEST_WAIT));
+    end
+
   // lookup requests and the last answer, declared ahead of their first use for icarus
   int          lookup_requests = 0;
   realtime     last_answer_time = 0;
@@ -257,13 +276,32 @@ module backdoor
 
   // a lane reset may clear the waiting requests of its own lane, so an answer may pass over those
   realtime     lane_reset_time [LANES];
+  realtime     lane_reset_start [LANES];
+  bit          lane_was_in_reset [LANES];
+  int          cleared_answers = 0;
+  realtime     cleared_answer_latest = 0;
 
   initial
-    for (int lane = 0; lane < LANES; lane++) lane_reset_time[lane] = -1.0e30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_reset_time[lane] = -1.0e30;
+      lane_reset_start[lane] = -1.0e30;
+      lane_was_in_reset[lane] = 0;
+    end
 
   always @(posedge tb_top.dut.core_clk)
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       if (tb_top.dut.lane_in_reset[lane]) lane_reset_time[lane] = $realtime;
+      if (tb_top.dut.lane_in_reset[lane] && !lane_was_in_reset[lane]) lane_reset_start[lane] = $realtime;
+      lane_was_in_reset[lane] = tb_top.dut.lane_in_reset[lane];
+    end
+
+  // an answer to a request that a lane reset removed leaves the port at most three cycles after the reset
+  // begins, from a decision taken before the port saw the reset; the window is 3.5 cycles of core_clk
+  localparam real CLEARED_ANSWER_WINDOW = 23.0;
+
+  function automatic bit answer_before_removal(input int lane);
+    return tb_top.dut.lane_in_reset[lane] && $realtime - lane_reset_start[lane] < CLEARED_ANSWER_WINDOW;
+  endfunction
 
   function automatic bit cleared_by_lane_reset(input int index);
     return lane_reset_time[waiting_place[index] / 2] >= waiting_time[index];
@@ -284,10 +322,10 @@ module backdoor
     lookup_answers++;
     answer_states[check[33:32]]++;
     index = 0;
-    // a request that a lane reset cleared can still be answered while its lane is in reset, at once at a loss of
-    // PLL B lock. once the lane has left its reset, an answer of the same lane and slot belongs to a later request
+    // an answer of the lane and slot of a cleared request belongs to it only early in the lane's reset, and
+    // otherwise to a later request of that lane and slot
     while (index < waiting_place.size() && cleared_by_lane_reset(index)
-           && !(waiting_place[index] == place && tb_top.dut.lane_in_reset[place / 2]))
+           && !(waiting_place[index] == place && answer_before_removal(place / 2)))
       index++;
     if (index == waiting_place.size()) begin
       error($sformatf("lookup answer for lane %0d slot %0d with no request of it waiting", place / 2, place % 2));
@@ -299,6 +337,11 @@ module backdoor
       return;
     end
     for (int i = 0; i < index; i++) drop_waiting(0);
+    if (cleared_by_lane_reset(0)) begin
+      cleared_answers++;
+      if ($realtime - lane_reset_start[place / 2] > cleared_answer_latest)
+        cleared_answer_latest = $realtime - lane_reset_start[place / 2];
+    end
     volume = waiting_volume[0];
     last_answer_volume = volume;
     last_answer_place = place;
@@ -477,6 +520,9 @@ module backdoor
         error($sformatf("both corrections were in sector %0d, not in sector %0d", lane_correction_sector, aimed_sector));
     end
     if (tb_top.case_name == "decode_error_mid_sector") check_queued_behind_error();
+    $display("tb: longest end request wait %0d cycles with a free record", end_request_most);
+    $display("tb: %0d answers to requests that a lane reset cleared, the latest %0.1f ns into the reset", cleared_answers,
+             cleared_answer_latest);
     $display("tb: %0d lookup requests, %0d answers (%0d unchecked, %0d checked, %0d table error), longest wait %0.1f ns",
              lookup_requests, lookup_answers, answer_states[0], answer_states[1], answer_states[2], answer_delay_most);
     for (int i = waiting_place.size() - 1; i >= 0; i--)
