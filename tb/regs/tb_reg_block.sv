@@ -656,19 +656,29 @@ module tb_reg_block;
       end
     $display("conservation: core counter 0 took %0d events over five snapshots", sums_core[0]);
 
-    // saturation
-    @(negedge core_clk);
-    u_core_counters.count[CORE_RESYNC] = 32'hffff_fffd;
-    core_model[CORE_RESYNC] = 32'hffff_fffd;
-    core_rate = 50;
-    #500;
-    core_rate = 0;
-    #100;
-    snapshot_counters(1, 0);
-    expect_register(ADDR_CORE_COUNTERS + 16'(CORE_RESYNC), 32'hffff_ffff, "saturated counter");
-    check_counters("saturation");
-    snapshot_counters(0, 1);
-    expect_register(ADDR_CORE_COUNTERS + 16'(CORE_RESYNC), 32'h0, "saturated counter cleared");
+    // saturation, with an event every cycle and with two idle cycles between events. The stop flag is a
+    // cycle late, and only the gaps show a counter that stops one count early
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      @(negedge core_clk);
+      u_core_counters.count[CORE_RESYNC] = 32'hffff_fffd;
+      core_model[CORE_RESYNC] = 32'hffff_fffd;
+      // the event is forced low between pulses, because a released variable keeps its forced value until the
+      // generator next assigns it
+      repeat (6) begin
+        force core_events[CORE_RESYNC] = 1'b1;
+        @(negedge core_clk);
+        force core_events[CORE_RESYNC] = 1'b0;
+        repeat (gap) @(negedge core_clk);
+      end
+      @(negedge core_clk);
+      release core_events[CORE_RESYNC];
+      #100;
+      snapshot_counters(1, 0);
+      expect_register(ADDR_CORE_COUNTERS + 16'(CORE_RESYNC), 32'hffff_ffff, $sformatf("saturated counter, gap %0d", gap));
+      check_counters($sformatf("saturation, gap %0d", gap));
+      snapshot_counters(0, 1);
+      expect_register(ADDR_CORE_COUNTERS + 16'(CORE_RESYNC), 32'h0, "saturated counter cleared");
+    end
 
     // a source in reset stays busy and reads as zero, and its counts survive
     lane_rate = 10;
