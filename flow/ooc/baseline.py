@@ -38,7 +38,10 @@ def placed_figures(report):
 def main():
     parser = argparse.ArgumentParser(prog="flow/ooc/baseline.py")
     parser.add_argument("--unit", required=True)
-    parser.add_argument("--dir", type=Path, required=True, help="folder with stat.txt and seedN.json")
+    parser.add_argument("--dir", type=Path, required=True, help="folder of stat.txt and the reports")
+    parser.add_argument("--stat", type=Path, help="yosys stat output, DIR/stat.txt if not given")
+    parser.add_argument("--top", help="module of the stat output, the unit if not given")
+    parser.add_argument("--report", default="seed{}.json", help="name of a seed's report in DIR, {} for the seed")
     parser.add_argument("--clock", action="append", required=True, metavar="NAME=MHZ",
                         help="a clock that every report must hold, with its constraint")
     parser.add_argument("--summary", type=Path, required=True, help="file that the figures are appended to")
@@ -59,11 +62,12 @@ def main():
         expected[name] = float(mhz)
 
     # synthesis
+    stat = options.stat or options.dir / "stat.txt"
     cells = {}
     try:
-        cells = synthesis_cells(options.dir / "stat.txt", options.unit)
+        cells = synthesis_cells(stat, options.top or options.unit)
     except (OSError, ValueError) as error:
-        fail(f"synthesis: {error} in {options.dir / 'stat.txt'}")
+        fail(f"synthesis: {error} in {stat}")
     if cells:
         figures = ", ".join(f"{name} {cells.get(name, 0)}" for name in SYNTH_CELLS)
         others = ", ".join(f"{name} {count}" for name, count in sorted(cells.items()) if name not in SYNTH_CELLS)
@@ -71,7 +75,7 @@ def main():
 
     # place and route, one report a seed
     for seed in options.seeds:
-        report = options.dir / f"seed{seed}.json"
+        report = options.dir / options.report.format(seed)
         try:
             used, clocks = placed_figures(report)
         except (OSError, ValueError, KeyError, TypeError) as error:

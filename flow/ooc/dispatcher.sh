@@ -47,6 +47,12 @@ if [ "$unit" = lane ] || [ "$unit" = all ]; then
       --log "$out/lane_seed$seed.log" --quiet &
   done
   wait
+
+  # a port name of the SDC that matches nothing would leave its clock at nextpnr's 12 MHz default
+  rm -f "$out/lane_clocks.txt"
+  python3 flow/ooc/baseline.py --unit lane --dir "$out" --stat "$out/lane_stat.txt" --report "lane_seed{}.json" \
+    --clock core_clk=200 --clock engine_clk=120 --summary "$out/lane_clocks.txt" $seeds || status=1
+
   lane_pass=0
   for seed in $seeds; do
     log="$out/lane_seed$seed.log"
