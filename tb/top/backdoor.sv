@@ -233,7 +233,8 @@ module backdoor
         if (tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1) busy = 1;
         else if (tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd2) busy = 0;
       if (tb_top.u_asic.trace && tb_top.dut.g_lane[lane].u_lane.u_engine.out_valid
-          && tb_top.dut.g_lane[lane].u_lane.u_engine.out_ready && tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind inside {2'd1, 2'd2})
+          && tb_top.dut.g_lane[lane].u_lane.u_engine.out_ready && (tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1
+              || tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd2))
         $display("tb: trace %0.3f us engine %0d %s", $realtime / 1000.0, lane,
                  tb_top.dut.g_lane[lane].u_lane.u_engine.out_kind == 2'd1 ? "begins an extent" : "ends an extent");
     end

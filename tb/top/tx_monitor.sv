@@ -318,7 +318,7 @@ module tx_monitor
     if (sector_frames == 0) first_sector_start = frame_start;
     last_sector_end = $realtime;
     rate_link_words = link_words;
-    rate_link_frames = link_frames;
+    for (int kind = 0; kind < 5; kind++) rate_link_frames[kind] = link_frames[kind];
     sector_bytes += SECTOR_BYTES;
     sector_frames++;
     if (frame_word[SECTOR_WORDS + 2][7:0] != 0) failed_sectors++;
