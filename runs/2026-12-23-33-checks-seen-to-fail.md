@@ -1,6 +1,6 @@
 # Checks seen to fail
 
-Five checks were run on a bad input and on the good one. The bad inputs were made in throwaway copies of the repository in the build folder and are not committed. The top-level runs used one Verilator build of each tree (the branch, and a copy with both RTL faults behind plusargs so that one build served both), run with `sh tb/top/run_case.sh <logs> 900 <case> <binary> [plusargs]`.
+Five checks were run on a bad input and on the good one. The bad inputs were made in throwaway copies of the repository in the build folder and are not committed. The top-level runs used one Verilator build of each tree (the changed tree, and a copy with both RTL faults behind plusargs so that one build served both), run with `sh tb/top/run_case.sh <logs> 900 <case> <binary> [plusargs]`.
 
 | Check | Bad input | Before | After |
 |---|---|---|---|
@@ -12,7 +12,7 @@ Five checks were run on a bad input and on the good one. The bad inputs were mad
 | `flow/ooc/dispatcher.sh lane` | the same wrong name | routed `core_clk 194.17 MHz (PASS at 12.00 MHz)` | `FAIL lane seed 1: clock core_clk constrained at 12.00 MHz, expected 200.00` |
 | planted fault F12 | reset value of the lookup port's `answer_valid` | drawn | `bench-regs caught it` |
 
-The branch passes 97 of 97 short cases and scenarios with both testbench changes (`make sim TB_JOBS=3`, 28.7 minutes), the register bench on both simulators, `make sim-4state` under Icarus and `make test` (342 tests).
+The changed tree passes 97 of 97 short cases and scenarios with both testbench changes (`make sim TB_JOBS=3`, 28.7 minutes), the register bench on both simulators, `make sim-4state` under Icarus and `make test` (342 tests).
 
 ## Lookup check
 
@@ -26,7 +26,7 @@ FAIL apptag_engine_reset_first_access lookup answer for lane 1 slot 0 with no re
 FAIL apptag_reset_burst lookup answer for lane 3 slot 0 with no request of it waiting
 ```
 
-The other six (`apptag_reset_answer_waiting`, `end_before_report`, `engine_reset_first_access`, `engine_reset_mid_traffic`, `lane_reset_end_word`, `pll_b_lock_loss`) pass on the fault, because no lookup waits when their lanes are reset. On the branch, one answer to a cleared request was seen in all 97 cases, in `apptag_reset_burst`, 20.0 ns after the reset began, which is the last cycle that the port allows.
+The other six (`apptag_reset_answer_waiting`, `end_before_report`, `engine_reset_first_access`, `engine_reset_mid_traffic`, `lane_reset_end_word`, `pll_b_lock_loss`) pass on the fault, because no lookup waits when their lanes are reset. On the changed tree, one answer to a cleared request was seen in all 97 cases, in `apptag_reset_burst`, 20.0 ns after the reset began, which is the last cycle that the port allows.
 
 ## Register bench, counter saturation
 
@@ -38,13 +38,13 @@ stop held low:  ERROR at 835121.4 ns: saturated counter, gap 0: address 0107 rea
 stop early:     ERROR at 935755.6 ns: saturated counter, gap 2: address 0107 read fffffffe, expected ffffffff
 ```
 
-Icarus reports the same reads. `make bench-regs` on the branch prints `PASS register_block`.
+Icarus reports the same reads. `make bench-regs` on the changed tree prints `PASS register_block`.
 
 ## End request wait
 
 The specification (section Extent end) now derives the longest wait of an end request at the write arbiter. The arbiter refuses a request only in the first two cycles in which it sees the lane in reset, and an announce can take a turn only in a cycle in which no request is held. The worst case is a reset first seen two cycles after the request, with announce turns in the request's first cycle and in its second refused cycle, and the request is taken in its eighth cycle, so 7 cycles. The count starts again after a cycle without a free record, because no turn is decided or taken in one. An enumeration of the arbiter's turn equations over every reset start and announce pattern in a 20-cycle window, and 200,000 random patterns of record loss, found no wait beyond 7 cycles. It is not kept in the repository.
 
-The assertion is in `tb/top/backdoor.sv` and reads the arbiter's `record_available`, so it does not run on the netlist. On the branch the longest wait was 2 cycles in the nine cases that make end requests, and every case passed. The fault takes end requests only for a lane that the arbiter sees in reset (`reset_settled = reset_steady`), as in release 1.0:
+The assertion is in `tb/top/backdoor.sv` and reads the arbiter's `record_available`, so it does not run on the netlist. On the changed tree the longest wait was 2 cycles in the nine cases that make end requests, and every case passed. The fault takes end requests only for a lane that the arbiter sees in reset (`reset_settled = reset_steady`), as in release 1.0:
 
 ```
 tb: reset 1 edge at 478.206 us, first lookup of the burst -281.1 ns from it (aimed at -200.0)
