@@ -661,6 +661,16 @@ module asic
     pick_kind = PICK_RESYNC;
   endfunction
 
+  function automatic void take_frame(input int slot, input int frame);
+    open_next[slot]++;
+    open_credit[slot]--;
+    resync_next = frame_resync[frame];
+    pick_kind = PICK_FRAME;
+    pick_frame = frame;
+    pick_tag = open_tag[slot];
+    pick_gap = frame_gap[frame];
+  endfunction
+
   function automatic void pick();
     int item;
     int slot;
@@ -776,13 +786,7 @@ module asic
       if (frame_last[frame] && open_tag[slot] == withheld_tag) continue;
       grant_slot.delete(i);
       grant_tag.delete(i);
-      open_next[slot]++;
-      open_credit[slot]--;
-      resync_next = frame_resync[frame];
-      pick_kind = PICK_FRAME;
-      pick_frame = frame;
-      pick_tag = open_tag[slot];
-      pick_gap = frame_gap[frame];
+      take_frame(slot, frame);
       return;
     end
 
@@ -795,13 +799,7 @@ module asic
       frame = item_frame[item] + open_next[slot];
       if (open_credit[slot] <= 0 && !frame_nocredit[frame]) continue;
       if (frame_last[frame] && open_tag[slot] == withheld_tag) continue;
-      open_next[slot]++;
-      open_credit[slot]--;
-      resync_next = frame_resync[frame];
-      pick_kind = PICK_FRAME;
-      pick_frame = frame;
-      pick_tag = open_tag[slot];
-      pick_gap = frame_gap[frame];
+      take_frame(slot, frame);
       return;
     end
   endfunction

@@ -137,7 +137,7 @@ Each item names its reason. Figures come from the runs named in the status table
 10. Testbench reach and coverage: five of the six every-case protocol assertions and the cases `ecc_lane_status_double`, `stale_after_core_reset`, `rx_reset_first_access` and `boundary_race` read or force RTL names and cannot run on the netlist; forced disturbances run only under Verilator. `end_before_report` does not hold the dispatcher busy as the counterexample describes, and after the engine reset the reopen follows the release of the ASIC's hold rather than the EXTENT_END itself. The frame FIFO port force would hide a real word present in the same cycles; this is not checked. The dispatcher bench models two lane cycles each way, the lane takes one. The realigner unit benches no longer inject lane FIFO faults, which the top-level `ecc_lane_*` cases cover. `engine_reset_first_access` makes its first lane command about 990 core_clk cycles after the engine reset ends, not in the first engine cycle, and the old-epoch frame that `rx_reset_first_access` sends on the pins in the first cycle after the receive reset is lost in training, so only the frame forced at the frame FIFO port is checked as stale there.
 11. Six cases run on the netlist (run record 35, on the netlist of the release 1.1 RTL, not yet on this RTL), and the other cases that need no RTL names were not run there; the netlist run skips the testbench assertions that read RTL names. The netlist testbench build takes about 45 minutes, and the synthesis stage is redone when the build folder is named by another path. The DP16KD model leaves two ports on one word in one cycle to the simulation order. The engine unit bench takes 43 minutes under Icarus and runs only under Verilator in CI; the Icarus run of a whole top case (41 minutes) is outside CI.
 12. The Murphi extent model runs three tags without frame loss and leaves SECTOR frames, CREDIT batching, control-frame priority, grant discarding, the lock flag and malformed frames out; the loss runs use one or two tags.
-13. Repeated code: the three address-armed injection blocks of rtl/lane.sv (staging, stash, lane FIFO) repeat one pattern, the receive edge bench repeats the clock and lane set-up of the receive link bench, and the testbench ASIC's two frame picks (by grant order and by turns) repeat the same seven lines that take a frame.
+13. Repeated code: the three address-armed injection blocks of rtl/lane.sv (staging, stash, lane FIFO) repeat one pattern, and the receive edge bench repeats the clock and lane set-up of the receive link bench.
 14. A counter copy or clear cut off by a reset of its set's domain is carried out once or not at all, so software repeats it. An ECC injection request to a busy crossing is refused (ECC_INJECT.REFUSED) and not queued.
 15. The dispatcher bench cases of review rows S25 and S26 are narrow. `batch_ends` fails on the dispatcher before the fix in only 3 of its 12 position pairs, those in which the second tag sits after the first and is not the last entry. It covers only a full batch of four, early ends from the lane side, notices exactly one cycle apart and no CREDIT taken during the removals. `reset_header` fails before the fix only when the reset is first seen in the header cycle, its credit check does not tell the two versions apart, and it resets only lane 0 with the next frame to lane 1; no case sends a DATA header to a lane that is itself in reset. Both cases read internal dispatcher signals. With four lane cycles each way, outside the two that the specification allows, `basic`, `batch_ends` and `reset_header` fail. The dispatcher bench takes 718 s, 643 s of it under Icarus, and runs outside CI.
 16. The timing rework moved decisions a cycle later in several places, each derived in the specification: the credit loop gains seven cycles in all (still 34 us of margin at 543 MB/s a lane), the dispatcher takes an end three cycles after its notice, the transmit output FIFO holds 32 entries, the end notice after a lane reset comes at most eight cycles after the reset starts (five before), and an ECC injection request for a staging FIFO or a PI stash that arrives in the cycle before the armed write replaces the armed one without changing that write. The full-length rate runs and every top-level case pass after them.
