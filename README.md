@@ -87,7 +87,7 @@ Release 1.1 is commit 165576f. It adds the application-tag check: the volume tab
 
 ## Status
 
-Status at the commit that carries this README. The RTL is that of release 1.1 with the closure changes of run record 34 (lane answer registers emptied from flops of their own, answer relays, the dispatcher's early epoch and sequence compares, lane flops held in their regions). No release run was made on it. The figures name the run they come from, and the run records are in runs/. "Release run" is the release 1.1 run above, on the release 1.1 RTL. "CI" (CI 17) means the run of `.ci/run` on a clean checkout of commit 4f2444f with an empty HOME, which printed `212 passed, 1 failed` in 17.4 minutes, the one failure being the listed miss F11, and exited 0; the commits after 4f2444f change this README and run records only.
+Status at the commit that carries this README. The RTL is that of release 1.1 with the closure changes of run record 34 (lane answer registers emptied from flops of their own, answer relays, the dispatcher's early epoch and sequence compares, lane flops held in their regions). No release run was made on it. The figures name the run they come from, and the run records are in runs/. "Release run" is the release 1.1 run above, on the release 1.1 RTL. "CI" (CI 17) means the run of `.ci/run` on a clean checkout of commit 4f2444f with an empty HOME, which printed `212 passed, 1 failed` in 17.4 minutes, the one failure being the listed miss F11, and exited 0; the commits after 4f2444f change this README and run records, except 459e2ab, which moves the testbench ASIC's frame take into one function; that commit was checked with eight short cases, two rate cases with unchanged figures and the four-state run, not with a CI run.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
