@@ -262,13 +262,16 @@ module dispatcher
       end
     end
 
-  // epoch triggers. The parser holds from the second word after a frame that triggers until the new
-  // epoch is in place. The one word decided in between belongs to the old epoch, and whatever it opens
-  // is closed with it.
+  // epoch triggers. The parser holds from the second word after a triggering word until the new epoch
+  // is in place, and the word decided in between is a payload word of the triggering frame. Behind a
+  // header with no payload, or a damaged last payload word, the parser also holds in that cycle, so that
+  // the header behind it waits for the epoch change and the sequence step it may cause. That hold is
+  // taken from the word's flops and not from the trigger decode, which keeps the decode out of the hold.
   logic [5:0] trigger_parser;
   logic reset_pending;
   logic trigger_low;
   logic trigger_high;
+  logic frame_edge;
 
   // the trigger terms in groups of four inputs, shared by every user of them
   assign trigger_q = |trigger_parts;
@@ -290,7 +293,7 @@ module dispatcher
       epoch_pending <= trigger_low || trigger_high || reset_pending;
       apply_epoch <= epoch_pending;
       refresh <= apply_epoch;
-      hold <= trigger_low || trigger_high || reset_pending || epoch_pending || apply_epoch;
+      hold <= trigger_low || trigger_high || reset_pending || epoch_pending || apply_epoch || frame_edge;
       ev_new_epoch <= apply_epoch && !awaiting_announce && !announce_taken && !restart_wait;
     end
 
@@ -593,12 +596,14 @@ module dispatcher
       end
     end
 
+  assign frame_edge = b_live && b_last && (b_header || b_parity);
+
   always_ff @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
       b_live <= 1'b0;
     end else begin
       // b_live says the word in b is decided this cycle, worked out a cycle ahead
-      b_live <= (hold ? b_valid : a_valid) && !(b_live && b_bad_header)
+      b_live <= (hold ? b_valid : a_valid) && !(b_live && b_bad_header) && !frame_edge
                 && !(trigger_low || trigger_high || reset_pending || epoch_pending || apply_epoch);
     end
 
