@@ -334,7 +334,7 @@ Bit  Cause  Set
 ECC injection
 ~~~~~~~~~~~~~
 
-A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``, except a request for the volume table, which stays in ``reg_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it. A TABLE request flips bit 0 (single) or bits 0 and 8 (double) of the 36-bit stored entry at the next QSPI WRITE of that entry, so that either gives a parity error at the next lookup or READ of it. REG_RESET disarms it.
+A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``, except a request for the volume table, which stays in ``reg_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, whose bits [63:0] hold the data and [71:64] the check bits, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it. A TABLE request flips bit 0 (single) or bits 0 and 8 (double) of the 36-bit stored entry at the next QSPI WRITE of that entry, so that either gives a parity error at the next lookup or READ of it. REG_RESET disarms it.
 
 =======  ===========  ======  ==============================================================================
 Bits     Field        Access  Contents
@@ -353,7 +353,7 @@ Code  Name       Memory                  Clock           ADDRESS
 ====  =========  ======================  ==============  ============================================
 0     STAGE      staging FIFO            ``core_clk``    write address, 0 to 511
 1     WINDOW     window                  ``engine_clk``  byte address divided by 8, 0 to 2,047
-2     STASH      PI stash                ``core_clk``    stash address as on ``stash_addr``, 0 to 31
+2     STASH      PI stash                ``core_clk``    16 × stash slot + sector index, 0 to 31
 3     LANE_FIFO  lane FIFO               ``engine_clk``  write address, 0 to 511
 4     BUFFER     checked-sector buffer   ``core_clk``    buffer word address, 0 to 8,191
 5     SLOT       slot table              ``core_clk``    slot number, 0 to 31
@@ -364,7 +364,7 @@ Data word *w* of buffer slot *s* has the buffer word address 512 × *s* + *w*, a
 
 A write is refused if MEMORY is 7, if LANE is above 5 for a per-lane memory, if ADDRESS is beyond the memory, or if the crossing of the memory is busy. A refused write sends nothing. Every write to ECC_INJECT sets or clears REFUSED, and a read returns the fields of the last write. A crossing is busy from a request until its acknowledge returns, which takes less than 0.5 µs, and while the domain of its memory or ``reg_clk`` is in reset. Writes to ECC_INJECT are at least one command (1.1 µs) apart, so a write refused as busy means that the domain of its memory is in reset. A request that a reset of its memory's domain cuts off in the crossing still reaches its memory once, and one that a loss of PLL B lock cuts off on the ``reg_clk`` side reaches it once or not at all, never twice (clock and reset plan, section Crossings). A TABLE request uses no crossing and is never refused as busy. The frame FIFO and the error log have no injection.
 
-The FIFO addresses count words from the reset of the FIFO, modulo 512, so the staging FIFO address of a lane is the number of staged words since the lane's last reset and the lane FIFO address the number of lane words. A sector takes the lowest-numbered free buffer slot when its first DATA word is written, and an extent takes the lowest-numbered lane that holds no extent. After a reset, tests can therefore aim a fault at a chosen word of a chosen sector.
+The FIFO addresses count words from the reset of the FIFO, modulo 512, so the staging FIFO address of a lane is the number of staged words since the lane's last reset and the lane FIFO address the number of lane words. A sector takes the lowest-numbered free buffer slot when its first DATA word is written, and an extent takes the lowest-numbered lane that holds no extent. An extent placed on a lane that holds no extent takes stash slot 0, and one placed beside another extent the other slot. After a reset, tests can therefore aim a fault at a chosen word of a chosen sector.
 
 Counters
 ~~~~~~~~
@@ -378,27 +378,27 @@ Reading COUNTER_CONTROL gives one busy bit a set. Bit 0 is the core set, bits 1 
 =======  ======  =========================  ================================================================
 Address  Source  Name                       Event
 =======  ======  =========================  ================================================================
-0x0100   core    FRAMES_ACCEPTED            frame accepted by the dispatcher
+0x0100   core    FRAMES_ACCEPTED            OPEN that opens an extent, or DATA frame taken for staging
 0x0101   core    STALE_FRAMES               frame of another epoch dropped
 0x0102   core    UNKNOWN_TAGS               DATA frame for a tag not open
 0x0103   core    SEQUENCE_ERRORS            unexpected receive sequence number
-0x0104   core    BEYOND_CREDIT              DATA frame beyond the credit of its extent
+0x0104   core    BEYOND_CREDIT              DATA frame beyond the credit of its extent, or with a payload count of 0 or above 128
 0x0105   core    PROTOCOL_VIOLATIONS        malformed or conflicting OPEN
 0x0106   core    NEW_EPOCHS                 new epoch started
 0x0107   core    RESYNCS                    RESYNC frame received
 0x0108   core    CRC_ERRORS                 receive frame with a bad CRC word
 0x0109   core    LENGTH_ERRORS              receive frame whose count disagrees with the frame lane
 0x010A   core    OVERFLOWS                  receive frame lost to a full frame FIFO
-0x010B   core    FRAMING_LOSSES             loss of framing
-0x010C   core    RELOCKS                    receive link locked again
+0x010B   core    FRAMING_LOSSES             loss of lock by a framing fault, a frame FIFO parity error or a receive soft reset, but not by a stopped forwarded clock
+0x010C   core    RELOCKS                    every lock of the receive link except the first after a reset of ``core_clk``
 0x010D   core    SECTORS_SENT               SECTOR frame sent
 0x010E   core    SECTORS_FAILED             SECTOR frame sent with a nonzero status
 0x010F   core    EXTENTS_ENDED              EXTENT_END record queued
 0x0110   core    EXTENT_ERRORS              EXTENT_END record with a status other than OK
 0x0111   core    LANE_FIFO_CORRECTED        single-bit error corrected in a lane FIFO word
 0x0112   core    LANE_FIFO_UNCORRECTABLE    uncorrectable lane FIFO word, alert
-0x0113   core    BUFFER_CORRECTED           single-bit error corrected in a sector buffer word
-0x0114   core    BUFFER_UNCORRECTABLE       uncorrectable sector buffer word, alert
+0x0113   core    BUFFER_CORRECTED           single-bit error corrected in a sector buffer, slot-table or record word
+0x0114   core    BUFFER_UNCORRECTABLE       uncorrectable sector buffer, slot-table or record word, alert
 0x0115   core    FRAME_PARITY_ERRORS        frame FIFO word read with a parity error, alert
 0x0116   core    LOG_ENTRIES_LOST           error log entry refused by the log crossing
 0x0117   core    APP_TAG_MISMATCHES         SECTOR frame sent with status bit 3

@@ -84,11 +84,11 @@ The compressed stream is a sequence of tokens. Each token is laid out in this or
 4. A two-byte little-endian distance field. Bits [13:0] hold the distance minus one and bits [15:14] must be zero.
 5. If the match length code is 15, extension bytes follow as for the literal length.
 
-The match length is the code plus four. The match copies bytes starting the given distance back in the extent's output, and a match may overlap its own output when the distance is smaller than the length. The last token of an extent ends after its literals. Its match code must be zero and it has no distance field. A token is the last one exactly when the stream has no bytes left after its literals.
+The match length is the code plus four. The match copies bytes starting the given distance back in the extent's output, and a match may overlap its own output when the distance is smaller than the length. The last token of an extent ends after its literals. Its match code must be zero and it has no distance field. A token is the last one exactly when the stream has no bytes left after its literals. The output may also be completed by a match, and the stream then ends with that token. Any byte after the completed output gives detail 7, an empty token too, except a distance field after the literals that completed it, which is checked as the match of its token.
 
 The decompressed output of an extent is exactly its sector count times 4,096 bytes. An extent with the stored flag carries its sectors as raw bytes, and its compressed length must equal that size.
 
-The engine ends an extent with end status 1 (decode error) on the first of these faults in stream order, with the detail code given. A literal or a match is checked once its length is complete and before any of its bytes is output, so details 3 and 4 deliver only the sectors completed before that token. Reserved distance bits are checked before the distance range, and both before the match length extension. Detail 5 is raised at the extension byte that takes the length past 65,535, the match length counting its added four. Literal bytes that arrive before a truncation are output. Detail 9 is checked when the extent starts, and no word is output. The engine emits whole words only, so a partial word at an early end is dropped. A stream whose DATA frames stop before its compressed length is judged on the bytes that arrived, and it ends with detail 6 where they run out, also at a token boundary.
+The engine ends an extent with end status 1 (decode error) on the first of these faults in stream order, with the detail code given. A literal or a match is checked once its length is complete and before any of its bytes is output, so detail 3 delivers only the sectors completed before that token, and detail 4 also those that its own literals complete. Reserved distance bits are checked before the distance range, and both before the match length extension. Detail 5 is raised at the extension byte that takes the length past 65,535, the match length counting its added four. Literal bytes that arrive before a truncation are output. Detail 9 is checked when the extent starts, and no word is output. The engine emits whole words only, so a partial word at an early end is dropped. A stream whose DATA frames stop before its compressed length is judged on the bytes that arrived, and it ends with detail 6 where they run out, also at a token boundary.
 
 ======  ======================================================================
 Detail  Fault
@@ -184,7 +184,7 @@ The extent table takes an end three cycles after its notice arrives, because the
 
 A grant is chosen from the state of its lane as registered a cycle earlier. That state only moves towards granting the queued extent, except when the running extent leaves its slot, and the slot it leaves holds no extent to grant, so the older state never grants a queued extent too soon. The tag and the descriptor of a new extent are written a cycle after the allocation. The two frame words that enter the parser meanwhile are matched against the new tag as well, and the descriptor is read only after the extent's protection fields have arrived, so neither write is late.
 
-The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an accepted OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch and counts accepted frames modulo 256.
+The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch. The expected value steps by one, modulo 256, for every frame other than a RESYNC that carries the current epoch and the expected value, whether the frame is then accepted or dropped, so a DATA frame for a tag that is not open steps it too.
 
 The epoch and sequence compares of a header are taken a cycle before the word moves to the decision stage, so that no compare lies in the decision's cone. Each result equals the compare with the epoch register and the expected sequence number in the cycle in which the word is decided, for these reasons. The decision stage loads the first stage in every cycle without a hold, so a word moves in the cycle after it enters unless the parser holds, and it is decided in the cycle after its move. A word that moves in the cycle after it enters takes the compares made as it entered. In that cycle the epoch register cannot move, because an epoch change holds the parser, and a header decided in that cycle can step the expected sequence number, so the word is compared with the expected number and with the number after it, and the step picks one. The word decided in the cycle of the move is the one just ahead. When that word is a header with a payload count of 0 or a damaged last payload word, it can start an epoch, and the header can step the expected number, so the parser holds in the next cycle and the word behind it is not decided then. A word that starts an epoch holds the parser from the cycle after that one until the new epoch is in place, so the hold has no gap. Behind any other word that starts an epoch, the word decided before the hold is a payload word of the same frame, which is written nowhere. A word that waits through a hold takes the compares made in the last cycle of the hold, when neither the epoch register nor the sequence number moves, and a word held in the decision stage is compared again at the refresh in that cycle. An acknowledging RESYNC clears ``restart_wait`` in the cycle of its decision and starts a hold in the same way. The dispatcher bench checks every decided word against the compares with the registers of its cycle, and that no header is decided while an epoch change is on its way.
 
@@ -200,11 +200,13 @@ These events start a new epoch:
 * an OPEN for a tag that is already open, an OPEN with no free extent slot, or a malformed OPEN (a payload count other than 2 plus the sector count, a sector count of 0 or above 16, a compressed length of 0 or above 65,536, or a reserved bit set)
 * a DATA frame beyond its extent's data credit, or with a payload count of 0 or above 128
 
+A CRC error, length error or frame FIFO overflow starts the epoch without waiting for the frames ahead of the lost frame in the frame FIFO, so good frames sent before it may be dropped as stale.
+
 A frame beyond its credit starts a new epoch rather than ending one extent, because it shows that the ASIC's credit state disagrees with the dispatcher's, and only a new epoch makes them agree again.
 
-At a new epoch the epoch register steps by one modulo 256 and every open extent is closed, so no more frames are accepted for it. Each lane with an open extent receives ABORT and then a BOUNDARY command for each of its extents. An extent whose OPEN command has not left the dispatcher yet is open too, so its OPEN goes to the lane ahead of the ABORT and the extent ends with exactly one EXTENT_END like the others. If the new epoch cuts its OPEN frame short, the OPEN carries the protection fields that have arrived, which no sector reads, because the ABORT follows before any data. Sectors that are already in the ready queue still leave, because their checks completed. When every extent slot is free and the receive link is locked, the dispatcher queues a LINK_STATUS with the announce flag and the new epoch. It is queued in the ready queue behind the EXTENT_END records of the old epoch, so the ASIC receives every one of them before it.
+At a new epoch the epoch register steps by one modulo 256 and every open extent is closed, so no more frames are accepted for it. An event that arrives before the announce of that epoch has been queued starts no further epoch. It is still counted in the counter of its kind, where it has one, and NEW_EPOCHS counts the epoch once. Each lane with an open extent receives ABORT and then a BOUNDARY command for each of its extents. An extent whose OPEN command has not left the dispatcher yet is open too, so its OPEN goes to the lane ahead of the ABORT and the extent ends with exactly one EXTENT_END like the others. If the new epoch cuts its OPEN frame short, the OPEN carries the protection fields that have arrived, which no sector reads, because the ABORT follows before any data. Sectors that are already in the ready queue still leave, because their checks completed. When every extent slot is free and the receive link is locked, the dispatcher queues a LINK_STATUS with the announce flag and the new epoch. It is queued in the ready queue behind the EXTENT_END records of the old epoch, so the ASIC receives every one of them before it. An announce carries the lock state when it is sent, which can be no lock if framing is lost after it was queued. On such an announce the ASIC takes its epoch and trains.
 
-On an announce the ASIC abandons every extent that it has no EXTENT_END for, which covers an OPEN that never arrived. It takes the announced epoch, sets its extent credits to 12 and restarts its receive sequence at zero. A pin reset or a loss of PLL A lock clears the epoch register, so the next epoch may equal the one in which the ASIC still holds extents. From such a reset the dispatcher holds ``restart_active`` high. While it is high the dispatcher drops every receive frame as stale except a RESYNC with bit 0 of its type-specific field set, opens nothing and queues no announce, and the merger sends LINK_STATUS with the restart flag set and the announce flag clear, once as ``restart_active`` rises and then with every periodic LINK_STATUS. The ASIC answers each restart status with a RESYNC with bit 0 set, takes no epoch from it and waits for the announce. It drops an acknowledgement that it has not sent yet when an announce arrives. The first acknowledging RESYNC clears ``restart_active`` and starts the next epoch, the epoch register plus one, which is announced in the normal way once the lanes are empty. That announce carries no restart flag. A RESYNC that arrives after ``restart_active`` has fallen is an ordinary RESYNC. The transmit sequence number restarts at zero only on such a reset, and the ASIC accepts any sequence number on a LINK_STATUS that carries the restart flag.
+On an announce the ASIC abandons every extent that it has no EXTENT_END for, which covers an OPEN that never arrived. It takes the announced epoch, sets its extent credits to 12 and restarts its receive sequence at zero. A pin reset or a loss of PLL A lock clears the epoch register, so the next epoch may equal the one in which the ASIC still holds extents. From such a reset the dispatcher holds ``restart_active`` high. While it is high the dispatcher drops every receive frame as stale except a RESYNC with bit 0 of its type-specific field set, opens nothing and queues no announce, and the merger sends LINK_STATUS with the restart flag set and the announce flag clear, once as ``restart_active`` rises and then with every periodic LINK_STATUS. The ASIC answers each restart status with a RESYNC with bit 0 set, takes no epoch from it and waits for the announce. It drops an acknowledgement that it has not sent yet when an announce arrives. The first acknowledging RESYNC clears ``restart_active`` and starts the next epoch, the epoch register plus one, which is announced in the normal way once the lanes are empty. While ``restart_active`` is high no event steps the epoch register, so the first announce carries epoch 1 unless another event starts an epoch before it leaves. That announce carries no restart flag. A RESYNC that arrives after ``restart_active`` has fallen is an ordinary RESYNC. The transmit sequence number restarts at zero only on such a reset, and the ASIC accepts any sequence number on a LINK_STATUS that carries the restart flag.
 
 The merger sends a LINK_STATUS without the announce flag every 16,384 ``core_clk`` cycles. It carries the last announced epoch and the current lock state. Every transmit frame carries a sequence number and a CRC, so the ASIC finds a lost or corrupted transmit frame at the latest with the next periodic LINK_STATUS. It then sends RESYNC, abandons its open extents and sends only idle words until the next announce. While LINK_STATUS reports no lock the ASIC sends training words only.
 
@@ -395,10 +397,10 @@ frame FIFO              byte parity       treated as a lost frame, so a new epoc
 staging FIFO            SECDED (72,64)    the extent ends with ECC status, detail 10
 window                  SECDED (72,64)    the bytes read are poisoned, the sector fails and the extent ends with ECC status, detail 11
 PI stash                SECDED (72,64)    the sector fails with status bit 2
-lane FIFO               SECDED (72,64)    a DATA, PI or STATUS word fails its sector, an END word ends the extent with ECC status
+lane FIFO               SECDED (72,64)    a DATA or PI word fails its sector. A STATUS word fails its sector, which leaves with the status word 0x4 if an earlier sector of the extent had a good STATUS word. Otherwise neither that sector nor any later one of the extent is sent, a LANE_WORD entry names the lane, and an extent that would have ended OK ends with ECC status, detail 14. An END word ends the extent with ECC status.
 lane FIFO word type     three copies      decided by majority, so one wrong copy is outvoted
 checked-sector buffer   SECDED (72,64)    the sector fails with status bit 2
-slot table              SECDED            the sector fails with status bit 2, or is not sent if its queue copy is bad too
+slot table              SECDED            the sector fails with status bit 2, or is not sent if its queue copy is bad too. A queue copy that fails its parity while the slot-table word is good is neither counted nor logged.
 error log               parity            the entry is read with its parity flag set
 volume table            byte parity       a lookup answers TABLE_ERROR, so every sector of the extent fails with status bit 3, and a QSPI read sets TABLE_STATUS.PARITY_ERROR
 ======================  ================  ==========================================================================================
