@@ -34,7 +34,7 @@ The transmit gearing starts in ``ref_clk`` after PLL A locks. The edge clock is 
 Crossings
 ---------
 
-Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop synchronizer on a level that holds for at least three destination cycles, or a four-phase handshake whose data is held stable from request to acknowledge. Each is bounded in the routed design by the routed delay of the net from the launching flop to its first load in the destination domain. For a Gray pointer, a synchronizer input or a reset the bound is one period of the faster of the two clocks less 0.5 ns, which keeps the skew between the bits of a pointer below one destination cycle, so a sample is never off by more than one step. Handshake data is held from the request until the acknowledge returns, and the request needs two destination cycles through its synchronizer, so the bound for handshake data is two destination periods less 0.5 ns. ``scripts/pnr.py`` takes every net of the routed timing report whose driver and load are clocked by different clocks and checks it against these bounds.
+Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop synchronizer on a level that holds for at least three destination cycles, a four-phase handshake whose data is held stable from request to acknowledge, or a 3-bit Gray-coded event count that the destination follows one step a cycle. Each is bounded in the routed design by the routed delay of the net from the launching flop to its first load in the destination domain. For a Gray pointer, an event count, a synchronizer input or a reset the bound is one period of the faster of the two clocks less 0.5 ns, which keeps the skew between the bits of a pointer below one destination cycle, so a sample is never off by more than one step. Handshake data is held from the request until the acknowledge returns, and the request needs two destination cycles through its synchronizer, so the bound for handshake data is two destination periods less 0.5 ns. ``scripts/pnr.py`` takes every net of the routed timing report whose driver and load are clocked by different clocks and checks it against these bounds.
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +59,20 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``core_clk``
      - toggle of the word clock divided by 16
      - 6.2 ns
-   * - receive link status
+   * - receive link training results, done and passed
      - ``rx_word_clk``
      - ``core_clk``
      - two-flop synchronizer on levels
+     - 6.2 ns
+   * - receive link run and training request
+     - ``core_clk``
+     - ``rx_word_clk``
+     - two-flop synchronizer on levels
+     - 6.2 ns
+   * - receive link CRC error, length error, overflow and framing fault
+     - ``rx_word_clk``
+     - ``core_clk``
+     - Gray event count, one for each event
      - 6.2 ns
    * - receive domain reset
      - ``core_clk``
@@ -99,6 +109,16 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``reg_clk``
      - four-phase handshake
      - 6.2 or 10.6 ns request, 39.5 ns data
+   * - ECC alerts of the core counter set and of each lane set
+     - ``core_clk``, ``engine_clk``
+     - ``reg_clk``
+     - four-phase handshake, which sets INT_STATUS.ECC and so drives ``fault``
+     - 6.2 or 10.6 ns request, no data
+   * - LINK_STATUS sample
+     - ``core_clk``
+     - ``reg_clk``
+     - four-phase handshake offered in every cycle, without a destination register
+     - 6.2 ns request, 39.5 ns data
    * - error log entries
      - ``core_clk``
      - ``reg_clk``
@@ -141,6 +161,10 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - 6.2 ns
 
 The stash is written before its OPEN command enters the handshake and read only after the command arrives, at least two ``engine_clk`` cycles later, so its two ports never meet on one address.
+
+The lock state machine lowers the run and training request levels only when it starts again, and it asserts the word reset one cycle later. A level shorter than three cycles is therefore always followed by that reset, which clears whatever the level started in ``rx_word_clk``.
+
+An event count relies on two conditions. Fewer than eight events may be outstanding at the destination, because a count that runs eight steps ahead looks unchanged. The destination's clear, which is the lock state machine's word reset, must cover the time in which the source's reset moves the count by more than one step. The CRC error, length error and overflow events are pulses at a frame end, which comes at most every second ``rx_word_clk`` cycle. A framing fault ends the lock, and each of its three causes pulses once before the word reset, because a cause can pulse again only after a good frame or idle word and four more bad frames or 16 more bad words. The destination takes one step a cycle and sees a step at most four cycles after it, so no more than three events are outstanding. The source's reset is the receive word reset, whose only source is the lock state machine's word reset, itself asserted asynchronously by a reset of ``core_clk``, which also resets the destination. The count drops to zero as the reset is asserted and stays there until the reset ends, and the word reset lasts at least through the clock measurement of 8,192 cycles, far longer than the three cycles in which the synchronized count settles.
 
 Each side of a four-phase handshake (``cdc_handshake``) is reset by its own reset. The acknowledge flag and the request synchronizer in the destination clock are reset by the source's reset, so that a reset of the destination alone leaves the state of the transfer in flight intact. A transfer is accepted when ``src_valid`` and ``src_ready`` are both high and delivered when ``dst_valid`` and ``dst_ready`` are both high. The rules are:
 
