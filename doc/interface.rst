@@ -334,7 +334,7 @@ Bit  Cause  Set
 ECC injection
 ~~~~~~~~~~~~~
 
-A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``, except a request for the volume table, which stays in ``reg_clk``. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, whose bits [63:0] hold the data and [71:64] the check bits, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it. A TABLE request flips bit 0 (single) or bits 0 and 8 (double) of the 36-bit stored entry at the next QSPI WRITE of that entry, so that either gives a parity error at the next lookup or READ of it. REG_RESET disarms it.
+A write to ECC_INJECT asks for an error in one word of one memory. It names the memory, the lane for a memory that each lane has, a single-bit or double-bit error and the word address, and the register block sends it as exactly one request (``inject_valid`` for one ``reg_clk`` cycle with a ``pi_pkg::inject_t``). The request reaches the clock of its memory through one of two injection crossings, one to ``core_clk`` and one to ``engine_clk``, except a request for the volume table, which stays in ``reg_clk``. A lane takes a ``core_clk`` request one cycle after the buffer, through a relay register of its own. The unit that holds the memory arms on a request that names it. At the next write to exactly that word address it flips bit 0 (single) or bits 0 and 1 (double) of the stored 72-bit code word, whose bits [63:0] hold the data and [71:64] the check bits, and then disarms. A new request for the same memory replaces an armed one, and a soft or hard reset of the unit's domain disarms it. A TABLE request flips bit 0 (single) or bits 0 and 8 (double) of the 36-bit stored entry at the next QSPI WRITE of that entry, so that either gives a parity error at the next lookup or READ of it. REG_RESET disarms it.
 
 =======  ===========  ======  ==============================================================================
 Bits     Field        Access  Contents

@@ -276,6 +276,19 @@ module top (
       answer_relay_check <= answer_check;
     end
 
+    // the core-side injection requests pass a relay of each lane's own in the middle column too, because
+    // the injection crossing is placed freely and one wire from it to a far lane took a whole cycle
+    logic    inject_relay_valid;
+    inject_t inject_relay;
+
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) inject_relay_valid <= 1'b0;
+      else inject_relay_valid <= inject_core_valid;
+
+    (* keep *)
+    always_ff @(posedge core_clk) inject_relay <= inject_core;
+
     lane #(.LANE(lane_index)) u_lane (
       .core_clk, .core_rst, .engine_clk, .engine_rst,
       .stage_wr_en(stage_wr_en[lane_index]), .stage_wr_data(stage_wr_data[lane_index]),
@@ -291,7 +304,7 @@ module top (
       .lane_valid(lane_valid[lane_index]), .lane_data(lane_data[lane_index]),
       .lane_type(lane_type[lane_index]), .lane_slot(lane_slot[lane_index]), .lane_pop(lane_pop[lane_index]),
       .lane_in_reset(lane_in_reset[lane_index]),
-      .inject_core_valid, .inject_core, .inject_engine_valid, .inject_engine,
+      .inject_core_valid(inject_relay_valid), .inject_core(inject_relay), .inject_engine_valid, .inject_engine,
       .ev_stage_corrected(ev_stage_corrected[lane_index]),
       .ev_stage_uncorrectable(ev_stage_uncorrectable[lane_index]),
       .ev_window_corrected(ev_window_corrected[lane_index]),
