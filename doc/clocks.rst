@@ -34,7 +34,7 @@ The transmit gearing starts in ``ref_clk`` after PLL A locks. The edge clock is 
 Crossings
 ---------
 
-Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop synchronizer on a level that holds for at least three destination cycles, a four-phase handshake whose data is held stable from request to acknowledge, or a 3-bit Gray-coded event count that the destination follows one step a cycle. Each is bounded in the routed design by the routed delay of the net from the launching flop to its first load in the destination domain. For a Gray pointer, an event count, a synchronizer input or a reset the bound is one period of the faster of the two clocks less 0.5 ns, which keeps the skew between the bits of a pointer below one destination cycle, so a sample is never off by more than one step. Handshake data is held from the request until the acknowledge returns, and the request needs two destination cycles through its synchronizer, so the bound for handshake data is two destination periods less 0.5 ns. ``scripts/pnr.py`` takes every net of the routed timing report whose driver and load are clocked by different clocks and checks it against these bounds.
+A crossing of data or control is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop synchronizer on a level that holds for at least three destination cycles, a four-phase handshake whose data is held stable from request to acknowledge, or a 3-bit Gray-coded event count that the destination follows one step a cycle. A reset crosses through a reset synchronizer, or as a level through a two-flop synchronizer. A few inputs have no launching flop, or change only while the logic that they reach is stopped or held in reset, and their rows or the text below the table give the reason. Every other crossing is bounded in the routed design by the routed delay of the net from the launching flop to its first load in the destination domain. For a Gray pointer, an event count, a synchronizer input or a reset the bound is one period of the faster of the two clocks less 0.5 ns, which keeps the skew between the bits of a pointer below one destination cycle, so a sample is never off by more than one step. Handshake data is held from the request until the acknowledge returns, and the request needs two destination cycles through its synchronizer, so the bound for handshake data is two destination periods less 0.5 ns. ``scripts/pnr.py`` takes every net of the routed timing report whose driver and load are clocked by different clocks and checks it against these bounds.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +74,16 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``core_clk``
      - Gray event count, one for each event
      - 6.2 ns
-   * - receive domain reset
+   * - receive domain resets, word and clock activity
      - ``core_clk``
      - ``rx_word_clk``
-     - reset synchronizer
+     - reset synchronizers
      - 6.2 ns
+   * - receive edge clock stop and gearing reset
+     - ``core_clk``
+     - ``rx_edge_clk``, ``rx_word_clk``
+     - levels of the lock state machine, one step every eight cycles
+     - none needed
    * - staging FIFO, one a lane
      - ``core_clk``
      - ``engine_clk``
@@ -99,11 +104,21 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``core_clk``
      - EBR FIFO, Gray pointers both ways
      - 6.2 ns
+   * - reset of the other side, in the frame, staging, lane and error log FIFOs
+     - write clock, read clock
+     - read clock, write clock
+     - two-flop synchronizer on a level, set by the side's own reset
+     - 6.2 ns
    * - lane reset state, one a lane
      - ``core_clk``, ``engine_clk``
      - ``engine_clk``, ``core_clk``
-     - reset synchronizers of the combined source
+     - reset synchronizers of the combined source, and a two-flop synchronizer on the engine side's reset for ``lane_in_reset``
      - 6.2 ns
+   * - acknowledge, owed flag and side resets, in every four-phase handshake
+     - destination clock, source clock
+     - source clock, destination clock
+     - two-flop synchronizers on the acknowledge and owed levels, reset synchronizers for the source's reset and for the reset of either side
+     - 6.2 or 10.6 ns
    * - counter snapshots
      - ``core_clk``, ``engine_clk``
      - ``reg_clk``
@@ -124,6 +139,11 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
      - ``reg_clk``
      - dual-clock FIFO with Gray pointers
      - 6.2 ns
+   * - error log crossing resets
+     - ``core_clk``, ``reg_clk``
+     - ``reg_clk``, ``core_clk``
+     - reset synchronizers of the combined source, the ``core_clk`` reset or the register block reset
+     - 6.2 ns
    * - injection requests
      - ``reg_clk``
      - ``core_clk``, ``engine_clk``
@@ -142,27 +162,60 @@ Every crossing is a dual-clock EBR FIFO with Gray-coded pointers, a two-flop syn
    * - register block reset, for the lookup port
      - ``reg_clk``
      - ``core_clk``
-     - two-flop synchronizer on a level of four ``reg_clk`` cycles or more
+     - reset synchronizer, read as a level of four ``reg_clk`` cycles or more
      - 6.2 ns
    * - PLL B lock, for the lookup port
      - PLL B lock output
      - ``core_clk``
      - two-flop synchronizer on a level
      - no clocked source, so no bound
-   * - soft resets
+   * - QSPI pin samplers
+     - ``qspi_sck``, ``qspi_cs_n`` and ``qspi_io`` pins
      - ``reg_clk``
-     - every domain
-     - reset synchronizers
+     - two-flop synchronizers, with the SCK edges found in the samples
+     - no clocked source, so no bound
+   * - RX_RESET level
+     - ``reg_clk``
+     - ``core_clk``
+     - two-flop synchronizer on a level
      - 6.2 ns
+   * - CORE_RESET and ENGINE_RESET levels
+     - ``reg_clk``
+     - ``core_clk``, ``engine_clk``
+     - reset synchronizers
+     - 6.2 or 10.6 ns
+   * - ``rst_n`` pin and PLL B lock
+     - pin, PLL B lock output
+     - ``core_clk``, ``engine_clk``, ``reg_clk``
+     - reset synchronizers
+     - no clocked source, so no bound
    * - transmit gearing start
      - ``ref_clk``
      - ``core_clk``
      - reset synchronizers
      - 6.2 ns
+   * - transmit edge clock stop and gearing reset
+     - ``ref_clk``
+     - ``tx_edge_clk``, ``core_clk``
+     - levels of the start sequence
+     - none needed
+   * - PLL A lock, for the transmit gearing start
+     - PLL A lock output
+     - ``ref_clk``
+     - asynchronous reset, released without a synchronizer
+     - no clocked source, so no bound
 
 The stash is written before its OPEN command enters the handshake and read only after the command arrives, at least two ``engine_clk`` cycles later, so its two ports never meet on one address.
 
 The lock state machine lowers the run and training request levels only when it starts again, and it asserts the word reset one cycle later. A level shorter than three cycles is therefore always followed by that reset, which clears whatever the level started in ``rx_word_clk``.
+
+The lock state machine restarts the receive clocks in four steps of eight ``core_clk`` cycles. It stops the edge clock at ECLKSYNCB, resets the CLKDIVF and every IDDRX2F, releases them and runs the edge clock again. The word reset is asserted from before the first step until after the last, so no flop of ``rx_word_clk`` acts on what it samples meanwhile, and the divider and the gearing leave reset while the edge clock is stopped. The clock activity count runs through the restart, and the lock state machine ignores it until the restart has ended. The transmit start sequence works the same way from ``ref_clk``, and ``core_clk``, which the transmit divider makes, has no edge until the transmit edge clock runs again. None of these levels needs a routed bound. The start sequence itself leaves its reset when PLL A locks, without a synchronizer. In the first ``ref_clk`` cycle after the release only bit 0 of its count can change, so a release that this flop sees a cycle late delays the whole sequence by one cycle and keeps its spacing.
+
+RX_RESET passes a two-flop synchronizer rather than a reset synchronizer, because it resets nothing directly. The lock state machine reads it as a level, restarts the link while it is high and keeps the word reset asserted until it falls. A CONTROL bit is held from one write to the next, at least one QSPI command (1.1 µs). A write that also sets REG_RESET is the exception. The block reset that it starts clears CONTROL asynchronously a few nanoseconds after the same ``reg_clk`` edge has set the other bits, so RX_RESET, CORE_RESET or ENGINE_RESET set in that write reaches its synchronizer as a pulse far shorter than a cycle, which may or may not be seen.
+
+The QSPI pins are sampled in ``reg_clk`` by two-flop synchronizers. A pin has no launching flop, so the routed check has no net to measure. SCK and CS_N hold each level for at least 40 ns, two ``reg_clk`` cycles, so every edge is seen. The slave takes IO from the sample in which it first sees SCK high, so the setup of 5 ns and the hold of 25 ns that the interface document gives in section QSPI hold only while SCK and IO reach their first flops within 5 ns of each other, less that flop's setup or hold time. This difference is an assumed figure and is not checked in the routed design.
+
+Each side of a dual-clock FIFO sees the reset of the other side through a two-flop synchronizer that its own reset sets, and refuses transfers while that level is high. Both sides of every such FIFO are reset by the same events, so the level only holds a side until the other has left its reset, and no short reset of one side alone has to be caught. When the lock state machine restarts the link, the frame FIFO's read side enters its reset one cycle before the write side. The error log crossing takes the ``core_clk`` reset and the register block reset on both sides, so either reset empties both sides together.
 
 An event count relies on two conditions. Fewer than eight events may be outstanding at the destination, because a count that runs eight steps ahead looks unchanged. The destination's clear, which is the lock state machine's word reset, must cover the time in which the source's reset moves the count by more than one step. The CRC error, length error and overflow events are pulses at a frame end, which comes at most every second ``rx_word_clk`` cycle. A framing fault ends the lock, and each of its three causes pulses once before the word reset, because a cause can pulse again only after a good frame or idle word and four more bad frames or 16 more bad words. The destination takes one step a cycle and sees a step at most four cycles after it, so no more than three events are outstanding. The source's reset is the receive word reset, whose only source is the lock state machine's word reset, itself asserted asynchronously by a reset of ``core_clk``, which also resets the destination. The count drops to zero as the reset is asserted and stays there until the reset ends, and the word reset lasts at least through the clock measurement of 8,192 cycles, far longer than the three cycles in which the synchronized count settles.
 
