@@ -393,7 +393,7 @@ Every RAM of the data path is protected. A single-bit error is corrected and cou
 ======================  ================  ==========================================================================================
 Memory                  Code              Uncorrectable error
 ======================  ================  ==========================================================================================
-frame FIFO              byte parity       treated as a lost frame, so a new epoch starts
+frame FIFO              byte parity       treated as a lost frame and a loss of framing, so a new epoch starts and the receive link drops its lock and relocks
 staging FIFO            SECDED (72,64)    the extent ends with ECC status, detail 10
 window                  SECDED (72,64)    the bytes read are poisoned, the sector fails and the extent ends with ECC status, detail 11
 PI stash                SECDED (72,64)    the sector fails with status bit 2
