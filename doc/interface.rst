@@ -278,7 +278,7 @@ Bit  Field         Function
 3    REG_RESET     writing 1 resets the register block, reads as zero
 ===  ============  ====================================================================
 
-RX_RESET, ENGINE_RESET and CORE_RESET are levels to the reset logic of each domain. A write of REG_RESET resets the register block for four ``reg_clk`` cycles. Every register then returns to its reset value, so the three other bits of CONTROL clear too and release their domains, and the other bits of the write that set REG_RESET have no lasting effect. Every counter reads as zero afterwards, and the error log is emptied. The volume table keeps its contents, and every lookup that the reset cuts off is sent again, so traffic is not interrupted and no extent fails. LINK_STATUS is kept, because it is sampled from ``core_clk`` by logic that only the hard reset clears.
+RX_RESET, ENGINE_RESET and CORE_RESET are levels to the reset logic of each domain. A write of REG_RESET resets the register block for four ``reg_clk`` cycles. Every register then returns to its reset value, so the three other bits of CONTROL clear too and release their domains. A write that sets REG_RESET together with another bit of CONTROL may or may not start that bit's reset, because the block reset clears the bit a few nanoseconds after the write set it (clock and reset plan, section Crossings), so software sets REG_RESET alone. Every counter reads as zero afterwards, and the error log is emptied. The volume table keeps its contents, and every lookup that the reset cuts off is sent again, so traffic is not interrupted and no extent fails. LINK_STATUS is kept, because it is sampled from ``core_clk`` by logic that only the hard reset clears.
 
 Volume table
 ~~~~~~~~~~~~
