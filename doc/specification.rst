@@ -186,7 +186,7 @@ A grant is chosen from the state of its lane as registered a cycle earlier. That
 
 The dispatcher accepts a frame only when its epoch field equals the current epoch. A frame of another epoch is dropped and counted as stale. The receive sequence number of an OPEN or DATA frame must equal the expected value, which is zero at the start of an epoch. The expected value steps by one, modulo 256, for every frame other than a RESYNC that carries the current epoch and the expected value, whether the frame is then accepted or dropped, so a DATA frame for a tag that is not open steps it too.
 
-The epoch and sequence compares of a header are taken a cycle before the word moves to the decision stage, so that no compare lies in the decision's cone. Each result equals the compare with the epoch register and the expected sequence number in the cycle in which the word is decided, for these reasons. The decision stage loads the first stage in every cycle without a hold, so a word moves in the cycle after it enters unless the parser holds, and it is decided in the cycle after its move. A word that moves in the cycle after it enters takes the compares made as it entered. In that cycle the epoch register cannot move, because an epoch change holds the parser, and a header decided in that cycle can step the expected sequence number, so the word is compared with the expected number and with the number after it, and the step picks one. The word decided in the cycle of the move is the one just ahead. When that word is a header with a payload count of 0 or a damaged last payload word, it can start an epoch, and the header can step the expected number, so the parser holds in the next cycle and the word behind it is not decided then. A word that starts an epoch holds the parser from the cycle after that one until the new epoch is in place, so the hold has no gap. Behind any other word that starts an epoch, the word decided before the hold is a payload word of the same frame, which is written nowhere. A word that waits through a hold takes the compares made in the last cycle of the hold, when neither the epoch register nor the sequence number moves, and a word held in the decision stage is compared again at the refresh in that cycle. An acknowledging RESYNC clears ``restart_wait`` in the cycle of its decision and starts a hold in the same way. The dispatcher bench checks every decided word against the compares with the registers of its cycle, and that no header is decided while an epoch change is on its way.
+The epoch and sequence compares of a header are taken a cycle before the word moves to the decision stage, so that no compare lies in the decision's cone. Each result equals the compare with the epoch register and the expected sequence number in the cycle in which the word is decided, for these reasons. The decision stage loads the first stage in every cycle without a hold, so a word moves in the cycle after it enters unless the parser holds, and it is decided in the cycle after its move. A word that moves in the cycle after it enters takes the compares made as it entered. In that cycle the epoch register cannot move, because an epoch change holds the parser, and a header decided in that cycle can step the expected sequence number, so the word is compared with the expected number and with the number after it, and the step picks one. The word decided in the cycle of the move is the one just ahead. When that word is a header with a payload count of 0 or a damaged last payload word, it can start an epoch, and the header can step the expected number, so the parser holds in the next cycle and the word behind it is not decided then. A word that starts an epoch holds the parser from the cycle after that one until the new epoch is in place, so the hold has no gap. Behind any other word that starts an epoch, the word decided before the hold is a payload word of the same frame, which is written nowhere. A word that waits through a hold takes the compares made in the last cycle of the hold, when neither the epoch register nor the sequence number moves, and a word held in the decision stage is compared again at the refresh in that cycle. An acknowledging RESYNC clears ``restart_wait`` in the cycle of its decision and starts a hold in the same way. The dispatcher bench checks every decided header against the compares with the registers of its cycle, and that no header is decided while an epoch change is on its way. A payload word takes no decision from these compares.
 
 A DATA frame for a tag that is not open in the current epoch is dropped and counted. This is normal after an early end, because the ASIC may still have frames of that extent in flight.
 
