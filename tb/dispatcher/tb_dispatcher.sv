@@ -108,25 +108,23 @@ module tb_dispatcher;
           fail($sformatf("batch position %0d tag compare %0d, tag %0d, notice tag %0d", i, dut.batch_tag_equal[i],
                          dut.batch_tag[i], dut.notice_tag_q));
 
-  // early epoch and sequence compares against the compares of the word as it enters b
-  logic direct_epoch_ok;
-  logic direct_seq_ok;
-
+  // epoch and sequence checks of each decided header against the registers of its decision cycle. Payload
+  // words are left out, because their checks are never used and the first one behind a header lags that
+  // header's sequence step.
   always @(posedge core_clk)
-    if (core_rst) begin
-      direct_epoch_ok <= 1'b0;
-      direct_seq_ok <= 1'b0;
-    end else begin
-      if (!dut.hold) begin
-        direct_epoch_ok <= dut.a_word[51:44] == dut.active_epoch && !dut.restart_wait;
-        direct_seq_ok <= dut.a_word[59:52] == dut.expected_seq;
-      end else if (dut.refresh) begin
-        direct_epoch_ok <= dut.b_word[51:44] == dut.active_epoch && !dut.restart_wait;
-        direct_seq_ok <= dut.b_word[59:52] == dut.expected_seq;
-      end
-      if (dut.b_live && (dut.b_epoch_ok != direct_epoch_ok || dut.b_seq_ok != direct_seq_ok))
-        fail($sformatf("word %h decided with epoch check %0d and sequence check %0d, direct compares %0d and %0d",
-                       dut.b_word, dut.b_epoch_ok, dut.b_seq_ok, direct_epoch_ok, direct_seq_ok));
+    if (!core_rst && dut.b_live && dut.b_header) begin
+      logic epoch_now;
+      logic seq_now;
+      epoch_now = dut.b_word[51:44] == dut.active_epoch && !dut.restart_wait;
+      seq_now = dut.b_word[59:52] == dut.expected_seq;
+      if (dut.b_epoch_ok != epoch_now || dut.b_seq_ok != seq_now)
+        fail($sformatf("header %h decided with epoch check %0d and sequence check %0d, epoch %0d expected %0d restart_wait %0d give %0d and %0d",
+                       dut.b_word, dut.b_epoch_ok, dut.b_seq_ok, dut.active_epoch, dut.expected_seq, dut.restart_wait,
+                       epoch_now, seq_now));
+      // no header while an epoch change is on its way
+      if (dut.trigger_q || dut.epoch_pending || dut.apply_epoch)
+        fail($sformatf("header %h decided while an epoch change is on its way, trigger %b, epoch_pending %0d, apply_epoch %0d",
+                       dut.b_word, dut.trigger_parts, dut.epoch_pending, dut.apply_epoch));
     end
 
   // frame fifo: words become visible a whole frame at a time, like committed frames
@@ -909,6 +907,9 @@ module tb_dispatcher;
     int base_new;
     int base_event;
     int base_stale;
+    int base_accepted;
+    int base_unknown;
+    int base_sequence;
     $display("%0d case %s", cycle, name);
     announce_mark = announces_seen;
     reset_tags();
@@ -957,11 +958,17 @@ module tb_dispatcher;
         ev_crc_error = 1'b0;
       end
       // two one-word DATA frames of unknown tags right behind the RESYNC, so that the second header
-      // waits in the first parser stage through the hold and is compared again with the new epoch
+      // waits in the first parser stage through the hold and is compared again with the new epoch.
+      // The ASIC sends nothing else until the announce, so every count is exact.
       5: begin
-        wait (a_wait == 0);
+        hold_data = 1;
+        wait (a_wait == 0 && fifo.size() == 0);
+        clocks(10);
         @(negedge core_clk);
         base_stale = n_stale;
+        base_accepted = n_accepted;
+        base_unknown = n_unknown;
+        base_sequence = n_sequence;
         push_word(header(3, 77, 201, 0, 0, 0), 0);
         push_word(header(2, a_seq, a_epoch, 1, 120, 1), 0);
         push_word(64'h0078_0000_0000_0000, 0);
@@ -979,7 +986,11 @@ module tb_dispatcher;
       1: check_count("resyncs", n_resync - base_event, 1);
       5: begin
         check_count("resyncs", n_resync - base_event, 1);
-        if (n_stale == base_stale) fail("no frame behind the RESYNC was counted stale");
+        check_count("stale frames behind the RESYNC", n_stale - base_stale, 2);
+        check_count("accepted frames behind the RESYNC", n_accepted - base_accepted, 0);
+        check_count("unknown tags behind the RESYNC", n_unknown - base_unknown, 0);
+        check_count("sequence errors behind the RESYNC", n_sequence - base_sequence, 0);
+        hold_data = 0;
       end
       2: check_count("beyond credit", n_beyond - base_event, 1);
       3: check_count("protocol violations", n_violation - base_event, 1);
@@ -1465,6 +1476,164 @@ module tb_dispatcher;
     wait_idle(100000, "open at epoch");
   endtask
 
+  // a frame of the old epoch right behind a word that starts an epoch, the two leaving the frame FIFO in
+  // consecutive cycles. Every word of the frame behind carries BEHIND_MARK in its low half.
+  localparam logic [15:0] BEHIND_MARK = 16'hbe4d;
+  localparam int TRIGGER_RESYNC = 0, TRIGGER_EMPTY_DATA = 1, TRIGGER_EMPTY_OPEN = 2, TRIGGER_EMPTY_OTHER = 3,
+                 TRIGGER_EMPTY_GAP = 4, TRIGGER_PARITY = 5;
+
+  function automatic string trigger_name(input int trigger);
+    case (trigger)
+      TRIGGER_RESYNC: return "a RESYNC";
+      TRIGGER_EMPTY_DATA: return "a DATA header with no payload";
+      TRIGGER_EMPTY_OPEN: return "an OPEN header with no payload";
+      TRIGGER_EMPTY_OTHER: return "a header of an unused type with no payload";
+      TRIGGER_EMPTY_GAP: return "a DATA header with no payload and a sequence gap";
+      default: return "a damaged last payload word";
+    endcase
+  endfunction
+
+  localparam int BEHIND_X = 92, BEHIND_Y = 93, BEHIND_FRESH = 126, BEHIND_EMPTY_TAG = 127;
+
+  bit behind_watch = 0;
+  logic [64:0] trigger_word = '0;
+  logic [64:0] behind_word = '0;
+  int trigger_pop = -1;
+  int behind_pop = -1;
+  int behind_writes = 0;
+  int behind_lookups = 0;
+  int behind_volume = -1;
+
+  always @(posedge core_clk) begin
+    if (behind_watch && ff_valid && ff_pop && {ff_parity_error, ff_data} == trigger_word && trigger_pop < 0)
+      trigger_pop = cycle;
+    if (behind_watch && ff_valid && ff_pop && {ff_parity_error, ff_data} == behind_word && behind_pop < 0)
+      behind_pop = cycle;
+    for (int l = 0; l < LANES; l++) begin
+      if (stage_wr_en[l] && stage_wr_data[l][15:0] == BEHIND_MARK) begin
+        if (behind_writes == 0)
+          fail($sformatf("word %h of the frame behind the trigger written to staging of lane %0d", stage_wr_data[l], l));
+        behind_writes++;
+      end
+      if (stash_wr_en[l] && stash_data[l][15:0] == BEHIND_MARK) begin
+        if (behind_writes == 0)
+          fail($sformatf("word %h of the frame behind the trigger written to the stash of lane %0d", stash_data[l], l));
+        behind_writes++;
+      end
+    end
+    if (lookup_valid && int'(lookup_volume) == behind_volume) behind_lookups++;
+  end
+
+  task automatic case_behind(input int trigger, input bit open_behind);
+    string what;
+    int waited;
+    int n;
+    int behind_seq;
+    int base_epoch;
+    int base_accepted, base_stale, base_unknown, base_sequence, base_beyond, base_violation, base_resync, base_new;
+    string behind_kind;
+    logic [63:0] trigger_header;
+    logic [64:0] last;
+    behind_kind = "DATA frame";
+    if (open_behind) behind_kind = "OPEN";
+    what = $sformatf("%s of the old epoch behind %s", behind_kind, trigger_name(trigger));
+    $display("%0d case %s", cycle, what);
+    announce_mark = announces_seen;
+    reset_tags();
+    hold_data = 1;
+    for (int t = BEHIND_X; t < BEHIND_X + 6; t++) open_extent(t, 8, 20000);
+    waited = 0;
+    while (waited < 5000 && !(to_open.size() == 0 && a_credit[BEHIND_X] > 0 && a_credit[BEHIND_Y] > 0 && a_wait == 0
+                              && fifo.size() == 0)) begin
+      clocks(1);
+      waited++;
+    end
+    if (waited >= 5000) fail($sformatf("%s: no data credit for tags %0d and %0d", what, BEHIND_X, BEHIND_Y));
+    clocks(20);
+    base_epoch = int'(current_epoch);
+    base_accepted = n_accepted;
+    base_stale = n_stale;
+    base_unknown = n_unknown;
+    base_sequence = n_sequence;
+    base_beyond = n_beyond;
+    base_violation = n_violation;
+    base_resync = n_resync;
+    base_new = n_new_epoch;
+    behind_writes = 0;
+    behind_lookups = 0;
+    behind_volume = open_behind ? BEHIND_FRESH : -1;
+    trigger_pop = -1;
+    behind_pop = -1;
+    behind_watch = 1;
+
+    // the frame ahead, the trigger and the frame behind go into the fifo together
+    @(negedge core_clk);
+    send_data(BEHIND_X);
+    n = a_seq;
+    behind_seq = n;
+    case (trigger)
+      TRIGGER_RESYNC: trigger_header = header(3, 0, 0, 0, 0, 0);
+      TRIGGER_EMPTY_DATA: trigger_header = header(2, n, a_epoch, 0, BEHIND_X, 0);
+      TRIGGER_EMPTY_OPEN: trigger_header = header(1, n, a_epoch, 0, BEHIND_EMPTY_TAG, 0);
+      TRIGGER_EMPTY_OTHER: trigger_header = header(5, n, a_epoch, 0, BEHIND_EMPTY_TAG, 0);
+      TRIGGER_EMPTY_GAP: trigger_header = header(2, (n + 3) % 256, a_epoch, 0, BEHIND_X, 0);
+      default: ;
+    endcase
+    if (trigger == TRIGGER_PARITY) begin
+      last = fifo.pop_back();
+      last[64] = 1'b1;
+      fifo.push_back(last);
+      trigger_word = last;
+    end else begin
+      push_word(trigger_header, 0);
+      trigger_word = {1'b0, trigger_header};
+    end
+    if (trigger == TRIGGER_EMPTY_DATA || trigger == TRIGGER_EMPTY_OPEN || trigger == TRIGGER_EMPTY_OTHER)
+      behind_seq = (n + 1) % 256;
+    if (open_behind) begin
+      behind_word = {1'b0, header(1, behind_seq, a_epoch, 3, BEHIND_FRESH, 0)};
+      push_word(behind_word[63:0], 0);
+      push_word({48'h0, BEHIND_MARK}, 0);
+      push_word({16'(BEHIND_FRESH), 7'd0, 1'b0, 3'd0, 5'd1, 16'd0, BEHIND_MARK}, 0);
+      push_word({16'(BEHIND_FRESH * 16), 16'h5a5a, 16'h0, BEHIND_MARK}, 0);
+    end else begin
+      behind_word = {1'b0, header(2, behind_seq, a_epoch, 30, BEHIND_Y, 0)};
+      push_word(behind_word[63:0], 0);
+      for (int i = 0; i < 30; i++) push_word({16'(BEHIND_Y), 16'h0, 16'(i), BEHIND_MARK}, 0);
+    end
+    a_seq = (behind_seq + 1) % 256;
+    link_time(fifo.size());
+    clocks(400);
+
+    check_count($sformatf("%s: cycles from the trigger to the header behind at the frame FIFO", what),
+                behind_pop - trigger_pop, 1);
+    check_count($sformatf("%s: accepted frames", what), n_accepted - base_accepted, 1);
+    check_count($sformatf("%s: stale frames", what), n_stale - base_stale, 1);
+    check_count($sformatf("%s: sequence errors", what), n_sequence - base_sequence,
+                int'(trigger == TRIGGER_EMPTY_GAP));
+    check_count($sformatf("%s: unknown tags", what), n_unknown - base_unknown, 0);
+    check_count($sformatf("%s: beyond credit", what), n_beyond - base_beyond, int'(trigger == TRIGGER_EMPTY_DATA));
+    check_count($sformatf("%s: protocol violations", what), n_violation - base_violation,
+                int'(trigger == TRIGGER_EMPTY_OPEN || trigger == TRIGGER_EMPTY_OTHER));
+    check_count($sformatf("%s: resyncs", what), n_resync - base_resync, int'(trigger == TRIGGER_RESYNC));
+    check_count($sformatf("%s: words of the frame behind written", what), behind_writes, 0);
+    check_count($sformatf("%s: lookups for the OPEN behind", what), behind_lookups, 0);
+    check_count($sformatf("%s: OPEN commands for the OPEN behind", what), opens[BEHIND_FRESH], 0);
+
+    wait_running(100000, what);
+    clocks(100);
+    check_count($sformatf("%s: new epochs", what), n_new_epoch - base_new, 1);
+    check_count($sformatf("%s: epoch", what), int'(current_epoch), (base_epoch + 1) % 256);
+    check_count($sformatf("%s: announced epoch", what), last_announce_epoch, (base_epoch + 1) % 256);
+    hold_data = 0;
+    wait_idle(100000, what);
+    check_count($sformatf("%s: new epochs at rest", what), n_new_epoch - base_new, 1);
+    check_count($sformatf("%s: accepted frames at rest", what), n_accepted - base_accepted, 1);
+    check_all_ended(BEHIND_X, BEHIND_X + 5, what);
+    behind_volume = -1;
+    behind_watch = 0;
+  endtask
+
   initial begin
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("lane_delay=%d", lane_delay)) lane_delay = 2;
@@ -1517,6 +1686,9 @@ module tb_dispatcher;
     if (only == "all" || only == "open_resync") case_open_at_epoch(0);
     if (only == "all" || only == "open_cut") case_open_at_epoch(1);
     if (only == "all" || only == "hard_reset") case_hard_reset();
+    for (int trigger = TRIGGER_RESYNC; trigger <= TRIGGER_PARITY; trigger++)
+      for (int open_behind = 0; open_behind < 2; open_behind++)
+        if (only == "all" || only == "behind") case_behind(trigger, open_behind);
     if (only == "all" || only == "basic") case_basic();
 
     $display("frames accepted %0d, stale %0d, unknown %0d, sequence %0d, beyond %0d, violations %0d, new epochs %0d, announces %0d, abort ends %0d, frames granted %0d",
