@@ -962,7 +962,7 @@ module tb_dispatcher;
       // The ASIC sends nothing else until the announce, so every count is exact.
       5: begin
         hold_data = 1;
-        wait (a_wait == 0 && fifo.size() == 0);
+        while (a_wait != 0 || fifo.size() != 0) clocks(1);
         clocks(10);
         @(negedge core_clk);
         base_stale = n_stale;
