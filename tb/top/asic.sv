@@ -459,6 +459,14 @@ module asic
   bit          corrupt_next = 0;
   realtime     open_sent_time [65536];
 
+  // frames that a scenario sends back to back with the fewest idle words, ahead of the policy and through
+  // a hold. A tag of 0 or more sends the next frame of that open extent. Otherwise the header goes out as
+  // given, with the payload words added by burst_word since the frame before.
+  int          burst_tag [$];
+  logic [63:0] burst_header [$];
+  int          burst_first [$];
+  int          burst_words_from = -1;
+
   // transmit events that arrive while the ASIC is blind are kept and handled in order when it sees
   // again, as if they had been delayed on the way
   bit          blind = 0;
@@ -486,6 +494,25 @@ module asic
     stale_epoch = header_epoch;
     stale_sequence = header_sequence;
     stale_numbered = 1;
+  endfunction
+
+  function automatic void burst_extent_frame(input int tag);
+    burst_tag.push_back(tag);
+    burst_header.push_back('0);
+    burst_first.push_back(0);
+  endfunction
+
+  function automatic void burst_word(input logic [63:0] word);
+    if (burst_words_from < 0) burst_words_from = words_used;
+    word_store[words_used] = word;
+    words_used++;
+  endfunction
+
+  function automatic void burst_frame(input logic [63:0] header);
+    burst_tag.push_back(-1);
+    burst_header.push_back(header);
+    burst_first.push_back(burst_words_from < 0 ? words_used : burst_words_from);
+    burst_words_from = -1;
   endfunction
 
   function automatic bit finished();
@@ -646,12 +673,15 @@ module asic
   localparam int PICK_RESYNC = 2;
   localparam int PICK_STALE = 3;
   localparam int PICK_ACK = 4;
+  localparam int PICK_BURST = 5;
 
   int          pick_kind;
   int          pick_frame;
   int          pick_tag;
   bit          pick_gap;
   int          pick_block;
+  logic [63:0] pick_header;
+  int          pick_first;
 
   function automatic void pick_resync();
     resync_next = 0;
@@ -681,6 +711,22 @@ module asic
     pick_gap = 0;
     pick_block = -1;
 
+    if (burst_tag.size() != 0) begin
+      slot = burst_tag[0] >= 0 ? slot_of_tag(burst_tag[0]) : -1;
+      if (burst_tag[0] < 0) begin
+        pick_kind = PICK_BURST;
+        pick_header = burst_header[0];
+        pick_first = burst_first[0];
+      end else if (slot >= 0 && open_next[slot] < item_frames[open_item[slot]]) begin
+        take_frame(slot, item_frame[open_item[slot]] + open_next[slot]);
+      end else begin
+        tb_top.error($sformatf("burst frame for %04h, which has no frame left to send", burst_tag[0]));
+      end
+      void'(burst_tag.pop_front());
+      void'(burst_header.pop_front());
+      void'(burst_first.pop_front());
+      return;
+    end
     if (stale_pending) begin
       stale_pending = 0;
       pick_kind = PICK_STALE;
@@ -824,13 +870,20 @@ module asic
   function automatic void build(input logic [3:0] kind, input int tag, input logic [15:0] special,
                                 input int first, input int count, input bit numbered,
                                 input int flips_first, input int flips_count);
+    logic [63:0] header;
+    if (kind == RX_RESYNC) header = {RX_RESYNC, 44'd0, special};
+    else header = {kind, sequence_number, epoch, 12'(count), 16'(tag), special};
+    if (numbered) sequence_number = sequence_number + 8'd1;
+    build_frame(header, first, count, flips_first, flips_count);
+  endfunction
+
+  function automatic void build_frame(input logic [63:0] header, input int first, input int count,
+                                      input int flips_first, input int flips_count);
     logic [63:0] word;
     logic [31:0] crc;
     int k;
     crc = CRC32_INIT;
-    if (kind == RX_RESYNC) word = {RX_RESYNC, 44'd0, special};
-    else word = {kind, sequence_number, epoch, 12'(count), 16'(tag), special};
-    if (numbered) sequence_number = sequence_number + 8'd1;
+    word = header;
     k = 0;
     for (int i = 0; i <= count + 1; i++) begin
       if (i == count + 1) word = {32'd0, crc ^ CRC32_XOR};
@@ -881,6 +934,19 @@ module asic
         stale_sent++;
         stale_at_once = 0;
       end
+      PICK_BURST: begin
+        build_frame(pick_header, pick_first, int'(pick_header[43:32]), 0, 0);
+        frame_is_data = pick_header[63:60] == RX_DATA;
+        if (pick_header[63:60] == RX_RESYNC) begin
+          resyncs_sent++;
+          waiting = 1;
+          epoch_pending = 1;
+        end
+        if (trace)
+          $display("tb: trace %0.3f us asic sends burst frame type %0d tag %04h sequence %0d epoch %0d words %0d",
+                   $realtime / 1000.0, pick_header[63:60], pick_header[31:16], pick_header[59:52], pick_header[51:44],
+                   frame_words_now);
+      end
       default: begin
         frame = pick_frame;
         if (pick_gap) sequence_number = sequence_number + 8'd1;
@@ -903,7 +969,7 @@ module asic
       extent_link_words += link_length;
     end
     if (frame_is_data) payload_bytes += 8 * frame_words_now;
-    if (trace)
+    if (trace && pick_kind != PICK_BURST)
       $display("tb: trace %0.3f us asic sends %s tag %04h sequence %0d epoch %0d words %0d", $realtime / 1000.0,
                pick_kind == PICK_RESYNC ? "RESYNC" : pick_kind == PICK_ACK ? "RESYNC acknowledging the restart" :
                pick_kind == PICK_STALE ? "stale OPEN" :
@@ -957,7 +1023,8 @@ module asic
         in_frame = 0;
         last_frame_end = $realtime + 4.0 * bit_time;
         idle_words = 0;
-        idle_target = MIN_IDLE_WORDS + (extra_idle_max > 0 ? $urandom_range(extra_idle_max, 0) : 0);
+        idle_target = MIN_IDLE_WORDS
+                      + (extra_idle_max > 0 && burst_tag.size() == 0 ? $urandom_range(extra_idle_max, 0) : 0);
       end
       return;
     end

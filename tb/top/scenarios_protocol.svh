@@ -218,6 +218,36 @@
     end
   endtask
 
+  // frame FIFO reads and lane writes around a frame sent right behind an epoch trigger
+  localparam logic [15:0] BEHIND_MARK = 16'hbe4d;
+
+  bit          behind_watch = 0;
+  logic [63:0] behind_trigger = '0;
+  logic [63:0] behind_header = '0;
+  longint      core_cycle = 0;
+  longint      trigger_read = -1;
+  longint      behind_read = -1;
+  int          behind_written = 0;
+
+  function automatic bit behind_marked(input logic [63:0] word);
+    return word[63:48] == BEHIND_MARK && word[15:0] == BEHIND_MARK;
+  endfunction
+
+  always @(posedge dut.core_clk) begin
+    core_cycle++;
+    if (behind_watch && dut.ff_valid && dut.ff_pop && !dut.ff_parity_error) begin
+      if (dut.ff_data == behind_trigger && trigger_read < 0) trigger_read = core_cycle;
+      if (dut.ff_data == behind_header && behind_read < 0) behind_read = core_cycle;
+    end
+    if (behind_watch)
+      for (int lane = 0; lane < LANES; lane++)
+        if ((dut.stage_wr_en[lane] && behind_marked(dut.stage_wr_data[lane]))
+            || (dut.stash_wr_en[lane] && behind_marked(dut.stash_data[lane]))) begin
+          if (behind_written == 0) error($sformatf("a word of the frame behind the trigger was written to lane %0d", lane));
+          behind_written++;
+        end
+  end
+
   // forced disturbances
   bit          stall_armed = 0;
   bit          stalled = 0;
@@ -835,6 +865,146 @@
     if (grant_time == 0) error("4d02 was not granted before 4d01 ended");
   endtask
 
+  // the first eight core counters, FRAME_ACCEPTED to RESYNC, before the trigger, once it is decided and
+  // after the announce
+  localparam int BEHIND_COUNTERS = 8;
+  localparam logic [15:0] BEHIND_OPEN_TAG = 16'hfff9;
+
+  logic [31:0] behind_counts [3][BEHIND_COUNTERS];
+
+  task automatic read_behind_counts(input int snapshot);
+    bit ok;
+    logic [31:0] value;
+    read_counters(1, ok);
+    if (!ok) error("counter sources stay busy after a copy");
+    for (int i = 0; i < BEHIND_COUNTERS; i++) begin
+      qspi.read_register(ADDR_CORE_COUNTERS + 16'(i), value);
+      behind_counts[snapshot][i] = value;
+    end
+  endtask
+
+`ifndef NETLIST
+  // burst 0 sends a DATA frame of the old epoch behind a RESYNC, burst 1 an OPEN behind a RESYNC and burst 2
+  // a DATA frame behind a DATA header with no payload. A 128-word DATA frame of 3801 goes ahead of the
+  // trigger and keeps the parser busy while the two frames behind it are committed.
+  task automatic frames_behind_trigger(input int burst);
+    int x_slot;
+    int x_frame;
+    int y_tag;
+    int waited;
+    int w;
+    int announces;
+    int lookups;
+    int expected [BEHIND_COUNTERS];
+    logic [7:0] epoch_now;
+    logic [7:0] trigger_sequence;
+    logic [7:0] behind_sequence;
+    string what;
+    what = "DATA frame behind a RESYNC";
+    if (burst == 1) what = "OPEN behind a RESYNC";
+    if (burst == 2) what = "DATA frame behind a DATA header with no payload";
+
+    // every lane holds an extent, and the ASIC waits until 3801 and another extent hold data credit
+    wait (u_asic.open_count == 7);
+    u_asic.hold = 1;
+    wait (!u_asic.in_frame);
+    y_tag = -1;
+    waited = 0;
+    while (y_tag < 0 && waited < 200) begin
+      #1000;
+      waited++;
+      x_slot = u_asic.slot_of_tag(16'h3801);
+      if (x_slot < 0 || u_asic.open_credit[x_slot] <= 0
+          || u_asic.open_next[x_slot] >= u_asic.item_frames[u_asic.open_item[x_slot]])
+        continue;
+      x_frame = u_asic.item_frame[u_asic.open_item[x_slot]] + u_asic.open_next[x_slot];
+      if (u_asic.frame_count[x_frame] != MAX_DATA_WORDS) break;
+      for (int tag = 16'h3802; tag <= 16'h3806 && y_tag < 0; tag++)
+        if (u_asic.slot_of_tag(tag) >= 0 && u_asic.open_credit[u_asic.slot_of_tag(tag)] > 0) y_tag = tag;
+    end
+    if (y_tag < 0) begin
+      error($sformatf("%s: no 128-word frame of 3801 and no other extent with data credit", what));
+      u_asic.hold = 0;
+      return;
+    end
+    #2000;
+    read_behind_counts(0);
+    lookups = probe.lookup_requests;
+
+    // the frame ahead takes the next sequence number, and a RESYNC none
+    epoch_now = u_asic.epoch;
+    trigger_sequence = u_asic.sequence_number + 8'd1;
+    behind_sequence = trigger_sequence;
+    if (burst == 2) behind_sequence = trigger_sequence + 8'd1;
+    behind_trigger = {RX_RESYNC, 60'd0};
+    if (burst == 2) behind_trigger = {RX_DATA, trigger_sequence, epoch_now, 12'd0, 16'h3801, 16'd0};
+    w = monitor.open_window(1, 0, 1, 0);
+    announces = monitor.announce_count;
+    trigger_read = -1;
+    behind_read = -1;
+    behind_written = 0;
+    behind_watch = 1;
+    u_asic.burst_extent_frame(16'h3801);
+    u_asic.burst_frame(behind_trigger);
+    if (burst == 1) begin
+      watched_tag = BEHIND_OPEN_TAG;
+      behind_header = {RX_OPEN, behind_sequence, epoch_now, 12'd3, BEHIND_OPEN_TAG, 16'd0};
+      u_asic.burst_word({BEHIND_MARK, 32'd0, BEHIND_MARK});
+      u_asic.burst_word({BEHIND_MARK, 7'd0, 1'b0, 3'd0, 5'd1, 16'd0, BEHIND_MARK});
+      u_asic.burst_word({BEHIND_MARK, 16'h5a5a, 16'd0, BEHIND_MARK});
+    end else begin
+      behind_header = {RX_DATA, behind_sequence, epoch_now, 12'd30, 16'(y_tag), 16'd0};
+      for (int i = 0; i < 30; i++) u_asic.burst_word({BEHIND_MARK, 16'(y_tag), 16'(i), BEHIND_MARK});
+    end
+    u_asic.burst_frame(behind_header);
+    monitor.end_window(w, 1);
+    while (u_asic.burst_tag.size() != 0 || u_asic.in_frame) #100;
+    #5000;
+    read_behind_counts(1);
+    if (probe.lookup_requests != lookups) error($sformatf("%s: a lookup request followed the trigger", what));
+
+    // the ASIC stays held over the announce, so that nothing else reaches the counters
+    wait_announce(announces);
+    if (monitor.last_announced != epoch_now + 8'd1)
+      error($sformatf("%s: announce of epoch %0d after epoch %0d", what, monitor.last_announced, epoch_now));
+    #2000;
+    read_behind_counts(2);
+    behind_watch = 0;
+    u_asic.hold = 0;
+
+    for (int i = 0; i < BEHIND_COUNTERS; i++) expected[i] = 0;
+    expected[CORE_FRAME_ACCEPTED] = 1;
+    expected[CORE_STALE_FRAME] = 1;
+    expected[CORE_NEW_EPOCH] = 1;
+    expected[CORE_RESYNC] = int'(burst < 2);
+    expected[CORE_BEYOND_CREDIT] = int'(burst == 2);
+    for (int snapshot = 1; snapshot < 3; snapshot++)
+      for (int i = 0; i < BEHIND_COUNTERS; i++)
+        if (behind_counts[snapshot][i] - behind_counts[0][i] != 32'(expected[i]))
+          error($sformatf("%s: %s counted %0d times by snapshot %0d, expected %0d", what, core_counter_name(i),
+                          behind_counts[snapshot][i] - behind_counts[0][i], snapshot, expected[i]));
+    if (behind_read - trigger_read != 1)
+      error($sformatf("%s: the trigger left the frame FIFO in cycle %0d, the header behind it in cycle %0d", what,
+                      trigger_read, behind_read));
+    if (behind_written != 0) error($sformatf("%s: %0d words of the frame behind were written", what, behind_written));
+    $display("tb: %s, header behind read %0d cycle after the trigger, then accepted %0d, stale %0d, sequence %0d, beyond %0d, resync %0d, new epochs %0d",
+             what, behind_read - trigger_read, behind_counts[2][CORE_FRAME_ACCEPTED] - behind_counts[0][CORE_FRAME_ACCEPTED],
+             behind_counts[2][CORE_STALE_FRAME] - behind_counts[0][CORE_STALE_FRAME],
+             behind_counts[2][CORE_SEQUENCE_ERROR] - behind_counts[0][CORE_SEQUENCE_ERROR],
+             behind_counts[2][CORE_BEYOND_CREDIT] - behind_counts[0][CORE_BEYOND_CREDIT],
+             behind_counts[2][CORE_RESYNC] - behind_counts[0][CORE_RESYNC],
+             behind_counts[2][CORE_NEW_EPOCH] - behind_counts[0][CORE_NEW_EPOCH]);
+  endtask
+`endif
+
+  task automatic stale_behind_epoch_start();
+`ifndef NETLIST
+    for (int burst = 0; burst < 3; burst++) frames_behind_trigger(burst);
+`else
+    error("stale_behind_epoch_start needs the backdoor");
+`endif
+  endtask
+
   // traffic and orders
   int          all_lanes_tags [6] = '{16'h3801, 16'h3807, 16'h7902, 16'h2c01, 16'h2a02, 16'h0401};
 
@@ -868,6 +1038,10 @@
       traffic = "queued_sixteen";
       repeat_count = 3;
       timeout_us = 6000;
+    end else if (name == "stale_behind_epoch_start") begin
+      traffic = "queued_sixteen";
+      repeat_count = 4;
+      timeout_us = 4000;
     end else if (name == "end_before_report") begin
       traffic = "";
       timeout_us = 1500;
@@ -923,6 +1097,7 @@
     else if (name == "lane_reset_end_word") lane_reset_end_word();
     else if (name == "all_lanes_partial") all_lanes_partial();
     else if (name == "boundary_race") boundary_race();
+    else if (name == "stale_behind_epoch_start") stale_behind_epoch_start();
   endtask
 
   task automatic protocol_end_checks();

@@ -21,7 +21,7 @@ TB_SCENARIOS := drift_reset_mid_frame stale_after_core_reset single_bits_lane_an
   hard_reset_open pll_a_lock_loss pll_b_lock_loss core_reset_sequence rx_reset_first_access \
   engine_reset_first_access end_before_report status_after_lost_announce core_reset_lost_frame \
   two_epochs_one_announce lane_reset_end_word all_lanes_partial boundary_race \
-  frame_lane_skew framing_loss ecc_stage_single ecc_stage_double ecc_stash_single ecc_stash_double \
+  frame_lane_skew framing_loss stale_behind_epoch_start ecc_stage_single ecc_stage_double ecc_stash_single ecc_stash_double \
   ecc_lane_single ecc_lane_double ecc_buffer_single ecc_buffer_double ecc_slot_single ecc_slot_double \
   ecc_lane_status_double ecc_lane_end_double ecc_slot_and_queue_double ecc_register_reset_mid_injection \
   apptag_reset_burst apptag_core_reset_lookup apptag_reg_reset_phases apptag_first_open apptag_engine_reset_queue \
