@@ -6,7 +6,7 @@ The six lanes sit in six regions around a middle column that holds the checked-s
 Regions
 -------
 
-``flow/floorplan.py`` runs in nextpnr before placement (``--pre-place``). It places every block RAM of a lane in that lane's region and every block RAM of the buffer in the middle column, and holds the dispatcher's logic in a region of its own in the middle. The flops of each lane's own logic are held in the lane's region: its boundary registers, command and lane slices, answer registers, FIFO pointers, crossings and synchronizers (``rtl/lane.sv`` and the library modules that it instantiates). The answer relay and the core-side injection relay of each lane (``rtl/top.sv``) are held in the dispatcher's region. The engines, the realigners, the LUTs of the lanes and the logic of the buffer are not constrained, and the placer pulls them to their RAMs and flops. Coordinates are nextpnr tile columns (X) and rows (Y), both inclusive. Block RAM rows lie at rows 22, 46, 70 and 82, so every lane band holds at least one.
+``flow/floorplan.py`` runs in nextpnr before placement (``--pre-place``). It places every block RAM of a lane in that lane's region and every block RAM of the buffer in the middle column, and holds the dispatcher's logic in a region of its own in the middle. The flops of each lane's own logic are held in the lane's region: its boundary registers, command and lane slices, answer registers, FIFO pointers, crossings and synchronizers (``rtl/lane.sv`` and the library modules that it instantiates). The answer relay of each lane (``rtl/top.sv``) is held in the dispatcher's region. The engines, the realigners, the LUTs of the lanes and the logic of the buffer are not constrained, and the placer pulls them to their RAMs and flops. Coordinates are nextpnr tile columns (X) and rows (Y), both inclusive. Block RAM rows lie at rows 22, 46, 70 and 82, so every lane band holds at least one.
 
 ============  ==========  ==========  =================================================================
 Region        Columns     Rows        Block RAMs
@@ -18,7 +18,7 @@ lane3         81 to 123   2 to 32     ``g_lane[3]``
 lane4         81 to 123   33 to 62    ``g_lane[4]``
 lane5         81 to 123   63 to 92    ``g_lane[5]``
 buffer        46 to 80    2 to 92     ``u_sector_buffer``: 32
-dispatcher    47 to 79    30 to 64    none; every flop and LUT of ``rtl/dispatcher.sv``, the six answer relays and the six injection relays
+dispatcher    47 to 79    30 to 64    none; every flop and LUT of ``rtl/dispatcher.sv`` and the six answer relays
 ============  ==========  ==========  =================================================================
 
 A lane region of 44 by 31 tiles holds about 20 block RAM sites in its RAM row against the lane's 15, and the middle column about 56 against the buffer's 32. A lane needs about 6,400 LUTs and 4,200 flip-flops, about 60% of the logic of its region, so the placer can keep the lane's logic inside it.
@@ -36,7 +36,7 @@ A carry chain is placed as one cluster, and nextpnr adds a head and a tail cell 
 
 Left free, the command and answer flops of lane 4 were placed in lane 3's band on seed 3 of the release 1.1 run, 20 columns away from the command crossing that they feed, and that seed missed ``core_clk`` through them (full-size run record 34). A flop that yosys maps with an enable keeps only the techmap as its source, so a lane flop goes by its name (``g_lane[n].u_lane.``) unless its source is the engine or the realigner.
 
-The core-side injection crossing is placed freely too, and on seed 4 of full-size run record 41 its request flop drove lane 2's injection register across the die through one wire of 6.5 ns, which missed ``core_clk`` by 0.236 ns. Each lane's request now passes a relay in the dispatcher's region, as the answers do, which adds a ``core_clk`` cycle between the crossing and the lane.
+The core-side injection crossing is placed freely too, and on seed 4 of full-size run record 41 its request flop drove lane 2's injection register across the die through one wire of 6.5 ns, which missed ``core_clk`` by 0.236 ns. Each lane's request now passes a relay register of its own, which adds a ``core_clk`` cycle between the crossing and the lane. The relays are not held in a region, because the placer puts a register with one source and one load between the two, and with the relays held in the dispatcher's region the static placer's strict legalisation of seed 2 did not end within 3,000 s (full-size run record 42).
 
 A cell belongs to a unit by its source, not by its name, because yosys names a cell after one of the nets that it drives, and the dispatcher's flop that drives a lane's input then carries the lane's name. A flop goes by the source file of its always_ff where that file is a unit's own. A LUT goes with the flops that it feeds in its slice, and a LUT that feeds cells of only one region, up to four LUT levels back, joins that region. A LUT that feeds flops of two regions is left free with its flops, because a LUT and the flop that it feeds share a slice. When the floorplan went by names, the stash write enable of lane 5 was left free, was placed in the lane's corner and came back across the die to the dispatcher (full-size run record 11).
 

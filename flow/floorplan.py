@@ -45,11 +45,11 @@ def source_file(cell):
     return ""
 
 
-# each lane's answer and injection relays (rtl/top.sv) sit in the middle, between their source and the
-# lane. A relay's valid flop can take the name of the lane's register that it feeds
-def lane_relay(cell_name, cell):
-    return (cell_name.startswith("g_lane[") and ("answer" in cell_name or "inject" in cell_name)
-            and source_file(cell) == "rtl/top.sv")
+# each lane's answer relay (rtl/top.sv) sits in the middle, between the register block and the lane.
+# Its valid flop can take the name of the lane's answer register that it feeds. The injection relays
+# are left free, since the placer puts a register with one source and one load between the two
+def answer_relay(cell_name, cell):
+    return cell_name.startswith("g_lane[") and "answer" in cell_name and source_file(cell) == "rtl/top.sv"
 
 
 regions = {}
@@ -57,7 +57,7 @@ for cell_name, cell in ctx.cells:
     region = region_by_name(cell_name)
     if cell.type == "TRELLIS_FF":
         region = UNIT_FILES.get(source_file(cell), region)
-        if lane_relay(cell_name, cell):
+        if answer_relay(cell_name, cell):
             region = "dispatcher"
     regions[cell_name] = region
 

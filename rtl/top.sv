@@ -276,8 +276,8 @@ module top (
       answer_relay_check <= answer_check;
     end
 
-    // the core-side injection requests pass a relay of each lane's own in the middle column too, because
-    // the injection crossing is placed freely and one wire from it to a far lane took a whole cycle
+    // the core-side injection requests pass a relay of each lane's own too, placed freely between the
+    // crossing and the lane, because one wire from the crossing to a far lane took a whole cycle
     logic    inject_relay_valid;
     inject_t inject_relay;
 

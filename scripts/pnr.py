@@ -112,7 +112,7 @@ def unit_of(cell):
 
 # yosys names a flop after a net that it drives, so the dispatcher's flop of a lane input carries the
 # lane's name; a flop of the middle units goes by its source file, as in the floorplan, and the answer
-# and injection relays, which the floorplan holds in the dispatcher's region, go with the dispatcher
+# relays, which the floorplan holds in the dispatcher's region, go with the dispatcher
 MIDDLE_FILES = {"rtl/dispatcher.sv": "u_dispatcher", "rtl/buffer_arbiter.sv": "u_sector_buffer",
                 "rtl/buffer_merger.sv": "u_sector_buffer", "rtl/sector_buffer.sv": "u_sector_buffer",
                 "rtl/buffer_bank.sv": "u_sector_buffer", "rtl/buffer_secded_decode.sv": "u_sector_buffer"}
@@ -146,7 +146,7 @@ def boundaries(sdf, routed):
         if not any(bit in core_bits for bit in cell["connections"].get("CLK", [])):
             return None
         source = cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
-        if name.startswith("g_lane[") and ("answer" in name or "inject" in name) and source == "rtl/top.sv":
+        if name.startswith("g_lane[") and "answer" in name and source == "rtl/top.sv":
             return "u_dispatcher"
         return MIDDLE_FILES.get(source, unit_of(name))
 
