@@ -108,7 +108,7 @@ Release 1.2 is commit a7aa868. Against release 1.1 it carries the closure change
 
 ## Status
 
-Status at the commit that carries this README. Its RTL, tests and flow are those of release 1.2 (a7aa868), and the commits after it change this README and run records only. The figures name the run they come from, and the run records are in runs/. "Release run" is the release 1.2 run above. "CI" (CI 18) means the run of `.ci/run` on a clean checkout of bc9b6d6 with an empty HOME, which printed `213 passed, 1 failed` in 17.7 minutes, the one failure being the listed miss F11, and exited 0; the commits from bc9b6d6 to a7aa868 add run records only.
+Status at the commit that carries this README. Its RTL, tests and flow are those of release 1.2 (a7aa868), and the commits after it change this README and run records only. The figures name the run they come from, and the run records are in runs/. "Release run" is the release 1.2 run above. "CI" (CI 18) means the run of `.ci/run` on a clean checkout of bc9b6d6 with an empty HOME, which printed `213 passed, 1 failed` in 17.7 minutes, the one failure being the listed miss F11, and exited 0; the commits from bc9b6d6 to a7aa868 add run records only. CI 19 on dee6759, which adds this README's release 1.2 figures, gave the same result in 16.6 minutes on an otherwise idle machine.
 
 | Item | State | Figure | Run |
 |---|---|---|---|

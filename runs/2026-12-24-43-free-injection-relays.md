@@ -39,3 +39,7 @@ ci: 1061 s on 15 cores
 ```
 
 The 99 short cases and scenarios pass, among them `stale_behind_epoch_start`.
+
+## CI 19
+
+`.ci/run` on a clean clone of dee6759 (the release commit with this README and the run records) with an empty HOME on an otherwise idle machine, 10:32:40 to 10:49:17 UTC (16.6 minutes, `ci: 994 s on 15 cores`): `213 passed, 1 failed`, the listed miss F11, exit 0.
